@@ -1,0 +1,25 @@
+// Test clock mux: selects clk_test while select_test is high
+
+module rra_clock_mux (
+  input logic clk_func,
+  input logic clk_test,
+  input logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  INVx2_ASAP7_75t_R u_select (
+    .A(select_test),
+    .Y(select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(clk_test),
+    .A2(select_test),
+    .B1(clk_func),
+    .B2(select_func),
+    .Y(clk_out)
+  );
+
+endmodule

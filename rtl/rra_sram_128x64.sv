@@ -1,0 +1,23 @@
+// Single-port SRAM wrapper around the fakeram7_128x64 macro
+
+module rra_sram_128x64 (
+  input logic clk,
+  input logic enable,
+  input logic write,
+  input logic [6:0] address,
+  input logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // Read data is valid only in the cycle after an enabled access. A write
+  // returns the old word, and a cycle without enable leaves it unknown.
+  fakeram7_128x64 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
