@@ -1,0 +1,147 @@
+Reference model and test cases
+==============================
+
+The reference model in ``model/`` is a Python package that computes, from the
+stimulus of a test case, every beat that Gmundena-RRA must put on its output
+port. It works from :doc:`interface` alone and takes one MPDU at a time, in
+input order, from its receive descriptor to its last output packet. Ring
+writes change its registers, keys and station entries at once, and ring reads
+return what the registers hold at that point of the stimulus. The testbench
+runs the same stimulus on the RTL and compares the output beats one for one.
+
+What the model covers
+---------------------
+
+The parser rules of :doc:`interface` are all modelled: header lengths with
+address 4, QoS control and HT control, the station choice by the DS bits, the
+bucket hash and the four-way table, the status precedence, the padding and
+truncation of a packet whose descriptor disagrees with ``in_tlast``, and the
+body of NO_STATION and NO_KEY frames. The nonce and AAD are built from the
+received header, and decryption uses the AES-CCM and AES-GCM of the
+``cryptography`` package with MICs of 8 and 16 bytes.
+
+The reorder tracker keeps one session per (station entry, direction, TID)
+with a 32-wide window, DUPLICATE and OLD discards, the beyond-window move and
+the PN replay check on release. Fragments are chained per (station entry,
+direction, TID) with their fragment number and PN checks. A-MSDUs are split
+into subframes, and a subframe that runs past the body ends the frame with a
+FORMAT_ERROR packet. The output packs each packet into 64-bit beats behind
+its status word, and the counters, FREE_CHUNKS (256 less the chunks of held
+frames and of open fragment chains) and STATION_STATUS follow the register
+map.
+
+After a beyond-window move the model releases the run of held frames that
+starts at the new head, as IEEE Std 802.11-2020, 10.24.7 does. The reorder
+case depends on this in two places (frames 30 and 32).
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Command
+     - Result
+   * - ``make cases``
+     - writes ``tests/cases/NAME.stim.hex`` and ``NAME.expect.hex`` and prints
+       the frame and beat counts
+   * - ``make cases-check``
+     - fails when the committed files differ from the generator
+   * - ``make model-test``
+     - runs the pytest suite in ``model/tests`` (installs pytest when missing)
+   * - ``python3 -m model.rra_model X.stim.hex``
+     - prints the expected output of any stimulus file, so a testbench's own
+       stimulus can be checked the same way
+
+The tests check the cipher path against IEEE Std 802.11-2020, J.6.4 (the CCMP
+test vector, decrypted by the model from the raw MPDU), NIST SP 800-38C
+Examples 1 and 2, and Test Cases 2, 4, 14 and 16 of the GCM specification by
+McGrew and Viega, whose IV splits exactly into a GCMP address 2 and PN. No
+GCMP or CCMP-256 vector of IEEE Std 802.11-2020 is typed in, so those two
+framings rest on the shared nonce and AAD code and the GCM cases above. The
+remaining tests work each reorder, fragment, A-MSDU, error and register rule
+by hand, and check that the committed cases match the generator and that the
+model reproduces every expected file from its stimulus file alone.
+
+Test cases
+----------
+
+Every case starts from reset, sets TIMEOUT to 0 so that no session times
+out, writes its keys and stations through the ring and then sends its frames.
+It ends with a drain and compares FREE_CHUNKS and all 18 counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 8 8 64
+
+   * - Case
+     - Frames
+     - Packets
+     - Beats
+     - Contents
+   * - basic
+     - 4
+     - 4
+     - 140
+     - two stations (CCMP-128, GCMP-256) in order, for reuse by the reset,
+       ``div_sync``, backpressure, timeout and forced-release runs
+   * - workload
+     - 32
+     - 32
+     - 6048
+     - 1,500-byte bodies on 8 sessions, CCMP-128 and GCMP-128 alternating
+       (marker 1), then CCMP-256 and GCMP-256 (marker 2)
+   * - reorder
+     - 35
+     - 32
+     - 172
+     - holes, duplicates, OLD at delta 2048, beyond at 32 and 2047, SN wrap,
+       a clear session, four sessions interleaved
+   * - security
+     - 26
+     - 26
+     - 214
+     - four suites back to back, equal and lower PN, a replay found on
+       release, MIC failures, a failing hole-filler, a wrong key, address 4,
+       HT control and masked header bits
+   * - fragments
+     - 25
+     - 23
+     - 198
+     - fragments in and out of order, a PN gap, a fragment number gap, clear
+       fragments, A-MSDUs held and split, two malformed A-MSDUs
+   * - errors
+     - 32
+     - 32
+     - 143
+     - a full bucket and a refused fifth station, unknown stations, missing
+       keys, clear and management frames, FCS, length and format errors,
+       group-addressed frames
+   * - downlink
+     - 18
+     - 18
+     - 230
+     - AP downlink to two clients on TID 0 with their own keys and sequence
+       numbers, and uplink from one of them
+   * - ring
+     - 19
+     - 19
+     - 182
+     - reset values, ring accesses between frames in flight, a key replaced
+       and invalidated, a station deleted and added again, reordering off
+       and on
+
+What it leaves out
+------------------
+
+The model has no notion of time. The session timeout, forced release when
+the frame buffer is full, the unordered release when all sessions are taken,
+backpressure, resets and ``div_sync`` depend on cycles, so the cases avoid
+them and the testbench checks them with its own stimulus. Reads during
+traffic are sent without a compare, and every compared read follows a drain.
+The model does not cover a control frame shorter than 24 bytes, nor a packet
+that ends with its descriptor, because the status word fields of such frames
+are not specified. It refuses a new fragment chain while one is open on the
+same session, and in a reassembled MSDU it keeps the PN of the last fragment
+for the replay check. The cases never depend on either choice.

@@ -1,0 +1,317 @@
+"""Reference model rules, each worked by hand."""
+
+import pytest
+
+from model import frames, rra_model, suites
+from model.frames import Mpdu
+from model.rra_model import Rra
+
+AP = frames.mac("02:00:00:00:00:aa")
+PEER = frames.mac("02:00:00:00:00:01")
+OTHER = frames.mac("02:00:00:00:00:02")
+KEY = bytes(range(32))
+
+
+def add_station(model, address, suite=suites.NONE, key_index=0, key=None):
+    if key is not None:
+        for word in range(16):
+            model.ring_write(rra_model.REG_KEY_DATA + word,
+                             int.from_bytes(key[2 * word:2 * word + 2], "little"))
+        model.ring_write(rra_model.REG_KEY_COMMAND, 0x8000 | key_index)
+    entry = int.from_bytes(address, "little") | key_index << 48 | suite << 54
+    for word in range(4):
+        model.ring_write(rra_model.REG_STATION_DATA + word, (entry >> (16 * word)) & 0xFFFF)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0x4000)
+    return model.station_status
+
+
+def send(model, mpdu, **options):
+    data = mpdu.encode()
+    model.mpdu(len(data), data, **options)
+
+
+def packets(model):
+    """(status word fields, payload) per output packet."""
+    result = []
+    index = 0
+    while index < len(model.beats):
+        head = model.beats[index]
+        assert head.user and head.keep == 0xFF
+        length = head.data & 0x3FFF
+        data = b""
+        index += 1
+        if length == 0:
+            assert head.last
+        while len(data) < length:
+            beat = model.beats[index]
+            assert not beat.user
+            count = bin(beat.keep).count("1")
+            assert beat.keep == (1 << count) - 1
+            data += beat.data.to_bytes(8, "little")[:count]
+            index += 1
+            assert beat.last == (len(data) >= length)
+        word = head.data
+        result.append(dict(status=(word >> 14) & 0xF, sn=(word >> 43) & 0xFFF,
+                           tid=(word >> 39) & 0xF, station=(word >> 32) & 0x7F,
+                           station_valid=(word >> 31) & 1, direction=(word >> 30) & 1,
+                           subframe=(word >> 24) & 0x3F, amsdu=(word >> 23) & 1,
+                           reassembled=(word >> 22) & 1, reordered=(word >> 18) & 1,
+                           length=length, data=data))
+    return result
+
+
+def clear(sn, tid=0, size=20, **fields):
+    mpdu = Mpdu(a1=AP, a2=PEER, a3=AP, to_ds=1, sn=sn, tid=tid, body=bytes([sn & 0xFF]) * size)
+    for name, value in fields.items():
+        setattr(mpdu, name, value)
+    return mpdu
+
+
+def released(model):
+    return [(packet["sn"], rra_model.STATUS_NAMES[packet["status"]]) for packet in packets(model)]
+
+
+def only_session(model):
+    assert len(model.sessions) == 1
+    return next(iter(model.sessions.values()))
+
+
+@pytest.fixture
+def model():
+    result = Rra()
+    add_station(result, PEER)
+    return result
+
+
+def test_status_word_layout():
+    frame = rra_model.Frame(status=rra_model.REPLAY, sn=0xABC, tid=0x9, direction=1,
+                            station_valid=1, station=0x55)
+    word = rra_model.status_word(frame, frame.status, 0x1234, reordered=1, flushed=1,
+                                 amsdu=1, subframe=0x2A)
+    assert word == (0xABC << 43 | 0x9 << 39 | 0x55 << 32 | 1 << 31 | 1 << 30
+                    | 0x2A << 24 | 1 << 23 | 1 << 21 | 1 << 18 | 8 << 14 | 0x1234)
+
+
+def test_in_order_and_hole(model):
+    for sn in (100, 102, 103, 101):
+        send(model, clear(sn))
+    assert released(model) == [(100, "CLEAR"), (101, "CLEAR"), (102, "CLEAR"), (103, "CLEAR")]
+    assert all(packet["reordered"] for packet in packets(model))
+
+
+def test_duplicate_old_and_window_edges(model):
+    for sn in (10, 12, 12, 9, 10, 42, 43):
+        send(model, clear(sn))
+    # 42 is the window's last position (head 11), 43 moves the head to 12.
+    assert released(model) == [(10, "CLEAR"), (12, "DUPLICATE"), (9, "OLD"), (10, "OLD"),
+                               (12, "CLEAR")]
+    assert only_session(model).head == 13
+
+
+def test_old_and_beyond_at_half_range(model):
+    send(model, clear(0))
+    send(model, clear(2049))
+    send(model, clear(2048))
+    assert released(model) == [(0, "CLEAR"), (2049, "OLD")]
+    assert only_session(model).head == 2017
+
+
+def test_beyond_releases_held_then_run(model):
+    for sn in (0, 2, 33, 34):
+        send(model, clear(sn))
+    # 33 moves the head to 2, so 2 leaves at once, and 33 and 34 wait behind 3.
+    send(model, clear(65))
+    # 65 moves the head to 34: 33 leaves as part of the skipped range, then 34
+    # starts the run at the new head.
+    assert released(model) == [(0, "CLEAR"), (2, "CLEAR"), (33, "CLEAR"), (34, "CLEAR")]
+    assert only_session(model).head == 35
+
+
+def test_sequence_wrap(model):
+    for sn in (4094, 0, 4095, 1):
+        send(model, clear(sn))
+    assert released(model) == [(4094, "CLEAR"), (4095, "CLEAR"), (0, "CLEAR"), (1, "CLEAR")]
+
+
+def test_sessions_are_separate(model):
+    send(model, clear(5, tid=1))
+    send(model, clear(500, tid=2))
+    send(model, clear(7, tid=1))
+    send(model, clear(501, tid=2))
+    send(model, clear(6, tid=1))
+    assert released(model) == [(5, "CLEAR"), (500, "CLEAR"), (501, "CLEAR"), (6, "CLEAR"),
+                               (7, "CLEAR")]
+
+
+def test_not_reordered():
+    model = Rra()
+    add_station(model, PEER)
+    send(model, clear(9, subtype=frames.SUBTYPE_DATA))
+    send(model, clear(3, a2=OTHER))
+    send(model, clear(8, to_ds=0, from_ds=1, a1=frames.BROADCAST, a2=AP))
+    model.ring_write(rra_model.REG_CONTROL, 0)
+    send(model, clear(20))
+    send(model, clear(18))
+    assert released(model) == [(9, "CLEAR"), (3, "CLEAR"), (8, "CLEAR"), (20, "CLEAR"),
+                               (18, "CLEAR")]
+    assert not any(packet["reordered"] for packet in packets(model))
+    assert [packet["station_valid"] for packet in packets(model)] == [1, 0, 0, 1, 1]
+    assert packets(model)[2]["direction"] == 1
+
+
+def protected(sn, pn, size=24, **fields):
+    mpdu = Mpdu(a1=AP, a2=PEER, a3=AP, to_ds=1, sn=sn, tid=3, body=bytes(size),
+                suite=suites.GCMP256, key=KEY, pn=pn)
+    for name, value in fields.items():
+        setattr(mpdu, name, value)
+    return mpdu
+
+
+def test_replay_on_release():
+    model = Rra()
+    add_station(model, PEER, suites.GCMP256, 4, KEY)
+    send(model, protected(1, 10))
+    send(model, protected(2, 10))
+    send(model, protected(4, 12))
+    send(model, protected(3, 13))
+    send(model, protected(5, 14))
+    assert released(model) == [(1, "DECRYPTED"), (2, "REPLAY"), (3, "DECRYPTED"),
+                               (4, "REPLAY"), (5, "DECRYPTED")]
+
+
+def test_mic_failure_keeps_hole():
+    model = Rra()
+    add_station(model, PEER, suites.GCMP256, 4, KEY)
+    send(model, protected(1, 10))
+    send(model, protected(3, 12))
+    send(model, protected(2, 11, corrupt=3))
+    send(model, protected(2, 11))
+    assert released(model) == [(1, "DECRYPTED"), (2, "MIC_FAIL"), (2, "DECRYPTED"),
+                               (3, "DECRYPTED")]
+    assert not packets(model)[1]["reordered"]
+
+
+def test_errors_and_key_states():
+    model = Rra()
+    add_station(model, PEER, suites.CCMP128, 4, KEY)
+    add_station(model, OTHER, suites.CCMP128, 5)
+    send(model, protected(1, 10, suite=suites.CCMP128), fcs_error=True)
+    data = protected(1, 10, suite=suites.CCMP128).encode()
+    model.mpdu(len(data) + 1, data)
+    model.mpdu(len(data) - 4, data)
+    send(model, protected(1, 10, suite=suites.CCMP128, ext_iv=0))
+    send(model, protected(1, 10, suite=suites.CCMP128, a2=OTHER))
+    unknown = protected(1, 10, suite=suites.CCMP128, a2=frames.mac("02:00:00:00:00:03"))
+    send(model, unknown)
+    assert [status for _, status in released(model)] == [
+        "FCS_ERROR", "LENGTH_ERROR", "LENGTH_ERROR", "FORMAT_ERROR", "NO_KEY", "NO_STATION"]
+    assert [packet["length"] for packet in packets(model)] == [0, 0, 0, 0, 24 + 8, 24 + 8]
+    assert packets(model)[5]["data"] == unknown.encode()[26 + 8:]
+    assert model.counters[rra_model.COUNTER_STORED] == 6
+
+
+def test_error_precedence():
+    model = Rra()
+    add_station(model, PEER, suites.CCMP128, 4, KEY)
+    data = protected(1, 10, suite=suites.CCMP128).encode()
+    model.mpdu(len(data) + 1, data, fcs_error=True)
+    model.mpdu(len(data), data[:26 + 8 + 7], fcs_error=True)
+    model.mpdu(20, data, fcs_error=True)
+    model.mpdu(len(data), data[:-1] + bytes([data[-1] ^ 1]), fcs_error=True)
+    assert [status for _, status in released(model)] == [
+        "LENGTH_ERROR", "FORMAT_ERROR", "FORMAT_ERROR", "FCS_ERROR"]
+
+
+def test_fragments():
+    model = Rra()
+    add_station(model, PEER, suites.GCMP256, 4, KEY)
+    send(model, protected(1, 10))
+    parts = [protected(2, 11, size=30, fn=0, more_frag=1, body=b"a" * 30),
+             protected(2, 12, size=30, fn=1, more_frag=1, body=b"b" * 30),
+             protected(2, 13, size=5, fn=2, body=b"c" * 5)]
+    for part in parts:
+        send(model, part)
+    send(model, protected(3, 14, fn=0, more_frag=1))
+    send(model, protected(3, 16, fn=1))
+    send(model, protected(4, 17, fn=0, more_frag=1))
+    send(model, protected(4, 18, fn=2))
+    result = packets(model)
+    assert [(packet["sn"], rra_model.STATUS_NAMES[packet["status"]], packet["reassembled"])
+            for packet in result] == [(1, "DECRYPTED", 0), (2, "DECRYPTED", 1),
+                                      (3, "FRAGMENT_ERROR", 0), (4, "FRAGMENT_ERROR", 0)]
+    assert result[1]["data"] == b"a" * 30 + b"b" * 30 + b"c" * 5
+    assert model.held_chunks == 0
+
+
+def test_amsdu_split():
+    first = (frames.mac("02:00:00:00:01:01"), frames.mac("02:00:00:00:01:02"), b"x" * 5)
+    second = (frames.mac("02:00:00:00:02:01"), frames.mac("02:00:00:00:02:02"), b"y" * 9)
+    body = frames.amsdu([first, second])
+    assert len(body) == 20 + 23
+    model = Rra()
+    add_station(model, PEER)
+    send(model, clear(1, amsdu=1, body=body))
+    bad = body + bytes(1) + first[0] + first[1] + (40).to_bytes(2, "big") + b"z" * 39
+    send(model, clear(2, amsdu=1, body=bad))
+    result = packets(model)
+    assert [(packet["sn"], packet["subframe"], packet["length"],
+             rra_model.STATUS_NAMES[packet["status"]]) for packet in result] == [
+        (1, 0, 19, "CLEAR"), (1, 1, 23, "CLEAR"),
+        (2, 0, 19, "CLEAR"), (2, 1, 23, "CLEAR"), (2, 2, 0, "FORMAT_ERROR")]
+    assert result[1]["data"] == second[0] + second[1] + b"\x00\x09" + b"y" * 9
+    assert all(packet["amsdu"] for packet in result)
+
+
+def test_output_beats():
+    model = Rra()
+    send(model, clear(1, size=9, subtype=frames.SUBTYPE_DATA))
+    send(model, clear(2, size=0, subtype=frames.SUBTYPE_DATA))
+    beats = model.beats
+    assert len(beats) == 4
+    assert beats[1].keep == 0xFF and not beats[1].last
+    assert beats[1].data == int.from_bytes(bytes([1]) * 8, "little")
+    assert beats[2].keep == 0x01 and beats[2].last
+    assert beats[3].user and beats[3].last and beats[3].data & 0x3FFF == 0
+
+
+def test_header_lengths():
+    model = Rra()
+    add_station(model, PEER)
+    body = bytes(range(12))
+    send(model, clear(1, body=body, subtype=frames.SUBTYPE_DATA))
+    send(model, clear(2, body=body, to_ds=1, from_ds=1, a4=OTHER))
+    send(model, clear(3, body=body, order=1))
+    send(model, Mpdu(a1=AP, a2=PEER, a3=AP, frame_type=frames.TYPE_MANAGEMENT,
+                     subtype=frames.SUBTYPE_ACTION, sn=4, body=body))
+    assert all(packet["data"] == body for packet in packets(model))
+    assert [packet["reordered"] for packet in packets(model)] == [0, 1, 1, 0]
+
+
+def test_station_table():
+    model = Rra()
+    addresses = [bytes([0x02, 0, 0, 0, way, 0x07 ^ 0x02 ^ way]) for way in range(5)]
+    assert all(frames.bucket(address) == 7 for address in addresses)
+    indexes = [add_station(model, address) for address in addresses[:4]]
+    assert indexes == [28, 29, 30, 31]
+    assert add_station(model, addresses[4]) == 0x200 | 28
+    assert model.ring_read(rra_model.REG_COUNTERS + rra_model.COUNTER_REFUSED) == 1
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0x8000 | 29)
+    assert add_station(model, addresses[4]) == 29
+
+
+def test_registers_and_counters():
+    model = Rra()
+    assert model.ring_read(rra_model.REG_ID) == 0x5241
+    assert model.ring_read(rra_model.REG_TIMEOUT) == 0x0100
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256
+    add_station(model, PEER)
+    send(model, clear(1, size=100))
+    send(model, clear(3, size=129))
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256 - 3
+    assert model.ring_read(rra_model.REG_COUNTERS) == 2
+    assert model.ring_read(rra_model.REG_COUNTERS + rra_model.COUNTER_OUT) == 1
+    send(model, clear(2, size=0))
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256
+    assert model.ring_read(rra_model.REG_COUNTERS + 1 + rra_model.CLEAR) == 3
+    with pytest.raises(rra_model.ModelError):
+        model.ring_read(0x0100)
