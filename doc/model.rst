@@ -59,7 +59,7 @@ test vector, decrypted by the model from the raw MPDU), NIST SP 800-38C
 Examples 1 and 2, and Test Cases 2, 4, 14 and 16 of the GCM specification by
 McGrew and Viega, whose IV splits exactly into a GCMP address 2 and PN. No
 GCMP or CCMP-256 vector of IEEE Std 802.11-2020 is typed in, so those two
-framings rest on the shared nonce and AAD code and the GCM cases above. The
+framings rest on the common nonce and AAD code and the GCM cases above. The
 remaining tests work each reorder, fragment, A-MSDU, error and register rule
 by hand, and check that the committed cases match the generator and that the
 model reproduces every expected file from its stimulus file alone.
