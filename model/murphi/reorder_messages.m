@@ -11,8 +11,8 @@ const
   WINDOW: 4;
   SN_MODULO: 16;
   HALF: 8;              -- SN_MODULO / 2: at or beyond this the frame is old
-  FRAMES: 4;            -- frames each transmitter sends
-  SN_STEP: 5;           -- largest SN jump between two sends, to reach wrap
+  FRAMES: 4;            -- frames transmitter 0 sends, transmitter 1 sends one less
+  JUMP: 6;              -- SN jump of a sender that gave up frames, to reach wrap
   CHANNEL: 3;           -- frames in flight at once
   CHUNKS: 3;
   RECORDS: 2;           -- held-frame records
@@ -29,10 +29,10 @@ type
   sn_t: 0..SN_MODULO-1;
   index_t: 0..FRAMES-1;
   count_t: 0..FRAMES;
-  step_t: 1..SN_STEP;
+  step_t: 0..1;
   channel_t: 0..CHANNEL-1;
-  chunk_t: 0..CHUNKS-1;
-  record_t: 0..RECORDS-1;
+  chunk_t: scalarset(CHUNKS);
+  record_t: scalarset(RECORDS);
   queue_t: 0..QUEUE-1;
   queue_count_t: 0..QUEUE;
   pn_t: 0..FRAMES;      -- 0 means nothing released yet; frame i carries PN i+1
@@ -98,7 +98,7 @@ var
   queue_count: queue_count_t;
   delivered: array [transmitter_t] of delivered_t;
 
--- helpers
+-- functions
 
 function sn_add(a: sn_t; b: 0..SN_MODULO): sn_t;
 begin
@@ -154,6 +154,11 @@ begin
   queue[queue_count].outcome := outcome;
   queue[queue_count].reordered := reordered;
   queue_count := queue_count + 1;
+
+  cover "unordered release" !reordered;
+  cover "replay discard" outcome = REPLAY;
+  cover "duplicate discard" outcome = DUPLICATE;
+  cover "old discard" outcome = OLD;
 
   if outcome = DELIVER & reordered then
     if delivered[t].any then
@@ -274,6 +279,7 @@ begin
     end;
   else
     -- beyond: move the head so that sn is the last position
+    cover "beyond window with a held frame" session_held(s);
     while sn_delta(f.sn, session[s].head) >= WINDOW do
       release_position(s);
     end;
@@ -286,7 +292,7 @@ end;
 
 ruleset t: transmitter_t; step: step_t; i: channel_t do
   rule "send"
-    sent[t].count < FRAMES & !channel[i].valid &
+    sent[t].count < FRAMES - t & (t = 0 | step = 0) & !channel[i].valid &
     forall j: channel_t do j < i -> channel[j].valid end
   ==>
   begin
@@ -295,21 +301,32 @@ ruleset t: transmitter_t; step: step_t; i: channel_t do
     channel[i].frame.index := sent[t].count;
     channel[i].frame.sn := sent[t].next_sn;
     sent[t].count := sent[t].count + 1;
-    if sent[t].count = FRAMES then
+    if sent[t].count = FRAMES - t then
       undefine sent[t].next_sn;
     else
-      sent[t].next_sn := sn_add(sent[t].next_sn, step);
+      sent[t].next_sn := sn_add(sent[t].next_sn, (step = 0) ? 1 : JUMP);
     end;
   end;
 endruleset;
+
+-- The channel list stays packed from entry 0, in send order.
+procedure take_from_channel(i: channel_t);
+begin
+  for j: channel_t do
+    if j >= i & j < CHANNEL - 1 then
+      channel[j] := channel[j + 1];
+    end;
+  end;
+  channel[CHANNEL - 1].valid := false;
+  undefine channel[CHANNEL - 1].frame;
+end;
 
 ruleset i: channel_t do
   rule "lose"
     channel[i].valid
   ==>
   begin
-    channel[i].valid := false;
-    undefine channel[i].frame;
+    take_from_channel(i);
   end;
 
   rule "duplicate"
@@ -328,27 +345,22 @@ ruleset i: channel_t do
     duplicates_left := duplicates_left - 1;
   end;
 
-  -- The buffer takes the lowest free chunk. A frame that must be held
-  -- needs a held-frame record too, so the arrival also waits for one.
-  rule "arrive"
-    channel[i].valid & free_chunk_exists() & free_record_exists()
-  ==>
-  var c: chunk_t; found: boolean; f: frame_t;
-  begin
-    found := false;
-    for q: chunk_t do
-      if !found & chunk_free[q] then
-        c := q;
-        found := true;
-      end;
+  -- A frame that must be held needs a held-frame record too, so the
+  -- arrival also waits for one.
+  ruleset c: chunk_t do
+    rule "arrive"
+      channel[i].valid & chunk_free[c] & free_record_exists()
+    ==>
+    var f: frame_t;
+    begin
+      f := channel[i].frame;
+      cover "arrival after SN wrap" f.sn < f.index;
+      chunk_free[c] := false;
+      chunk_data[c] := f;
+      take_from_channel(i);
+      arrive(c, f);
     end;
-    f := channel[i].frame;
-    chunk_free[c] := false;
-    chunk_data[c] := f;
-    channel[i].valid := false;
-    undefine channel[i].frame;
-    arrive(c, f);
-  end;
+  endruleset;
 endruleset;
 
 -- timeout flush: any valid session may time out, since arrivals can be late
@@ -358,6 +370,7 @@ ruleset s: session_t do
     session[s].valid
   ==>
   begin
+    cover "timeout with held frames" session_held(s);
     while session_held(s) do
       release_position(s);
     end;
@@ -370,6 +383,8 @@ ruleset s: session_t do
     session[s].valid & session_held(s)
   ==>
   begin
+    cover "forced release for a chunk" !free_chunk_exists();
+    cover "forced release for a record" !free_record_exists();
     while !session[s].slot[session[s].head % WINDOW].held do
       session[s].head := sn_add(session[s].head, 1);
     end;
@@ -403,7 +418,7 @@ begin
 end;
 
 rule "finished"
-  forall t: transmitter_t do sent[t].count = FRAMES end &
+  forall t: transmitter_t do sent[t].count = FRAMES - t end &
   !channel_busy() & queue_count = 0 &
   forall s: session_t do !session_held(s) end
 ==>

@@ -1,0 +1,445 @@
+Reorder tracker
+===============
+
+The reorder tracker (``rra_reorder``, clk_d2) takes one stored record per
+MPDU from the buffer manager and hands release records to the reassembler
+in the order the frames must leave. Frames of a block-ack session are put
+back into SN order, checked against PN replay as they leave, and flushed
+when the session times out or when the buffer needs room.
+
+Operation
+---------
+
+A stored record first waits in the match stage. Fragments take a detour
+through the fragment joiner and come back as one record per MSDU. A record
+is subject to reordering when its status is DECRYPTED or CLEAR, QoS is set,
+the frame is not group addressed, the station is valid and the reorder
+enable bit of CONTROL is set. Every other record is released at once, with
+``reordered`` clear, and records with an error status are released as
+discards.
+
+A reorderable record matches its session on (station, direction, TID) in a
+64-way compare against the session flops. Without a match a free session is
+allocated, and with no free session the frame is released at once with
+``unordered`` set. The record then takes a held-frame record (see below),
+and the session's word 0 and slot entry are read. In the next cycle the
+update stage advances the window, and in the cycle after that the new word 0
+and slot entry are written back. Frames that the update releases go to the
+release engine, which walks them in SN order, one a clock, through a pick
+stage and a check stage.
+
+Window rules
+~~~~~~~~~~~~
+
+The window is 32 SNs, SN modulo 4096. With head H and arrival SN S, let
+d = (S - H) mod 4096.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - action
+   * - 0
+     - released with every held frame that follows without a gap, and the head moves past them
+   * - 1 to 31
+     - held at slot S mod 32, or discarded as DUPLICATE when a frame is already held at S
+   * - 32 to 2047
+     - beyond the window: the head moves to S - 31, held frames before it are released in
+       SN order with their gaps skipped, S is held, then the run from the new head is released
+   * - 2048 to 4095
+     - discarded as OLD
+
+The first frame of a new session sets H = S and is released at once.
+Duplicate and old discards carry ``reordered`` set.
+
+The run from the new head after a move past the window is released by a
+separate drain update, which is issued ahead of every other update, a few
+cycles after the move. Stored records arrive at least 10 cycles apart, so no
+arrival falls between the two. An arrival that did would find the frame
+still held at the head and be discarded as DUPLICATE rather than OLD.
+
+PN check
+~~~~~~~~
+
+Every DECRYPTED frame that leaves a session is compared with the session's
+last released PN. A frame whose PN is not greater is released as a discard
+with status REPLAY and does not change the last PN. CLEAR frames are not
+checked. The last PN lives in word 1 of the session and is reset when the
+session is allocated, so the check covers one session lifetime only: a
+replayed frame that arrives after its session timed out starts a new session
+and is delivered.
+
+Fragments
+~~~~~~~~~
+
+The joiner has 4 entries, each holding the partial MSDU of one (station,
+direction, TID) whether or not the MSDU is reordered later. A fragment with
+FN 0 and More Fragments set opens an entry. A fragment continues the entry
+when its SN matches, its FN is the next one, its status equals the first
+fragment's, and (for DECRYPTED) its PN is the previous PN plus 1. Its first
+chunk is then chained to the entry's tail through the link port. The last
+fragment sends the joined record on with ``reassembled`` set, the first
+fragment's head, the last fragment's tail and PN, and the summed body
+length. Any break discards the partial MSDU as one FRAGMENT_ERROR record and
+the breaking fragment as another. An FN 0 fragment for a key that already
+has an entry discards the old one first. With all 4 entries taken, it
+evicts the oldest entry in round-robin order. While space is needed and no
+fragment waits, the joiner also evicts entries, because a partial MSDU holds
+chunks that no forced release can reach.
+
+Timeout flush
+~~~~~~~~~~~~~
+
+A session idle for the timeout T = TIMEOUT x 256 clk_d2 cycles is flushed:
+its held frames leave in SN order with ``flushed`` set and the session is
+freed, whether or not it held frames. Idle time is counted in quarter
+periods (3-bit age per session, ticks every TIMEOUT x 64 cycles) and the
+flush request is raised at the fifth tick, so a session is flushed between
+T and 1.25 T after its last arrival, plus up to 64 cycles for the sweep to
+reach it. TIMEOUT = 0 disables the flush, so sessions are never freed.
+
+The sweep visits one session a cycle. A flush enters the update pipeline as
+an operation and sets the session's retiring bit when it is requested. An
+arrival that matches a retiring session waits in the match stage, and the
+session is freed only when the flush's walk has released its last frame.
+
+Forced release
+~~~~~~~~~~~~~~
+
+While ``space_needed`` is asserted, or while the record in the match stage
+waits for a held-frame record, the sweep requests a forced operation for the
+next session (in sweep order) that holds frames. The operation skips the head
+to the first held frame and releases the run from there up to the next gap,
+with ``forced`` set. The session stays valid. The skip and the release are
+two updates, the skip and a drain, as for a move past the window. A forced
+operation that finds the window already emptied by an earlier update changes
+nothing.
+
+The plan asks for the session with the oldest held frame. Finding it needs an
+age compare across 64 sessions, so sweep order is used instead. The message
+model checks every choice of session, so the order does not affect
+correctness, only which session loses its holes first.
+
+Storage
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - size
+     - contents
+   * - session flops
+     - 64 x 20 bits
+     - valid, retiring, held (window not empty), drain pending, drain forced, station,
+       direction, TID, 3-bit idle age
+   * - ``u_sessions`` word 0, address s
+     - 64 bits
+     - [11:0] head SN, [43:12] held bitmap relative to the head (bit k is SN head + k), rest 0
+   * - ``u_sessions`` word 1, address 64 + s
+     - 64 bits
+     - [47:0] last released PN, [48] last PN valid, rest 0
+   * - ``u_slots``, address s
+     - 256 bits
+     - slot p (SN mod 32) in bits [8p+7:8p]: held-frame record index in [4:0], rest 0
+   * - held-frame records
+     - 32 x 81 bits, flops
+     - [7:0] head chunk, [15:8] tail chunk, [29:16] body length, [30] A-MSDU,
+       [31] reassembled, [79:32] PN, [80] CLEAR
+   * - fragment joiner
+     - 4 entries
+     - first fragment's stored record with running tail, length, PN, next FN
+
+The slot macro has room for 8 bits a slot, too few for the fields a release
+record needs, so a slot holds an index into a table of 32 held-frame records
+in flops, each with its own clock gate. The SN of a held frame follows from
+its slot and the key from its session, so neither is stored. Every
+reorderable frame takes a record when it enters the update pipeline, and
+gives it back when it is released or discarded. When all 32 are taken, the
+frame waits in the match stage and forced release runs as for a full buffer.
+Key index, suite and AAD length are not kept, and are 0 in release records of
+reordered frames.
+
+Update pipeline and macro port
+------------------------------
+
+Both macros are single-port and are used together. In every cycle the port
+goes to the first of:
+
+1. the write-back of the update made in the previous cycle (word 0 and slot entry),
+2. the release engine's read or write of word 1,
+3. an early word 1 read for the arrival in the update stage, when the release engine is idle,
+4. a new operation's read (drain first, then a flush request, then the match stage).
+
+An operation reads in cycle t, updates in t + 1 and writes back in t + 2. A
+second operation can read in t + 1, while the first updates. Its read misses
+the write of t + 2, so when both operations are on one session its update
+takes the pending write-back instead of the macro's word. The forward select
+is registered at the read. One session can therefore take an update every
+second cycle. A new operation is read only when the release engine has room
+for the walk it may produce (one walk active, one waiting).
+
+A walk reads word 1 once, releases one frame a cycle, compares each PN with
+the running last PN, and writes word 1 back at its end (for a new session
+also without a PN, to clear the previous session's word). A timeout walk
+frees its session instead of writing word 1.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+For a hole-filling arrival with the release engine idle and ``release_ready``
+high, ``release_valid`` rises at the fourth clk_d2 edge after the edge that
+accepts the stored record: the match and read, the update (with the early
+word 1 read), the pick stage and the check stage each take one cycle. The
+unit testbench measures exactly 4. A fragment adds its joiner steps, a busy
+release engine adds the rest of its walk and 2 cycles for the word 1 read,
+and a pending write-back delays the read by a cycle. The match stage takes
+a new record only when it is empty, so stored records are accepted at most
+every second cycle.
+
+Release records
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - discard
+     - status
+     - reordered
+     - flushed
+     - forced
+     - unordered
+   * - in order or released from the window
+     - 0
+     - DECRYPTED or CLEAR
+     - 1
+     - 0
+     - 0
+     - 0
+   * - PN not greater than the last released
+     - 1
+     - REPLAY
+     - 1
+     - as released
+     - as released
+     - 0
+   * - duplicate, old
+     - 1
+     - DUPLICATE, OLD
+     - 1
+     - 0
+     - 0
+     - 0
+   * - timeout flush
+     - 0
+     - as stored
+     - 1
+     - 1
+     - 0
+     - 0
+   * - forced release
+     - 0
+     - as stored
+     - 1
+     - 0
+     - 1
+     - 0
+   * - no free session
+     - 0
+     - as stored
+     - 0
+     - 0
+     - 0
+     - 1
+   * - not subject to reordering
+     - 0
+     - as stored
+     - 0
+     - 0
+     - 0
+     - 0
+   * - error status from the buffer, fragment break
+     - 1
+     - as stored, FRAGMENT_ERROR
+     - 0
+     - 0
+     - 0
+     - 0
+
+``reassembled`` is set on joined MSDUs and on discarded partial MSDUs. Release
+records of one session leave in SN order. Immediate releases leave in
+arrival order among themselves, and their order against a session's window
+releases is free.
+
+Model checking
+--------------
+
+Two Murphi models in ``model/murphi`` were checked with rumur before the RTL
+(``make model``, under 3 minutes on 4 threads, output in
+``build/model/murphi``). Both check that every chunk is owned exactly once
+(free, in an operation in flight, held, in a walk or in a release record),
+that a released frame is the one stored with that SN and PN, that each
+session's deliveries leave in send order (PN increasing), and deadlock.
+Every cover in them must be hit, and rumur counts a missed cover as an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - leaves out
+   * - ``reorder_messages.m``
+     - 2 transmitters (4 and 3 frames), 1 session, window 4, SN modulo 16, 3 chunks,
+       2 records, 3 frames in flight, 1 duplicate
+     - 8.0 million, 88 s
+     - fragments, cycle timing (every step is atomic)
+   * - ``reorder_pipeline.m``
+     - 3 transmitters (4 frames from one, 1 from each other), 2 sessions, window 2,
+       SN modulo 8, 3 chunks
+     - 2.7 million, 71 s
+     - word 1 port sharing (the release engine has its own port), records, duplicates
+
+The message model lets the sender jump its SN by 6 to reach wrap and
+beyond-window arrivals. The pipeline model is clocked, so deadlock is checked
+as a liveness property (every state can reach a drained state). With two
+frames from a second transmitter its liveness proof ran past five minutes,
+so the other transmitters send one frame each, which still fills both
+sessions and sends a frame unordered.
+
+``make model-fault`` builds each model with one safeguard removed and passes
+only when each gives a counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - counterexample
+   * - no PN check
+     - release out of order (stale frame delivered)
+   * - no retiring wait
+     - chunk owned by nobody (the leak of the design review, DR8)
+   * - no forwarding
+     - update of a new session reads its stale word 0
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Order can only be judged by PN. A sender that skips half the SN space
+  makes SN order ambiguous, and our first checker flagged such a legal case.
+* Held-frame records are a second resource next to chunks. An arrival must
+  wait for a record, and forced release must also run on record exhaustion,
+  or the input stops for good (covered as "forced release for a record").
+* A forced operation can find its window already emptied by an arrival
+  ahead of it in the pipeline, and must then do nothing.
+* The retiring wait is only reachable because freeing a session follows the
+  walk's last frame by the word 1 cycle. It is kept regardless, because any
+  change of walk timing reopens the leak.
+* A new session's macro words are stale, so its first update ignores them and
+  its first walk writes word 1 even without a PN.
+* The window advance met the clock only after the run behind a moved head
+  was split off into a drain update. The pipeline model was changed with the
+  RTL and checks the split, including a drain that waits behind other
+  updates, since its drain rule may fire at any time.
+
+Test cases from the counterexamples
+-----------------------------------
+
+Each case runs with CONTROL = 1 and the stated TIMEOUT, on one station with
+QoS data on TID 0, CCMP, unless stated.
+
+R1, replay across the window. TIMEOUT = 1. Send SN 3000 with PN 100, then SN
+500 with PN 16. SN 500 lies 1595 ahead of the head, so the window moves to
+469 and holds it. Expected: SN 3000 is delivered. Between 256 and 384 clk_d2
+cycles after SN 500 was stored, it leaves as a discard with status REPLAY
+and ``flushed`` set, and FREE_CHUNKS returns to 256.
+
+R2, sweep against arrival (DR8). TIMEOUT = 1. Send SN 10, lose SN 11, send
+SN 12 (held). Then send SN 13 at a series of times around the flush of the
+session, one run per clk_d2 offset across 130 cycles. Expected in every run:
+SN 12 leaves with ``flushed`` set. SN 13 either leaves with ``flushed`` set
+(it reached the old session before the flush) or leaves at once as the first
+frame of a new session. Nothing else leaves, and after the drain FREE_CHUNKS
+is 256.
+
+R3, update behind update. With ``space_needed`` held high, hold SN 12 of a
+session behind a missing SN 11, and send SN 11 so that it reaches the match
+stage while the forced release of that session is requested. Expected: either
+SN 12 leaves with ``forced`` set and SN 11 is discarded as OLD, or SN 11 and
+12 leave in order without ``forced``. No chunk leaves twice. The block-level
+testbench cannot aim at the cycle, so it repeats the case across offsets, and
+the unit testbench aims at it with the sweep pointer.
+
+R4, held-frame records run out. On each of 4 sessions send SN 0, then SN 2
+to 9 (held behind the missing SN 1), 32 held frames in all, then SN 11 on the
+first session. Expected: one session is force-released (SN 2 to 9 with
+``forced`` set), SN 11 is then held, and after SN 1 is sent on every session
+and the timeout flush, every frame has left exactly once.
+
+R5, old and duplicate. Send SN 100, 102, 102, 50. Expected: SN 100
+delivered, second SN 102 discarded as DUPLICATE, SN 50 discarded as OLD, SN
+102 leaves when SN 101 arrives or on timeout.
+
+Unit testbench
+--------------
+
+``make reorder-unit`` (Verilator, ``SEED=n`` picks the seed) runs
+``tests/unit/reorder`` against behavioral models of the two macros, whose
+read data is random outside the cycle after an access. Six keys send 3,000
+frames with local swaps, duplicates, stale frames, forged frames ahead in
+the window (with an old PN, or with the PN of the frame before), clear and
+error frames, and fragmented MSDUs that are broken now and then, while
+``release_ready`` and ``link_ready`` drop at random. A reference model in
+the testbench follows the design's own order of operations, because a
+forced release can overtake an arrival that waits for a held-frame record.
+It checks every release record of a session in order (SN, discard, status,
+chunk, flushed, forced), every immediate release, and that every chunk comes
+back exactly once. Directed parts cover the release latency, a stretch with
+``space_needed`` raised, a scan of arrival times around a timeout flush, a
+forced release issued right before an arrival on the same session (which
+needs the write-back forwarding), and a sender that jumps 40 SNs.
+
+The RTL assertions run in the same simulation: the update is written back
+in the cycle after it (one window advance per update), an update behind an
+update of the same session takes its write-back, a retiring session takes
+no arrival, and no two held-frame records hold one chunk.
+
+Seeds 1 to 30 pass. With the PN compare weakened from "not greater" to
+"less", without the retiring wait, or without the forwarding, the testbench
+fails on every seed tried (the forwarding fault also with assertions off).
+
+Implementation status
+---------------------
+
+Synthesis of the unit alone (yosys with read_slang and abc against the ASAP7
+RVT SS libraries, then OpenROAD ``repair_design`` and ``repair_timing`` with
+an ideal clock and nearly no wire) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 21,180 (5,550 flops, 34 clock gates, 2 macros)
+   * - plan
+     - about 10,000
+   * - worst setup slack at 2083 ps
+     - -0.15 ns (total -3.8 ns), forward select through the window advance into the write-back head
+
+The held-frame records (32 x 81 flops and their 32-way read multiplexer),
+the session table (64 x 20 flops, the 64-way match and the key multiplexer),
+the two walk queue entries, the write-back register with its forwarding
+multiplexer and the fragment joiner account for most of the cells. The
+plan's figure has no room for the held-frame records, which the slot macro
+cannot hold. Fewer records (16) or sessions (32) would save about 2,500 and
+2,000 cells.
+
+Only the window advance loop misses. Before the drain update was split off
+it missed by 0.69 ns. About 0.6 ns of the remaining path is the forward
+select driving 215 loads, which the repair step buffered poorly (the
+duplicate register we tried was merged by synthesis), so the placed design
+with gate cloning should close it. Both figures rest on the typical-only
+fakeram timing and are estimates.
