@@ -1,0 +1,324 @@
+Floorplan and clocking
+======================
+
+Gmundena-RRA is placed flat on one core, 1.6 times as wide as it is high,
+with the data flowing from the input port on the west edge to the output
+port on the east edge. The flow is OpenROAD-flow-scripts driven by
+``flow/config.mk`` and the hook scripts in ``flow/``, started from
+``mk/flow.mk``. Every script finds its objects by query (macros by unit and
+wrapper instance, ports by name, registers by the tree that clocks them), so
+it follows the RTL as the units change.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist, after scan replacement, each
+time the floorplan is made (``flow/floorplan.tcl``). Cells are counted at
+their LEF area, which is the area that placement and the utilization target
+count. The floorplan's timing repair removes about as many buffers as the
+taps, port buffers and placement repair add, so we allow only 1% for
+placement and the placed design lands at the 54% target:
+
+.. math::
+
+   A_{core} = \frac{1.01\,A_{cells} + A_{macros}}{0.54}
+
+The clock tree and the hold buffers come on top, a few percent more by the
+end of the flow.
+
+The nine macros cover 9,804 um². Synthesis of the complete RTL gives about
+82,100 cells (14,517 flip-flops), far more than the 50,000 of the first
+estimate, and 11,988 um² of cells after scan replacement. The core is then
+40,590 um², or 254.8 um by 159.3 um, where the first estimate had been 222 um
+by 139 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - synthesis
+   * - cells
+     - 52,000
+     - 82,100
+   * - flip-flops
+     -
+     - 14,517
+   * - cell area after scan replacement
+     - 6,800 um²
+     - 11,988 um²
+   * - macro area
+     - 9,804 um²
+     - 9,804 um²
+   * - core
+     - 222 x 139 um
+     - 254.8 x 159.3 um
+
+The die adds a 2.16 um margin (8 rows) on every side for the pins.
+
+Macro placement
+---------------
+
+The fakeram macros have all their pins on the left edge, on M4. Each macro is
+placed R0 (pins facing west) or MY (pins facing east), never rotated, so that
+its pins face the logic that drives it. ``flow/macros.tcl`` places them with
+``place_macro``, which puts the pins on the M4 tracks, and fixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - place
+     - orientation
+   * - ``u_parser/u_stations``
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - north-west corner, beside the parser
+     - MY
+   * - ``u_cipher/u_keys``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - north edge at 18% of the width, west end of the cipher
+     - MY
+   * - ``u_buffer/u_links``
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - south edge, 10 um west of bank 0
+     - MY
+   * - ``u_buffer/u_bank0`` to ``u_bank3``
+     - fakeram_256x128
+     - 16.72 x 84.00
+     - south edge of the east half, 25 um short of the east edge
+     - MY, R0, MY, R0
+   * - ``u_reorder/u_slots``
+     - fakeram7_64x256
+     - 33.25 x 46.80
+     - north edge, above bank 0 and its channel
+     - MY
+   * - ``u_reorder/u_sessions``
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - north edge, 24 um east of the slots
+     - R0
+
+The banks are 84 um tall, more than half the core height, so they cannot
+stack. They stand in two facing pairs, bank 0 and bank 1 around one 20 um
+channel and bank 2 and bank 3 around another. The backs of bank 1 and bank 2
+are exactly two halos (2 um) apart, so that no row is left between them,
+since a row of a micron there would get no rail. The buffer manager's bank
+logic sits in the two channels. The row spans 108.9 um and ends 25 um short
+of the east edge, which leaves room for the reassembler and for the output
+registers, which must sit within about 25 um of the east edge to meet the
+0.73 ns that the output port leaves inside the block. The chunk-link macro faces the back of bank 0 across a
+10 um channel. The slot and session macros hang from the north edge and face
+each other across the reorder tracker's update pipeline, which reads both in
+one arrival. The station table sits in the corner at the parser, and the key
+SRAM at the west end of the cipher, facing the key schedule.
+
+Every macro keeps a 1 um halo free of rows, for the grid and the pin access.
+In front of each pin edge a 5 um strip is held at half density during global
+placement, so that the hold buffers at the SRAM inputs (about 50 ps at every
+corner, five buffers an input) find room beside the pins later. The strips
+are removed after global placement, because the detailed placer takes a
+partial blockage for a hard one.
+
+Pins
+----
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges),
+and signals route on M2 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - west
+     - ``in_*`` (input stream)
+     - 15% to 75% of the height, level with the parser
+   * - east
+     - ``out_*`` (output stream)
+     - 10% to 90% of the height
+   * - north
+     - ``ring_in_*``, ``ring_out_*``
+     - 35% to 50% of the width, over the ring node and register bank
+   * - south
+     - ``clk_core``, ``div_sync``
+     - 30% to 33% of the width, under the cipher
+   * - south
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``
+     - 33% to 40% of the width
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 10% to 30% of the width
+
+``div_sync`` leaves only 0.49 ns inside the block, so it shares the clock
+pin's span and its first register sits at the divider beside the pin.
+
+Power grid
+----------
+
+The grid (``flow/pdn.tcl``) runs from the M1 and M2 rails up to M8, where the
+block's supply pins are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also over the macros' M4 supply stripes
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps and supply pins
+     - 1.6
+     - 21.6
+
+The vias between M6 and M7 get a cut pitch of 0.34 by 0.08 um, because
+pdngen's default arrays put the cuts 34 nm apart where the rules want 45 nm.
+The platform gives M8 and M9 no resistance, so the flow's own drop analysis
+needs ``set_layer_rc`` for M8 (8.4e-3) before it runs. Sign-off takes the
+resistances from the kit.
+
+The limit is 3% of the supply on each rail, 21 mV at the typical 0.7 V where
+sign-off measures it. The block's drop adds to the drop in the chip grid
+above its pins, so we give the block's own grid half of it, 1.5%. The macros
+draw 10.8 mW (six large macros at 1.5 mW and three small ones at 0.6 mW). For
+the logic we take 50 mW until the workload gives a figure, about 90 mA in
+all. With straps every 5.4 um, the rails carry the current of at most 2.7 um
+of row each way, and most of the drop falls in the M7 and M8 straps between
+the pins and the middle of the block. These figures are estimates until the
+routed design has its IR analysis.
+
+Clock plan
+----------
+
+``clk_core`` enters on the south edge under the cipher. The divider, its two
+clock buffers (``u_clocks/u_d2_buffer``, ``u_d4_buffer``) and the test muxes
+(``u_clocks/u_d2_mux``, ``u_d4_mux``) sit beside the pin. The generated
+clocks ``clk_d2`` and ``clk_d4`` are defined on the buffer outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - insertion target at SS
+     - skew
+   * - clk_core
+     - cipher, phase counter, reset synchronizer
+     - 350 ps
+     - 80 ps
+   * - clk_d2
+     - buffer, reorder, reassembly, output, registers
+     - 420 ps from the ``clk_core`` pin
+     - 80 ps
+   * - clk_d4
+     - input, parser
+     - 420 ps from the ``clk_core`` pin
+     - 80 ps
+   * - ring_clk
+     - ring node
+     - none
+     - 80 ps
+
+The divided clocks have to reach their sinks 70 ps after clk_core's sinks,
+although they start behind a register. The divider flops therefore hang on a
+dedicated early branch of clk_core, taken off the root ahead of the main tree,
+and the divided path is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - ``clk_core`` pin to the divider flops
+     - 100 ps
+   * - divider clock-to-output, buffer and test mux
+     - 120 ps
+   * - clk_d2 or clk_d4 tree to its sinks
+     - 200 ps
+   * - total
+     - 420 ps
+
+The divider flops are clock-generation cells. They are kept out of
+clk_core's skew and insertion figures, because counting them as sinks at
+about 100 ps would force the crossing registers early and the divided clocks
+late (the design review's case DR10). The crossing enables come from a
+second phase counter on the ordinary clk_core leaf, and the first
+``div_sync`` register sits on that leaf at its pin, so neither sees the early
+branch.
+
+At the crossings we aim for the registers of both sides at about 385 ps,
+between the two targets, so that crossing skew stays well inside 80 ps while
+each domain keeps its own 80 ps. The tree is estimated with M5 wire
+resistance, which is what the clock routes on, not the platform's default of
+51 ohm/um, and built from BUFx12 cells. The SRAM clock pins are taken off the
+macro tree and hung on the register tree of their domain, so that an SRAM is
+clocked with the flops that talk to it. Clock gates are ICG cells with
+``scan_en`` as test enable, and their branches are balanced against the
+ungated ones.
+
+In scan shift the test muxes select ``clk_core``, which then reaches every
+clk_core, clk_d2 and clk_d4 register at 100 MHz.
+
+Scan
+----
+
+Every flip-flop is replaced by the SDFH of the same drive after synthesis
+(``flow/scan_replace.tcl``), with ``scan_en`` on SE. The chains are stitched
+by location after the first global placement (``flow/scan_stitch.tcl``).
+Chains 0 to 7 take the clk_d4, clk_core and clk_d2 registers in that order,
+which is their order from west to east, cut into eight equal parts, so a
+chain changes tree at most once. A DLLx1 lockup latch on the launching
+register's clock sits where it does. Chain 8 takes the ring_clk registers.
+No chain ends on a synchronizer's first stage.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and detailed
+placement, and fails on an illegal macro, an unconnected supply pin, a
+supply grid that does not reach every cell, an unconstrained endpoint or a
+constraint that matches nothing. ``make check-floorplan`` then holds the
+placed design to the targets below, and ``make check-floorplan-bad`` shows it
+failing on the spoiled design in ``tests/cases/floorplan_bad.tcl`` (a bank
+turned R90 and chain 3 cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - utilization (cells, taps and macros over the core)
+     - 54% +-2
+   * - core aspect, width over height
+     - 1.6 +-2%
+   * - macros
+     - inside the core, R0 or MY, on the manufacturing grid, no cell in the
+       1 um halo, pin strip at most 60% full
+   * - pins
+     - on their edges as above, on M7 or below
+   * - scan chains
+     - 9, each from its ``scan_in`` to its ``scan_out``, chains 0 to 7
+       within 10% in length, every flip-flop a scan flop in one chain
+   * - routing layers
+     - M2 to M7

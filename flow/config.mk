@@ -1,0 +1,65 @@
+# Gmundena-RRA flow settings, read by OpenROAD-flow-scripts
+
+# Design
+export DESIGN_NAME = gmundena_rra
+export DESIGN_NICKNAME = gmundena_rra
+export PLATFORM = asap7
+export VERILOG_FILES = $(FLOW_RTL)
+export SDC_FILE = constraints/func.sdc
+export NUM_CORES = 8
+
+# SRAM macros, typical-only views
+SRAM_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis
+# Flat and mapped at the slow corner for 960 MHz. The stock adder map and a
+# single Vt miss the period on this kit, so adders are left to ABC and all
+# three Vts are offered. LVT comes first and gives the flops and clock
+# buffers, and SLVT stays near 10% of the instances.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1041
+
+# Every array in the RTL is a register file, some written through a clock
+# gate per word, which memory_map leaves unmapped. All SRAMs are macros, so
+# no memory is inferred.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
+# Floorplan
+# flow/floorplan.tcl sizes the core from the scan netlist. Placement changes
+# the cell area by about 1%, so the placed design lands near the target and
+# the clock tree and hold buffers come on top.
+export FLOW_UTILIZATION = 54
+export FLOW_ASPECT = 1.6
+export FLOW_PLACE_GROWTH = 1.01
+export FLOW_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/supply_pins.tcl
+
+# Pins and placement
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/strips.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

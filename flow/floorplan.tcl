@@ -1,0 +1,52 @@
+# Core size and protected clock cells, before the floorplan is made
+
+# Scan netlist
+# The scan replacement runs on the synthesized database before the floorplan
+# (mk/flow.mk), so a database rebuilt without it must stop here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    error "[$inst getName] is no scan flop: run flow/scan_replace.tcl on 1_synth.odb first"
+  }
+}
+
+# Core size
+# The core is sized from the scan netlist's cell and macro area, with the
+# little that placement adds, at the target utilization on a rectangle long
+# east-west.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization [expr {$::env(FLOW_UTILIZATION) / 100.0}]
+set aspect $::env(FLOW_ASPECT)
+set core_area [expr {($cell_area * $::env(FLOW_PLACE_GROWTH) + $macro_area) / $utilization}]
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set margin $::env(FLOW_CORE_MARGIN)
+
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# Clock cells
+# The divider buffers carry the generated clocks and the test muxes select
+# them, so no repair may remove or resize them.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {u_d[24]_(buffer|mux)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
