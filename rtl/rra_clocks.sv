@@ -2,7 +2,7 @@
 // from the first clk_core edge and is never reset, so clk_d2 and clk_d4 keep
 // toggling while the synchronous domains are in reset. A div_sync pulse seen
 // while rst_n is asserted moves the divider and the phase counter to phase 0,
-// and reset_release then lets the domains leave reset.
+// and div_seen then lets the domains leave reset.
 
 module rra_clocks (
   input logic clk_core,
@@ -26,45 +26,40 @@ module rra_clocks (
   assign realign = div_sync_q & reset_asserted;
 
   // Divider on the early clk_core branch
-  // Phase 0 is the state in which both divided clocks are high.
-  logic d2_state;
-  logic d4_state;
-  logic d2_divided;
-  logic d4_divided;
+  // Each divided clock is clk_core passed by a clock gate in one cycle of
+  // two or four, so it rises together with clk_core from the same root.
+  // A clock taken from a divider flop would rise a clock-to-output later,
+  // and in zero-delay simulation its registers would then sample data that
+  // clk_core registers launched on that same edge. test_mode opens both
+  // gates, which bypasses the divider in scan shift.
+  logic [1:0] divider_count;
+  logic d2_enable;
+  logic d4_enable;
 
   always_ff @(posedge clk_core) begin
     if (realign) begin
-      d2_state <= 1'b1;
-      d4_state <= 1'b1;
+      divider_count <= 2'd0;
     end else begin
-      d2_state <= ~d2_state;
-      d4_state <= d4_state ^ ~d2_state;
+      divider_count <= divider_count + 2'd1;
     end
   end
 
-  // Generated clocks are defined on these buffer outputs
-  BUFx4_ASAP7_75t_R u_d2_buffer (
-    .A(d2_state),
-    .Y(d2_divided)
+  assign d2_enable = realign | divider_count[0];
+  assign d4_enable = realign | (divider_count == 2'd3);
+
+  // Generated clocks are defined on these gate outputs
+  rra_clock_gate u_d2_gate (
+    .clk(clk_core),
+    .enable(d2_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_d2)
   );
 
-  BUFx4_ASAP7_75t_R u_d4_buffer (
-    .A(d4_state),
-    .Y(d4_divided)
-  );
-
-  rra_clock_mux u_d2_mux (
-    .clk_func(d2_divided),
-    .clk_test(clk_core),
-    .select_test(test_mode),
-    .clk_out(clk_d2)
-  );
-
-  rra_clock_mux u_d4_mux (
-    .clk_func(d4_divided),
-    .clk_test(clk_core),
-    .select_test(test_mode),
-    .clk_out(clk_d4)
+  rra_clock_gate u_d4_gate (
+    .clk(clk_core),
+    .enable(d4_enable),
+    .test_enable(test_mode),
+    .gated_clk(clk_d4)
   );
 
   // Phase counter on the ordinary clk_core leaf
