@@ -360,4 +360,28 @@ module gmundena_rra
     .free_chunks(free_chunks)
   );
 
+  // Release latency
+  // The bound from the cipher's verify strobe to the first output word is
+  // 11 clk_d2 cycles with the output idle and out_tready high: up to 1.5 for
+  // the crossing, 1 for the stored record, 4 in the reorder tracker and 4
+  // from the release record to the status beat. The last and first parts
+  // are held here, the reorder tracker holds its own.
+  logic end_taken;
+  logic release_taken;
+  logic output_idle;
+
+  assign end_taken = cipher_valid & cipher_ready & (cipher_block.kind == BLOCK_END);
+  assign release_taken = release_valid & release_ready;
+  assign output_idle = ~frame_valid & ~out_tvalid & out_tready;
+
+  end_to_stored : assert property (@(posedge clk_d2) disable iff (reset_d2)
+    $past(end_taken && !stored_valid, 2) |-> (stored_valid || $past(stored_valid)));
+
+  logic status_shown;
+
+  assign status_shown = (out_tvalid & out_tuser) | ~out_tready;
+
+  release_to_status : assert property (@(posedge clk_d2) disable iff (reset_d2)
+    $past(release_taken && output_idle, 4) |-> (status_shown || $past(status_shown) || $past(status_shown, 2) || $past(status_shown, 3)));
+
 endmodule
