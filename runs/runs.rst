@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS in mode func
+with scan flops, clock gates, 5% derates and the setup uncertainty in, on
+typical-only fakeram views derated by 10%, so it is an estimate. Clocks are
+ideal until the tree is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - clk_core WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells / utilization
+   * - r01 trial synthesis
+     - 0cd0729
+     - global placement, reorder tracker a stand-in
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 76,600 cells
+   * - r02 first full placement
+     - 576cf33
+     - detailed placement
+     - +1.0 ps
+     - 0
+     - +14.6 ps
+     - not run
+     - not run
+     - 82,115 cells, 53.8%
+   * - r03 first full RTL bench
+     - 0cd0729
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every run failed
+
+Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
+:doc:`r03_divided_clock_race`.
