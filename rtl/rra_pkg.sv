@@ -3,7 +3,7 @@
 package rra_pkg;
 
   // Sizing
-  localparam int SESSIONS = 64;
+  localparam int SESSIONS = 32;
   localparam int SESSION_BITS = $clog2(SESSIONS);
   localparam int STATIONS = 128;
   localparam int STATION_BITS = 7;

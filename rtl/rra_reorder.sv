@@ -218,9 +218,13 @@ module rra_reorder
   logic match_session;
   logic match_wait;
   logic match_immediate;
+  logic match_delivered;
 
-  assign match_error = match_discard || !(match_record.frame.status == STATUS_DECRYPTED || match_record.frame.status == STATUS_CLEAR);
-  assign match_reorderable = !match_error && match_record.frame.qos && !match_record.frame.group &&
+  // NO_STATION and NO_KEY frames keep their body and go out at once
+  assign match_delivered = match_record.frame.status == STATUS_DECRYPTED || match_record.frame.status == STATUS_CLEAR;
+  assign match_error = match_discard || !(match_delivered || match_record.frame.status == STATUS_NO_STATION ||
+                                          match_record.frame.status == STATUS_NO_KEY);
+  assign match_reorderable = !match_error && match_delivered && match_record.frame.qos && !match_record.frame.group &&
                              match_record.frame.station_valid && config_reorder_enable;
   assign match_session = match_reorderable && ((session_hit && !session_retiring) || (!session_hit && session_free_available));
   assign match_wait = match_reorderable && session_hit && session_retiring;

@@ -15,11 +15,11 @@ through the fragment joiner and come back as one record per MSDU. A record
 is subject to reordering when its status is DECRYPTED or CLEAR, QoS is set,
 the frame is not group addressed, the station is valid and the reorder
 enable bit of CONTROL is set. Every other record is released at once, with
-``reordered`` clear, and records with an error status are released as
-discards.
+``reordered`` clear. NO_STATION and NO_KEY records keep their body, and
+records with an error status (FCS_ERROR and above) are released as discards.
 
 A reorderable record matches its session on (station, direction, TID) in a
-64-way compare against the session flops. Without a match a free session is
+32-way compare against the session flops. Without a match a free session is
 allocated, and with no free session the frame is released at once with
 ``unordered`` set. The record then takes a held-frame record (see below),
 and the session's word 0 and slot entry are read. In the next cycle the
@@ -95,7 +95,7 @@ its held frames leave in SN order with ``flushed`` set and the session is
 freed, whether or not it held frames. Idle time is counted in quarter
 periods (3-bit age per session, ticks every TIMEOUT x 64 cycles) and the
 flush request is raised at the fifth tick, so a session is flushed between
-T and 1.25 T after its last arrival, plus up to 64 cycles for the sweep to
+T and 1.25 T after its last arrival, plus up to 32 cycles for the sweep to
 reach it. TIMEOUT = 0 disables the flush, so sessions are never freed.
 
 The sweep visits one session a cycle. A flush enters the update pipeline as
@@ -116,7 +116,7 @@ operation that finds the window already emptied by an earlier update changes
 nothing.
 
 The plan asks for the session with the oldest held frame. Finding it needs an
-age compare across 64 sessions, so sweep order is used instead. The message
+age compare across 32 sessions, so sweep order is used instead. The message
 model checks every choice of session, so the order does not affect
 correctness, only which session loses its holes first.
 
@@ -130,13 +130,13 @@ Storage
      - size
      - contents
    * - session flops
-     - 64 x 20 bits
+     - 32 x 20 bits
      - valid, retiring, held (window not empty), drain pending, drain forced, station,
        direction, TID, 3-bit idle age
    * - ``u_sessions`` word 0, address s
      - 64 bits
      - [11:0] head SN, [43:12] held bitmap relative to the head (bit k is SN head + k), rest 0
-   * - ``u_sessions`` word 1, address 64 + s
+   * - ``u_sessions`` word 1, address 32 + s
      - 64 bits
      - [47:0] last released PN, [48] last PN valid, rest 0
    * - ``u_slots``, address s
@@ -429,13 +429,14 @@ an ideal clock and nearly no wire) gives:
    * - worst setup slack at 2083 ps
      - -0.15 ns (total -3.8 ns), forward select through the window advance into the write-back head
 
-The held-frame records (32 x 81 flops and their 32-way read multiplexer),
-the session table (64 x 20 flops, the 64-way match and the key multiplexer),
-the two walk queue entries, the write-back register with its forwarding
-multiplexer and the fragment joiner account for most of the cells. The
-plan's figure has no room for the held-frame records, which the slot macro
-cannot hold. Fewer records (16) or sessions (32) would save about 2,500 and
-2,000 cells.
+These figures were taken with 64 sessions. The held-frame records (32 x 81
+flops and their 32-way read multiplexer), the session table (then 64 x 20
+flops, the 64-way match and the key multiplexer), the two walk queue
+entries, the write-back register with its forwarding multiplexer and the
+fragment joiner account for most of the cells. The plan's figure has no
+room for the held-frame records, which the slot macro cannot hold.
+``SESSIONS`` is now 32, which we estimate saves about 2,000 cells. Fewer
+records (16) would save about 2,500 more.
 
 Only the window advance loop misses. Before the drain update was split off
 it missed by 0.69 ns. About 0.6 ns of the remaining path is the forward
