@@ -321,9 +321,11 @@ class Rra:
             frame.status = CLEAR
             frame.body = mpdu[header_len:]
         elif not decrypt:
-            # Passed on still encrypted, MIC included
+            # Passed on still encrypted, without the MIC where the suite is known
             frame.status = NO_STATION if hit is None else NO_KEY
             frame.body = mpdu[header_len + 8:]
+            if hit is not None and suites.valid_suite(suite):
+                frame.body = mpdu[header_len + 8:max(header_len + 8, length - mic_len)]
         else:
             aad = suites.mask_aad(mpdu[:header_len], qos, has_a4)
             priority = frame.tid if qos else 0
@@ -371,7 +373,8 @@ class Rra:
             if chain is not None:
                 del self.fragments[key]
                 self.held_chunks -= sum(part.chunks for part in chain)
-            reordered = int(bool(subject))
+                self._emit(Release(replace(chain[0], status=FRAGMENT_ERROR, reassembled=1), discard=True))
+            reordered = 0
             self._emit(Release(replace(frame, status=FRAGMENT_ERROR), discard=True,
                                reordered=reordered))
             return None

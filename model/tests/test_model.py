@@ -205,7 +205,8 @@ def test_errors_and_key_states():
     send(model, unknown)
     assert [status for _, status in released(model)] == [
         "FCS_ERROR", "LENGTH_ERROR", "LENGTH_ERROR", "FORMAT_ERROR", "NO_KEY", "NO_STATION"]
-    assert [packet["length"] for packet in packets(model)] == [0, 0, 0, 0, 24 + 8, 24 + 8]
+    # A known suite with an invalid key drops the MIC; an unknown station keeps it
+    assert [packet["length"] for packet in packets(model)] == [0, 0, 0, 0, 24, 24 + 8]
     assert packets(model)[5]["data"] == unknown.encode()[26 + 8:]
     assert model.counters[rra_model.COUNTER_STORED] == 6
 
@@ -238,7 +239,9 @@ def test_fragments():
     result = packets(model)
     assert [(packet["sn"], rra_model.STATUS_NAMES[packet["status"]], packet["reassembled"])
             for packet in result] == [(1, "DECRYPTED", 0), (2, "DECRYPTED", 1),
-                                      (3, "FRAGMENT_ERROR", 0), (4, "FRAGMENT_ERROR", 0)]
+                                      (3, "FRAGMENT_ERROR", 1), (3, "FRAGMENT_ERROR", 0),
+                                      (4, "FRAGMENT_ERROR", 1), (4, "FRAGMENT_ERROR", 0)]
+    assert not any(packet["reordered"] for packet in result[2:])
     assert result[1]["data"] == b"a" * 30 + b"b" * 30 + b"c" * 5
     assert model.held_chunks == 0
 
