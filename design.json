@@ -14,7 +14,6 @@
     "rtl/rra_cipher.sv",
     "rtl/rra_cipher_ctrl.sv",
     "rtl/rra_clock_gate.sv",
-    "rtl/rra_clock_mux.sv",
     "rtl/rra_clocks.sv",
     "rtl/rra_ghash.sv",
     "rtl/rra_input.sv",
