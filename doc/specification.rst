@@ -85,13 +85,16 @@ The cipher contains ``rra_key_schedule``, ``rra_aes_ctr``, ``rra_aes_cbc``,
 ``rra_ghash`` and ``rra_cipher_ctrl``. SRAMs, clock gates, clock muxes and
 synchronizers are used only through their wrappers (``rra_sram_256x128``,
 ``rra_sram_256x32``, ``rra_sram_64x256``, ``rra_sram_128x64``,
-``rra_clock_gate``, ``rra_clock_mux``, ``rra_sync``). The floorplan, power grid
+``rra_clock_gate``, ``rra_sync``). The floorplan, power grid
 and clock tree are described in :doc:`units/physical`.
 
 The sizing parameter is ``SESSIONS`` in ``rra_pkg``. It sets the session flops
-and the depth of the two session macros, and it may lie between 32 and 128.
-The RTL carries 64. It is set after the first complete synthesis to come
-nearest 50,000 instances. Throughput does not depend on it.
+and the part of the two session macros in use, and it may lie between 32 and
+128. The first complete synthesis gave 82,115 cells at 64 sessions, far above
+the estimate of 50,000 instances, so ``SESSIONS`` is 32, the value that comes
+nearest (runs/r01_trial_synthesis.rst). The session macros keep their sizes
+(128x64 and 64x256), since the kit has no smaller views, and half of each is
+unused. Throughput does not depend on it.
 
 
 Data flow
@@ -295,7 +298,7 @@ The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
    * - Session word 0 (address *s*)
      - [11:0] head sequence number, [43:12] held bitmap relative to the head
        (bit *k* is SN head + *k*), [63:44] zero.
-   * - Session word 1 (address 64 + *s*)
+   * - Session word 1 (address ``SESSIONS`` + *s*)
      - [47:0] last released PN, [48] last PN valid, [63:49] zero.
    * - Key
      - 256-bit key, key byte 0 in bits [7:0]. A 128-bit suite uses bits
@@ -322,7 +325,7 @@ Sessions and the update pipeline
 --------------------------------
 
 The reorder tracker keeps ``SESSIONS`` sessions in flops (valid, retiring,
-held, station index, direction, TID, 3-bit idle age), and a 64-way match on
+held, station index, direction, TID, 3-bit idle age), and a ``SESSIONS``-way match on
 (station, direction, TID) finds the session or allocates a free one. An
 arrival takes a held-frame record, reads session word 0 and the slot word in
 cycle *t*, updates them in *t* + 1 and writes both back in *t* + 2. The
