@@ -9,6 +9,7 @@ one link of our Wi-Fi 7 protocol analyzer, built in ASAP7 at 960 MHz.
 
    specification
    interface
+   verification
    units/input
    units/parser
    units/cipher
