@@ -457,10 +457,15 @@ module rra_reorder
     .drain(window_drain)
   );
 
+  // The slot write is decoded with constant slices. Yosys turns a variable
+  // part-select write into a part-select with a negative base, and Verilator
+  // reads that as zero, so a simulated netlist would lose the record index.
   always_comb begin
     new_slots = update_slots;
-    if (arrival_held) begin
-      new_slots[update_sn[4:0] * RECORD_BITS +: RECORD_BITS] = update_record;
+    for (int p = 0; p < 32; p++) begin
+      if (arrival_held && update_sn[4:0] == 5'(p)) begin
+        new_slots[p * RECORD_BITS +: RECORD_BITS] = update_record;
+      end
     end
   end
 
