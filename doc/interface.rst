@@ -308,7 +308,8 @@ Each frame gets one status code, in the order of this table.
      - status word alone
    * - 9
      - DUPLICATE
-     - a frame with that sequence number is already held
+     - a frame with that sequence number is already held, or a fragment
+       repeats the last fragment of its partial MSDU
      - status word alone
    * - 10
      - OLD
@@ -379,15 +380,24 @@ whether or not the MSDU is reordered later. A fragment with fragment number 0
 and More Fragments set opens a partial MSDU. A later fragment continues it
 when its sequence number matches, its fragment number is the next one, its
 status equals the first fragment's and, for DECRYPTED fragments, its PN is
-the previous fragment's PN plus 1. Any other fragment breaks the partial
-MSDU, which is discarded as one FRAGMENT_ERROR record, and the breaking
-fragment is discarded as another. A new fragment 0 for a (station, direction,
-TID) that already has a partial MSDU discards the old one first, and with all
-4 taken it discards the oldest. While the frame buffer needs room, partial
-MSDUs are discarded too, since their chunks can't be force-released. The last
-fragment makes the MSDU complete, and it then counts as one arrival at its
-sequence number, with the body lengths added, the PN of its last fragment and
-``reassembled`` set. ``reassembled`` is also set on a discarded partial MSDU.
+the previous fragment's PN plus 1. A fragment that repeats the last fragment
+taken into the partial MSDU is a retransmitted copy: same sequence number,
+same fragment number, same status and, for DECRYPTED fragments, same PN. The
+copy is discarded as DUPLICATE with a status word alone, ``reordered`` and
+``reassembled`` clear, and the partial MSDU goes on as if the copy had not
+come. Any other fragment breaks the partial MSDU, which is discarded as one
+FRAGMENT_ERROR record, and the breaking fragment is discarded as another.
+
+A new fragment 0 for a (station, direction, TID) that already has a partial
+MSDU discards the old one first, unless it is a copy of the last fragment
+taken, as above. With all 4 taken, a fragment 0 for another (station, direction,
+TID) discards the partial MSDU whose fragment 0 was taken first. While the
+frame buffer needs room, partial MSDUs are discarded one at a time in the
+same order, oldest first, since their chunks can't be force-released. Every
+discarded partial MSDU gives one FRAGMENT_ERROR record with ``reassembled``
+set. The last fragment makes the MSDU complete, and it then counts as one
+arrival at its sequence number, with the body lengths added, the PN of its
+last fragment and ``reassembled`` set.
 
 A session is flushed when no frame has arrived on it for between T and
 1.25 T plus 64 clk_d2 cycles, where T is TIMEOUT x 256 clk_d2 cycles. Its held
@@ -395,19 +405,31 @@ frames are released in order with ``flushed`` set, and the session is freed,
 whether it held frames or not. TIMEOUT = 0 disables the flush, and sessions
 are then never freed.
 
-The block holds at most 32 frames at a time across all sessions. When a new
-frame's chunks do not fit in the frame buffer, or a frame to be held finds all
-32 places taken, the tracker force-releases one session at a time in its
-sweep order: the session's head moves to its first held frame, and the run
-from there up to the next gap is released with ``forced`` set. This repeats
-until the frame fits. When no session is free for a new (station, direction,
-TID), the frame is released at once with ``unordered`` set.
+The block holds at most 32 frames at a time across all sessions, and only a
+frame that waits in a window takes one of these places. A frame that arrives
+at its window head is released at once with the run behind it, and a
+discarded frame leaves at once, so neither ever waits for a place. For
+example, when one session holds SN 1 to 31 behind a lost SN 0 and another
+session holds one frame, the retransmitted SN 0 releases SN 0 to 31 in order
+without ``forced``.
+
+When a new frame's chunks do not fit in the frame buffer, or a frame to be
+held finds all 32 places taken, the tracker force-releases one session at a
+time in its sweep order: the session's head moves to its first held frame,
+and the run from there up to the next gap is released with ``forced`` set.
+This repeats until the frame fits. A frame to be held leaves its window
+unchanged while it waits for a place, and it is then handled against the
+window as the forced releases have left it. When no session is free for a new
+(station, direction, TID), the frame is released at once with ``unordered``
+set.
 
 The first word of the oldest held frame leaves the output at most 11 clk_d2
 cycles after the verify strobe of the MPDU that fills the hole in front of it,
-with the output idle and ``out_tready`` high. The verify strobe is the clk_d2
-edge at which the cipher passes the frame's final result to the buffer. A
-session update advances the window in one clk_d2 cycle.
+with the output idle and ``out_tready`` high. The bound holds for a
+hole-filling MPDU that is not a fragment and whose session update meets no
+timeout flush or forced release. The verify strobe is the clk_d2 edge at
+which the cipher passes the frame's final result to the buffer. A session
+update advances the window in one clk_d2 cycle.
 
 
 Output stream
@@ -723,7 +745,10 @@ logic leaves reset at edge 5 or 6 and the clk_d4 logic at edge 11 to 14,
 depending on the phase. ``in_tready`` is low in every clk_d4 cycle in which
 the clk_d4 logic is in reset and may be high from the first cycle after it,
 and a beat offered in that cycle is taken as a descriptor. ``out_tvalid`` is
-low from the first clk_d2 edge at which the clk_d2 logic is in reset.
+low from the first clk_d2 edge at which the clk_d2 logic is in reset, and
+``out_tkeep``, ``out_tlast`` and ``out_tuser`` are 0 from the second such
+edge until the first beat after the reset. ``out_tdata`` has no defined
+value while ``out_tvalid`` is low.
 
 The deframer is not reset with the block and may go on with a packet that
 the reset cut. Its next beat is then read as a descriptor, which gives one

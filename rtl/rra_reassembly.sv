@@ -75,12 +75,23 @@ module rra_reassembly
     end
   end
 
+  // The control bits are reset, since the output port copies them to its
+  // pins while out_tvalid is low
   always_ff @(posedge clk) begin
-    if (emit) begin
-      frame_data <= emit_data;
+    if (reset) begin
+      frame_keep <= '0;
+      frame_last <= 1'b0;
+      frame_status <= 1'b0;
+    end else if (emit) begin
       frame_keep <= emit_keep;
       frame_last <= emit_last;
       frame_status <= emit_status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      frame_data <= emit_data;
     end
   end
 

@@ -135,7 +135,7 @@ module rra_reorder
   logic [SESSION_BITS-1:0] update_session;
   logic [11:0] update_sn;
   logic [11:0] update_sn_back;
-  logic [RECORD_BITS-1:0] update_record;
+  logic arrival_update;
   logic writeback_valid;
   logic [SESSION_BITS-1:0] writeback_session;
   logic [63:0] writeback_word;
@@ -182,6 +182,7 @@ module rra_reorder
   // Held-frame records
   logic record_free_available;
   logic [RECORD_BITS-1:0] record_free_index;
+  logic record_write_enable;
   logic record_allocate;
   logic [80:0] record_write;
   logic [RECORD_BITS-1:0] record_read_index;
@@ -203,6 +204,7 @@ module rra_reorder
     .scan_en(scan_en),
     .free_available(record_free_available),
     .free_index(record_free_index),
+    .write(record_write_enable),
     .allocate(record_allocate),
     .write_data(record_write),
     .read_index(record_read_index),
@@ -230,14 +232,29 @@ module rra_reorder
   assign match_wait = match_reorderable && session_hit && session_retiring;
   assign match_immediate = !match_reorderable || (!session_hit && !session_free_available);
 
-  // A frame waiting for a held-frame record forces release like a full
-  // buffer. The request is registered: it is slow, and unregistered it puts
-  // the session match in front of the joiner and the match stage load.
+  // An arrival stays in the match stage through its update, which refuses
+  // it when it is to be held and no held-frame record is free. It then
+  // waits for a record, and forces release like a full buffer.
+  logic arrival_refused;
+  logic match_blocked;
+
+  assign arrival_update = update_valid && update_kind == KIND_ARRIVE;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match_blocked <= 1'b0;
+    end else if (match_done) begin
+      match_blocked <= 1'b0;
+    end else if (arrival_update && arrival_refused) begin
+      match_blocked <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       force_needed <= 1'b0;
     end else begin
-      force_needed <= space_needed || (match_valid && match_session && !record_free_available);
+      force_needed <= space_needed || (match_blocked && !record_free_available);
     end
   end
 
@@ -300,7 +317,8 @@ module rra_reorder
   // head only for the few cycles until its drain
   assign issue_drain = port_issue && drain_valid;
   assign issue_flush = port_issue && !drain_valid && flush_valid;
-  assign issue_arrival = port_issue && !drain_valid && !flush_valid && match_valid && match_session && record_free_available;
+  assign issue_arrival = port_issue && !drain_valid && !flush_valid && match_valid && match_session && !arrival_update &&
+                         (!match_blocked || record_free_available);
   assign flush_accept = issue_flush;
 
   always_comb begin
@@ -317,7 +335,8 @@ module rra_reorder
   assign session_allocate = issue_arrival && !session_hit;
   assign session_touch = issue_arrival;
   assign session_touch_index = issue_session;
-  assign record_allocate = issue_arrival;
+  assign record_write_enable = arrival_update && record_free_available;
+  assign record_allocate = arrival_update && arrival_held;
 
   // Immediate releases use the output when the release engine does not
   logic output_free;
@@ -325,8 +344,8 @@ module rra_reorder
 
   assign output_free = !release_valid || release_ready;
   assign walk_taken = walk_valid && output_free;
-  assign immediate = match_valid && !match_wait && match_immediate && output_free && !walk_valid;
-  assign match_done = issue_arrival || immediate;
+  assign immediate = match_valid && !arrival_update && !match_wait && match_immediate && output_free && !walk_valid;
+  assign match_done = (arrival_update && !arrival_refused) || immediate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -413,7 +432,6 @@ module rra_reorder
       update_session <= issue_session;
       update_sn <= match_record.frame.sn;
       update_sn_back <= match_record.frame.sn - 12'd31;
-      update_record <= record_free_index;
     end
   end
 
@@ -446,6 +464,7 @@ module rra_reorder
     .held(update_word[43:12]),
     .sn(update_sn),
     .sn_back(update_sn_back),
+    .no_record(!record_free_available),
     .new_head(new_head),
     .new_held(new_held),
     .start(walk_start),
@@ -454,6 +473,7 @@ module rra_reorder
     .arrival_held(arrival_held),
     .arrival_old(arrival_old),
     .arrival_duplicate(arrival_duplicate),
+    .arrival_refused(arrival_refused),
     .drain(window_drain)
   );
 
@@ -464,7 +484,7 @@ module rra_reorder
     new_slots = update_slots;
     for (int p = 0; p < 32; p++) begin
       if (arrival_held && update_sn[4:0] == 5'(p)) begin
-        new_slots[p * RECORD_BITS +: RECORD_BITS] = update_record;
+        new_slots[p * RECORD_BITS +: RECORD_BITS] = record_free_index;
       end
     end
   end
@@ -520,7 +540,7 @@ module rra_reorder
     .job_start((arrival_old || arrival_duplicate) ? update_sn : walk_start),
     .job_mask(release_mask),
     .job_slots(update_slots),
-    .job_arrival(update_record),
+    .job_arrival(record_write),
     .job_arrival_position(update_sn[5:0] - walk_start[5:0]),
     .job_arrival_released(arrival_released),
     .job_discard(arrival_old || arrival_duplicate),

@@ -4,7 +4,9 @@
 // fragment's record, the running tail, length and PN, and the next FN. A
 // fragment that continues an entry is chained through the link port; the
 // last one sends the joined record on. A break in FN, SN or PN discards the
-// partial MSDU and the fragment as FRAGMENT_ERROR.
+// partial MSDU and the fragment as FRAGMENT_ERROR, and a copy of the last
+// fragment taken is discarded as DUPLICATE. Eviction takes the entry opened
+// first.
 
 module rra_reorder_fragments
   import rra_pkg::*;
@@ -36,7 +38,34 @@ module rra_reorder_fragments
   logic [ENTRIES-1:0] valid;
   stored_t entry [ENTRIES];
   logic [3:0] next_fn [ENTRIES];
-  logic [INDEX_BITS-1:0] victim;
+
+  // Opening order: older[a][b] is set when entry a was opened before entry b
+  logic [ENTRIES-1:0] older [ENTRIES];
+  logic [ENTRIES-1:0] opened_first;
+  logic oldest_valid;
+  logic [INDEX_BITS-1:0] oldest;
+
+  always_comb begin
+    opened_first = valid;
+    for (int a = 0; a < ENTRIES; a++) begin
+      for (int b = 0; b < ENTRIES; b++) begin
+        if (b != a && valid[b] && !older[a][b]) begin
+          opened_first[a] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_valid = 1'b0;
+    oldest = '0;
+    for (int a = 0; a < ENTRIES; a++) begin
+      if (opened_first[a]) begin
+        oldest_valid = 1'b1;
+        oldest = INDEX_BITS'(a);
+      end
+    end
+  end
 
   // Entry of the fragment's key
   logic hit;
@@ -71,6 +100,7 @@ module rra_reorder_fragments
   stored_t current;
   logic first;
   logic continues;
+  logic copy;
   logic drop_old;
   logic do_link;
   logic emit_joined;
@@ -84,6 +114,11 @@ module rra_reorder_fragments
                      current.frame.status == in.frame.status &&
                      (in.frame.status != STATUS_DECRYPTED || in.frame.pn == current.frame.pn + 48'd1);
 
+  // A retransmitted copy of the last fragment taken leaves the entry as it is
+  assign copy = hit && current.frame.sn == in.frame.sn && next_fn[hit_index] == in.frame.fn + 4'd1 &&
+                current.frame.status == in.frame.status &&
+                (in.frame.status != STATUS_DECRYPTED || in.frame.pn == current.frame.pn);
+
   always_comb begin
     drop_old = 1'b0;
     old_index = hit_index;
@@ -91,13 +126,15 @@ module rra_reorder_fragments
     do_link = 1'b0;
     emit_joined = 1'b0;
     emit_discard = 1'b0;
-    if (first) begin
+    if (copy) begin
+      emit_discard = 1'b1;
+    end else if (first) begin
       if (hit) begin
         drop_old = 1'b1;
       end else if (!free_available) begin
         drop_old = 1'b1;
-        old_index = victim;
-        target = victim;
+        old_index = oldest;
+        target = oldest;
       end else begin
         target = free_index;
       end
@@ -113,7 +150,7 @@ module rra_reorder_fragments
   // Force a partial MSDU out while space is needed and no fragment waits
   logic evict;
 
-  assign evict = !in_valid && force_needed && valid[victim];
+  assign evict = !in_valid && force_needed && oldest_valid;
 
   // Progress through the actions
   logic old_done;
@@ -140,7 +177,7 @@ module rra_reorder_fragments
     out_discard = 1'b0;
     if (step_old || evict) begin
       out_valid = 1'b1;
-      out = entry[evict ? victim : old_index];
+      out = entry[evict ? oldest : old_index];
       out.frame.status = STATUS_FRAGMENT_ERROR;
       out_reassembled = 1'b1;
       out_discard = 1'b1;
@@ -155,7 +192,7 @@ module rra_reorder_fragments
       out_reassembled = 1'b1;
     end else if (step_emit) begin
       out_valid = 1'b1;
-      out.frame.status = STATUS_FRAGMENT_ERROR;
+      out.frame.status = copy ? STATUS_DUPLICATE : STATUS_FRAGMENT_ERROR;
       out_discard = 1'b1;
     end
   end
@@ -163,13 +200,11 @@ module rra_reorder_fragments
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
-      victim <= '0;
       old_done <= 1'b0;
       link_done <= 1'b0;
     end else begin
       if (evict && out_ready) begin
-        valid[victim] <= 1'b0;
-        victim <= victim + INDEX_BITS'(1);
+        valid[oldest] <= 1'b0;
       end
       if (step_old && out_ready) begin
         old_done <= 1'b1;
@@ -181,22 +216,34 @@ module rra_reorder_fragments
       if (finish) begin
         old_done <= 1'b0;
         link_done <= 1'b0;
-        if (first) begin
+        if (first && !copy) begin
           valid[target] <= 1'b1;
-          if (target == victim) begin
-            victim <= victim + INDEX_BITS'(1);
-          end
         end else if (continues && in.frame.more_frag) begin
           valid[target] <= 1'b1;
-        end else begin
+        end else if (!copy) begin
           valid[hit_index] <= 1'b0;
         end
       end
     end
   end
 
+  // The entry opened now is younger than every other
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (finish && first && !copy) begin
+      for (int a = 0; a < ENTRIES; a++) begin
+        for (int b = 0; b < ENTRIES; b++) begin
+          if (a == int'(target)) begin
+            older[a][b] <= 1'b0;
+          end else if (b == int'(target)) begin
+            older[a][b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish && !copy) begin
       if (first) begin
         entry[target] <= in;
         next_fn[target] <= 4'd1;

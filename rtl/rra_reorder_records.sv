@@ -11,6 +11,7 @@ module rra_reorder_records #(
   // Allocation and write
   output logic free_available,
   output logic [$clog2(RECORDS)-1:0] free_index,
+  input logic write,
   input logic allocate,
   input logic [WIDTH-1:0] write_data,
 
@@ -52,12 +53,13 @@ module rra_reorder_records #(
     end
   end
 
-  // Entries, one clock gate each
+  // Entries, one clock gate each. The free entry is loaded on write, before
+  // allocate (which comes late) decides whether it is taken.
   for (genvar r = 0; r < RECORDS; r++) begin : g_entry
     logic load;
     logic entry_clk;
 
-    assign load = allocate && free_index == INDEX_BITS'(r);
+    assign load = write && free_index == INDEX_BITS'(r);
 
     rra_clock_gate u_gate (
       .clk(clk),

@@ -4,7 +4,8 @@
 // frame a cycle through a pick stage and a check stage, compares each PN with
 // the running last PN, and writes word 1 back when the walk ends. A timeout
 // walk frees its session at the end instead. One walk can wait behind the
-// active one.
+// active one. An arrival released at once or discarded carries its own
+// fields in the walk, so only held frames use held-frame records.
 
 module rra_reorder_release
   import rra_pkg::*;
@@ -27,7 +28,7 @@ module rra_reorder_release
   input logic [11:0] job_start,
   input logic [63:0] job_mask,
   input logic [32*RECORD_BITS-1:0] job_slots,
-  input logic [RECORD_BITS-1:0] job_arrival,
+  input logic [80:0] job_arrival,
   input logic [5:0] job_arrival_position,
   input logic job_arrival_released,
   input logic job_discard,
@@ -76,7 +77,7 @@ module rra_reorder_release
     logic forced;
     logic fresh;
     logic [11:0] start;
-    logic [RECORD_BITS-1:0] arrival;
+    logic [80:0] arrival;
     logic [5:0] arrival_position;
     logic arrival_released;
     logic discard;
@@ -121,6 +122,7 @@ module rra_reorder_release
 
   // Pick stage, check stage
   logic check_valid;
+  logic check_arrival;
   logic [RECORD_BITS-1:0] check_record;
   logic [11:0] check_sn;
   logic check_discard;
@@ -143,7 +145,7 @@ module rra_reorder_release
   end
 
   assign slot = active.start[4:0] + position[4:0];
-  assign picked = (active.arrival_released && position == active.arrival_position) ? active.arrival : active_slots[slot * RECORD_BITS +: RECORD_BITS];
+  assign picked = active_slots[slot * RECORD_BITS +: RECORD_BITS];
 
   // Picking starts while word 1 arrives; only the check stage needs it.
   // A discard walk picks its one frame while its discard flag is set.
@@ -262,12 +264,14 @@ module rra_reorder_release
   end
 
   // Running PN
+  logic [80:0] check_data;
   logic [47:0] check_pn;
   logic [3:0] check_status;
   logic check_replay;
 
-  assign check_pn = record_data[79:32];
-  assign check_status = record_data[80] ? STATUS_CLEAR : STATUS_DECRYPTED;
+  assign check_data = check_arrival ? active.arrival : record_data;
+  assign check_pn = check_data[79:32];
+  assign check_status = check_data[80] ? STATUS_CLEAR : STATUS_DECRYPTED;
   assign check_replay = !check_discard && check_status == STATUS_DECRYPTED && last_pn_valid && check_pn <= last_pn;
 
   always_ff @(posedge clk) begin
@@ -306,7 +310,8 @@ module rra_reorder_release
 
   always_ff @(posedge clk) begin
     if (check_advance && pick) begin
-      check_record <= discard_left ? active.arrival : picked;
+      check_arrival <= discard_left || (active.arrival_released && position == active.arrival_position);
+      check_record <= picked;
       check_sn <= active.start + 12'(position);
       check_discard <= discard_left;
       check_discard_status <= active.discard_status;
@@ -321,15 +326,15 @@ module rra_reorder_release
   logic record_reassembled;
 
   assign record_index = check_record;
-  assign record_head = record_data[7:0];
-  assign record_tail = record_data[15:8];
-  assign record_body_len = record_data[29:16];
-  assign record_amsdu = record_data[30];
-  assign record_reassembled = record_data[31];
+  assign record_head = check_data[7:0];
+  assign record_tail = check_data[15:8];
+  assign record_body_len = check_data[29:16];
+  assign record_amsdu = check_data[30];
+  assign record_reassembled = check_data[31];
 
   assign key_index = active.session;
   assign release_valid = check_valid;
-  assign record_release = check_valid && release_taken;
+  assign record_release = check_valid && release_taken && !check_arrival;
 
   always_comb begin
     released = '0;

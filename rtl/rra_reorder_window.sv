@@ -4,7 +4,8 @@
 // at the head releases the run behind it in the same update. A move past the
 // window and a forced skip only move the head, and ask for a drain update,
 // which releases the run at the new head; this keeps one shift and one run
-// count in the update path.
+// count in the update path. An arrival to be held with no held-frame record
+// free is refused and leaves the window as it was.
 
 module rra_reorder_window (
   input logic [1:0] kind,
@@ -13,6 +14,7 @@ module rra_reorder_window (
   input logic [31:0] held,
   input logic [11:0] sn,
   input logic [11:0] sn_back,
+  input logic no_record,
   output logic [11:0] new_head,
   output logic [31:0] new_held,
   output logic [11:0] start,
@@ -21,6 +23,7 @@ module rra_reorder_window (
   output logic arrival_held,
   output logic arrival_old,
   output logic arrival_duplicate,
+  output logic arrival_refused,
   output logic drain
 );
 
@@ -116,6 +119,7 @@ module rra_reorder_window (
     arrival_held = 1'b0;
     arrival_old = 1'b0;
     arrival_duplicate = 1'b0;
+    arrival_refused = 1'b0;
     drain = 1'b0;
 
     case (kind)
@@ -135,10 +139,14 @@ module rra_reorder_window (
         end else if (in_window) begin
           if (window[delta[4:0]]) begin
             arrival_duplicate = 1'b1;
+          end else if (no_record) begin
+            arrival_refused = 1'b1;
           end else begin
             arrival_held = 1'b1;
             new_held = window | (32'd1 << delta[4:0]);
           end
+        end else if (no_record) begin
+          arrival_refused = 1'b1;
         end else begin
           release_mask = {32'd0, passed_mask};
           arrival_held = 1'b1;

@@ -21,10 +21,11 @@ records with an error status (FCS_ERROR and above) are released as discards.
 A reorderable record matches its session on (station, direction, TID) in a
 32-way compare against the session flops. Without a match a free session is
 allocated, and with no free session the frame is released at once with
-``unordered`` set. The record then takes a held-frame record (see below),
-and the session's word 0 and slot entry are read. In the next cycle the
+``unordered`` set. The session's word 0 and slot entry are then read, and
+the record stays in the match stage until its update. In the next cycle the
 update stage advances the window, and in the cycle after that the new word 0
-and slot entry are written back. Frames that the update releases go to the
+and slot entry are written back. Only an arrival that the update holds takes
+a held-frame record (see below). Frames that the update releases go to the
 release engine, which walks them in SN order, one a clock, through a pick
 stage and a check stage.
 
@@ -80,12 +81,25 @@ fragment's, and (for DECRYPTED) its PN is the previous PN plus 1. Its first
 chunk is then chained to the entry's tail through the link port. The last
 fragment sends the joined record on with ``reassembled`` set, the first
 fragment's head, the last fragment's tail and PN, and the summed body
-length. Any break discards the partial MSDU as one FRAGMENT_ERROR record and
-the breaking fragment as another. An FN 0 fragment for a key that already
-has an entry discards the old one first. With all 4 entries taken, it
-evicts the oldest entry in round-robin order. While space is needed and no
-fragment waits, the joiner also evicts entries, because a partial MSDU holds
-chunks that no forced release can reach.
+length.
+
+A fragment with the entry's SN and status, the FN of the last fragment taken
+(next FN less 1) and, for DECRYPTED, the entry's running PN is a
+retransmission whose acknowledgement was lost. It leaves as a DUPLICATE
+discard without ``reassembled``, and the entry is not touched. Any other
+break discards the partial MSDU as one FRAGMENT_ERROR record and the
+breaking fragment as another. An FN 0 fragment for a key that already has
+an entry discards the old one first.
+
+The entries keep their opening order in a 4 x 4 matrix of older-than bits,
+which an opening entry sets against every other. With all 4 entries taken,
+an FN 0 fragment for a new key evicts the entry opened first. While space is
+needed and no fragment waits, the joiner evicts entries in the same order,
+one at a time, because a partial MSDU holds chunks that no forced release
+can reach. Every eviction leaves as a FRAGMENT_ERROR discard with
+``reassembled`` set. Take three stations that each lose the last fragment of
+an MSDU: their entries stay until the buffer asks for room, and then all
+three leave, oldest first.
 
 Timeout flush
 ~~~~~~~~~~~~~
@@ -106,14 +120,14 @@ session is freed only when the flush's walk has released its last frame.
 Forced release
 ~~~~~~~~~~~~~~
 
-While ``space_needed`` is asserted, or while the record in the match stage
-waits for a held-frame record, the sweep requests a forced operation for the
-next session (in sweep order) that holds frames. The operation skips the head
-to the first held frame and releases the run from there up to the next gap,
-with ``forced`` set. The session stays valid. The skip and the release are
-two updates, the skip and a drain, as for a move past the window. A forced
-operation that finds the window already emptied by an earlier update changes
-nothing.
+While ``space_needed`` is asserted, or while an arrival that its update
+refused for want of a held-frame record waits in the match stage, the sweep
+requests a forced operation for the next session (in sweep order) that holds
+frames. The operation skips the head to the first held frame and releases
+the run from there up to the next gap, with ``forced`` set. The session
+stays valid. The skip and the release are two updates, the skip and a drain,
+as for a move past the window. A forced operation that finds the window
+already emptied by an earlier update changes nothing.
 
 The plan asks for the session with the oldest held frame. Finding it needs an
 age compare across 32 sessions, so sweep order is used instead. The message
@@ -148,17 +162,24 @@ Storage
        [31] reassembled, [79:32] PN, [80] CLEAR
    * - fragment joiner
      - 4 entries
-     - first fragment's stored record with running tail, length, PN, next FN
+     - first fragment's stored record with running tail, length, PN, next FN,
+       and the opening order
 
 The slot macro has room for 8 bits a slot, too few for the fields a release
 record needs, so a slot holds an index into a table of 32 held-frame records
 in flops, each with its own clock gate. The SN of a held frame follows from
-its slot and the key from its session, so neither is stored. Every
-reorderable frame takes a record when it enters the update pipeline, and
-gives it back when it is released or discarded. When all 32 are taken, the
-frame waits in the match stage and forced release runs as for a full buffer.
-Key index, suite and AAD length are not kept, and are 0 in release records of
-reordered frames.
+its slot and the key from its session, so neither is stored. Only a frame
+that an update holds takes a record, and it gives the record back when it
+leaves. An arrival that its update releases at once or discards carries the
+same 81 bits in its walk queue entry, from the match stage, which still holds
+it in the update cycle. The update cycle writes the first free record
+through its clock gate whatever the outcome, and marks it used only when the
+frame is held, because the hold decision comes late in the cycle. When all
+32 are taken, an arrival to be held is refused: the update writes the window
+back unchanged, starts no walk, and the arrival stays in the match stage.
+It issues again once a record is free, and forced release runs meanwhile as
+for a full buffer. Key index, suite and AAD length are not kept, and are 0
+in release records of reordered frames.
 
 Update pipeline and macro port
 ------------------------------
@@ -194,8 +215,8 @@ word 1 read), the pick stage and the check stage each take one cycle. The
 unit testbench measures exactly 4. A fragment adds its joiner steps, a busy
 release engine adds the rest of its walk and 2 cycles for the word 1 read,
 and a pending write-back delays the read by a cycle. The match stage takes
-a new record only when it is empty, so stored records are accepted at most
-every second cycle.
+a new record only when it is empty and holds a reorderable record through
+its update, so stored records are accepted at most every third cycle.
 
 Release records
 ---------------
@@ -329,9 +350,9 @@ Findings and decisions
 
 * Order can only be judged by PN. A sender that skips half the SN space
   makes SN order ambiguous, and our first checker flagged such a legal case.
-* Held-frame records are a second resource next to chunks. An arrival must
-  wait for a record, and forced release must also run on record exhaustion,
-  or the input stops for good (covered as "forced release for a record").
+* Held-frame records are a second resource next to chunks. An arrival to be
+  held must wait for a record, and forced release must also run on record
+  exhaustion, or the input stops for good (covered as "forced release for a record").
 * A forced operation can find its window already emptied by an arrival
   ahead of it in the pipeline, and must then do nothing.
 * The retiring wait is only reachable because freeing a session follows the
@@ -406,7 +427,12 @@ in the cycle after it (one window advance per update), an update behind an
 update of the same session takes its write-back, a retiring session takes
 no arrival, and no two held-frame records hold one chunk.
 
-Seeds 1 to 30 pass. With the PN compare weakened from "not greater" to
+The reference model still takes an arrival when it issues. An arrival
+refused for want of a record issues twice, so the seeds on which the records
+run out (8, 16, 17, 19 and 22 of 1 to 30) fail until the reference takes each
+arrival in its update cycle instead (``arrival_update`` with
+``arrival_refused`` low). With that one change seeds 1 to 40 pass, 8 of
+them with a refusal. With the PN compare weakened from "not greater" to
 "less", without the retiring wait, or without the forwarding, the testbench
 fails on every seed tried (the forwarding fault also with assertions off).
 
@@ -444,3 +470,9 @@ select driving 215 loads, which the repair step buffered poorly (the
 duplicate register we tried was merged by synthesis), so the placed design
 with gate cloning should close it. Both figures rest on the typical-only
 fakeram timing and are estimates.
+
+The same run with 32 sessions meets 2083 ps. The joiner's opening order and
+copy check, and the arrival fields in the walk queue (2 x 81 flops), took
+the cells after synthesis from 18,049 to 18,283 and the area after repair
+from 5,035 to 5,102 um^2, and the worst setup slack after repair from
++17 ps to +11 ps. These are estimates on the same terms.
