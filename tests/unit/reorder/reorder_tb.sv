@@ -268,12 +268,14 @@ module reorder_tb;
 
   always @(negedge clk) begin
     #3;
-    if (!reset && u_dut.issue_arrival) begin
+    // Counted at the window update: an arrival refused for want of a record
+    // comes back through the pipeline.
+    if (!reset && u_dut.arrival_update && !u_dut.arrival_refused) begin
       stored_t m;
       int k;
       m = u_dut.match_record;
       k = key_of(m);
-      session_key[u_dut.issue_session] = k;
+      session_key[u_dut.update_session] = k;
       if ($test$plusargs("debug")) $display("%0t issue key %0d sn %0d chunk %0d session %0d fresh %0d", $time, k, m.frame.sn, m.head, u_dut.issue_session, !u_dut.session_hit);
       reference(k, m.frame.sn, m.frame.pn, m.head, m.frame.status == STATUS_CLEAR);
     end
