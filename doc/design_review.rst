@@ -154,3 +154,125 @@ digit against the 960 MHz period.
        ``out_tready`` high, and the specification says so.
      - release-latency assertion with its condition, ``test=backpressure``
        (busy output, released frames still leave in order)
+
+Review of the implementation changes
+------------------------------------
+
+The implementation changed the plan in three places: the reorder tracker's
+held-frame records, forced-release order, timeout age and fragment joiner,
+the divider made of clock gates, and the mux that ``out_tready`` drives in
+front of the output flops. These changes were reviewed in the same way,
+against the requirements and the plan. The review found the ``out_tready``
+path (about 0.67 ns left after uncertainty), the 3-bit timeout age, the
+drain update against back-to-back arrivals and forced release in sweep order
+against the DR2 case sound, and reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR13
+     - Under ``force_needed`` the fragment joiner evicts only the entry at
+       its victim pointer, and the pointer steps past every entry that a
+       fragment 0 takes at the pointer. A lone partial MSDU is therefore
+       never evicted: station B sends fragments 0 and 1 of 1,500 bytes and
+       loses the rest, entry 0 stays valid with the pointer on the free
+       entry 1, and 200 cycles of ``force_needed`` evict nothing. Three
+       stations that each lose the last fragment of a 2,304-byte MSDU sent
+       in 256-byte MPDUs leave 120 chunks in entries 0 to 2, with the
+       pointer on entry 3. An 11,454-byte A-MSDU MPDU then needs 179 chunks,
+       forced release can free at most 136, and no timeout covers the
+       joiner, so the input stops until ``rst_n``. With five MSDUs in flight
+       the fifth fragment 0 evicts the entry at the pointer, which can be
+       one opened a frame earlier while a stale one stays.
+     - high
+     - The joiner keeps the opening order of its entries and evicts the entry
+       opened first, for a fifth fragment 0 and while space is needed. An
+       evicted partial MSDU leaves as FRAGMENT_ERROR with ``reassembled``
+       set. A partial MSDU is not timed out.
+     - ``test=fragments`` (a lone partial MSDU is evicted while space is
+       needed, five MSDUs in flight evict the oldest), ``test=forced``
+       (three stale partial MSDUs, then an 11,454-byte MPDU passes and every
+       chunk is free at the end)
+   * - DR14
+     - Every reorderable arrival takes one of the 32 held-frame records when
+       it issues, also one that its update releases at once. Session A
+       loses SN 0 and holds SN 1 to 31 (31 records), and session B holds one
+       frame behind its own gap (the 32nd). The retransmitted SN 0 of A,
+       which would release all of A in order, waits in the match stage for a
+       record and raises forced release. When the sweep meets A before B,
+       A's head skips to SN 1, SN 1 to 31 leave with ``forced`` set, and
+       SN 0 then enters as OLD and is discarded. The buffer holds 32 small
+       frames at that moment, far from full, and the plan would have
+       delivered all of them in order. Two sessions that each lose the first
+       MPDU of a 32-MPDU A-MPDU of small frames reach this state.
+     - high
+     - An arrival takes a held-frame record only when its update holds it.
+       A frame released at once or discarded carries its own fields in its
+       release job. With no record free the update leaves the window as it
+       is, the frame waits, and forced release runs.
+     - ``make model`` (message model with its 2 records both held when the
+       hole-filler arrives, and the property that a frame at its window
+       head is never discarded as OLD), ``test=forced`` (the case above with
+       100-byte frames, every frame delivered in order without ``forced``)
+   * - DR15
+     - The 11-cycle release bound holds only with the tracker's pipeline
+       empty. (a) The hole-filler is the last fragment of an MSDU. The
+       joiner chains it through the link port (3 cycles) before the joined
+       record reaches the match stage, so a fragmented A-MSDU takes
+       1 + 3 + 4 + 4 to 5 = 12 to 13 cycles. (b) A timeout flush of an idle
+       session, which need not hold frames, is ready in the cycle the
+       hole-filler reaches the match stage. The flush issues first, its
+       write-back takes the macro port in the hole-filler's update cycle,
+       the early word 1 read is lost and the walk reads word 1 itself, so
+       the tracker takes 7 cycles instead of 4 with the output idle. An
+       unfragmented A-MSDU then takes 12 to 13 cycles, and a fragmented
+       plain MSDU 13.
+     - medium
+     - None in the design. The specification states the bound for a
+       hole-filler that is not a fragment and whose update meets no timeout
+       flush or forced release.
+     - ``test=reorder`` (release-latency assertion for a hole-filler that is
+       the last fragment of an A-MSDU, and for one whose match meets a
+       timeout flush of an empty session, aimed with the sweep pointer in
+       the unit testbench), ``test=fragments`` with the latency assertion on
+   * - DR16
+     - The gated divider puts the early buffer and the clock gate, about
+       55 ps at SS, ahead of the divided trees, which gives the 70 ps
+       between the two insertion targets. The trees themselves have no
+       budget: the specification still budgets divider flops, buffers and
+       test muxes (100 ps to the divider, 120 ps through it, 200 ps of
+       tree). The first clock tree (BUFx12, placement parasitics, SS, no
+       derate) puts clk_core's registers at 420 ps and clk_d2's at 496 ps on
+       average before any delay buffer. The insertion step can only add
+       delay, so both targets (350 and 420 ps, 10% in the sink-latency
+       report) are missed by about 70 ps, and the crossing registers can't
+       reach 385 ps. The divider counter also still hangs on an early
+       branch at about 20 ps, which the gates don't need, and in scan shift
+       it launches into chain neighbours at about 420 ps, a hold of about
+       400 ps to repair.
+     - high
+     - The clock-tree stage budgets the gated structure (see the sink-latency
+       report in runs/). Open until the tree meets both targets.
+     - sink-latency report (gates, leaves, crossing registers) and crossing
+       table at SS and FF, scan shift simulation through every chain
+   * - DR17
+     - Station A sends SN 100 as fragments 0 (PN 7), 1 (PN 8) and 2 (PN 9,
+       last). The acknowledgement of fragment 1 is lost, so fragment 1 is
+       sent again with the same PN 8, and the capture receives both copies.
+       The joiner takes the copy for a break: the partial MSDU (fragments 0
+       and 1, 3,000 bytes) leaves as FRAGMENT_ERROR, then the copy, and
+       fragment 2 finds no entry and leaves as FRAGMENT_ERROR too. An MSDU
+       that every receiver got whole is lost, where a repeated MPDU outside
+       fragments is only discarded as DUPLICATE.
+     - medium
+     - A fragment with the entry's SN, its last FN and (for DECRYPTED) its PN
+       is a copy. It leaves as DUPLICATE and the entry stays. The interface
+       states the rule.
+     - ``test=fragments`` (a fragment repeated in mid-MSDU, the MSDU
+       delivered once and the copy discarded as DUPLICATE)
