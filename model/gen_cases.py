@@ -282,6 +282,57 @@ def case_reorder(case):
     ]
     for link, offset, text in plan:
         case.send(link.frame(offset, case.random.randrange(20, 61)), note=text)
+
+    case.note("held at deltas 18 to 21, released by filling the hole")
+    s5 = Link(case, station_b, tid=5, sn=3000, pn=0x5000)
+    s6 = Link(case, station_b, tid=1, sn=77, pn=0x6000)
+    case.send(s5.frame(0, 30), note="session start, head 3001")
+    for offset in (20, 21, 22, 19):
+        case.send(s5.frame(offset, case.random.randrange(20, 61)),
+                  note=f"held at delta {offset - 1}")
+    for offset in range(1, 19):
+        case.send(s5.frame(offset, case.random.randrange(20, 41)),
+                  note="fills the hole" if offset < 18 else "releases 3018 to 3022")
+
+    case.note("held at deltas 19 and 20, released by a frame beyond the window")
+    case.send(s6.frame(0, 30), note="session start, head 78")
+    case.send(s6.frame(20, 44), note="held at delta 19")
+    case.send(s6.frame(21, 45), note="held at delta 20")
+    case.send(s6.frame(52, 46), note="beyond: head 98, releases 97 and 98")
+
+    case.note("between 64 and 127 chunks free with frames held")
+    s7 = Link(case, station_a, tid=7, sn=1500, pn=0x70000)
+    s8 = Link(case, station_c, tid=2, sn=2500, pn=0)
+    case.send(s7.frame(0, 40), note="session start, head 1501")
+    for offset in range(2, 9):
+        case.send(s7.frame(offset, 1500), note="held behind 1501")
+    left = rra_model.CHUNKS - case.model.held_chunks - 76
+    case.send(s7.frame(9, left * 64 - 10), note=f"held, {left} chunks, leaves 76 free")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(s8.frame(0, 1500), note="24 chunks fit in the 76 free, nothing forced")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(s7.frame(1, 40), note="releases 1501 to 1509")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+
+    case.note("every session in use, each with a hole, then one more session")
+    station_d = case.station(suites.CCMP128, 4)
+    pairs = ([(station_c, tid) for tid in (0, 1, 3, 4, 5, 7)]
+             + [(station_a, tid) for tid in (1, 2, 4, 5, 6)]
+             + [(station_b, tid) for tid in (2, 3, 4, 6, 7)]
+             + [(station_d, tid) for tid in range(8)])
+    links = [Link(case, station, tid=tid, sn=case.random.randrange(4096), pn=0x100 * tid + 1)
+             for station, tid in pairs]
+    if len(case.model.sessions) + len(links) != rra_model.SESSIONS:
+        raise rra_model.ModelError("the table is not filled exactly")
+    for offset, text in ((0, "session start"), (2, "held"), (1, "releases the held frame")):
+        for link in links:
+            case.send(link.frame(offset, case.random.randrange(20, 41)), note=text)
+    extra = Link(case, station_d, tid=8, sn=600, pn=0x40)
+    case.send(extra.frame(2, 30), note="no session free: unordered")
+    case.send(extra.frame(0, 31), note="no session free: unordered, in arrival order")
     case.final_reads()
 
 
@@ -389,6 +440,51 @@ def case_fragments(case):
               note="third subframe length beyond the body")
     bad = mac() + mac() + (200).to_bytes(2, "big") + case.payload(60)
     case.send(b.frame(4, 0, amsdu=1, body=bad), note="first subframe beyond the body")
+
+    case.note("retransmitted copies of fragments")
+    copies = a.fragments(7, [60, 61, 62])
+    case.send(copies[0], note="fragment 0 of 307")
+    case.send(copies[1], note="fragment 1")
+    case.send(copies[1], note="copy of fragment 1: duplicate")
+    case.send(copies[2], note="fragment 2 completes 307")
+    copies = b.fragments(5, [70, 71])
+    case.send(copies[0], note="fragment 0 of 1205")
+    case.send(copies[0], note="copy of fragment 0: duplicate")
+    case.send(copies[1], note="fragment 1 completes 1205")
+    copies = c.fragments(3, [33, 34, 35])
+    case.send(copies[0], note="clear fragment 0 of 43")
+    case.send(copies[1], note="clear fragment 1")
+    case.send(copies[1], note="copy of clear fragment 1: duplicate")
+    case.send(copies[0], note="fragment 0 again: discards 43, opens it again")
+    case.send(copies[1], note="clear fragment 1")
+    case.send(copies[2], note="clear fragment 2 completes 43")
+
+    case.note("five MSDUs in fragments at once")
+    d = Link(case, a.station, tid=5, sn=3500, pn=0x7000)
+    e = Link(case, c.station, tid=3, sn=90, pn=0)
+    pending = [(a, 8), (b, 6), (c, 4), (d, 0), (e, 0)]
+    parts = [link.fragments(offset, [40 + index, 50 + index])
+             for index, (link, offset) in enumerate(pending)]
+    for index, part in enumerate(parts):
+        case.send(part[0], note=f"fragment 0 of MSDU {index}"
+                  + (", discards MSDU 0, the oldest" if index == 4 else ""))
+    for index in (1, 2, 3, 4, 0):
+        case.send(parts[index][1], note=f"fragment 1 of MSDU {index}"
+                  + (": no partial MSDU left" if index == 0 else ", completes it"))
+    for index, part in enumerate(a.fragments(8, [40, 50])):
+        case.send(part, note=f"retransmitted fragment {index} of MSDU 0")
+
+    case.note("a partial MSDU discarded to make room")
+    case.drain()
+    lone = a.fragments(9, [1500, 1500, 100])
+    case.send(lone[0], note="fragment 0, 24 chunks")
+    case.send(lone[1], note="fragment 1, 24 chunks")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(e.frame(1, 13400), note="210 chunks: discards the partial MSDU 309")
+    case.send(lone[2], note="fragment 2: no partial MSDU left")
+    for index, part in enumerate(a.fragments(9, [1500, 1500, 100])):
+        case.send(part, note=f"retransmitted fragment {index} of 309")
     case.final_reads()
 
 

@@ -24,7 +24,9 @@ STATUS_NAMES = ["DECRYPTED", "CLEAR", "NO_STATION", "NO_KEY", "FCS_ERROR",
                 "LENGTH_ERROR", "FORMAT_ERROR", "MIC_FAIL", "REPLAY",
                 "DUPLICATE", "OLD", "FRAGMENT_ERROR"]
 
-SESSIONS = 64
+SESSIONS = 32
+PARTIALS = 4
+HELD_PLACES = 32
 STATIONS = 128
 KEYS = 64
 CHUNKS = 256
@@ -342,6 +344,7 @@ class Rra:
 
     def mpdu(self, descriptor, data, fcs_error=False):
         frame = self.parse(descriptor, data, fcs_error)
+        self._make_room(frame.chunks)
         self._count(COUNTER_STORED)
         if frame.status in (NO_STATION, NO_KEY):
             self._emit(Release(frame))
@@ -359,24 +362,46 @@ class Rra:
         self._arrive(frame, key, subject)
         return frame
 
+    def _make_room(self, chunks):
+        # Partial MSDUs go oldest first. Forced releases of held frames follow
+        # the tracker's sweep order, which the model does not know.
+        while chunks > CHUNKS - self.held_chunks and self.fragments:
+            if any(session.held for session in self.sessions.values()):
+                raise ModelError("frame buffer full with frames held: forced release")
+            self._drop_partial(next(iter(self.fragments)))
+        if chunks > CHUNKS - self.held_chunks:
+            raise ModelError("frame larger than the frame buffer")
+
+    def _drop_partial(self, key):
+        chain = self.fragments.pop(key)
+        self.held_chunks -= sum(part.chunks for part in chain)
+        self._emit(Release(replace(chain[0], status=FRAGMENT_ERROR, reassembled=1), discard=True))
+
+    @staticmethod
+    def _repeats(frame, last):
+        return (frame.sn == last.sn and frame.fn == last.fn and frame.status == last.status
+                and (frame.status != DECRYPTED or frame.pn == last.pn))
+
     def _fragment(self, frame, key, subject):
         chain = self.fragments.get(key)
+        last = chain[-1] if chain else None
+        if last is not None and self._repeats(frame, last):
+            self._emit(Release(replace(frame, status=DUPLICATE), discard=True))
+            return None
         if frame.fn == 0:
             if chain is not None:
-                raise ModelError("new fragment chain while one is open")
+                self._drop_partial(key)
+            elif len(self.fragments) >= PARTIALS:
+                self._drop_partial(next(iter(self.fragments)))
             self.fragments[key] = [frame]
             self.held_chunks += frame.chunks
             return None
-        last = chain[-1] if chain else None
         if (last is None or frame.fn != last.fn + 1 or frame.sn != last.sn
+                or frame.status != chain[0].status
                 or (frame.protected and frame.pn != last.pn + 1)):
             if chain is not None:
-                del self.fragments[key]
-                self.held_chunks -= sum(part.chunks for part in chain)
-                self._emit(Release(replace(chain[0], status=FRAGMENT_ERROR, reassembled=1), discard=True))
-            reordered = 0
-            self._emit(Release(replace(frame, status=FRAGMENT_ERROR), discard=True,
-                               reordered=reordered))
+                self._drop_partial(key)
+            self._emit(Release(replace(frame, status=FRAGMENT_ERROR), discard=True))
             return None
         chain.append(frame)
         self.held_chunks += frame.chunks
@@ -426,6 +451,8 @@ class Rra:
             session.head = (session.head + 1) % SN_MODULO
 
     def _hold(self, session, frame):
+        if sum(len(other.held) for other in self.sessions.values()) >= HELD_PLACES:
+            raise ModelError("every place for a held frame taken: forced release")
         session.held[frame.sn] = frame
         self.held_chunks += frame.chunks
 

@@ -33,6 +33,7 @@ module rra_tb;
   localparam logic [15:0] REG_STATION_STATUS = 16'h0035;
   localparam logic [15:0] REG_COUNTERS = 16'h0040;
   localparam logic [15:0] REG_UNKNOWN = 16'h00F7;
+  localparam logic [15:0] REG_HIGH[4] = '{16'h8000, 16'h8003, 16'h8041, 16'hC050};
   localparam logic [15:0] ID_VALUE = 16'h5241;
   localparam logic [15:0] TIMEOUT_DEFAULT = 16'h0100;
 
@@ -209,6 +210,63 @@ module rra_tb;
     in_tready_seen = in_tready;
     out_tvalid_seen = out_tvalid;
     out_seen = out_now;
+  end
+
+  // in_tready opening after rst_n
+  // Edge 0 is the first clk_core edge that samples rst_n high. reset_core
+  // falls at edge 2, reset_d2 at the second clk_d2 edge after that and
+  // reset_d4 at the second clk_d4 edge after reset_d2, where in_tready opens.
+  bit div_seen_in_reset = 1'b0;
+  int ready_opened = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n && div_sync) div_seen_in_reset = 1'b1;
+  end
+
+  always @(negedge rst_n) div_seen_in_reset = 1'b0;
+
+  function automatic int open_edge(int phase_zero);
+    int d2_falls;
+    int d4_falls;
+    int edge_number;
+    d2_falls = 0;
+    edge_number = 2;
+    while (d2_falls < 2) begin
+      edge_number++;
+      if ((phase_zero + edge_number) % 2 == 0) d2_falls++;
+    end
+    d4_falls = 0;
+    while (d4_falls < 2) begin
+      edge_number++;
+      if ((phase_zero + edge_number) % 4 == 0) d4_falls++;
+    end
+    return edge_number;
+  endfunction
+
+  always @(posedge rst_n) begin : ready_after_reset
+    int expected;
+    bit checked;
+    if (aligned && div_seen_in_reset) begin
+      @(posedge clk_core);
+      expected = open_edge(phase);
+      if (expected < 11 || expected > 14) fail($sformatf("bench: in_tready opening edge %0d outside 11 to 14", expected));
+      checked = 1'b1;
+      for (int k = 0; k <= expected && rst_n; k++) begin
+        @(negedge clk_core);
+        if (!rst_n) begin
+          checked = 1'b0;
+        end else if (k < expected && in_tready) begin
+          fail($sformatf("in_tready high at clk_core edge %0d after rst_n rose, the clk_d4 logic leaves reset at edge %0d", k, expected));
+        end else if (k == expected && !in_tready) begin
+          fail($sformatf("in_tready still low at clk_core edge %0d after rst_n rose, where the clk_d4 logic leaves reset", k));
+        end
+        if (k < expected) @(posedge clk_core);
+      end
+      if (checked && rst_n) begin
+        ready_opened++;
+        $display("bench: in_tready opened at clk_core edge %0d after rst_n rose", expected);
+      end
+    end
   end
 
   // Input stream master
@@ -1140,6 +1198,7 @@ module rra_tb;
     drain();
     if (ordered_queue.size() != 0) fail($sformatf("%0d frames never came out after ring_rst_n", ordered_queue.size()));
     check_counters(1'b1);
+    if (ready_opened < 3) fail($sformatf("in_tready opening checked after %0d releases of rst_n, 3 expected", ready_opened));
   endtask
 
   task automatic run_forced();
@@ -1356,7 +1415,19 @@ module rra_tb;
     if (!error) fail("read of an unknown address without the error bit");
     ring_access_raw(2'b01, REG_UNKNOWN, 16'h1234, 2, value, error);
     if (!error) fail("write to an unknown address without the error bit");
+
+    // Address bit 15 set: unknown, not an alias of the register below it
+    foreach (REG_HIGH[i]) begin
+      ring_access_raw(2'b10, REG_HIGH[i], 16'h0000, 2, value, error);
+      if (!error) fail($sformatf("read of unknown address %04x without the error bit, data %04x", REG_HIGH[i], value));
+    end
+    ring_access_raw(2'b01, 16'h8000 | REG_CONTROL, 16'h0000, 2, value, error);
+    if (!error) fail("write to unknown address 8001 without the error bit");
+    ring_access_raw(2'b01, 16'h8000 | REG_TIMEOUT, 16'h0044, 2, value, error);
+    if (!error) fail("write to unknown address 8002 without the error bit");
     ring_release();
+    ring_expect(REG_CONTROL, 16'h0001, "CONTROL after a write to 8001");
+    ring_expect(REG_TIMEOUT, 16'h0000, "TIMEOUT after a write to 8002");
 
     // Read-only registers take writes without effect, write-only ones read 0
     ring_write(REG_ID, 16'h1234);

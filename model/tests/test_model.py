@@ -246,6 +246,74 @@ def test_fragments():
     assert model.held_chunks == 0
 
 
+def test_fragment_copies(model):
+    send(model, clear(5, size=10, fn=0, more_frag=1))
+    send(model, clear(5, size=10, fn=0, more_frag=1))
+    send(model, clear(5, size=11, fn=1, more_frag=1))
+    send(model, clear(5, size=11, fn=1, more_frag=1))
+    send(model, clear(5, size=12, fn=2))
+    result = packets(model)
+    assert [(packet["sn"], rra_model.STATUS_NAMES[packet["status"]], packet["reordered"],
+             packet["reassembled"]) for packet in result] == [
+        (5, "DUPLICATE", 0, 0), (5, "DUPLICATE", 0, 0), (5, "CLEAR", 1, 1)]
+    assert result[2]["length"] == 33
+    assert model.held_chunks == 0
+
+
+def test_fragment_zero_again_discards_partial(model):
+    send(model, clear(5, fn=0, more_frag=1))
+    send(model, clear(5, fn=1, more_frag=1))
+    send(model, clear(5, fn=0, more_frag=1))
+    send(model, clear(5, fn=1))
+    assert [(sn, status, packet["reassembled"]) for (sn, status), packet
+            in zip(released(model), packets(model))] == [
+        (5, "FRAGMENT_ERROR", 1), (5, "CLEAR", 1)]
+
+
+def test_fifth_partial_discards_oldest(model):
+    for tid in range(5):
+        send(model, clear(20 + tid, tid=tid, fn=0, more_frag=1))
+    for tid in (1, 2, 3, 4, 0):
+        send(model, clear(20 + tid, tid=tid, fn=1))
+    assert [(sn, status, packet["reassembled"]) for (sn, status), packet
+            in zip(released(model), packets(model))] == [
+        (20, "FRAGMENT_ERROR", 1), (21, "CLEAR", 1), (22, "CLEAR", 1), (23, "CLEAR", 1),
+        (24, "CLEAR", 1), (20, "FRAGMENT_ERROR", 0)]
+
+
+def test_partial_discarded_for_room(model):
+    send(model, clear(7, size=1500, fn=0, more_frag=1))
+    send(model, clear(7, size=1500, fn=1, more_frag=1))
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256 - 48
+    send(model, clear(60, tid=2, size=13400))
+    assert released(model) == [(7, "FRAGMENT_ERROR"), (60, "CLEAR")]
+    assert packets(model)[0]["reassembled"] == 1
+    assert model.held_chunks == 0
+
+
+def test_held_places_run_out(model):
+    send(model, clear(0, size=10))
+    send(model, clear(100, tid=1, size=10))
+    for sn in range(2, 33):
+        send(model, clear(sn, size=10))
+    send(model, clear(102, tid=1, size=10))
+    # The forced release that a 33rd held frame needs is not modelled.
+    with pytest.raises(rra_model.ModelError):
+        send(model, clear(103, tid=1, size=10))
+
+
+def test_sessions_run_out(model):
+    third = frames.mac("02:00:00:00:00:03")
+    add_station(model, OTHER)
+    add_station(model, third)
+    for index in range(rra_model.SESSIONS + 1):
+        peer = (PEER, OTHER, third)[index // 16]
+        send(model, clear(300 + index, tid=index % 16, size=4, a2=peer))
+    flags = [((word >> 43) & 0xFFF, (word >> 18) & 1, (word >> 20) & 1) for word, _ in model.packet]
+    assert flags == ([(300 + index, 1, 0) for index in range(rra_model.SESSIONS)]
+                     + [(300 + rra_model.SESSIONS, 0, 1)])
+
+
 def test_amsdu_split():
     first = (frames.mac("02:00:00:00:01:01"), frames.mac("02:00:00:00:01:02"), b"x" * 5)
     second = (frames.mac("02:00:00:00:02:01"), frames.mac("02:00:00:00:02:02"), b"y" * 9)
