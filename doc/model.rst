@@ -93,11 +93,13 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
      - 1,500-byte bodies on 8 sessions, CCMP-128 and GCMP-128 alternating
        (marker 1), then CCMP-256 and GCMP-256 (marker 2)
    * - reorder
-     - 35
-     - 32
-     - 172
+     - 147
+     - 143
+     - 2281
      - holes, duplicates, OLD at delta 2048, beyond at 32 and 2047, SN wrap,
-       a clear session, four sessions interleaved
+       a clear session, four sessions interleaved, frames held at offsets 18
+       to 21, 180 chunks held behind a hole, all 32 sessions in use and a
+       33rd released as unordered
    * - security
      - 26
      - 26
@@ -106,11 +108,13 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
        release, MIC failures, a failing hole-filler, a wrong key, address 4,
        HT control and masked header bits
    * - fragments
-     - 25
-     - 23
-     - 198
+     - 57
+     - 43
+     - 2396
      - fragments in and out of order, a PN gap, a fragment number gap, clear
-       fragments, A-MSDUs held and split, two malformed A-MSDUs
+       fragments, A-MSDUs held and split, two malformed A-MSDUs, a repeated
+       fragment, five partial MSDUs at once, and a partial MSDU evicted for
+       room
    * - errors
      - 32
      - 32
@@ -136,12 +140,11 @@ What it leaves out
 ------------------
 
 The model has no notion of time. The session timeout, forced release when
-the frame buffer is full, the unordered release when all sessions are taken,
-backpressure, resets and ``div_sync`` depend on cycles, so the cases avoid
+the frame buffer is full (the model stops with an error where one would be
+needed), backpressure, resets and ``div_sync`` depend on cycles, so the cases avoid
 them and the testbench checks them with its own stimulus. Reads during
 traffic are sent without a compare, and every compared read follows a drain.
 The model does not cover a control frame shorter than 24 bytes, nor a packet
 that ends with its descriptor, because the status word fields of such frames
-are not specified. It refuses a new fragment chain while one is open on the
-same session, and in a reassembled MSDU it keeps the PN of the last fragment
-for the replay check. The cases never depend on either choice.
+are not specified. In a reassembled MSDU it keeps the PN of the last fragment for
+the replay check, and the cases never depend on that choice.
