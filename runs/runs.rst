@@ -45,6 +45,15 @@ ideal until the tree is built.
      - n/a
      - n/a
      - every run failed
+   * - r04 placement at 32 sessions
+     - 9de38fa
+     - detailed placement
+     - -2.5 ps
+     - -4.6 ps
+     - +14.6 ps
+     - not run
+     - not run
+     - 78,163 cells, 54%
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
-:doc:`r03_divided_clock_race`.
+:doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`.
