@@ -31,7 +31,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step "sources and bench" signoff_step build/ci/bench.log signoff/gmundena_rra.toml \
-  --only lock,design,bench,mutants -j 8 --out build/ci/signoff-bench
+  --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-bench
 step "flow through placement" make place
 step "floorplan and scan targets" make check-floorplan
 step "early sign-off on the placed database" signoff_step build/ci/early.log signoff/gmundena_rra.toml \

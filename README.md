@@ -21,14 +21,17 @@ an estimate.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at placement | WNS no worse than -52 ps | +1.0 ps | r02, 576cf33 |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.9 / +208.3 ps | r02, 576cf33 |
-| utilization | 54% | 53.8% | r02, 576cf33 |
-| core aspect ratio | 1.6:1 | 254.8 x 159.3 um, 1.600 | r02, 576cf33 |
-| SLVT share | at most 35% | 7.5% | r02, 576cf33 |
+| clk_core setup at placement | WNS no worse than -52 ps | -2.5 ps | r04, 9de38fa |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +193.3 / +172.4 ps | r04, 9de38fa |
+| utilization | 54% | 54% | r04, 9de38fa |
+| core aspect ratio | 1.6:1 | 1.600 | r02, 576cf33 |
+| SLVT share | at most 35% | 6.6% | r04, 9de38fa |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.98 | bench workload, RTL |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | bench workload, RTL |
-| instances | about 50,000 | 82,115 at 64 sessions | r01, r02 |
+| bench | every run passes | 12 of 12 | bench on the RTL |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
+| coverage | 90% of lines and branches | pass | signoff --only coverage |
+| instances | about 50,000 | 78,163 cells at 32 sessions | r04, 9de38fa |
 | clock tree, routing, sign-off | SIGNOFF PASS | not run yet | |
 
 Open items stand in `signoff/pending` and `tb/pending`.
