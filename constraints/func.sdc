@@ -4,21 +4,33 @@
 create_clock -name clk_core -period 1041.667 [get_ports clk_core]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Divider buffer output, u_clocks/u_d2_buffer or u_d4_buffer in the RTL
-proc divider_output {name} {
-  set cells [get_cells -hierarchical *$name]
+# Divider clock gate, u_clocks/u_d2_gate or u_d4_gate in the RTL
+proc divider_gate_output {name} {
+  set cells [get_cells -hierarchical -filter "ref_name =~ ICG*" *${name}?u_icg]
   if {[llength $cells] != 1} {
-    error "expected one divider buffer $name, found [llength $cells]"
+    error "expected one divider clock gate $name, found [llength $cells]"
   }
   return [get_pins -of_objects $cells -filter "direction == output"]
 }
 
-# The divided clocks are defined on the buffers after the divider flops,
-# because a clock on a register output stops the tree builder.
+# Each divided clock is clk_core passed by a clock gate in one cycle of two
+# or four, so it is a pulse that rises with clk_core at phase 0 and stays high
+# for one clk_core high phase.
 create_generated_clock -name clk_d2 -source [get_ports clk_core] -master_clock clk_core \
-  -divide_by 2 [divider_output u_d2_buffer]
+  -edges {1 2 5} [divider_gate_output u_d2_gate]
 create_generated_clock -name clk_d4 -source [get_ports clk_core] -master_clock clk_core \
-  -divide_by 4 [divider_output u_d4_buffer]
+  -edges {1 2 9} [divider_gate_output u_d4_gate]
+
+# clk_core itself also passes the gates and would reach every divided
+# register as a second clock, timed at clk_core's period. It is stopped at
+# the loads of each gate's output, after the gate, so that the generated
+# clocks keep their source path from the clk_core pin. Before the tree is
+# built the gates drive registers directly, and those keep both clocks until
+# the tree puts its buffers in between.
+foreach gate {u_d2_gate u_d4_gate} {
+  set gate_loads [get_pins -of_objects [get_nets -of_objects [divider_gate_output $gate]] -filter "direction == input"]
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $gate_loads
+}
 
 foreach {clock period} {clk_core 1041.667 clk_d2 2083.334 clk_d4 4166.667 ring_clk 10000} {
   set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
@@ -26,7 +38,7 @@ foreach {clock period} {clk_core 1041.667 clk_d2 2083.334 clk_d4 4166.667 ring_c
 }
 
 # Mode
-# Functional mode: the test muxes pass the divided clocks and every scan
+# Functional mode: the divider gates follow their enables, and every scan
 # flop and clock gate takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

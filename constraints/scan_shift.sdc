@@ -1,8 +1,8 @@
 # Gmundena-RRA scan shift mode, times in ps and loads in fF
 
 # Clocks
-# clk_core reaches every clk_core, clk_d2 and clk_d4 register through the
-# test muxes, so there are no divided clocks in this mode.
+# test_mode holds the divider gates open, so clk_core reaches every clk_core,
+# clk_d2 and clk_d4 register and there are no divided clocks in this mode.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -12,8 +12,8 @@ foreach clock {clk_core ring_clk} {
 }
 
 # Mode
-# Shift mode: the test muxes select clk_core, every scan flop takes its scan
-# input and every clock gate is open.
+# Shift mode: the divider gates pass clk_core, every scan flop takes its
+# scan input and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
