@@ -56,4 +56,5 @@ ideal until the tree is built.
      - 78,163 cells, 54%
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
-:doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`.
+:doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
+:doc:`r05_mutants`.
