@@ -4,7 +4,7 @@ r02: first full placement
 The complete RTL at commit 576cf33 (64 sessions) went through synthesis at
 960 MHz, scan replacement, floorplan, power grid, pin placement, chain
 stitching and placement in 9.0 minutes at 8 threads. Timing at placement
-meets the issue's bar of 5% of each period with room to spare:
+meets the bar of 5% of each period with room to spare:
 
 =========  =========  ========  =========
 clock      period     WNS       bar (5%)

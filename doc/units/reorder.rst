@@ -427,11 +427,9 @@ in the cycle after it (one window advance per update), an update behind an
 update of the same session takes its write-back, a retiring session takes
 no arrival, and no two held-frame records hold one chunk.
 
-The reference model still takes an arrival when it issues. An arrival
-refused for want of a record issues twice, so the seeds on which the records
-run out (8, 16, 17, 19 and 22 of 1 to 30) fail until the reference takes each
-arrival in its update cycle instead (``arrival_update`` with
-``arrival_refused`` low). With that one change seeds 1 to 40 pass, 8 of
+The reference model takes each arrival in its update cycle
+(``arrival_update`` with ``arrival_refused`` low), since an arrival refused
+for want of a record passes the pipeline twice. Seeds 1 to 40 pass, 8 of
 them with a refusal. With the PN compare weakened from "not greater" to
 "less", without the retiring wait, or without the forwarding, the testbench
 fails on every seed tried (the forwarding fault also with assertions off).
