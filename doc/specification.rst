@@ -459,11 +459,14 @@ Divider and phase counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rra_clocks`` holds the divider, the test bypass and the phase counter. The
-divider is a two-flop state machine on clk_core (``d2_state``, ``d4_state``).
-It counts from the first clk_core edge and is never reset, so clk_d2 and
-clk_d4 keep running while the synchronous domains are in reset, and their
-synchronous resets can act. Phase 0 is the state in which both divided clocks
-are high.
+divider is a 2-bit counter on clk_core (``divider_count``) that drives the
+enables of two clock gates on clk_core (``u_d2_gate``, ``u_d4_gate``, each an
+``rra_clock_gate``). A gate passes one clk_core pulse in every two or every
+four cycles, so clk_d2 and clk_d4 are pulses that rise together with clk_core
+and stay high for one clk_core high phase. The counter counts from the first
+clk_core edge and is never reset, so clk_d2 and clk_d4 keep running while the
+synchronous domains are in reset, and their synchronous resets can act.
+Phase 0 is the clk_core cycle in which both divided clocks pulse.
 
 .. list-table::
    :header-rows: 1
@@ -475,13 +478,13 @@ are high.
      - 2
      - 3
    * - clk_d2
-     - high
+     - pulse
      - low
-     - high
+     - pulse
      - low
    * - clk_d4
-     - high
-     - high
+     - pulse
+     - low
      - low
      - low
 
@@ -507,11 +510,13 @@ divider would never leave X. Because the divider itself is never reset, the
 divided clocks keep their edges through any reset, so the synchronous resets
 always act and ``in_tready`` always falls (DR6).
 
-The divider outputs drive a BUFx4 cell each (``u_d2_buffer``,
-``u_d4_buffer``), and the generated clocks clk_d2 and clk_d4 are created on
-those buffer outputs, because a clock defined on the divider's own output
-stops the tree builder. Behind each buffer a test mux (``rra_clock_mux``, an
-AO22 with an inverter) selects clk_core when ``test_mode`` is high.
+The generated clocks clk_d2 and clk_d4 are created on the gates' outputs
+(the GCLK pins of the ICG cells) with clk_core as master, as pulse waveforms
+on clk_core's edges 1, 2 and 5 and edges 1, 2 and 9. Because each divided
+clock is clk_core itself, passed in some cycles, it rises at the same root
+edge as clk_core and not a clock-to-output later. ``test_mode`` drives the
+gates' test enable, which holds both gates open in scan shift, so clk_core
+then reaches every register of the three domains.
 
 The phase enables of the crossings come from a second counter, ``phase``,
 which sits on the ordinary clk_core leaf and is realigned by the same pulse.
@@ -522,15 +527,15 @@ Insertion delays and the crossing registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The divided clocks must reach their sinks 420 ps after the ``clk_core`` pin,
-and they pass through the divider first. We budget that path as about 100 ps
-of tree to the divider flops, 120 ps through the divider flop, buffer and mux,
-and 200 ps of tree behind the mux. The divider flops therefore hang on a
-dedicated early branch of clk_core. They are clock-generation cells and are
-kept out of clk_core's skew and insertion figures, with that reason written
-beside the exception. Counted as ordinary clk_core sinks they would have to
-sit within 80 ps of the crossing registers, at 305 ps or later, and the
-divided clocks could not arrive before 305 + 120 = 425 ps with no tree at all
-(DR10).
+and they pass through a divider gate and a tree of their own on the way. The
+two gates and the divider counter therefore hang on a dedicated early branch
+of clk_core, one buffer from the pin, and the rest of the 420 ps is the gate,
+the divided tree and the delay buffers that set its length. The gates and the
+counter are clock-generation cells and are kept out of clk_core's skew and
+insertion figures, with that reason written beside the exception. Counted as
+ordinary clk_core sinks they would have to sit within 80 ps of the crossing
+registers, at 305 ps or later, and the divided clocks could not arrive before
+305 ps plus the gate and a whole divided tree (DR10).
 
 The crossing registers of both sides are clocked at about 385 ps, halfway
 between the two insertion targets. clk_core sinks spread around their 350 ps
@@ -636,7 +641,7 @@ Modes
      - 1
      - 1
      - clk_core 100 MHz, reaching every register of the three synchronous
-       domains through the bypass muxes, ring_clk 100 MHz
+       domains through the open divider gates, ring_clk 100 MHz
 
 There are nine scan chains. Chains 0 to 7 hold the clk_core, clk_d2 and
 clk_d4 registers, grouped by domain so that a chain changes clock tree at

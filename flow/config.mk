@@ -60,6 +60,38 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# Corners
+# Repair works at both corners, with the SRAMs' typical views in each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Parasitics, with clock wires estimated on M5
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
+# Clock tree
+# Timing repair waits until flow/clock_tree.tcl has hung the SRAMs on the
+# register trees, set the insertion delays and read the constraints again
+# against the built tree. SDC_FILE is gone by then, so the path goes under a
+# name of its own. The tree is built from SLVT buffers, because with LVT ones
+# clk_core's registers sat at 411 ps against the 350 ps target.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export POST_CTS_TCL = flow/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = constraints/func.sdc
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# ASAP7's technology LEF has no antenna rules, so the repair after global
+# routing finds nothing and only costs time.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/final_prepare.tcl

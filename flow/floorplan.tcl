@@ -42,11 +42,10 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
 # Clock cells
-# The divider buffers carry the generated clocks and the test muxes select
-# them, so no repair may remove or resize them.
+# The divider gates carry the generated clocks, so no repair may remove or
+# resize them or any other clock gate.
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {u_d[24]_(buffer|mux)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -2,8 +2,8 @@
 # supply pins on M8
 
 # Supplies
-# global_connect skips cells marked do-not-touch (the divider buffers, test
-# muxes and clock gates), so the mark is lifted while they are connected.
+# global_connect skips cells marked do-not-touch (the clock gates), so the
+# mark is lifted while they are connected.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set protected {}

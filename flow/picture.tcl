@@ -5,8 +5,12 @@ if {[info exists ::env(PICTURE_ODB)]} {
   set placed $::env(PICTURE_ODB)
 }
 read_db $placed
+set boxes build/flow/placed_boxes.txt
+if {[info exists ::env(PICTURE_BOXES)]} {
+  set boxes $::env(PICTURE_BOXES)
+}
 set block [ord::get_db_block]
-set out [open build/flow/placed_boxes.txt w]
+set out [open $boxes w]
 
 set die [$block getDieArea]
 puts $out "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"

@@ -11,7 +11,7 @@ set ::scan_band [expr {round(10.0 * $::scan_dbu)}]
 set ::scan_lockups 0
 set ::scan_trees {}
 
-# The tree that clocks a register: the clock port, or the test mux of a
+# The tree that clocks a register: the clock port, or the divider gate of a
 # divided clock, found by walking back through buffers and clock gates
 proc clock_tree {net} {
   if {[dict exists $::scan_trees $net]} {
@@ -24,7 +24,7 @@ proc clock_tree {net} {
   foreach iterm [$net getITerms] {
     if {$tree ne "" || ![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
-    if {[regexp {u_(d[24])_mux[./]} [$driver getName] -> divided]} {
+    if {[regexp {u_(d[24])_gate[./]} [$driver getName] -> divided]} {
       set tree clk_$divided
     } else {
       set input [$driver findITerm CLK]
@@ -67,13 +67,16 @@ proc net_of {inst pin} {
   return [[$inst findITerm $pin] getNet]
 }
 
-# A chain must not end on a synchronizer's first stage
+# A chain must not end on a synchronizer's first stage. The last register
+# that is none moves to the end, since the tail may hold several first stages.
 proc settle_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  while {$last > 0 && [first_stage [lindex $chain end]]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {![first_stage $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
   }
-  return $chain
+  error "chain holds only synchronizer first stages"
 }
 
 proc port_net {name} {

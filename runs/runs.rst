@@ -55,6 +55,16 @@ ideal until the tree is built.
      - not run
      - 78,163 cells, 54%
 
+   * - r06 clock tree with gated dividers
+     - e59f90e
+     - clock tree; global route without overflow, stopped in antenna repair
+     - +10.5 ps
+     - 0
+     - -181.3 ps at SS, -117.6 ps at FF
+     - 0
+     - not run
+     - 84,731 cells, 55.6%, SLVT 9.6%
+
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
-:doc:`r05_mutants`.
+:doc:`r05_mutants`, :doc:`r06_clock_tree`.

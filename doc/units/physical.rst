@@ -211,10 +211,17 @@ routed design has its IR analysis.
 Clock plan
 ----------
 
-``clk_core`` enters on the south edge under the cipher. The divider, its two
-clock buffers (``u_clocks/u_d2_buffer``, ``u_d4_buffer``) and the test muxes
-(``u_clocks/u_d2_mux``, ``u_d4_mux``) sit beside the pin. The generated
-clocks ``clk_d2`` and ``clk_d4`` are defined on the buffer outputs.
+``clk_core`` enters on the south edge under the cipher. The divided clocks are
+made by two clock gates on clk_core (``u_clocks/u_d2_gate`` and
+``u_clocks/u_d4_gate``, ICGx2 cells) whose enables come from the divider
+counter. The generated clocks ``clk_d2`` and ``clk_d4`` are defined on the
+gates' GCLK pins, which the constraints find by query. OpenSTA lets clk_core
+itself pass the gates too, so that every divided register would also be
+timed at clk_core's period. The constraints stop clk_core at the loads of
+each gate's output, after the gate, which keeps the generated clocks' source
+path from the pin. Before the tree is built the gates drive registers
+directly, and a stop on a register's clock pin does nothing, so placement
+still sees about 4,200 divided registers on both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -240,45 +247,62 @@ clocks ``clk_d2`` and ``clk_d4`` are defined on the buffer outputs.
      - none
      - 80 ps
 
-The divided clocks have to reach their sinks 70 ps after clk_core's sinks,
-although they start behind a register. The divider flops therefore hang on a
-dedicated early branch of clk_core, taken off the root ahead of the main tree,
-and the divided path is budgeted as follows.
+The tree is built by the flow's tree builder from SLVT BUFx12 cells, with
+clock wires estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um.
+With LVT buffers clk_core's registers sat at about 410 ps, too late for the
+350 ps target. ``flow/cts_prepare.tcl`` and ``flow/clock_tree.tcl`` then do
+what the tree builder can't:
 
-.. list-table::
-   :header-rows: 1
+* The SRAM clock pins are taken off before the tree is built and hung on the
+  nearest leaf of their own clock's register tree after it, so that an SRAM is
+  clocked with the flops that talk to it. Left alone, the tree builder puts
+  the SRAMs on a macro tree of their own, well ahead of the registers.
+* The two divider gates and the two divider counter flops are taken off
+  clk_core before the tree is built and hung on a dedicated early branch, one
+  BUFx12 from the pin. On clk_core's net they would count as sinks with the
+  whole divided trees behind them, and the tree builder would delay every
+  clk_core register to match. They are clock-generation cells and are kept
+  out of clk_core's skew and insertion figures, because counting them as
+  sinks would force the crossing registers early and the divided clocks late
+  (the design review's case DR10). The crossing enables come from a second
+  phase counter on the ordinary clk_core leaf, and the first ``div_sync``
+  register sits on that leaf at its pin, so neither sees the early branch.
+* Each tree gets its insertion delay from a chain of BUFx4 cells at its head:
+  between the pin and clk_core's first buffer, and between each divider gate
+  and its clock's first buffer. The script measures the mean register
+  latency at the slow corner without derates, learns the delay of one
+  buffer and adds as many as the target needs, or none where the tree alone
+  already reaches it. A chain behind a gate is part of the generated clock,
+  so its delay counts at each corner on its own.
+* The clk_core registers at the crossings (those that launch into or capture
+  from clk_d2 and clk_d4) get one more buffer on their leaf. That moves them
+  about 25 ps towards the divided clocks' registers, so that the skew at a
+  crossing stays inside 80 ps while clk_core keeps its own 80 ps.
 
-   * - segment
-     - budget
-   * - ``clk_core`` pin to the divider flops
-     - 100 ps
-   * - divider clock-to-output, buffer and test mux
-     - 120 ps
-   * - clk_d2 or clk_d4 tree to its sinks
-     - 200 ps
-   * - total
-     - 420 ps
+Only then are the constraints read again against the built tree (the port
+budgets then count from the registers' mean clock arrival), and setup and
+hold are repaired at both corners, with 5 ps of hold margin. Clock gates are
+ICG cells with ``scan_en`` as test enable, and the tree builder balances
+their branches against the ungated ones. Hold repair in this stage is capped
+at 3% of the instances in buffers, for the same reason as after global
+routing.
 
-The divider flops are clock-generation cells. They are kept out of
-clk_core's skew and insertion figures, because counting them as sinks at
-about 100 ps would force the crossing registers early and the divided clocks
-late (the design review's case DR10). The crossing enables come from a
-second phase counter on the ordinary clk_core leaf, and the first
-``div_sync`` register sits on that leaf at its pin, so neither sees the early
-branch.
+In scan shift ``test_mode`` holds both divider gates open, so ``clk_core``
+reaches every clk_core, clk_d2 and clk_d4 register at 100 MHz.
 
-At the crossings we aim for the registers of both sides at about 385 ps,
-between the two targets, so that crossing skew stays well inside 80 ps while
-each domain keeps its own 80 ps. The tree is estimated with M5 wire
-resistance, which is what the clock routes on, not the platform's default of
-51 ohm/um, and built from BUFx12 cells. The SRAM clock pins are taken off the
-macro tree and hung on the register tree of their domain, so that an SRAM is
-clocked with the flops that talk to it. Clock gates are ICG cells with
-``scan_en`` as test enable, and their branches are balanced against the
-ungated ones.
+Routing
+-------
 
-In scan shift the test muxes select ``clk_core``, which then reaches every
-clk_core, clk_d2 and clk_d4 register at 100 MHz.
+Global routing runs on M2 to M7 and fails on any overflow. The repair on
+its parasitics is ``flow/global_route_repair.tcl``, the flow's own steps
+with hold repair capped at 1% of the instances in buffers, because the
+uncapped repair kept adding buffers without gain after the tree.
+``flow/global_route_check.tcl`` then writes a verdict, and detailed routing
+starts only when setup is within 5% of each clock's period and hold within
+10 ps, since the router gains back only a few tens of picoseconds.
+Filler cells close every row after routing. ``make eco`` repairs what is left
+on the routed database with extracted parasitics, and writes it back
+unchanged when nothing fails.
 
 Scan
 ----

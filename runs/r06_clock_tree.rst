@@ -1,4 +1,4 @@
-r04: clock tree with gated dividers
+r06: clock tree with gated dividers
 ===================================
 
 The RTL at commit e59f90e (64 sessions, divided clocks from two ICG cells on
@@ -88,3 +88,63 @@ record was finished from that saved tree (``4_1_tree.odb``) by the same
 commands that end ``flow/clock_tree.tcl``, in a session of its own, to save
 the eight minutes of building the tree again. A whole ``make cts`` with the
 catch in place has not run yet.
+
+After the tree
+--------------
+
+Timing of the tree database (``4_cts.odb``) in a session a corner, with
+placement parasitics and clock wires on M5 (``scripts/timing_corner.tcl``)::
+
+    SS         setup WNS    setup TNS     hold WNS     hold TNS
+    clk_core        10.5          0.0       -181.3       -279.1
+    clk_d2          89.9          0.0        -56.4        -56.4
+    clk_d4         114.2          0.0         14.0          0.0
+    ring_clk      1623.3          0.0         28.1          0.0
+    FF
+    clk_core       224.3          0.0       -117.6      -1099.2
+    clk_d2         292.0          0.0        -74.9      -2432.2
+    clk_d4         304.1          0.0        -20.7       -522.2
+    ring_clk      1759.1          0.0          5.7          0.0
+
+The crossing table (``scripts/crossing_slack.tcl``) meets setup in every
+direction and misses hold at FF from clk_core to clk_d2 (-30.5 ps) and from
+clk_d2 to clk_d4 (-20.7 ps). Utilization is 55.6% with 84,731 instances
+besides taps, and 9.6% of them are SLVT.
+
+Global routing
+--------------
+
+Global routing of this database (``do-grt``, 8 threads, M2 to M7) left 146
+edges overflowing after its first pass (116 on M2, 30 on M4) and removed
+them in its extra iterations (``GRT-0101``), which took 7.4 minutes. It
+ended with no overflow, 753,854 um of wire and 20% of the derated capacity
+in use (M2 40%, M3 31%, M4 25%)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              811176        326686           40.27%             0 /  0 /  0
+    M4              857705        210647           24.56%             0 /  0 /  0
+    Total          5090069       1038001           20.39%             0 /  0 /  0
+
+The stage then sat in the flow's antenna repair (``Repair antennas...``,
+``GRT-0246 No diode with LEF class CORE ANTENNACELL found``) for over ten
+minutes and was stopped there, before the repair on global routing
+parasitics and the verdict, so no ``5_1_grt.odb`` was written and setup and
+hold after global routing are not known. ASAP7 has no antenna rules, so the
+next run sets ``MAX_REPAIR_ANTENNAS_ITER_GRT`` to 0 or gives the repair a
+diode cell.
+
+The unbuffered ``scan_en`` net (14,672 pins, ``GRT-0281``) is left alone by
+repair because it is constant in function mode, and it is a share of the M2
+demand. Detailed routing, the ECO stage, the final database and the GDS were
+not run, for lack of time.
+
+Reports
+-------
+
+``r06/`` holds the script outputs: ``clock_latency.txt`` (the tree as built,
+before repair), ``timing_corners.txt`` and ``crossing_slack.txt`` (the tree
+database), ``layout_figures.txt`` (utilization, SLVT share and instance
+count). Each of the two crossing scripts was seen to fail once on a bad
+input: ``clock_latency_bad_input.txt`` is the placed database without a
+tree, and ``crossing_slack_bad_input.txt`` the tree read with the scan shift
+constraints, which have no divided clocks.

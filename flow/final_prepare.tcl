@@ -1,0 +1,6 @@
+# M8 and M9 resistance for the drop analysis of the final report
+#
+# The platform gives M8 and M9 none, which stops the analysis (PSM-0021).
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
