@@ -14,8 +14,11 @@ daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 
 ## Status
 
-RTL, testbench, reference model, constraints and the flow through placement
-exist. The design is not signed off. Figures come from the runs named, at
+RTL, testbench, reference model, constraints and the flow through the clock
+tree exist, and global routing has been reached once. The design is not
+signed off: hold after the tree, detailed routing, the GDS and the whole
+sign-off run are open. The design is flat, so flat timing across a hierarchy
+does not apply. Figures come from the runs named, at
 the commit given, and timing rests on typical-only fakeram views, so it is
 an estimate.
 
@@ -32,7 +35,13 @@ an estimate.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
 | coverage | 90% of lines and branches | pass | signoff --only coverage |
 | instances | about 50,000 | 78,163 cells at 32 sessions | r04, 9de38fa |
-| clock tree, routing, sign-off | SIGNOFF PASS | not run yet | |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 357.8 / 431.1 / 411.1 ps | r06, e59f90e |
+| skew in each domain | 80 ps | 68.6 / 60.0 / 20.2 ps | r06, e59f90e |
+| skew at crossing registers | 80 ps | at most 54.8 ps | r06, e59f90e |
+| setup after the tree, SS | no negative slack | +10.5 ps worst (clk_core) | r06, e59f90e |
+| hold after the tree | no negative slack | -181.3 ps at SS, -117.6 ps at FF | r06, e59f90e |
+| global route overflow | none | none | r06, e59f90e |
+| detailed routing, GDS, sign-off | SIGNOFF PASS | not run yet | |
 
 Open items stand in `signoff/pending` and `tb/pending`.
 
