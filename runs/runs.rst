@@ -64,7 +64,17 @@ ideal until the tree is built.
      - 0
      - not run
      - 84,731 cells, 55.6%, SLVT 9.6%
+   * - r07 clock tree at 32 sessions
+     - aeeafa0
+     - clock tree, skew check failed
+     - +0.43 ps
+     - 0
+     - -183.8 ps at SS
+     - not run
+     - not run
+     - 32 sessions
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
-:doc:`r05_mutants`, :doc:`r06_clock_tree`.
+:doc:`r05_mutants`, :doc:`r06_clock_tree`,
+:doc:`r07_clock_tree_32_sessions`.

@@ -16,7 +16,7 @@ daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 
 RTL, testbench, reference model, constraints and the flow through the clock
 tree exist, and global routing has been reached once. The design is not
-signed off: hold after the tree, detailed routing, the GDS and the whole
+signed off: clk_core skew and hold after the tree, detailed routing, the GDS and the whole
 sign-off run are open. The design is flat, so flat timing across a hierarchy
 does not apply. Figures come from the runs named, at
 the commit given, and timing rests on typical-only fakeram views, so it is
@@ -24,8 +24,8 @@ an estimate.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at placement | WNS no worse than -52 ps | -2.5 ps | r04, 9de38fa |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +193.3 / +172.4 ps | r04, 9de38fa |
+| clk_core setup at placement | WNS no worse than -52 ps | +7.7 ps | r07, aeeafa0 |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +177.9 / +181.8 ps | r07, aeeafa0 |
 | utilization | 54% | 54% | r04, 9de38fa |
 | core aspect ratio | 1.6:1 | 1.600 | r02, 576cf33 |
 | SLVT share | at most 35% | 6.6% | r04, 9de38fa |
@@ -35,11 +35,11 @@ an estimate.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
 | coverage | 90% of lines and branches | pass | signoff --only coverage |
 | instances | about 50,000 | 78,163 cells at 32 sessions | r04, 9de38fa |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 357.8 / 431.1 / 411.1 ps | r06, e59f90e |
-| skew in each domain | 80 ps | 68.6 / 60.0 / 20.2 ps | r06, e59f90e |
-| skew at crossing registers | 80 ps | at most 54.8 ps | r06, e59f90e |
-| setup after the tree, SS | no negative slack | +10.5 ps worst (clk_core) | r06, e59f90e |
-| hold after the tree | no negative slack | -181.3 ps at SS, -117.6 ps at FF | r06, e59f90e |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 355.3 / 443.6 / 411.2 ps | r07, aeeafa0 |
+| skew in each domain | 80 ps | 86.8 (missed) / 72.7 / 21.2 ps | r07, aeeafa0 |
+| skew at crossing registers | 80 ps | at most 75.7 ps | r07, aeeafa0 |
+| setup after the tree, SS | no negative slack | +0.43 ps worst | r07, aeeafa0 |
+| hold after the tree | no negative slack | -183.8 ps at SS (r07); -117.6 ps at FF (r06) | r07, aeeafa0 |
 | global route overflow | none | none | r06, e59f90e |
 | detailed routing, GDS, sign-off | SIGNOFF PASS | not run yet | |
 
