@@ -140,7 +140,8 @@ dict for {name net_name} $::sram_clocks {
 }
 
 # Divider branch
-# The divider counter and the two divider gates are clock-generation cells.
+# The divider counter, its lockup latches and the two divider gates are
+# clock-generation cells.
 # They hang on their own buffer at the root, ahead of the clk_core tree, so
 # that the divided clocks can reach their sinks later than clk_core's, and
 # they are left out of clk_core's insertion and skew figures.
@@ -161,7 +162,7 @@ foreach inst $divider_cells {
   incr x $inst_x
   incr y $inst_y
 }
-$early_buffer setLocation [expr {$x / 4}] [expr {$y / 4}]
+$early_buffer setLocation [expr {$x / [llength $divider_cells]}] [expr {$y / [llength $divider_cells]}]
 $early_buffer setPlacementStatus PLACED
 foreach pin $::divider_pins {
   $pin connect $early_net
@@ -330,12 +331,14 @@ dict for {key count} $misses {
 }
 
 # Timing repair at both corners
-# Hold repair gets at most 3% of the instances as buffers. Past about 2,900
-# buffers it went on adding more for many minutes with no gain at all (total
-# hold slack stuck at -18.4 ns), and what it leaves goes to the repair after
-# global routing.
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's bar
+# on weak cells, so hold repair only had full buffers and ran out at 3% of
+# the instances with 4,200 endpoints still short (runs/r07). They are freed
+# for hold repair alone, which gets at most 8% of the instances, and what it
+# leaves goes to the repair after global routing.
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[catch {repair_timing_helper -hold -max_buffer_percent 8} message]} {
   puts "clock_tree: hold repair stopped: $message"
 }
 detailed_placement

@@ -45,4 +45,69 @@ foreach inst [$block getInsts] {
 if {[llength $::divider_pins] != 4} {
   error "expected the divider's two gates and two counter flops, found [llength $::divider_pins]"
 }
+
+# The lockup latch behind a counter flop must open on the counter's own
+# clock, so it moves to the divider branch too.
+set counter_outputs [lmap pin $::divider_pins {
+  expr {[string match SDFH* [[[$pin getInst] getMaster] getName]] ? [[[$pin getInst] findITerm QN] getNet] : "NULL"}
+}]
+set lockups 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup* [$inst getName]]} continue
+  if {[[[$inst findITerm D] getNet] getName] ni [lmap net $counter_outputs {expr {$net eq "NULL" ? "" : [$net getName]}}]} continue
+  set pin [$inst findITerm CLK]
+  lappend ::divider_pins $pin
+  $pin disconnect
+  incr lockups
+}
+if {$lockups < 1 || $lockups > 2} {
+  error "expected one or two lockup latches behind the divider counter, found $lockups"
+}
+
+# Divider beside the clock pin
+# The divided trees start at the divider gates, so every micron between the
+# clk_core pin and the gates is latency that clk_d2 and clk_d4 carry on top
+# of their own trees. The counter, its enable logic and the gates move next
+# to the pin, and detailed placement makes room.
+set divider_cells {}
+foreach pin $::divider_pins {
+  dict set divider_cells [[$pin getInst] getName] [$pin getInst]
+}
+foreach pin $::divider_pins {
+  set inst [$pin getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set frontier [list [[$inst findITerm ENA] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master] || [string match ICG* $master] || [[$driver getMaster] isBlock]} continue
+        dict set divider_cells [$driver getName] $driver
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+set clock_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set dbu [$block getDbUnitsPerMicron]
+set x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set y [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
+set step [expr {round(1.5 * $dbu)}]
+set index 0
+dict for {name inst} $divider_cells {
+  $inst setLocation [expr {$x + ($index % 4 - 2) * $step}] [expr {$y + ($index / 4) * round(0.27 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+puts "cts_prepare: [dict size $divider_cells] divider cells moved beside the clk_core pin"
+
 puts "cts_prepare: divider gates and counter taken off clk_core"

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 

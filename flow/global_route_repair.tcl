@@ -2,13 +2,15 @@
 #
 # The flow's own repair here is switched off (SKIP_INCREMENTAL_REPAIR), since
 # its hold repair has no bound. This one does the same steps with the hold
-# repair held to 1% of the instances as buffers.
+# repair held to 3% of the instances as buffers, with the kit's hold buffers
+# freed as after the tree.
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
-if {[catch {repair_timing_helper -hold -max_buffer_percent 1} message]} {
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   puts "global_route_repair: hold repair stopped: $message"
 }
 detailed_placement

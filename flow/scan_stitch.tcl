@@ -2,8 +2,9 @@
 #
 # Chains 0 to 7 take the clk_d4, clk_core and clk_d2 registers in that order,
 # west to east as the units lie, cut into eight equal parts, so that a chain
-# changes tree at most once. A DLLx1 lockup latch on the launching register's
-# clock sits at each change. Chain 8 takes the ring_clk registers.
+# changes tree at most once, or three times where it passes the divider
+# counter. A DLLx1 lockup latch on the launching register's clock sits at
+# each change. Chain 8 takes the ring_clk registers.
 
 set ::scan_block [ord::get_db_block]
 set ::scan_dbu [$::scan_block getDbUnitsPerMicron]
@@ -157,11 +158,18 @@ proc stitch {chain_index chain domains} {
 }
 
 # Core chains
+# The divider counter is clocked from its own early branch at the root of
+# clk_core, about 250 ps ahead of the clk_core registers, so it counts as a
+# tree of its own and gets a lockup latch on either side.
 set domains {}
 set core_registers {}
 foreach clock {clk_d4 clk_core clk_d2} {
   foreach inst [scan_order $clock] {
-    dict set domains $inst $clock
+    if {[regexp {^u_clocks[./]divider_count} [$inst getName]]} {
+      dict set domains $inst clk_core_divider
+    } else {
+      dict set domains $inst $clock
+    }
     lappend core_registers $inst
   }
 }
