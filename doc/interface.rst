@@ -239,14 +239,23 @@ The station of a frame is the peer that is not the AP. With ToDS set and
 FromDS clear it is address 2 and the direction is 0 (uplink). With ToDS clear
 and FromDS set it is address 1 and the direction is 1 (downlink). For the
 other two combinations it is address 2 with direction 0. The frame is
-group-addressed when bit 0 of address 1 byte 0 is set, and group frames are
-never reordered. The station is looked up for every frame.
+group-addressed when bit 0 of address 1 byte 0 is set. A group-addressed
+frame is looked up by its transmitter, address 2, whatever its DS bits, since
+address 1 is then a group and not a client. Its direction still follows the
+DS bits, so a group frame from an AP is downlink with the AP's entry as its
+station. Group frames are never reordered. The station is looked up for
+every frame.
 
 The security header is PN0, PN1, a reserved byte, the key ID octet, then PN2
 to PN5, for CCMP and GCMP alike. The ExtIV bit (bit 5 of the key ID octet)
-must be 1. The key used is the station entry's key index, not the key ID. The
-MIC is 8 bytes for CCMP-128 and 16 bytes for CCMP-256, GCMP-128 and
-GCMP-256. A-MSDU present is bit 7 of the QoS control field.
+must be 1. An individually addressed frame uses the pairwise key and suite
+of its station entry, whatever its key ID. A group-addressed frame uses the
+group key of its transmitter's entry: key index (group key base + key ID)
+mod 64, where the key ID is bits 7:6 of the key ID octet, and the entry's
+group suite. An AP that alternates key IDs 1 and 2 for its group key
+therefore needs two consecutive key slots, and two APs on the channel each
+have their own. The MIC is 8 bytes for CCMP-128 and 16 bytes for CCMP-256,
+GCMP-128 and GCMP-256. A-MSDU present is bit 7 of the QoS control field.
 
 The nonce and AAD follow IEEE Std 802.11-2020, 12.5.3.3 and 12.5.5.3. The
 CCMP nonce is the priority octet (TID in bits 3:0 for QoS data, else 0, and
@@ -258,6 +267,43 @@ sequence control with the sequence number cleared and the fragment number
 kept, then address 4 when present, then QoS control with only the TID and the
 A-MSDU present bit kept (peers are assumed SPP A-MSDU capable). The AAD is 22
 to 30 bytes.
+
+Multi-link devices
+~~~~~~~~~~~~~~~~~~
+
+A client of an AP MLD is itself a non-AP MLD, with one MLD address and a
+link address on each link. Its frames carry the link addresses of both ends,
+but the nonce and AAD of an individually addressed frame between two MLDs
+are built from the MLD addresses, as IEEE Std 802.11be-2024 amends 12.5.3.3.3,
+12.5.3.3.4 and 12.5.5.3. The block therefore substitutes them when the
+frame is individually addressed, exactly one of ToDS and FromDS is set, and
+the station entry has its multi-link bit set. The AP's MLD address is
+AP_MLD_ADDRESS (one AP MLD for the whole block), and the client's is in its
+station entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Field
+     - Uplink (ToDS)
+     - Downlink (FromDS)
+   * - nonce address, AAD address 2
+     - station MLD address
+     - AP_MLD_ADDRESS
+   * - AAD address 1
+     - AP_MLD_ADDRESS
+     - station MLD address
+   * - AAD address 3
+     - AP_MLD_ADDRESS when address 3 equals address 1, else address 3
+     - AP_MLD_ADDRESS when address 3 equals address 2, else address 3
+
+For example, a client with MLD address 02:00:00:00:00:10 and link address
+02:00:00:00:01:10 sends an uplink QoS data frame on this link to the AP's
+link address 02:00:00:00:01:01. The CCMP nonce then holds
+02:00:00:00:00:10, and AAD addresses 1 and 2 are AP_MLD_ADDRESS and
+02:00:00:00:00:10. Group-addressed frames and frames of entries without the
+multi-link bit use the addresses in the header.
 
 Each frame gets one status code, in the order of this table.
 
@@ -336,7 +382,12 @@ A frame is subject to reordering when its status is DECRYPTED or CLEAR, it
 is a QoS data frame, it is not group-addressed, its station was found, and
 CONTROL bit 0 is set. Every other frame is released at once, in arrival order
 among such frames, with ``reordered`` clear. Frames with an error status are
-released at once as discards.
+released at once as discards. Only a frame that may be reordered changes its
+session, so a frame with an FCS error, a length or format error or a failed
+MIC leaves the window head, the held frames and the last PN as they were,
+even when its header names a live session. For example, with a session's
+head at 100, SN 100 with an FCS error is discarded, and the good
+retransmission of SN 100 that follows is released at once as the head.
 
 A session belongs to one (station, direction, TID). The block-ack window is
 32 sequence numbers wide, sequence numbers count modulo 4096, and the first
@@ -372,6 +423,15 @@ passes. The check therefore covers one session's lifetime, and a replayed
 frame that arrives after its session was freed starts a new session and is
 delivered. CLEAR frames are not checked. This follows IEEE Std 802.11-2020,
 10.24.7.
+
+A transmitter restarts its PN with each new key, so the last PN is kept
+together with the key generation bit of the station entry that the frame was
+decrypted with. A DECRYPTED frame whose generation bit differs from the one
+stored with the last PN is checked as if the session had no last PN, and its
+PN and bit then become the session's. Software toggles the bit when it
+installs a new pairwise key (see Stations). For example, with a last PN of
+50,000 under generation 0, a frame with PN 1 under generation 1 is delivered,
+and a later frame with PN 1 under generation 1 is a REPLAY.
 
 All fragments of one MSDU carry one sequence number and fragment numbers
 0, 1, 2 and so on, with More Fragments set on all but the last. Up to 4
@@ -417,6 +477,10 @@ When a new frame's chunks do not fit in the frame buffer, or a frame to be
 held finds all 32 places taken, the tracker force-releases one session at a
 time in its sweep order: the session's head moves to its first held frame,
 and the run from there up to the next gap is released with ``forced`` set.
+The session stays valid with its new head, its last PN and the frames held
+behind the gap. For example, with head 10 and SN 11, 12 and 14 held, a
+forced release sends 11 and 12, and leaves the head at 13 with 14 held, so a
+later SN 13 releases 13 and 14, and a replayed SN 12 is discarded as OLD.
 This repeats until the frame fits. A frame to be held leaves its window
 unchanged while it waits for a place, and it is then handled against the
 window as the forced releases have left it. When no session is free for a new
@@ -500,7 +564,7 @@ The reassembler section (:doc:`units/reassembly`) works an example.
      - a station entry matched
    * - [38:32]
      - station
-     - station entry index, 0 when none matched
+     - station entry index (0 to 63), 0 when none matched
    * - [42:39]
      - tid
      - TID, 0 for frames without QoS control
@@ -584,6 +648,11 @@ data, unchanged.
      - FREE_CHUNKS
      - RO
      - free frame-buffer chunks, 0 to 256
+   * - 0x0004 to 0x0006
+     - AP_MLD_ADDRESS0 to AP_MLD_ADDRESS2
+     - RW
+     - the AP MLD's address, 48 bits, address byte 0 in AP_MLD_ADDRESS0[7:0],
+       reset value 0
    * - 0x0010 to 0x001F
      - KEY_DATA0 to KEY_DATA15
      - RW
@@ -601,17 +670,23 @@ data, unchanged.
    * - 0x0030 to 0x0033
      - STATION_DATA0 to STATION_DATA3
      - RW
-     - station entry staging, 64 bits, STATION_DATA\ *n* holds entry bits
-       [16n+15:16n]
+     - station entry word 0 staging, 64 bits, STATION_DATA\ *n* holds word 0
+       bits [16n+15:16n]
    * - 0x0034
      - STATION_COMMAND
      - W
-     - [15:14] op: 01 add, 10 delete entry [6:0], 00 and 11 ignored
+     - [15:14] op: 01 add, 10 delete entry [5:0], 11 rewrite entry [5:0],
+       00 ignored
    * - 0x0035
      - STATION_STATUS
      - RO
-     - [6:0] entry index of the last add, [8] busy, [9] last add refused
-       (bucket full)
+     - [5:0] entry index of the last add or rewrite, [8] busy, [9] last add
+       or rewrite refused
+   * - 0x0036 to 0x0039
+     - STATION_DATA4 to STATION_DATA7
+     - RW
+     - station entry word 1 staging, 64 bits, STATION_DATA\ *n* holds word 1
+       bits [16(n-4)+15:16(n-4)]
    * - 0x0040 to 0x0051
      - counters
      - RO
@@ -669,33 +744,69 @@ commands. A KEY_COMMAND write with bit 15 clear does nothing.
 Stations
 ~~~~~~~~
 
-.. list-table:: Station entry
+A station entry has two 64-bit words.
+
+.. list-table:: Station entry word 0
    :header-rows: 1
    :widths: 16 84
 
    * - Bits
      - Field
    * - [47:0]
-     - MAC address, address byte 0 in [7:0]
+     - link address, address byte 0 in [7:0]
    * - [53:48]
-     - key index
+     - pairwise key index
    * - [56:54]
-     - suite: 0 none, 1 CCMP-128, 2 CCMP-256, 3 GCMP-128, 4 GCMP-256
+     - pairwise suite: 0 none, 1 CCMP-128, 2 CCMP-256, 3 GCMP-128, 4 GCMP-256
+   * - [57]
+     - key generation, toggled by software with each new pairwise key
+   * - [58]
+     - multi-link: the station is a non-AP MLD, and word 1 holds its MLD
+       address
+   * - [63:59]
+     - reserved, write 0
+
+.. list-table:: Station entry word 1
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - MLD address, address byte 0 in [7:0]
+   * - [53:48]
+     - group key base, for group-addressed frames that the station sends
+   * - [56:54]
+     - group suite, coded as the pairwise suite
    * - [63:57]
      - reserved, write 0
 
-The table holds 128 entries in 32 buckets of 4 ways. Entry *i* is way
-*i* mod 4 of bucket *i* / 4. The bucket of an address is bits [4:0] of the
-XOR of its six bytes. To add a station, software writes STATION_DATA0 to
-STATION_DATA3 and then STATION_COMMAND = 0x4000. The entry goes into the
-lowest free way of its bucket, and STATION_STATUS[6:0] gives its index. When
-all four ways are taken, the add is refused, STATION_STATUS[9] is set, [6:0]
-gives way 0 of that bucket, and the refusal is counted at 0x0051. A later add
+The table holds 64 entries in 16 buckets of 4 ways. Entry *i* is way
+*i* mod 4 of bucket *i* / 4. The bucket of an address is bits [3:0] of the
+XOR of its six bytes. Only word 0's link address is compared in a lookup.
+To add a station, software writes STATION_DATA0 to STATION_DATA7 and then
+STATION_COMMAND = 0x4000. The entry goes into the lowest free way of its
+bucket, and STATION_STATUS[5:0] gives its index. When all four ways are
+taken, the add is refused, STATION_STATUS[9] is set, [5:0] gives way 0 of
+that bucket, and the refusal is counted at 0x0051. A later add or rewrite
 that succeeds clears bit 9. STATION_COMMAND = 0x8000 + *i* deletes entry *i*.
 The add does not search for an existing entry with the same address, so
 software must delete an entry before it adds the same address again. A
 lookup takes the lowest matching way. Writes to STATION_DATA or
 STATION_COMMAND while a station command is busy are held, as for keys.
+
+STATION_COMMAND = 0xC000 + *i* rewrites both words of entry *i* in place and
+sets its valid bit. The staged link address must fall in the bucket of entry
+*i*, or the rewrite is refused as a full bucket is, with STATION_STATUS[9]
+set and the refusal counted. A rewrite keeps the entry index, so the
+station's sessions stay. To change a pairwise key, software writes the new
+key into a free key slot, then rewrites the entry with the new key index and
+the key generation bit toggled. Frames already past the lookup keep the old
+key and generation, and each frame's replay check uses its own.
+
+A lookup sees an add, delete or rewrite either wholly or not at all. The
+block reads both words of the matching entry during one lookup, and a command
+waits until no lookup is running.
 
 Sessions are keyed by entry index. A deleted entry's sessions stay until they
 time out, and a station added into that entry meets them, including their
