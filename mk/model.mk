@@ -10,8 +10,13 @@ MODEL_SECONDS := 300
 MODEL_DEADLOCK_reorder_messages := stuck
 MODEL_DEADLOCK_reorder_pipeline := off
 
-# Each fault must give a counterexample.
+# Each fault must give a counterexample. FAULT_GENERATION_ANY_CHANGE is the
+# key generation rule without the newest-arrival condition.
 MODEL_FAULTS := reorder_messages:FAULT_NO_PN_CHECK \
+                reorder_messages:FAULT_ERROR_UPDATES_WINDOW \
+                reorder_messages:FAULT_FORCED_FREES_SESSION \
+                reorder_messages:FAULT_NO_GENERATION \
+                reorder_messages:FAULT_GENERATION_ANY_CHANGE \
                 reorder_pipeline:FAULT_NO_RETIRING_WAIT \
                 reorder_pipeline:FAULT_NO_FORWARDING
 
@@ -45,7 +50,7 @@ model-fault:
 	  gcc -O2 -mcx16 -o $$base.verifier $$base.c -lpthread || exit 1; \
 	  timeout $(MODEL_SECONDS) ./$$base.verifier > $$base.log 2>&1; \
 	  if grep -q "error trace" $$base.log; then \
-	    echo "$$name $$fault: counterexample found"; \
+	    echo "$$name $$fault: counterexample found, $$(grep -c '^Rule' $$base.log) steps"; \
 	    grep -A2 "error trace for" $$base.log | tail -1; \
 	  else \
 	    echo "$$name $$fault: no counterexample"; \
