@@ -13,8 +13,13 @@ proc extract {} {
 }
 extract
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# Worst slack in ps. sta::worst_slack_cmd answers in seconds.
+proc worst_slack {delay} {
+  return [expr {1e12 * [sta::worst_slack_cmd $delay]}]
+}
+
+set setup [worst_slack max]
+set hold [worst_slack min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: nothing to repair"
@@ -60,5 +65,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 extract
-puts [format "eco: repaired setup %.1f ps, hold %.1f ps" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+puts [format "eco: repaired setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -6,6 +6,12 @@
 
 source flow/timing_summary.tcl
 
+# Worst slack in ps. sta::worst_slack_cmd answers in seconds.
+proc worst_slack {delay} {
+  return [expr {1e12 * [sta::worst_slack_cmd $delay]}]
+}
+
+
 set verdict pass
 foreach path [find_timing_paths -path_delay max -group_path_count 1] {
   set clock [get_property $path endpoint_clock]
@@ -15,7 +21,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1] {
     set verdict [format "fail: %s setup %.1f ps" [get_full_name $clock] $slack]
   }
 }
-set hold [sta::worst_slack_cmd min]
+set hold [worst_slack min]
 if {$hold < -10} {
   set verdict [format "fail: hold %.1f ps" $hold]
 }

@@ -20,14 +20,22 @@ own-checks:
 	$(MAKE) --no-print-directory scan-shift-final reset-xcheck timing-reports
 	@touch build/own-checks.pass
 
-# Crossing table, sink latencies, utilization, SLVT share and instance count
+# Crossing table, sink latencies, timing at each corner, utilization and
+# aspect at placement (the 54% is a placement target, before the tree and
+# hold buffers), SLVT share and instance count. Each script ends with its
+# own verdict, and every one runs before the target fails.
+REPORT_RUN = taskset -c 0-7 openroad -exit -no_splash -threads 8
 timing-reports:
-	@mkdir -p build/reports
-	openroad -exit -no_splash -threads 8 scripts/crossing_slack.tcl > build/reports/crossing.txt
-	openroad -exit -no_splash -threads 8 scripts/clock_latency.tcl > build/reports/clock_latency.txt
-	openroad -exit -no_splash -threads 8 scripts/utilization.tcl > build/reports/utilization.txt
-	openroad -exit -no_splash -threads 8 scripts/slvt_share.tcl > build/reports/slvt_share.txt
-	openroad -exit -no_splash -threads 8 scripts/instance_count.tcl > build/reports/instance_count.txt
+	@mkdir -p build/reports; failed=0; \
+	$(REPORT_RUN) scripts/crossing_slack.tcl > build/reports/crossing.txt 2>&1 || failed=1; \
+	$(REPORT_RUN) scripts/clock_latency.tcl > build/reports/clock_latency.txt 2>&1 || failed=1; \
+	TIMING_CORNER=slow $(REPORT_RUN) scripts/timing_corner.tcl > build/reports/timing_slow.txt 2>&1 || failed=1; \
+	TIMING_CORNER=fast $(REPORT_RUN) scripts/timing_corner.tcl > build/reports/timing_fast.txt 2>&1 || failed=1; \
+	TIMING_ODB=$(FLOW_RESULTS)/3_place.odb $(REPORT_RUN) scripts/utilization.tcl > build/reports/utilization.txt 2>&1 || failed=1; \
+	$(REPORT_RUN) scripts/slvt_share.tcl > build/reports/slvt_share.txt 2>&1 || failed=1; \
+	$(REPORT_RUN) scripts/instance_count.tcl > build/reports/instance_count.txt 2>&1 || failed=1; \
+	for report in build/reports/*.txt; do tail -n 1 $$report; done; \
+	test $$failed = 0
 
 # GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and crossing report
 handoff: $(FINAL_ODB)

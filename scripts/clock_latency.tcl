@@ -97,6 +97,9 @@ foreach {from to} {clk_core clk_d2 clk_d2 clk_core clk_core clk_d4 clk_d4 clk_co
   set name "$from>$to"
   if {![llength $launch]} {
     puts [format "%-18s %6d" $name 0]
+    if {$name in {clk_core>clk_d2 clk_d4>clk_core}} {
+      lappend faults "$name has no register pair to measure"
+    }
     continue
   }
   lassign [figures $launch] count launch_low - launch_high
@@ -118,6 +121,7 @@ foreach fault $faults {
   puts "FAIL $fault"
 }
 if {[llength $faults]} {
+  puts "clock_latency: FAIL"
   exit 1
 }
-puts "clock_latency: every skew and insertion target met"
+puts "clock_latency: PASS, every skew and insertion target met"

@@ -14,7 +14,10 @@ set directions {
 set required {clk_d4>clk_core clk_core>clk_d2 ring_clk>clk_d2 clk_d2>ring_clk}
 
 # One corner: a line of slacks for each direction
-if {[info exists ::env(TIMING_CORNER)]} {
+# The corner session is marked by its own variable, because a TIMING_CORNER
+# left in the caller's environment would otherwise print rows with no verdict.
+if {[info exists ::env(CROSSING_CORNER)]} {
+  set ::env(TIMING_CORNER) $::env(CROSSING_CORNER)
   source scripts/timing_load.tcl
   foreach {from to} $directions {
     if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
@@ -34,10 +37,11 @@ if {[info exists ::env(TIMING_CORNER)]} {
 
 # Both corners
 set rows {}
+set faults {}
 foreach corner {slow fast} {
-  set ::env(TIMING_CORNER) $corner
-  if {[catch {exec openroad -exit -no_splash -threads 8 [info script] 2>@1} output]} {
-    puts "the $corner session failed: [lindex [split [string trim $output] \n] end]"
+  set ::env(CROSSING_CORNER) $corner
+  if {[catch {exec openroad -exit -no_splash -threads [thread_count] [info script] 2>@1} output]} {
+    lappend faults "the $corner session failed: [lindex [split [string trim $output] \n] end]"
   }
   foreach line [split $output "\n"] {
     if {[regexp {^crossing (\S+) (\S+) (\S+) (\S+)$} $line -> name - setup hold]} {
@@ -46,7 +50,6 @@ foreach corner {slow fast} {
   }
 }
 
-set faults {}
 puts [format "%-20s %10s %10s %10s %10s" crossing "SS setup" "SS hold" "FF setup" "FF hold"]
 foreach {from to} $directions {
   set name "$from>$to"
@@ -63,10 +66,9 @@ foreach {from to} $directions {
     continue
   }
   puts [format "%-20s %10s %10s %10s %10s" $name $slow_setup $slow_hold $fast_setup $fast_hold]
-  foreach slack [list $slow_setup $slow_hold $fast_setup $fast_hold] {
+  foreach slack [list $slow_setup $slow_hold $fast_setup $fast_hold] check {{SS setup} {SS hold} {FF setup} {FF hold}} {
     if {$slack ne "-" && $slack < 0} {
-      lappend faults "$name slack $slack ps"
-      break
+      lappend faults "$name $check slack $slack ps"
     }
   }
 }
@@ -75,6 +77,7 @@ foreach fault $faults {
   puts "FAIL $fault"
 }
 if {[llength $faults]} {
+  puts "crossing_slack: FAIL"
   exit 1
 }
-puts "crossing_slack: every crossing met at both corners"
+puts "crossing_slack: PASS, every crossing met at both corners"

@@ -6,6 +6,12 @@ if {![file exists $placed]} {
 }
 read_db $placed
 
+# A test case from tests/cases may spoil the loaded design
+if {[info exists ::env(TIMING_CASE)] && $::env(TIMING_CASE) ne ""} {
+  puts "instance_count: test case [file tail $::env(TIMING_CASE)]"
+  source $::env(TIMING_CASE)
+}
+
 set kinds {macro 0 flop 0 latch 0 clock_gate 0 clock_tree 0 buffer 0 logic 0 tap 0 fill 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -32,7 +38,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict incr kinds $kind
 }
 set instances [expr {[tcl::mathop::+ {*}[dict values $kinds]] - [dict get $kinds tap] - [dict get $kinds fill]}]
+if {!$instances} {
+  error "no instances in $placed"
+}
 puts "instance_count: $instances instances without taps and fill ([file tail $placed])"
 dict for {kind count} $kinds {
   puts [format "  %-11s %7d" $kind $count]
 }
+
+# The specification estimates about 50,000 instances. We read "about" as
+# within 10% and judge only the upper side, because logic is never added to
+# reach a size.
+set limit 55000
+if {$instances > $limit} {
+  puts "FAIL $instances instances, limit $limit (about 50,000)"
+  puts "instance_count: FAIL"
+  exit 1
+}
+puts "instance_count: PASS, at most $limit"

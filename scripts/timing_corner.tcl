@@ -27,3 +27,23 @@ foreach clock {clk_core clk_d2 clk_d4 ring_clk} {
   }
   puts [format "%-10s %12s %12s %12s %12s" $clock {*}$row]
 }
+
+# Setup is judged at the slow corner only, hold at both
+set faults {}
+foreach clock {clk_core clk_d2 clk_d4 ring_clk} {
+  foreach delay {max min} check {setup hold} {
+    if {![dict exists $worst "$clock $delay"]} {
+      lappend faults "$clock has no timed $check path"
+    } elseif {[dict get $worst "$clock $delay"] < 0 && ($delay eq "min" || $timing_corner eq "slow")} {
+      lappend faults [format "%s %s WNS %.1f ps at the %s corner" $clock $check [dict get $worst "$clock $delay"] $timing_corner]
+    }
+  }
+}
+foreach fault $faults {
+  puts "FAIL $fault"
+}
+if {[llength $faults]} {
+  puts "timing_corner: FAIL"
+  exit 1
+}
+puts "timing_corner: PASS, $timing_corner corner"

@@ -3,7 +3,8 @@
 #
 # TIMING_ODB (default the final database), TIMING_CORNER (slow or fast),
 # TIMING_SDC (default the functional constraints), TIMING_SPEF (default the
-# database's own .spef, else placement estimates)
+# database's own .spef, else placement estimates), TIMING_CASE (a test case
+# that spoils the loaded design)
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -67,3 +68,10 @@ if {[file exists $timing_spef]} {
   set timing_parasitics "placement estimate"
 }
 puts "timing: [file tail $timing_odb], $timing_corner corner, [file tail $timing_sdc], $timing_parasitics, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
+
+# A test case from tests/cases may spoil the loaded design
+set timing_case [setting TIMING_CASE ""]
+if {$timing_case ne ""} {
+  puts "timing: test case [file tail $timing_case]"
+  source $timing_case
+}
