@@ -78,10 +78,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reorder",
-      "+test=security",
+      "+test=reorder,forced_keep",
+      "+test=security,mld,rekey,group",
       "+test=fragments",
-      "+test=errors",
+      "+test=errors,fcs_head",
       "+test=ap_downlink",
       "+test=ring",
       "+test=resets",

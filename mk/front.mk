@@ -14,9 +14,11 @@ $(FRONT_BUILD)/parser.stim.hex: $(FRONT_TESTS)/frames.py
 	python3 $(FRONT_TESTS)/frames.py --out $(FRONT_BUILD)
 
 $(FRONT_BUILD)/tb_parser/Vtb_parser: $(FRONT_PARSER_RTL) $(FRONT_MODELS) $(FRONT_TESTS)/tb_parser.sv
+	mkdir -p $(FRONT_BUILD)
 	$(FRONT_VERILATOR) --top-module tb_parser -Mdir $(FRONT_BUILD)/tb_parser $(FRONT_PARSER_RTL) $(FRONT_MODELS) $(FRONT_TESTS)/tb_parser.sv
 
 $(FRONT_BUILD)/tb_ring/Vtb_ring: $(FRONT_RING_RTL) $(FRONT_PARSER_RTL) $(FRONT_MODELS) $(FRONT_TESTS)/tb_ring.sv
+	mkdir -p $(FRONT_BUILD)
 	$(FRONT_VERILATOR) --top-module tb_ring -Mdir $(FRONT_BUILD)/tb_ring $(FRONT_PARSER_RTL) $(FRONT_RING_RTL) $(FRONT_MODELS) $(FRONT_TESTS)/tb_ring.sv
 
 # Every run must print its PASS line, so a bench that stops early fails

@@ -22,11 +22,15 @@ def mac_text(address):
     return ":".join(f"{byte:02x}" for byte in address)
 
 
-def bucket(address):
+def fold(address):
     value = 0
     for byte in address:
         value ^= byte
-    return value & 0x1F
+    return value
+
+
+def bucket(address):
+    return fold(address) & 0xF
 
 
 BROADCAST = mac("ff:ff:ff:ff:ff:ff")
@@ -61,6 +65,7 @@ class Mpdu:
     key_id: int = 0
     ext_iv: int = 1
     corrupt: int = None
+    aad_addresses: bytes = None
     note: str = ""
     extra: dict = field(default_factory=dict)
 
@@ -100,8 +105,13 @@ class Mpdu:
         pn = self.pn.to_bytes(6, "little")
         key_octet = (self.key_id << 6) | (self.ext_iv << 5)
         security = bytes([pn[0], pn[1], 0, key_octet, pn[2], pn[3], pn[4], pn[5]])
-        aad = suites.mask_aad(header, self.qos, self.to_ds and self.from_ds)
-        nonce = suites.nonce(self.suite, self.priority(), self.a2, self.pn)
+        # Addresses 1 to 3 of the AAD, and the nonce's address 2, may differ
+        # from the header's (MLD addresses)
+        protected_header = header
+        if self.aad_addresses is not None:
+            protected_header = header[:4] + self.aad_addresses + header[22:]
+        aad = suites.mask_aad(protected_header, self.qos, self.to_ds and self.from_ds)
+        nonce = suites.nonce(self.suite, self.priority(), protected_header[10:16], self.pn)
         sealed = bytearray(suites.seal(self.suite, self.key, nonce, aad, self.body))
         if self.corrupt is not None:
             sealed[self.corrupt] ^= 0x01

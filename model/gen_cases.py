@@ -28,29 +28,31 @@ class Station:
     suite: int
     key_index: int
     key: bytes
+    mld: bytes = None
 
 
 class Link:
     """One (station, direction, TID) flow whose PN grows with its sequence number."""
 
-    def __init__(self, case, station, tid, sn, pn, downlink=False):
+    def __init__(self, case, station, tid, sn, pn, downlink=False, ap=AP):
         self.case = case
         self.station = station
         self.tid = tid
         self.sn = sn
         self.pn = pn
         self.downlink = downlink
+        self.ap = ap
         self.key = station.key
 
     def frame(self, offset, size, fn=0, pn=None, body=None, key=None, **fields):
         if body is None:
             body = self.case.payload(size)
-        mpdu = Mpdu(a1=AP, a2=self.station.address, a3=BRIDGE, to_ds=1,
+        mpdu = Mpdu(a1=self.ap, a2=self.station.address, a3=BRIDGE, to_ds=1,
                     sn=(self.sn + offset) % 4096, fn=fn, tid=self.tid, body=body,
                     suite=self.station.suite, key=key or self.key,
                     pn=self.pn + 4 * offset + fn if pn is None else pn)
         if self.downlink:
-            mpdu.a1, mpdu.a2, mpdu.to_ds, mpdu.from_ds = self.station.address, AP, 0, 1
+            mpdu.a1, mpdu.a2, mpdu.to_ds, mpdu.from_ds = self.station.address, self.ap, 0, 1
         for name, value in fields.items():
             setattr(mpdu, name, value)
         return mpdu
@@ -93,10 +95,10 @@ class Case:
         self.model.ring_write(address, data)
         self._put(hexio.Stimulus(hexio.RING_WRITE, address=address, data=data))
 
-    def read(self, address, compare=True):
+    def read(self, address, compare=True, ignore=0):
         value = self.model.ring_read(address) if compare else 0
         self._put(hexio.Stimulus(hexio.RING_READ, address=address, data=value,
-                                 compare=compare))
+                                 compare=compare, ignore=ignore))
         return value
 
     def key(self, index, key):
@@ -111,25 +113,56 @@ class Case:
         self.write(rra_model.REG_KEY_COMMAND, 0xC000 | index)
 
     def station(self, suite, key_index, address=None, key=None, bucket=None,
-                refused=False, write_key=True):
+                refused=False, write_key=True, mld=None, multi_link=None,
+                group_base=0, group_suite=suites.NONE):
         if address is None:
             address = self.address(bucket)
         if suite != suites.NONE and key is None:
             key = self.payload(suites.KEY_BYTES[suite])
         if suite != suites.NONE and write_key:
             self.key(key_index, key)
-        entry = int.from_bytes(address, "little") | key_index << 48 | suite << 54
-        self.note(f"station {frames.mac_text(address)} bucket {frames.bucket(address)} "
-                  f"{suites.NAMES[suite]} key {key_index}")
-        for word in range(4):
-            self.write(rra_model.REG_STATION_DATA + word, (entry >> (16 * word)) & 0xFFFF)
+        if multi_link is None:
+            multi_link = mld is not None
+        text = (f"station {frames.mac_text(address)} bucket {frames.bucket(address)} "
+                f"{suites.NAMES[suite]} key {key_index}")
+        if mld is not None:
+            text += f", MLD {frames.mac_text(mld)}{'' if multi_link else ' (multi-link clear)'}"
+        if group_suite != suites.NONE:
+            text += f", group {suites.NAMES[group_suite]} keys from {group_base}"
+        self.note(text)
+        self.stage_station(address, key_index, suite, multi_link=multi_link, mld=mld,
+                           group_base=group_base, group_suite=group_suite)
         self.write(rra_model.REG_STATION_COMMAND, 0x4000)
         status = self.model.station_status
         if bool(status & 0x200) != refused:
             raise rra_model.ModelError(f"station add {'not ' if refused else ''}refused")
-        station = Station(address, status & 0x7F, suite, key_index, key)
+        station = Station(address, status & 0x3F, suite, key_index, key, mld)
         self.stations.append(station)
         return station
+
+    # Word 1 is written only where it differs from the staging registers, so
+    # that cases without MLD or group keys never touch STATION_DATA4 to 7.
+    def stage_station(self, address, key_index, suite, generation=0, multi_link=False,
+                      mld=None, group_base=0, group_suite=suites.NONE):
+        word0 = (int.from_bytes(address, "little") | key_index << 48 | suite << 54
+                 | generation << 57 | int(multi_link) << 58)
+        word1 = (int.from_bytes(mld or bytes(6), "little") | group_base << 48
+                 | group_suite << 54)
+        for word in range(4):
+            self.write(rra_model.REG_STATION_DATA + word, (word0 >> (16 * word)) & 0xFFFF)
+        for word in range(4):
+            data = (word1 >> (16 * word)) & 0xFFFF
+            if self.model.station_data[4 + word] != data:
+                self.write(rra_model.REG_STATION_DATA_HIGH + word, data)
+
+    def rewrite_station(self, index, address, key_index, suite, generation, refused=False):
+        self.note(f"rewrite entry {index}: {frames.mac_text(address)} bucket "
+                  f"{frames.bucket(address)} {suites.NAMES[suite]} key {key_index} "
+                  f"generation {generation}" + (", refused" if refused else ""))
+        self.stage_station(address, key_index, suite, generation=generation)
+        self.write(rra_model.REG_STATION_COMMAND, 0xC000 | index)
+        if bool(self.model.station_status & 0x200) != refused:
+            raise rra_model.ModelError(f"rewrite {'not ' if refused else ''}refused")
 
     def delete_station(self, station):
         self.note(f"delete station {station.index}")
@@ -139,8 +172,10 @@ class Case:
         while True:
             address = bytearray(self.random.getrandbits(8) for _ in range(6))
             address[0] = (address[0] & 0xFC) | 0x02
+            # The byte XOR is made equal to the bucket, so the entry index is
+            # also that of the earlier 32-bucket table.
             if bucket is not None:
-                address[5] ^= frames.bucket(address) ^ bucket
+                address[5] ^= frames.fold(address) ^ bucket
             address = bytes(address)
             known = [station.address for station in self.stations]
             if address in known:
@@ -506,7 +541,8 @@ def case_errors(case):
     case.read(rra_model.REG_STATION_STATUS)
     no_suite = case.station(suites.NONE, 11)
     group_key = case.payload(16)
-    group = case.station(suites.GCMP128, 6, address=frames.BROADCAST, key=group_key)
+    case.key(7, group_key)
+    case.station(suites.NONE, 0, address=AP, group_base=6, group_suite=suites.GCMP128)
     case.idle(16)
 
     case.note("the four stations of bucket 7 decrypt, the fifth is unknown")
@@ -552,15 +588,16 @@ def case_errors(case):
     case.send(n.frame(2, 46), note="good, released")
 
     case.note("group-addressed frames are never reordered")
-    group_link = Link(case, group, tid=0, sn=500, pn=0x40, downlink=True)
-    case.send(group_link.frame(0, 50), note="broadcast, group key")
-    case.send(group_link.frame(-2, 50, pn=group_link.pn + 4),
-              note="broadcast, lower SN, delivered at once")
+    for sn, pn, text in ((500, 0x40, "broadcast from the AP, group key 7 (base 6, key ID 1)"),
+                         (498, 0x44, "broadcast, lower SN, delivered at once")):
+        case.send(Mpdu(a1=frames.BROADCAST, a2=AP, a3=BRIDGE, from_ds=1, sn=sn, tid=0,
+                       body=case.payload(50), suite=suites.GCMP128, key=group_key, pn=pn,
+                       key_id=1), note=text)
     case.send(Mpdu(a1=frames.BROADCAST, a2=AP, a3=BRIDGE, from_ds=1, sn=505, tid=0,
                    body=case.payload(30)), note="clear broadcast")
     multicast = n.frame(3, 30, to_ds=0, from_ds=0, a1=frames.mac("01:00:5e:00:00:fb"),
                         a2=ordinary.address, a3=AP)
-    case.send(multicast, note="multicast without DS bits, station from A2")
+    case.send(multicast, note="multicast without DS bits from a station without a group suite")
     case.send(n.frame(3, 30, subtype=frames.SUBTYPE_DATA), note="protected non-QoS")
     case.send(n.frame(3, 31), note="good, released")
 
@@ -599,10 +636,15 @@ def case_downlink(case):
 def case_ring(case):
     case.note("reset values")
     for address in (rra_model.REG_ID, rra_model.REG_CONTROL, rra_model.REG_TIMEOUT,
-                    rra_model.REG_FREE_CHUNKS, rra_model.REG_KEY_STATUS,
-                    rra_model.REG_STATION_STATUS, rra_model.REG_COUNTERS,
+                    rra_model.REG_FREE_CHUNKS, rra_model.REG_AP_MLD_ADDRESS + 2,
+                    rra_model.REG_KEY_STATUS, rra_model.REG_STATION_STATUS,
+                    rra_model.REG_STATION_DATA_HIGH + 3, rra_model.REG_COUNTERS,
                     rra_model.REG_COUNTERS + rra_model.COUNTER_OUT):
         case.read(address)
+    case.write(rra_model.REG_AP_MLD_ADDRESS + 1, 0xBEEF)
+    case.read(rra_model.REG_AP_MLD_ADDRESS + 1)
+    case.write(rra_model.REG_STATION_DATA_HIGH, 0x1234)
+    case.read(rra_model.REG_STATION_DATA_HIGH)
     case.write(rra_model.REG_FREE_CHUNKS, 0x0055)
     case.read(rra_model.REG_FREE_CHUNKS)
     case.read(rra_model.REG_KEY_COMMAND)
@@ -691,6 +733,222 @@ def case_ring(case):
     case.final_reads()
 
 
+def case_mld(case):
+    case.setup()
+    ap_link = frames.mac("02:b5:5a:00:01:01")
+    case.note(f"AP MLD address {frames.mac_text(AP)}, AP link address {frames.mac_text(ap_link)}")
+    for word in range(3):
+        case.write(rra_model.REG_AP_MLD_ADDRESS + word,
+                   int.from_bytes(AP[2 * word:2 * word + 2], "little"))
+        case.read(rra_model.REG_AP_MLD_ADDRESS + word)
+    client_a = case.station(suites.CCMP128, 1, bucket=3, mld=case.address())
+    client_b = case.station(suites.GCMP128, 2, bucket=5, mld=case.address())
+    single = case.station(suites.CCMP128, 3, bucket=3, mld=case.address(), multi_link=False)
+    case.idle(16)
+
+    def mld_addresses(mpdu, station):
+        if mpdu.to_ds:
+            a3 = AP if mpdu.a3 == mpdu.a1 else mpdu.a3
+            return AP + station.mld + a3
+        a3 = AP if mpdu.a3 == mpdu.a2 else mpdu.a3
+        return station.mld + AP + a3
+
+    def pair(link, offset, size, note, **fields):
+        by_link = link.frame(offset, size, **fields)
+        by_mld = link.frame(offset, size, body=by_link.body, **fields)
+        by_mld.aad_addresses = mld_addresses(by_mld, link.station)
+        case.send(by_link, note=f"{note}, sealed with link addresses")
+        case.send(by_mld, note=f"{note}, sealed with MLD addresses")
+        return by_mld
+
+    for station, tid, sn, pn in ((client_a, 0, 100, 0x10), (client_b, 5, 3000, 0x900)):
+        name = suites.NAMES[station.suite]
+        up = Link(case, station, tid=tid, sn=sn, pn=pn, ap=ap_link)
+        down = Link(case, station, tid=tid, sn=sn + 500, pn=pn + 0x1000, downlink=True,
+                    ap=ap_link)
+        pair(up, 0, 40, f"{name} uplink")
+        pair(up, 1, 41, f"{name} uplink, address 3 = address 1", a3=ap_link)
+        pair(down, 0, 42, f"{name} downlink")
+        pair(down, 1, 43, f"{name} downlink, address 3 = address 2", a3=ap_link)
+        kept = up.frame(2, 44, a3=ap_link)
+        kept.aad_addresses = AP + station.mld + ap_link
+        case.send(kept, note=f"{name} uplink with AAD address 3 not substituted")
+        pair(up, 3, 45, f"{name} uplink, held", a3=ap_link)
+        pair(up, 2, 46, f"{name} uplink, fills the hole", a3=ap_link)
+
+    case.note("no substitution for four addresses, no DS bits, or multi-link clear")
+    four = Link(case, client_a, tid=3, sn=40, pn=0x50, ap=ap_link)
+    case.send(four.frame(0, 30, to_ds=1, from_ds=1, a4=BRIDGE), note="four addresses")
+    case.send(four.frame(1, 31, to_ds=0), note="no DS bits")
+    plain = Link(case, single, tid=0, sn=7, pn=0x70, ap=ap_link)
+    case.send(plain.frame(0, 32), note="multi-link clear, link addresses")
+    wrong = plain.frame(1, 33)
+    wrong.aad_addresses = mld_addresses(wrong, single)
+    case.send(wrong, note="multi-link clear, sealed with MLD addresses")
+    case.send(plain.frame(1, 33), note="multi-link clear, link addresses")
+    case.final_reads()
+
+
+def case_fcs_head(case):
+    case.setup()
+    link = Link(case, case.station(suites.CCMP128, 1, bucket=4), tid=2, sn=99, pn=0x100)
+    case.idle(16)
+    case.send(link.frame(0, 40), note="session start, head 100")
+    case.send(link.frame(3, 41), note="102 held")
+    case.send(link.frame(1, 42), fcs_error=True, note="head 100 with an FCS error")
+    case.send(link.frame(1, 42), note="good copy of 100, released at once")
+    case.send(link.frame(2, 43, corrupt=2), note="head 101 fails its MIC")
+    case.send(link.frame(2, 43), note="good copy of 101, releases 101 and 102")
+
+    damaged = link.frame(4, 44)
+    damaged.sn = 1124
+    case.send(damaged, fcs_error=True, note="header damaged to SN 1124, FCS error")
+    case.send(link.frame(4, 44), note="103 at the head")
+    case.send(link.frame(6, 45), note="105 held")
+    damaged = link.frame(5, 46)
+    damaged.sn = 1125
+    case.send(damaged, length_delta=5, note="header damaged to SN 1125, length error")
+    case.send(link.frame(5, 46), fcs_error=True, note="head 104 with an FCS error")
+    case.send(link.frame(5, 46), note="good copy of 104, releases 104 and 105")
+    case.send(link.frame(7, 47), note="106 at the head")
+    case.final_reads()
+
+
+def case_forced_keep(case):
+    case.setup()
+    station = case.station(suites.CCMP128, 1, bucket=6)
+    link = Link(case, station, tid=4, sn=9, pn=0x2000)
+    case.idle(16)
+    case.send(link.frame(0, 40), note="session start, head 10")
+    for offset in (2, 3, 5):
+        case.send(link.frame(offset, 1500), note="held, 24 chunks")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(Mpdu(a1=AP, a2=station.address, a3=BRIDGE, to_ds=1, subtype=frames.SUBTYPE_DATA,
+                   sn=700, body=case.payload(200 * 64)),
+              note="200 chunks with 184 free: forces 11 and 12 out, 14 stays")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(link.frame(4, 50), note="13 releases 13 and 14")
+    case.send(link.frame(3, 51), note="replay of 12: old")
+    case.send(link.frame(6, 52, pn=link.pn + 4 * 3), note="15 with the PN of 12: replay")
+    case.send(link.frame(7, 53), note="16 at the head")
+    case.final_reads()
+
+
+def case_rekey(case):
+    case.setup()
+    station = case.station(suites.CCMP128, 3, bucket=8)
+    link = Link(case, station, tid=6, sn=2000, pn=0)
+    case.idle(16)
+    for offset, pn in ((0, 49_998), (2, 50_000), (1, 49_999)):
+        case.send(link.frame(offset, 40 + offset, pn=pn))
+    case.drain()
+
+    case.note("new key in slot 9, rewrite with an address of another bucket")
+    new_key = case.payload(16)
+    case.key(9, new_key)
+    case.rewrite_station(station.index, case.address(bucket=9), 9, suites.CCMP128, 1,
+                         refused=True)
+    case.read(rra_model.REG_STATION_STATUS, ignore=0x3F)
+    case.read(rra_model.REG_COUNTERS + rra_model.COUNTER_REFUSED)
+    case.idle(16)
+    case.send(link.frame(3, 40, pn=50_001), note="old key still in use")
+    case.drain()
+
+    case.note("rewrite in place, generation 1")
+    case.rewrite_station(station.index, station.address, 9, suites.CCMP128, 1)
+    case.read(rra_model.REG_STATION_STATUS)
+    case.idle(16)
+    case.send(link.frame(4, 40, pn=50_002), note="sealed with the old key")
+    for offset, pn in ((4, 1), (6, 3), (5, 2)):
+        case.send(link.frame(offset, 40, pn=pn, key=new_key), note=f"new key, PN {pn}")
+    case.send(link.frame(7, 40, pn=2, key=new_key), note="PN 2 again: replay")
+    case.send(link.frame(8, 40, pn=4, key=new_key), note="PN 4")
+    case.drain()
+
+    case.note("another key in slot 3, back to generation 0")
+    third_key = case.payload(16)
+    case.key(3, third_key)
+    case.rewrite_station(station.index, station.address, 3, suites.CCMP128, 0)
+    case.read(rra_model.REG_STATION_STATUS)
+    case.idle(16)
+    case.send(link.frame(9, 40, pn=1, key=third_key), note="PN 1 under generation 0")
+    case.send(link.frame(10, 40, pn=1, key=third_key), note="PN 1 again: replay")
+    case.drain()
+
+    case.note("a frame held across a key change: SN +0 with PN 50 under generation 0")
+    case.note("leaves, SN +9 with PN 40 is held, the key changes, SN +1 under generation 1")
+    case.note("leaves, and SN +9 then meets a last PN and a latest arrival of generation 1")
+    held_link = Link(case, station, tid=5, sn=3000, pn=0)
+    case.send(held_link.frame(0, 40, pn=50, key=third_key), note="SN +0, PN 50")
+    case.send(held_link.frame(9, 40, pn=40, key=third_key), note="SN +9, PN 40, held")
+    case.drain()
+    fourth_key = case.payload(16)
+    case.key(4, fourth_key)
+    case.rewrite_station(station.index, station.address, 4, suites.CCMP128, 1)
+    case.read(rra_model.REG_STATION_STATUS)
+    case.idle(16)
+    case.send(held_link.frame(1, 40, pn=1, key=fourth_key), note="SN +1, PN 1 under generation 1")
+    for offset in range(2, 9):
+        case.send(held_link.frame(offset, 40, pn=offset, key=fourth_key),
+                  note=f"SN +{offset} fills the window; SN +9 follows as a replay" if offset == 8 else None)
+    case.final_reads()
+
+
+def case_group(case):
+    case.setup()
+    bssid_a = case.address(bucket=10)
+    bssid_b = case.address(bucket=11)
+    keys = {index: case.payload(suites.KEY_BYTES[suite])
+            for index, suite in ((21, suites.CCMP128), (22, suites.CCMP128),
+                                 (63, suites.GCMP256), (0, suites.GCMP256))}
+    for index, key in keys.items():
+        case.key(index, key)
+    ap_a = case.station(suites.NONE, 0, address=bssid_a, group_base=20,
+                        group_suite=suites.CCMP128)
+    ap_b = case.station(suites.NONE, 0, address=bssid_b, group_base=62,
+                        group_suite=suites.GCMP256)
+    client = case.station(suites.CCMP256, 5, bucket=10)
+    case.idle(16)
+    multicast = frames.mac("01:00:5e:00:00:fb")
+    source = case.address()
+
+    def group_frame(bssid, suite, key_id, sn, pn, size, key=None, **fields):
+        base = 20 if bssid == bssid_a else 62
+        mpdu = Mpdu(a1=multicast, a2=bssid, a3=source, from_ds=1, sn=sn, tid=0,
+                    body=case.payload(size), suite=suite, key_id=key_id, pn=pn,
+                    key=key or keys.get((base + key_id) % 64, bytes(32)))
+        for name, value in fields.items():
+            setattr(mpdu, name, value)
+        return mpdu
+
+    case.note("two APs alternate key IDs 1 and 2, sequence numbers out of order")
+    for sn, key_id, pn in ((300, 1, 0x11), (302, 2, 0x12), (301, 1, 0x13), (301, 2, 0x14)):
+        case.send(group_frame(bssid_a, suites.CCMP128, key_id, sn, pn, 30 + sn % 10),
+                  note=f"AP A, key ID {key_id}")
+        case.send(group_frame(bssid_b, suites.GCMP256, key_id, 3000 - sn, pn, 40 + sn % 10),
+                  note=f"AP B, key ID {key_id}, key {(62 + key_id) % 64}")
+    case.send(group_frame(bssid_a, suites.CCMP128, 1, 310, 0x20, 36, subtype=frames.SUBTYPE_DATA),
+              note="AP A, non-QoS")
+    case.send(group_frame(bssid_b, suites.GCMP256, 2, 2690, 0x21, 37, from_ds=0),
+              note="AP B without DS bits: direction 0")
+
+    case.note("unicast from the same AP uses the client's pairwise key")
+    down = Link(case, client, tid=1, sn=80, pn=0x30, downlink=True, ap=bssid_a)
+    case.send(down.frame(0, 50, key_id=2), note="downlink, key ID 2")
+    case.send(down.frame(1, 51), note="downlink")
+
+    case.note("key IDs that select no key, the wrong key or no AP")
+    case.send(group_frame(bssid_a, suites.CCMP128, 3, 311, 0x22, 38), note="AP A key 23 unset")
+    case.send(group_frame(bssid_b, suites.GCMP256, 0, 2691, 0x23, 39), note="AP B key 62 unset")
+    case.send(group_frame(bssid_a, suites.CCMP128, 2, 312, 0x24, 40, key=keys[21]),
+              note="key ID 2 sealed with the key of ID 1")
+    case.send(group_frame(case.address(), suites.CCMP128, 1, 5, 0x25, 41, key=keys[21]),
+              note="unknown AP")
+    case.final_reads()
+
+
 CASES = [
     ("basic", "four protected frames of two stations in order", case_basic),
     ("workload", "sustained 1,500-byte frames on 8 sessions, 128-bit then 256-bit keys",
@@ -703,6 +961,14 @@ CASES = [
                "group frames", case_errors),
     ("downlink", "AP downlink to two clients on one TID and uplink", case_downlink),
     ("ring", "register ring accesses during traffic, key and station changes", case_ring),
+    ("mld", "multi-link clients with nonce and AAD from MLD addresses", case_mld),
+    ("fcs_head", "FCS, length and MIC errors at the window head leave the session",
+     case_fcs_head),
+    ("forced_keep", "forced release keeps the session and the frames behind its gap",
+     case_forced_keep),
+    ("rekey", "pairwise key change by rewriting the entry with a new key generation",
+     case_rekey),
+    ("group", "group frames from two APs with group keys selected by key ID", case_group),
 ]
 
 

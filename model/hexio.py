@@ -19,6 +19,7 @@ class Stimulus:
     address: int = 0
     data: int = 0
     compare: bool = False
+    ignore: int = 0
     keep: int = 0
     last: bool = False
     user: bool = False
@@ -28,7 +29,7 @@ class Stimulus:
         if self.command in (RING_WRITE, RING_READ):
             value |= (self.address & 0xFFFF) << 16 | (self.data & 0xFFFF)
             if self.command == RING_READ and self.compare:
-                value |= 1 << 32
+                value |= 1 << 32 | (self.ignore & 0xFFFF) << 48
         elif self.command == INPUT_BEAT:
             value |= int(self.user) << 37 | int(self.last) << 36
             value |= (self.keep & 0xF) << 32 | (self.data & 0xFFFFFFFF)
@@ -41,7 +42,7 @@ class Stimulus:
         command = value >> 76
         if command in (RING_WRITE, RING_READ):
             return cls(command, address=(value >> 16) & 0xFFFF, data=value & 0xFFFF,
-                       compare=bool((value >> 32) & 1))
+                       compare=bool((value >> 32) & 1), ignore=(value >> 48) & 0xFFFF)
         if command == INPUT_BEAT:
             return cls(command, data=value & 0xFFFFFFFF, keep=(value >> 32) & 0xF,
                        last=bool((value >> 36) & 1), user=bool((value >> 37) & 1))

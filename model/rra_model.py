@@ -27,7 +27,7 @@ STATUS_NAMES = ["DECRYPTED", "CLEAR", "NO_STATION", "NO_KEY", "FCS_ERROR",
 SESSIONS = 32
 PARTIALS = 4
 HELD_PLACES = 32
-STATIONS = 128
+STATIONS = 64
 KEYS = 64
 CHUNKS = 256
 CHUNK_BYTES = 64
@@ -39,12 +39,14 @@ REG_ID = 0x0000
 REG_CONTROL = 0x0001
 REG_TIMEOUT = 0x0002
 REG_FREE_CHUNKS = 0x0003
+REG_AP_MLD_ADDRESS = 0x0004
 REG_KEY_DATA = 0x0010
 REG_KEY_COMMAND = 0x0020
 REG_KEY_STATUS = 0x0021
 REG_STATION_DATA = 0x0030
 REG_STATION_COMMAND = 0x0034
 REG_STATION_STATUS = 0x0035
+REG_STATION_DATA_HIGH = 0x0036
 REG_COUNTERS = 0x0040
 
 ID_VALUE = 0x5241
@@ -82,6 +84,7 @@ class Frame:
     station: int = 0
     protected: int = 0
     pn: int = 0
+    key_generation: int = 0
     body_len: int = 0
     body: bytes = b""
     chunks: int = 1
@@ -101,8 +104,49 @@ class Release:
 @dataclass
 class Session:
     head: int
-    last_pn: int = 0
+    last_pn: int = None
+    key_generation: int = 0
+    latest_generation: int = 0
     held: dict = field(default_factory=dict)
+
+
+@dataclass
+class Station:
+    """Both words of a station entry."""
+    word0: int
+    word1: int
+
+    @property
+    def address(self):
+        return (self.word0 & ((1 << 48) - 1)).to_bytes(6, "little")
+
+    @property
+    def key_index(self):
+        return (self.word0 >> 48) & 0x3F
+
+    @property
+    def suite(self):
+        return (self.word0 >> 54) & 0x7
+
+    @property
+    def key_generation(self):
+        return (self.word0 >> 57) & 1
+
+    @property
+    def multi_link(self):
+        return (self.word0 >> 58) & 1
+
+    @property
+    def mld_address(self):
+        return (self.word1 & ((1 << 48) - 1)).to_bytes(6, "little")
+
+    @property
+    def group_key_base(self):
+        return (self.word1 >> 48) & 0x3F
+
+    @property
+    def group_suite(self):
+        return (self.word1 >> 54) & 0x7
 
 
 def chunk_count(body_len):
@@ -153,7 +197,8 @@ class Rra:
         self.timeout = TIMEOUT_RESET
         self.key_data = [0] * 16
         self.keys = [None] * KEYS
-        self.station_data = [0] * 4
+        self.ap_mld_address = [0] * 3
+        self.station_data = [0] * 8
         self.stations = [None] * STATIONS
         self.station_status = 0
         self.counters = [0] * COUNTER_COUNT
@@ -171,6 +216,8 @@ class Rra:
             self.control = data & 1
         elif address == REG_TIMEOUT:
             self.timeout = data
+        elif REG_AP_MLD_ADDRESS <= address < REG_AP_MLD_ADDRESS + 3:
+            self.ap_mld_address[address - REG_AP_MLD_ADDRESS] = data
         elif REG_KEY_DATA <= address < REG_KEY_DATA + 16:
             self.key_data[address - REG_KEY_DATA] = data
         elif address == REG_KEY_COMMAND:
@@ -183,32 +230,49 @@ class Rra:
                                                 for word in self.key_data)
         elif REG_STATION_DATA <= address < REG_STATION_DATA + 4:
             self.station_data[address - REG_STATION_DATA] = data
+        elif REG_STATION_DATA_HIGH <= address < REG_STATION_DATA_HIGH + 4:
+            self.station_data[4 + address - REG_STATION_DATA_HIGH] = data
         elif address == REG_STATION_COMMAND:
             self._station_command(data)
         elif not self._readable(address):
             raise ModelError(f"write to unknown register {address:#06x}")
 
+    def _staged_station(self):
+        words = [0, 0]
+        for index, data in enumerate(self.station_data):
+            words[index // 4] |= data << (16 * (index % 4))
+        return Station(*words)
+
     def _station_command(self, data):
         operation = data >> 14
+        index = data & (STATIONS - 1)
+        entry = self._staged_station()
+        base = self._bucket(entry.address) * 4
         if operation == 1:
-            entry = 0
-            for index, word in enumerate(self.station_data):
-                entry |= word << (16 * index)
-            address = (entry & ((1 << 48) - 1)).to_bytes(6, "little")
-            base = self._bucket(address) * 4
             for way in range(4):
                 if self.stations[base + way] is None:
                     self.stations[base + way] = entry
                     self.station_status = base + way
                     return
-            self.station_status = 0x200 | base
-            self._count(COUNTER_REFUSED)
+            self._refuse(base)
         elif operation == 2:
-            self.stations[data & 0x7F] = None
+            self.stations[index] = None
+        elif operation == 3:
+            if base != index & ~3:
+                self._refuse(base)
+                return
+            self.stations[index] = entry
+            self.station_status = index
+
+    # A refused rewrite reports way 0 of the staged address's bucket, as a
+    # refused add does. The rekey case leaves bits [5:0] unchecked there.
+    def _refuse(self, base):
+        self.station_status = 0x200 | base
+        self._count(COUNTER_REFUSED)
 
     @staticmethod
     def _readable(address):
-        return (address <= REG_FREE_CHUNKS or address == REG_KEY_STATUS
+        return (address < REG_AP_MLD_ADDRESS + 3 or address == REG_KEY_STATUS
                 or address == REG_STATION_STATUS
                 or REG_COUNTERS <= address < REG_COUNTERS + COUNTER_COUNT)
 
@@ -223,12 +287,16 @@ class Rra:
             return self.timeout
         if address == REG_FREE_CHUNKS:
             return CHUNKS - self.held_chunks
+        if REG_AP_MLD_ADDRESS <= address < REG_AP_MLD_ADDRESS + 3:
+            return self.ap_mld_address[address - REG_AP_MLD_ADDRESS]
         if REG_KEY_DATA <= address < REG_KEY_DATA + 16:
             return self.key_data[address - REG_KEY_DATA]
         if address == REG_KEY_STATUS:
             return 0
         if REG_STATION_DATA <= address < REG_STATION_DATA + 4:
             return self.station_data[address - REG_STATION_DATA]
+        if REG_STATION_DATA_HIGH <= address < REG_STATION_DATA_HIGH + 4:
+            return self.station_data[4 + address - REG_STATION_DATA_HIGH]
         if address == REG_STATION_STATUS:
             return self.station_status
         if REG_COUNTERS <= address < REG_COUNTERS + COUNTER_COUNT:
@@ -245,15 +313,19 @@ class Rra:
         value = 0
         for byte in address:
             value ^= byte
-        return value & 0x1F
+        return value & (STATIONS // 4 - 1)
 
     def _lookup(self, address):
         base = self._bucket(address) * 4
         for way in range(4):
             entry = self.stations[base + way]
-            if entry is not None and (entry & ((1 << 48) - 1)).to_bytes(6, "little") == address:
-                return base + way, (entry >> 48) & 0x3F, (entry >> 54) & 0x7
+            if entry is not None and entry.address == address:
+                return base + way, entry
         return None
+
+    @property
+    def _ap_mld(self):
+        return b"".join(word.to_bytes(2, "little") for word in self.ap_mld_address)
 
     def parse(self, descriptor, data, fcs_error):
         length = descriptor & 0x3FFF
@@ -281,31 +353,42 @@ class Rra:
             if fc1 & 0x80:
                 header_len += 4
 
+        group = a1[0] & 1
         if to_ds and not from_ds:
             address, direction = a2, 0
         elif from_ds and not to_ds:
             address, direction = a1, 1
         else:
             address, direction = a2, 0
+        if group:
+            address = a2
         hit = self._lookup(address)
+        entry = hit[1] if hit is not None else None
 
         frame = Frame(status=CLEAR, sn=sequence >> 4, fn=sequence & 0xF,
                       tid=qos_control & 0xF if qos else 0, qos=int(qos),
-                      group=a1[0] & 1, more_frag=(fc1 >> 2) & 1,
+                      group=group, more_frag=(fc1 >> 2) & 1,
                       amsdu=(qos_control >> 7) & 1 if qos else 0,
                       direction=direction, protected=int(bool(protected)))
         if hit is not None:
             frame.station_valid = 1
             frame.station = hit[0]
+            frame.key_generation = 0 if group else entry.key_generation
 
-        # Security header and body length
+        # Key and suite: pairwise, or the group key that the key ID selects
         security = fields[header_len:header_len + 8]
         if protected:
             frame.pn = int.from_bytes(bytes(security[0:2]) + bytes(security[4:8]), "little")
-        suite = hit[2] if hit is not None else suites.NONE
+        suite = suites.NONE
+        key = None
+        if entry is not None and group:
+            suite = entry.group_suite
+            key = self.keys[(entry.group_key_base + (security[3] >> 6)) % KEYS]
+        elif entry is not None:
+            suite = entry.suite
+            key = self.keys[entry.key_index]
         mic_len = suites.MIC_BYTES.get(suite, 0)
         overhead = header_len + (8 + mic_len if protected else 0)
-        key = self.keys[hit[1]] if hit is not None else None
         decrypt = protected and key is not None and suites.valid_suite(suite)
         frame.body_len = max(0, length - overhead if decrypt else
                              length - header_len - (8 if protected else 0))
@@ -329,9 +412,15 @@ class Rra:
             if hit is not None and suites.valid_suite(suite):
                 frame.body = mpdu[header_len + 8:max(header_len + 8, length - mic_len)]
         else:
-            aad = suites.mask_aad(mpdu[:header_len], qos, has_a4)
+            header = bytearray(mpdu[:header_len])
+            transmitter = a2
+            if not group and to_ds != from_ds and entry.multi_link:
+                header[4:22] = self._mld_addresses(to_ds, a1, a2, fields[16:22],
+                                                   entry.mld_address)
+                transmitter = bytes(header[10:16])
+            aad = suites.mask_aad(bytes(header), qos, has_a4)
             priority = frame.tid if qos else 0
-            nonce = suites.nonce(suite, priority, a2, frame.pn)
+            nonce = suites.nonce(suite, priority, transmitter, frame.pn)
             plain = suites.open_(suite, key, nonce, aad, mpdu[header_len + 8:])
             if plain is None:
                 frame.status = MIC_FAIL
@@ -339,6 +428,13 @@ class Rra:
                 frame.status = DECRYPTED
                 frame.body = plain
         return frame
+
+    def _mld_addresses(self, uplink, a1, a2, a3, station_mld):
+        """AAD addresses 1 to 3 of a frame between two MLDs; address 2 is also the nonce's."""
+        ap_mld = self._ap_mld
+        if uplink:
+            return ap_mld + station_mld + (ap_mld if a3 == a1 else a3)
+        return station_mld + ap_mld + (ap_mld if a3 == a2 else a3)
 
     # One MPDU, from the descriptor to its output packets
 
@@ -363,14 +459,26 @@ class Rra:
         return frame
 
     def _make_room(self, chunks):
-        # Partial MSDUs go oldest first. Forced releases of held frames follow
-        # the tracker's sweep order, which the model does not know.
-        while chunks > CHUNKS - self.held_chunks and self.fragments:
-            if any(session.held for session in self.sessions.values()):
-                raise ModelError("frame buffer full with frames held: forced release")
-            self._drop_partial(next(iter(self.fragments)))
-        if chunks > CHUNKS - self.held_chunks:
-            raise ModelError("frame larger than the frame buffer")
+        # Partial MSDUs go oldest first, and a session with held frames is
+        # force-released up to its first gap. The order between the two, and
+        # between sessions, is the tracker's sweep order, which the model
+        # does not know, so a case may have only one of them in the way.
+        while chunks > CHUNKS - self.held_chunks:
+            holding = [session for session in self.sessions.values() if session.held]
+            if len(holding) + bool(self.fragments) > 1:
+                raise ModelError("forced release in an order the model does not know")
+            if self.fragments:
+                self._drop_partial(next(iter(self.fragments)))
+            elif holding:
+                self._force(holding[0])
+            else:
+                raise ModelError("frame larger than the frame buffer")
+
+    def _force(self, session):
+        session.head = min(session.held, key=lambda sn: (sn - session.head) % SN_MODULO)
+        while session.head in session.held:
+            self._release(session, session.held.pop(session.head), forced=1)
+            session.head = (session.head + 1) % SN_MODULO
 
     def _drop_partial(self, key):
         chain = self.fragments.pop(key)
@@ -427,6 +535,7 @@ class Rra:
                 return
             session = Session(head=frame.sn)
             self.sessions[key] = session
+        session.latest_generation = frame.key_generation
         delta = (frame.sn - session.head) % SN_MODULO
         if delta >= SN_MODULO // 2:
             self._emit(Release(replace(frame, status=OLD), discard=True, reordered=1))
@@ -456,14 +565,21 @@ class Rra:
         session.held[frame.sn] = frame
         self.held_chunks += frame.chunks
 
-    def _release(self, session, frame):
+    def _release(self, session, frame, forced=0):
         self.held_chunks -= frame.chunks
         if frame.status == DECRYPTED:
-            if frame.pn <= session.last_pn:
-                self._emit(Release(replace(frame, status=REPLAY), discard=True, reordered=1))
+            # Another generation than the last PN's restarts the check if
+            # it is the latest arrival's, and is a replay if it is not.
+            if session.last_pn is not None and (
+                    frame.pn <= session.last_pn
+                    if frame.key_generation == session.key_generation
+                    else frame.key_generation != session.latest_generation):
+                self._emit(Release(replace(frame, status=REPLAY), discard=True, reordered=1,
+                                   forced=forced))
                 return
             session.last_pn = frame.pn
-        self._emit(Release(frame, reordered=1))
+            session.key_generation = frame.key_generation
+        self._emit(Release(frame, reordered=1, forced=forced))
 
     # Reassembler and output
 
@@ -525,7 +641,7 @@ class Rra:
                 self.ring_write(entry.address, entry.data)
             elif entry.command == hexio.RING_READ:
                 value = self.ring_read(entry.address)
-                if entry.compare and value != entry.data:
+                if entry.compare and (value ^ entry.data) & ~entry.ignore & 0xFFFF:
                     raise ModelError(f"ring read {entry.address:#06x}: stimulus expects "
                                      f"{entry.data:#06x}, model gives {value:#06x}")
             elif entry.command == hexio.INPUT_BEAT:

@@ -104,13 +104,14 @@ module gmundena_rra
     .word_user(input_user)
   );
 
-  // Station commands, clk_d2 to clk_d4
+  // Station commands and the AP MLD address, clk_d2 to clk_d4
   logic station_request;
   logic [1:0] station_op;
   logic [STATION_BITS-1:0] station_index;
-  logic [63:0] station_data;
+  logic [127:0] station_data;
   logic station_acknowledge;
-  logic [7:0] station_result;
+  logic [STATION_BITS:0] station_result;
+  logic [47:0] ap_mld_address;
 
   // Parser to cipher words, clk_d4 to clk_core
   logic parser_valid;
@@ -133,6 +134,7 @@ module gmundena_rra
     .station_data(station_data),
     .station_acknowledge(station_acknowledge),
     .station_result(station_result),
+    .ap_mld_address(ap_mld_address),
     .cipher_valid(parser_valid),
     .cipher_ready(parser_ready),
     .cipher_word(parser_word)
@@ -239,6 +241,7 @@ module gmundena_rra
     .stored_ready(stored_ready),
     .stored(stored),
     .space_needed(space_needed),
+    .output_idle(reassembly_idle && output_empty),
     .link_valid(link_valid),
     .link_ready(link_ready),
     .link_tail(link_tail),
@@ -250,6 +253,8 @@ module gmundena_rra
 
   logic frame_valid;
   logic frame_ready;
+  logic reassembly_idle;
+  logic output_empty;
   logic [63:0] frame_data;
   logic [7:0] frame_keep;
   logic frame_last;
@@ -278,7 +283,8 @@ module gmundena_rra
     .frame_data(frame_data),
     .frame_keep(frame_keep),
     .frame_last(frame_last),
-    .frame_status(frame_status)
+    .frame_status(frame_status),
+    .idle(reassembly_idle)
   );
 
   // Output port, clk_d2
@@ -301,7 +307,8 @@ module gmundena_rra
     .out_tvalid(out_tvalid),
     .out_tready(out_tready),
     .status_event(status_event),
-    .status_word(status_word)
+    .status_word(status_word),
+    .idle(output_empty)
   );
 
   // Register ring, ring_clk to clk_d2
@@ -343,6 +350,7 @@ module gmundena_rra
     .ring_error(ring_error),
     .config_reorder_enable(config_reorder_enable),
     .config_timeout(config_timeout),
+    .ap_mld_address(ap_mld_address),
     .key_request(key_request),
     .key_invalidate(key_invalidate),
     .key_index(key_index),

@@ -29,7 +29,10 @@ module rra_output (
 
   // Status words sent, for the counters
   output logic status_event,
-  output logic [63:0] status_word
+  output logic [63:0] status_word,
+
+  // No beat waiting or shown
+  output logic idle
 );
 
   localparam int BEAT_BITS = 64 + 8 + 2;
@@ -98,5 +101,7 @@ module rra_output (
   end
 
   assign status_event = ready_seen && status_shown;
+
+  assign idle = !out_tvalid && !skid_valid;
 
 endmodule

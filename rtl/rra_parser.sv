@@ -24,9 +24,12 @@ module rra_parser
   input logic station_request,
   input logic [1:0] station_op,
   input logic [STATION_BITS-1:0] station_index,
-  input logic [63:0] station_data,
+  input logic [127:0] station_data,
   output logic station_acknowledge,
-  output logic [7:0] station_result,
+  output logic [STATION_BITS:0] station_result,
+
+  // Quasi-static configuration from the register bank
+  input logic [47:0] ap_mld_address,
 
   // Words to the cipher
   output logic cipher_valid,
@@ -92,6 +95,7 @@ module rra_parser
   logic [3:0] fragment;
   logic [11:0] sequence_number;
   logic ext_iv;
+  logic [1:0] key_id;
   logic [47:0] pn;
   logic [4:0] aad_length;
   logic [127:0] ccmp_nonce;
@@ -113,12 +117,24 @@ module rra_parser
 
   assign header_stored = header_word & {{8{header_keep[3]}}, {8{header_keep[2]}}, {8{header_keep[1]}}, {8{header_keep[0]}}};
 
+  // Multi-link substitution inputs, from the lookup
+  logic lookup_hit;
+  logic lookup_multi_link;
+  logic [47:0] lookup_mld_address;
+  logic multi_link;
+  logic [47:0] ap_mld;
+
+  assign multi_link = lookup_hit & lookup_multi_link & ~group;
+
   rra_parser_header u_header (
     .clk(clk),
     .scan_en(scan_en),
     .store(header_step),
     .store_index(header_index),
     .store_data(header_stored),
+    .multi_link(multi_link),
+    .station_mld(lookup_mld_address),
+    .ap_mld(ap_mld),
     .frame_control(frame_control),
     .data_frame(data_frame),
     .secured(secured),
@@ -135,6 +151,7 @@ module rra_parser
     .fragment(fragment),
     .sequence_number(sequence_number),
     .ext_iv(ext_iv),
+    .key_id(key_id),
     .pn(pn),
     .aad_length(aad_length),
     .ccmp_nonce(ccmp_nonce),
@@ -152,19 +169,22 @@ module rra_parser
   logic lookup_started;
   logic lookup_busy;
   logic lookup_done;
-  logic lookup_hit;
   logic [STATION_BITS-1:0] lookup_station;
   logic [KEY_BITS-1:0] lookup_key_index;
   logic [2:0] lookup_suite;
+  logic lookup_key_generation;
+  logic [KEY_BITS-1:0] lookup_group_key_base;
+  logic [2:0] lookup_group_suite;
   logic memory_enable;
   logic memory_write;
-  logic [STATION_BITS-1:0] memory_address;
+  logic [STATION_BITS:0] memory_address;
   logic [63:0] memory_write_data;
   logic [63:0] memory_read_data;
 
   rra_station_table u_table (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .lookup_start(lookup_start),
     .lookup_address(lookup_address),
     .lookup_busy(lookup_busy),
@@ -172,6 +192,11 @@ module rra_parser
     .lookup_station(lookup_station),
     .lookup_key_index(lookup_key_index),
     .lookup_suite(lookup_suite),
+    .lookup_key_generation(lookup_key_generation),
+    .lookup_multi_link(lookup_multi_link),
+    .lookup_mld_address(lookup_mld_address),
+    .lookup_group_key_base(lookup_group_key_base),
+    .lookup_group_suite(lookup_group_suite),
     .station_request(station_request),
     .station_op(station_op),
     .station_index(station_index),
@@ -197,9 +222,34 @@ module rra_parser
   assign lookup_done = lookup_started & ~lookup_busy & ~lookup_start;
 
   // The lookup starts as word 3 arrives, taking bytes 12 to 15 of address 2
-  // straight from the input to save a cycle of stall per frame.
+  // straight from the input to save a cycle of stall per frame. A group frame
+  // is looked up by its transmitter.
   assign lookup_start = header_step & (header_index == 4'd3);
-  assign lookup_address = direction ? address1 : {header_stored, address2[15:0]};
+  assign lookup_address = (direction & ~group) ? address1 : {header_stored, address2[15:0]};
+
+  // AP MLD address, taken once a frame
+  // The register bank writes it on clk_d2 and software changes it only
+  // between traffic, so a copy taken at the lookup keeps one frame's nonce
+  // and AAD consistent and ends the crossing at a flop.
+  logic ap_mld_clk;
+
+  rra_clock_gate u_ap_mld_gate (
+    .clk(clk),
+    .enable(lookup_start),
+    .test_enable(scan_en),
+    .gated_clk(ap_mld_clk)
+  );
+
+  always_ff @(posedge ap_mld_clk) begin
+    ap_mld <= ap_mld_address;
+  end
+
+  // Key and suite: pairwise, or the group key that the key ID selects
+  logic [KEY_BITS-1:0] key_index;
+  logic [2:0] suite;
+
+  assign key_index = group ? lookup_group_key_base + KEY_BITS'(key_id) : lookup_key_index;
+  assign suite = group ? lookup_group_suite : lookup_suite;
 
   // Verdict before the body
   logic suite_known;
@@ -210,8 +260,8 @@ module rra_parser
   logic to_decrypt;
   frame_t frame;
 
-  assign suite_known = (lookup_suite >= SUITE_CCMP128) & (lookup_suite <= SUITE_GCMP256);
-  assign mic_length = (lookup_suite == SUITE_CCMP128) ? 5'd8 : 5'd16;
+  assign suite_known = (suite >= SUITE_CCMP128) & (suite <= SUITE_GCMP256);
+  assign mic_length = (suite == SUITE_CCMP128) ? 5'd8 : 5'd16;
 
   always_comb begin
     if (secured) begin
@@ -242,8 +292,9 @@ module rra_parser
     frame.status = verdict;
     frame.aad_len = to_decrypt ? aad_length : 5'd0;
     frame.pn = secured ? pn : 48'd0;
-    frame.key_index = (secured & lookup_hit) ? lookup_key_index : '0;
-    frame.suite = (secured & lookup_hit) ? lookup_suite : SUITE_NONE;
+    frame.key_index = (secured & lookup_hit) ? key_index : '0;
+    frame.suite = (secured & lookup_hit) ? suite : SUITE_NONE;
+    frame.key_generation = lookup_hit & ~group & lookup_key_generation;
     frame.body_len = body_length;
     frame.amsdu = amsdu;
     frame.more_frag = more_fragments;
@@ -265,7 +316,7 @@ module rra_parser
   word_t prefix_word;
 
   assign descriptor_block = 128'(frame);
-  assign nonce_block = ~to_decrypt ? 128'd0 : (lookup_suite >= SUITE_GCMP128) ? gcmp_nonce : ccmp_nonce;
+  assign nonce_block = ~to_decrypt ? 128'd0 : (suite >= SUITE_GCMP128) ? gcmp_nonce : ccmp_nonce;
   assign aad_block = to_decrypt ? aad : 256'd0;
 
   always_comb begin

@@ -11,6 +11,11 @@ module rra_parser_header (
   input logic [3:0] store_index,
   input logic [31:0] store_data,
 
+  // Multi-link address substitution, settled before the prefix words
+  input logic multi_link,
+  input logic [47:0] station_mld,
+  input logic [47:0] ap_mld,
+
   // Layout, valid from the cycle after word 0 is stored
   output logic [15:0] frame_control,
   output logic data_frame,
@@ -30,6 +35,7 @@ module rra_parser_header (
   output logic [3:0] fragment,
   output logic [11:0] sequence_number,
   output logic ext_iv,
+  output logic [1:0] key_id,
   output logic [47:0] pn,
   output logic [4:0] aad_length,
   output logic [127:0] ccmp_nonce,
@@ -128,11 +134,46 @@ module rra_parser_header (
   end
 
   assign ext_iv = security[3][5];
+  assign key_id = security[3][7:6];
   assign pn = {security[7], security[6], security[5], security[4], security[1], security[0]};
 
+  // Multi-link substitution
+  // Between two MLDs the nonce and AAD carry MLD addresses in place of the
+  // link addresses, and only with exactly one DS bit set. The caller clears
+  // multi_link for group frames and frames without a station.
+  logic [47:0] address3;
+  logic [47:0] nonce_address;
+  logic [47:0] aad_address1;
+  logic [47:0] aad_address2;
+  logic [47:0] aad_address3;
+
+  assign address3 = {bytes[21], bytes[20], bytes[19], bytes[18], bytes[17], bytes[16]};
+
+  always_comb begin
+    nonce_address = address2;
+    aad_address1 = address1;
+    aad_address2 = address2;
+    aad_address3 = address3;
+    if (multi_link & to_ds & ~from_ds) begin
+      nonce_address = station_mld;
+      aad_address1 = ap_mld;
+      aad_address2 = station_mld;
+      if (address3 == address1) begin
+        aad_address3 = ap_mld;
+      end
+    end else if (multi_link & direction) begin
+      nonce_address = ap_mld;
+      aad_address1 = station_mld;
+      aad_address2 = ap_mld;
+      if (address3 == address2) begin
+        aad_address3 = ap_mld;
+      end
+    end
+  end
+
   // Nonces, byte 0 in bits 7:0
-  assign ccmp_nonce = {24'd0, pn[7:0], pn[15:8], pn[23:16], pn[31:24], pn[39:32], pn[47:40], address2, 4'd0, tid};
-  assign gcmp_nonce = {32'd0, pn[7:0], pn[15:8], pn[23:16], pn[31:24], pn[39:32], pn[47:40], address2};
+  assign ccmp_nonce = {24'd0, pn[7:0], pn[15:8], pn[23:16], pn[31:24], pn[39:32], pn[47:40], nonce_address, 4'd0, tid};
+  assign gcmp_nonce = {32'd0, pn[7:0], pn[15:8], pn[23:16], pn[31:24], pn[39:32], pn[47:40], nonce_address};
 
   // AAD
   // Subtype bits 4 to 6 are masked for every data frame, as IEEE Std
@@ -160,7 +201,7 @@ module rra_parser_header (
   assign address4_field = {bytes[29], bytes[28], bytes[27], bytes[26], bytes[25], bytes[24]};
 
   // FC, A1, A2, A3, SC: 22 bytes in every AAD
-  assign aad_fixed = {aad_sequence, bytes[21], bytes[20], bytes[19], bytes[18], bytes[17], bytes[16], address2, address1, aad_control};
+  assign aad_fixed = {aad_sequence, aad_address3, aad_address2, aad_address1, aad_control};
 
   always_comb begin
     aad = {80'd0, aad_fixed};

@@ -5,8 +5,8 @@ package rra_pkg;
   // Sizing
   localparam int SESSIONS = 32;
   localparam int SESSION_BITS = $clog2(SESSIONS);
-  localparam int STATIONS = 128;
-  localparam int STATION_BITS = 7;
+  localparam int STATIONS = 64;
+  localparam int STATION_BITS = 6;
   localparam int KEYS = 64;
   localparam int KEY_BITS = 6;
   localparam int CHUNKS = 256;
@@ -37,13 +37,15 @@ package rra_pkg;
   localparam logic [3:0] STATUS_OLD = 4'd10;
   localparam logic [3:0] STATUS_FRAGMENT_ERROR = 4'd11;
 
-  // Frame record, built by the parser and carried to the output
+  // Frame record, built by the parser and carried to the output. The cipher
+  // rebuilds it from 113 descriptor bits, so its width must stay 113.
   typedef struct packed {
     logic [3:0] status;
     logic [4:0] aad_len;
     logic [47:0] pn;
     logic [5:0] key_index;
     logic [2:0] suite;
+    logic key_generation;
     logic [13:0] body_len;
     logic amsdu;
     logic more_frag;
@@ -105,6 +107,8 @@ package rra_pkg;
     logic [8:0] reserved;
     logic [11:0] sn;
     logic [3:0] tid;
+    // The station field keeps 7 bits, the top one always 0
+    logic station_spare;
     logic [STATION_BITS-1:0] station;
     logic station_valid;
     logic direction;

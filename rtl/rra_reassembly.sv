@@ -40,7 +40,10 @@ module rra_reassembly
   output logic [63:0] frame_data,
   output logic [7:0] frame_keep,
   output logic frame_last,
-  output logic frame_status
+  output logic frame_status,
+
+  // No record in progress and no beat waiting
+  output logic idle
 );
 
   typedef enum logic [2:0] {
@@ -336,5 +339,7 @@ module rra_reassembly
       subframe <= subframe + 6'd1;
     end
   end
+
+  assign idle = state == IDLE && !frame_valid;
 
 endmodule

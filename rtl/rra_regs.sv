@@ -23,6 +23,7 @@ module rra_regs
   // Configuration
   output logic config_reorder_enable,
   output logic [15:0] config_timeout,
+  output logic [47:0] ap_mld_address,
 
   // Key writes to the cipher
   output logic key_request,
@@ -35,9 +36,9 @@ module rra_regs
   output logic station_request,
   output logic [1:0] station_op,
   output logic [STATION_BITS-1:0] station_index,
-  output logic [63:0] station_data,
+  output logic [127:0] station_data,
   input logic station_acknowledge,
-  input logic [7:0] station_result,
+  input logic [STATION_BITS:0] station_result,
 
   // Events
   input logic stored_event,
@@ -114,8 +115,12 @@ module rra_regs
   end
 
   // Address decode
+  logic select_ap_mld;
   logic select_key_data;
+  logic select_station_low;
+  logic select_station_high;
   logic select_station_data;
+  logic [2:0] station_word;
   logic select_counter;
   logic [4:0] counter_select;
   logic known;
@@ -124,8 +129,12 @@ module rra_regs
   logic blocked;
   logic perform;
 
+  assign select_ap_mld = (access_address >= 16'h0004) & (access_address <= 16'h0006);
   assign select_key_data = (access_address[15:4] == 12'h001);
-  assign select_station_data = (access_address[15:2] == 14'h000C);
+  assign select_station_low = (access_address >= 16'h0030) & (access_address <= 16'h0033);
+  assign select_station_high = (access_address >= 16'h0036) & (access_address <= 16'h0039);
+  assign select_station_data = select_station_low | select_station_high;
+  assign station_word = select_station_high ? 3'(access_address[3:0] - 4'd2) : access_address[2:0];
   assign counter_select = 5'(access_address - 16'h0040);
   assign select_counter = (access_address >= 16'h0040) & (access_address < 16'h0040 + 16'(COUNTERS));
 
@@ -134,7 +143,7 @@ module rra_regs
       ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_TIMEOUT, ADDRESS_FREE_CHUNKS: known = 1'b1;
       ADDRESS_KEY_COMMAND, ADDRESS_KEY_STATUS: known = 1'b1;
       ADDRESS_STATION_COMMAND, ADDRESS_STATION_STATUS: known = 1'b1;
-      default: known = select_key_data | select_station_data | select_counter;
+      default: known = select_ap_mld | select_key_data | select_station_data | select_counter;
     endcase
   end
 
@@ -202,6 +211,25 @@ module rra_regs
     end
   end
 
+  // AP MLD address, three gated words
+  for (genvar w = 0; w < 3; w++) begin : g_ap_mld_word
+    logic gated_clk;
+    logic [15:0] value;
+
+    rra_clock_gate u_gate (
+      .clk(clk),
+      .enable(reset | (write_strobe & select_ap_mld & (access_address[1:0] == 2'(w)))),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= reset ? 16'd0 : access_data;
+    end
+
+    assign ap_mld_address[16 * w +: 16] = value;
+  end
+
   // Key staging, sixteen gated words
   // Reset clears the staging through the gate enable, so no hold mux sits
   // in front of the 256 flops.
@@ -225,16 +253,16 @@ module rra_regs
     assign key_staging[16 * w +: 16] = value;
   end
 
-  // Station staging, four gated words
-  wire [63:0] station_staging;
+  // Station staging, eight gated words: word 0 of the entry, then word 1
+  wire [127:0] station_staging;
 
-  for (genvar w = 0; w < 4; w++) begin : g_station_word
+  for (genvar w = 0; w < 8; w++) begin : g_station_word
     logic gated_clk;
     logic [15:0] value;
 
     rra_clock_gate u_gate (
       .clk(clk),
-      .enable(reset | (write_strobe & select_station_data & (access_address[1:0] == 2'(w)))),
+      .enable(reset | (write_strobe & select_station_data & (station_word == 3'(w)))),
       .test_enable(scan_en),
       .gated_clk(gated_clk)
     );
@@ -265,7 +293,7 @@ module rra_regs
   end
 
   // Station command
-  logic station_add;
+  logic station_delete;
   logic [STATION_BITS-1:0] station_last_index;
   logic station_full;
   logic station_refused;
@@ -277,25 +305,26 @@ module rra_regs
       station_index <= '0;
       station_last_index <= '0;
       station_full <= 1'b0;
-    end else if (write_strobe & (access_address == ADDRESS_STATION_COMMAND) & ((access_data[15:14] == 2'b01) | (access_data[15:14] == 2'b10))) begin
+    end else if (write_strobe & (access_address == ADDRESS_STATION_COMMAND) & (access_data[15:14] != 2'b00)) begin
       station_request <= 1'b1;
       station_op <= access_data[15:14];
       station_index <= access_data[STATION_BITS-1:0];
     end else if (station_request & station_acknowledge) begin
       station_request <= 1'b0;
-      if (station_add) begin
-        station_last_index <= station_result[6:0];
-        station_full <= station_result[7];
+      if (~station_delete) begin
+        station_last_index <= station_result[STATION_BITS-1:0];
+        station_full <= station_result[STATION_BITS];
       end
     end
   end
 
-  assign station_add = (station_op == 2'b01);
-  assign station_refused = station_request & station_acknowledge & station_add & station_result[7];
+  assign station_delete = (station_op == 2'b10);
+  assign station_refused = station_request & station_acknowledge & ~station_delete & station_result[STATION_BITS];
 
   // Event counters
   // 0: frames stored, 1 to 12: status codes 0 to 11, 13: forced,
-  // 14: unordered, 15: flushed, 16: frames out, 17: station adds refused
+  // 14: unordered, 15: flushed, 16: frames out, 17: station adds and
+  // rewrites refused
   status_word_t sent;
   logic [COUNTERS-1:0] increment;
   logic [15:0] counters [COUNTERS];
@@ -336,13 +365,20 @@ module rra_regs
       ADDRESS_TIMEOUT: read_value = config_timeout;
       ADDRESS_FREE_CHUNKS: read_value = 16'(free_chunks);
       ADDRESS_KEY_STATUS: read_value = {15'd0, key_busy};
-      ADDRESS_STATION_STATUS: read_value = {6'd0, station_full, station_busy, 1'b0, station_last_index};
+      ADDRESS_STATION_STATUS: read_value = {6'd0, station_full, station_busy, 2'b00, station_last_index};
       default: begin
+        if (select_ap_mld) begin
+          case (access_address[1:0])
+            2'd0: read_value = ap_mld_address[15:0];
+            2'd1: read_value = ap_mld_address[31:16];
+            default: read_value = ap_mld_address[47:32];
+          endcase
+        end
         if (select_key_data) begin
           read_value = key_data[16 * access_address[3:0] +: 16];
         end
         if (select_station_data) begin
-          read_value = station_data[16 * access_address[1:0] +: 16];
+          read_value = station_data[16 * station_word +: 16];
         end
         if (select_counter) begin
           read_value = counters[counter_select];

@@ -21,6 +21,7 @@ module rra_reorder
   output logic stored_ready,
   input stored_t stored,
   input logic space_needed,
+  input logic output_idle,
 
   output logic link_valid,
   input logic link_ready,
@@ -49,6 +50,7 @@ module rra_reorder
   logic joiner_reassembled;
   logic joiner_discard;
   logic force_needed;
+  logic force_allowed;
 
   assign stored_fragment = (stored.frame.fn != 4'd0 || stored.frame.more_frag) &&
                            (stored.frame.status == STATUS_DECRYPTED || stored.frame.status == STATUS_CLEAR);
@@ -56,7 +58,7 @@ module rra_reorder
   rra_reorder_fragments u_fragments (
     .clk(clk),
     .reset(reset),
-    .force_needed(force_needed),
+    .force_needed(force_allowed),
     .in_valid(stored_valid && stored_fragment && !reset),
     .in_ready(joiner_in_ready),
     .in(stored),
@@ -126,6 +128,7 @@ module rra_reorder
   logic [STATION_BITS-1:0] key_station;
   logic key_direction;
   logic [3:0] key_tid;
+  logic key_latest_generation;
 
   // Update stage register, write-back register
   logic update_valid;
@@ -145,7 +148,7 @@ module rra_reorder
     .clk(clk),
     .reset(reset),
     .config_timeout(config_timeout),
-    .force_needed(force_needed),
+    .force_needed(force_allowed),
     .match_station(match_record.frame.station),
     .match_direction(match_record.frame.direction),
     .match_tid(match_record.frame.tid),
@@ -157,6 +160,7 @@ module rra_reorder
     .allocate(session_allocate),
     .touch(session_touch),
     .touch_index(session_touch_index),
+    .touch_generation(match_record.frame.key_generation),
     .held_valid(held_valid),
     .held_index(writeback_session),
     .held_any(held_any),
@@ -176,7 +180,8 @@ module rra_reorder
     .key_index(key_index),
     .key_station(key_station),
     .key_direction(key_direction),
-    .key_tid(key_tid)
+    .key_tid(key_tid),
+    .key_generation(key_latest_generation)
   );
 
   // Held-frame records
@@ -184,20 +189,22 @@ module rra_reorder
   logic [RECORD_BITS-1:0] record_free_index;
   logic record_write_enable;
   logic record_allocate;
-  logic [80:0] record_write;
+  logic [81:0] record_write;
   logic [RECORD_BITS-1:0] record_read_index;
-  logic [80:0] record_read;
+  logic [81:0] record_read;
   logic record_release;
   logic [RECORDS-1:0] records_used;
 
   // Record: head, tail, body length, A-MSDU, reassembled, PN, clear (not
-  // decrypted). The SN follows from the slot, the key from the session.
-  assign record_write = {match_record.frame.status == STATUS_CLEAR, match_record.frame.pn, match_reassembled,
-                         match_record.frame.amsdu, match_record.frame.body_len, match_record.tail, match_record.head};
+  // decrypted), key generation. The SN follows from the slot, the key from
+  // the session.
+  assign record_write = {match_record.frame.key_generation, match_record.frame.status == STATUS_CLEAR,
+                         match_record.frame.pn, match_reassembled, match_record.frame.amsdu,
+                         match_record.frame.body_len, match_record.tail, match_record.head};
 
   rra_reorder_records #(
     .RECORDS(RECORDS),
-    .WIDTH(81)
+    .WIDTH(82)
   ) u_records (
     .clk(clk),
     .reset(reset),
@@ -517,6 +524,41 @@ module rra_reorder
     end
   end
 
+  // A forced release waits until every frame that the one before it released
+  // has left the output and its chunks are free again, so that a frame that
+  // fits after one forced release does not cause a second. Quiet means no
+  // update, drain, walk or release record in flight and the reassembler and
+  // output empty; three quiet cycles cover the free count, the buffer's
+  // space_needed and force_needed registers.
+  logic force_wait;
+  logic quiet;
+  logic [1:0] quiet_cycles;
+
+  assign quiet = !update_valid && !writeback_valid && !drain_valid && release_idle && !release_pending &&
+                 !release_valid && output_idle;
+  assign force_allowed = force_needed && !force_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      force_wait <= 1'b0;
+      quiet_cycles <= 2'd0;
+    end else begin
+      if (issue_flush && !flush_timeout) begin
+        force_wait <= 1'b1;
+      end else if (quiet_cycles == 2'd3) begin
+        force_wait <= 1'b0;
+      end
+      if (!quiet || !force_wait || (issue_flush && !flush_timeout)) begin
+        quiet_cycles <= 2'd0;
+      end else if (quiet_cycles != 2'd3) begin
+        quiet_cycles <= quiet_cycles + 2'd1;
+      end
+    end
+  end
+
+  // No forced release starts while the last one's frames are in flight
+  assert property (@(posedge clk) disable iff (reset) issue_flush && !flush_timeout |-> !force_wait);
+
   assign held_valid = writeback_valid && !writeback_timeout;
   assign held_any = writeback_word[43:12] != 32'd0;
 
@@ -560,6 +602,7 @@ module rra_reorder
     .key_station(key_station),
     .key_direction(key_direction),
     .key_tid(key_tid),
+    .key_latest_generation(key_latest_generation),
     .free(session_free),
     .free_session(session_free_session),
     .release_valid(walk_valid),

@@ -2,7 +2,8 @@
 //
 // A walk reads the session's last released PN (word 1) once, releases one
 // frame a cycle through a pick stage and a check stage, compares each PN with
-// the running last PN, and writes word 1 back when the walk ends. A timeout
+// the running last PN of the same key generation, and writes word 1 back
+// when the walk ends. A timeout
 // walk frees its session at the end instead. One walk can wait behind the
 // active one. An arrival released at once or discarded carries its own
 // fields in the walk, so only held frames use held-frame records.
@@ -28,7 +29,7 @@ module rra_reorder_release
   input logic [11:0] job_start,
   input logic [63:0] job_mask,
   input logic [32*RECORD_BITS-1:0] job_slots,
-  input logic [80:0] job_arrival,
+  input logic [81:0] job_arrival,
   input logic [5:0] job_arrival_position,
   input logic job_arrival_released,
   input logic job_discard,
@@ -46,12 +47,13 @@ module rra_reorder_release
 
   // Held-frame records and session keys
   output logic [RECORD_BITS-1:0] record_index,
-  input logic [80:0] record_data,
+  input logic [81:0] record_data,
   output logic record_release,
   output logic [SESSION_BITS-1:0] key_index,
   input logic [STATION_BITS-1:0] key_station,
   input logic key_direction,
   input logic [3:0] key_tid,
+  input logic key_latest_generation,
 
   // Session free at the end of a timeout walk
   output logic free,
@@ -77,7 +79,7 @@ module rra_reorder_release
     logic forced;
     logic fresh;
     logic [11:0] start;
-    logic [80:0] arrival;
+    logic [81:0] arrival;
     logic [5:0] arrival_position;
     logic arrival_released;
     logic discard;
@@ -118,6 +120,7 @@ module rra_reorder_release
   // Running PN of the walk
   logic [47:0] last_pn;
   logic last_pn_valid;
+  logic last_generation;
   logic pn_changed;
 
   // Pick stage, check stage
@@ -264,15 +267,25 @@ module rra_reorder_release
   end
 
   // Running PN
-  logic [80:0] check_data;
+  // The transmitter restarts its PN with a new key. A frame of another key
+  // generation than the last PN restarts the check when its generation is
+  // that of the session's latest arrival, and is a replay when it is not,
+  // since a later key has then replaced the one it was decrypted with.
+  logic [81:0] check_data;
   logic [47:0] check_pn;
   logic [3:0] check_status;
+  logic check_generation;
   logic check_replay;
+  logic check_pass;
 
   assign check_data = check_arrival ? active.arrival : record_data;
   assign check_pn = check_data[79:32];
   assign check_status = check_data[80] ? STATUS_CLEAR : STATUS_DECRYPTED;
-  assign check_replay = !check_discard && check_status == STATUS_DECRYPTED && last_pn_valid && check_pn <= last_pn;
+  assign check_generation = check_data[81];
+  assign check_replay = !check_discard && check_status == STATUS_DECRYPTED && last_pn_valid &&
+                        (check_generation == last_generation ? check_pn <= last_pn
+                                                             : check_generation != key_latest_generation);
+  assign check_pass = check_valid && release_taken && !check_discard && !check_replay && check_status == STATUS_DECRYPTED;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -284,7 +297,7 @@ module rra_reorder_release
         pn_changed <= 1'b0;
       end else if (state == STATE_PN_DATA) begin
         last_pn_valid <= pn_read_data[48];
-      end else if (check_valid && release_taken && !check_discard && !check_replay && check_status == STATUS_DECRYPTED) begin
+      end else if (check_pass) begin
         last_pn_valid <= 1'b1;
         pn_changed <= 1'b1;
       end
@@ -294,8 +307,10 @@ module rra_reorder_release
   always_ff @(posedge clk) begin
     if (state == STATE_PN_DATA) begin
       last_pn <= pn_read_data[47:0];
-    end else if (check_valid && release_taken && !check_discard && !check_replay && check_status == STATUS_DECRYPTED) begin
+      last_generation <= pn_read_data[49];
+    end else if (check_pass) begin
       last_pn <= check_pn;
+      last_generation <= check_generation;
     end
   end
 
@@ -361,7 +376,7 @@ module rra_reorder_release
   assign pn_read_request = state == STATE_PN_READ;
   assign pn_write_request = state == STATE_PN_WRITE;
   assign pn_session = active.session;
-  assign pn_write_data = {15'd0, last_pn_valid, last_pn};
+  assign pn_write_data = {14'd0, last_generation, last_pn_valid, last_pn};
 
   assign free = finish && active.kind == KIND_TIMEOUT;
   assign free_session = active.session;

@@ -27,6 +27,7 @@ module rra_reorder_sessions
   input logic allocate,
   input logic touch,
   input logic [SESSION_BITS-1:0] touch_index,
+  input logic touch_generation,
 
   // Update stage result
   input logic held_valid,
@@ -56,7 +57,8 @@ module rra_reorder_sessions
   input logic [SESSION_BITS-1:0] key_index,
   output logic [STATION_BITS-1:0] key_station,
   output logic key_direction,
-  output logic [3:0] key_tid
+  output logic [3:0] key_tid,
+  output logic key_generation
 );
 
   logic [SESSIONS-1:0] valid;
@@ -68,6 +70,7 @@ module rra_reorder_sessions
   logic [2:0] age [SESSIONS];
   logic [SESSIONS-1:0] drain_pending;
   logic [SESSIONS-1:0] drain_forced_flag;
+  logic [SESSIONS-1:0] arrival_generation;
 
   // Idle ticks, four per timeout period (config_timeout x 64 cycles). A
   // session times out at its fifth tick without an arrival, so between one
@@ -231,7 +234,15 @@ module rra_reorder_sessions
     end
   end
 
+  // Key generation of each session's latest arrival, for the PN check
+  always_ff @(posedge clk) begin
+    if (touch) begin
+      arrival_generation[touch_index] <= touch_generation;
+    end
+  end
+
   assign key_station = station[key_index];
+  assign key_generation = arrival_generation[key_index];
   assign key_direction = direction[key_index];
   assign key_tid = tid[key_index];
 

@@ -26,6 +26,7 @@ module rra_tb;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
   localparam logic [15:0] REG_TIMEOUT = 16'h0002;
   localparam logic [15:0] REG_FREE_CHUNKS = 16'h0003;
+  localparam logic [15:0] REG_AP_MLD_ADDRESS = 16'h0004;
   localparam logic [15:0] REG_KEY_DATA = 16'h0010;
   localparam logic [15:0] REG_KEY_STATUS = 16'h0021;
   localparam logic [15:0] REG_STATION_DATA = 16'h0030;
@@ -33,6 +34,7 @@ module rra_tb;
   localparam logic [15:0] REG_STATION_STATUS = 16'h0035;
   localparam logic [15:0] REG_COUNTERS = 16'h0040;
   localparam logic [15:0] REG_UNKNOWN = 16'h00F7;
+  localparam logic [15:0] REG_GAPS[2] = '{16'h0007, 16'h003A};
   localparam logic [15:0] REG_HIGH[4] = '{16'h8000, 16'h8003, 16'h8041, 16'hC050};
   localparam logic [15:0] ID_VALUE = 16'h5241;
   localparam logic [15:0] TIMEOUT_DEFAULT = 16'h0100;
@@ -782,7 +784,7 @@ module rra_tb;
     end
     if (status[8]) fail("station add stays busy");
     if (status[9]) fail($sformatf("station add refused, status %04x", status));
-    index = int'(status[6:0]);
+    index = int'(status[5:0]);
     if (index / 4 != station_bucket(mac)) fail($sformatf("station entry %0d is not in bucket %0d", index, station_bucket(mac)));
   endtask
 
@@ -879,8 +881,10 @@ module rra_tb;
         4'h2: begin
           wait_input_empty();
           ring_read(entry[31:16], value);
-          if (entry[32] && value != entry[15:0]) begin
-            fail($sformatf("stimulus entry %0d: ring read of %04x gave %04x, expected %04x", i, entry[31:16], value, entry[15:0]));
+          // Bits [63:48] mark read bits that the case leaves unchecked
+          if (entry[32] && ((value ^ entry[15:0]) & ~entry[63:48]) != 16'h0000) begin
+            fail($sformatf("stimulus entry %0d: ring read of %04x gave %04x, expected %04x (bits %04x unchecked)",
+                           i, entry[31:16], value, entry[15:0], entry[63:48]));
           end
         end
         4'h3: push_beat(in_beat_t'(entry[37:0]), epoch);
@@ -1082,6 +1086,7 @@ module rra_tb;
     ring_expect(REG_CONTROL, 16'h0001, "CONTROL after rst_n");
     ring_expect(REG_TIMEOUT, TIMEOUT_DEFAULT, "TIMEOUT after rst_n");
     ring_expect(REG_KEY_STATUS, 16'h0000, "KEY_STATUS after rst_n");
+    for (int k = 0; k < 3; k++) ring_expect(REG_AP_MLD_ADDRESS + 16'(k), 16'h0000, "AP_MLD_ADDRESS after rst_n");
   endtask
 
   // A plain reset sequence between two cases of one run
@@ -1126,6 +1131,7 @@ module rra_tb;
 
     // rst_n in mid-traffic, with a div_sync pulse just ahead of its start
     add_station(STATION_A, station);
+    ring_write(REG_AP_MLD_ADDRESS, 16'h00b5);
     fork stream(station, 16, 100); join_none
     wait_mpdus(5);
     core_edges(1);
@@ -1178,6 +1184,7 @@ module rra_tb;
     // ring_rst_n alone in mid-traffic: traffic and configuration stay
     add_station(STATION_A, station);
     ring_write(REG_TIMEOUT, 16'h0123);
+    ring_write(REG_AP_MLD_ADDRESS + 16'd2, 16'h5a02);
     fork stream(station, 16, 500); join_none
     wait_mpdus(4);
     ring_acquire();
@@ -1192,6 +1199,7 @@ module rra_tb;
     if (value != 16'h0123) fail($sformatf("TIMEOUT reads %04x after ring_rst_n, 0123 written before", value));
     ring_release();
     ring_expect(REG_CONTROL, 16'h0001, "CONTROL after ring_rst_n");
+    ring_expect(REG_AP_MLD_ADDRESS + 16'd2, 16'h5a02, "AP_MLD_ADDRESS2 after ring_rst_n");
     wait_stream_done();
     f = clear_frame(STATION_A, 0, 508, 30);
     send_frame(f, delivered(f, station, 1'b1), input_epoch);
@@ -1415,6 +1423,10 @@ module rra_tb;
     if (!error) fail("read of an unknown address without the error bit");
     ring_access_raw(2'b01, REG_UNKNOWN, 16'h1234, 2, value, error);
     if (!error) fail("write to an unknown address without the error bit");
+    foreach (REG_GAPS[i]) begin
+      ring_access_raw(2'b10, REG_GAPS[i], 16'h0000, 2, value, error);
+      if (!error) fail($sformatf("read of unknown address %04x without the error bit, data %04x", REG_GAPS[i], value));
+    end
 
     // Address bit 15 set: unknown, not an alias of the register below it
     foreach (REG_HIGH[i]) begin
@@ -1548,8 +1560,23 @@ module rra_tb;
         restart();
         play_case("reorder");
       end
+      // A run may name several cases, joined by commas, played in turn
+      // with a reset between them
       default: begin
-        play_case(case_name);
+        string names[$];
+        int start;
+        start = 0;
+        for (int c = 0; c <= case_name.len(); c++) begin
+          if (c == case_name.len() || case_name[c] == ",") begin
+            names.push_back(case_name.substr(start, c - 1));
+            start = c + 1;
+          end
+        end
+        foreach (names[n]) begin
+          if (n > 0) restart();
+          $display("bench: case %s", names[n]);
+          play_case(names[n]);
+        end
         if (phase_first_mpdu[1] >= 0) report_workload();
       end
     endcase

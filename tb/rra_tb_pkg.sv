@@ -101,11 +101,11 @@ package rra_tb_pkg;
                      s.reordered, s.forced, s.unordered, s.flushed, s.reassembled, s.amsdu, s.subframe);
   endfunction
 
-  // Station entry hashing: XOR of the six address bytes, low five bits
+  // Station entry hashing: XOR of the six address bytes, low four bits
   function automatic int station_bucket(logic [47:0] mac);
     logic [7:0] folded;
     folded = mac[7:0] ^ mac[15:8] ^ mac[23:16] ^ mac[31:24] ^ mac[39:32] ^ mac[47:40];
-    return int'(folded[4:0]);
+    return int'(folded[3:0]);
   endfunction
 
   // A clear data frame built by the bench itself

@@ -85,3 +85,15 @@ def test_workload_shape():
     assert len(heads) == 32
     assert all((beat.data >> 14) & 0xF == rra_model.DECRYPTED for beat in heads)
     assert all(beat.data & 0x3FFF == 1500 for beat in heads)
+
+
+def test_unchecked_read_bits():
+    stimulus = hexio.read_stimulus(path("rekey", "stim"))
+    masked = [entry for entry in stimulus if entry.command == hexio.RING_READ and entry.ignore]
+    assert [entry.ignore for entry in masked] == [0x3F]
+    assert hexio.Stimulus.decode(masked[0].encode()) == masked[0]
+    masked[0].data ^= 0x3F
+    Rra().run(stimulus)
+    masked[0].data ^= 0x200
+    with pytest.raises(rra_model.ModelError):
+        Rra().run(stimulus)

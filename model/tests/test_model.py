@@ -55,7 +55,8 @@ def packets(model):
                            tid=(word >> 39) & 0xF, station=(word >> 32) & 0x7F,
                            station_valid=(word >> 31) & 1, direction=(word >> 30) & 1,
                            subframe=(word >> 24) & 0x3F, amsdu=(word >> 23) & 1,
-                           reassembled=(word >> 22) & 1, reordered=(word >> 18) & 1,
+                           reassembled=(word >> 22) & 1, forced=(word >> 19) & 1,
+                           reordered=(word >> 18) & 1,
                            length=length, data=data))
     return result
 
@@ -386,3 +387,161 @@ def test_registers_and_counters():
     assert model.ring_read(rra_model.REG_COUNTERS + 1 + rra_model.CLEAR) == 3
     with pytest.raises(rra_model.ModelError):
         model.ring_read(0x0100)
+
+
+def write_words(model, first, value):
+    for word in range(4):
+        model.ring_write(first + word, (value >> (16 * word)) & 0xFFFF)
+
+
+def test_station_rewrite_and_refusal():
+    model = Rra()
+    address = bytes([0x02, 0, 0, 0, 0x01, 0x02 ^ 0x01 ^ 0x09])
+    assert frames.bucket(address) == 9
+    assert add_station(model, address, suites.CCMP128, 3) == 36
+    write_words(model, rra_model.REG_STATION_DATA,
+                int.from_bytes(frames.mac("02:00:00:00:00:05"), "little"))
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0xC000 | 36)
+    assert model.station_status & 0x200
+    assert model.ring_read(rra_model.REG_COUNTERS + rra_model.COUNTER_REFUSED) == 1
+    assert model.stations[36].key_index == 3
+    write_words(model, rra_model.REG_STATION_DATA,
+                int.from_bytes(address, "little") | 9 << 48 | suites.CCMP128 << 54 | 1 << 57)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0xC000 | 36)
+    assert model.station_status == 36
+    assert (model.stations[36].key_index, model.stations[36].key_generation) == (9, 1)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0x0000 | 36)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0x8000 | 0x40 | 36)
+    assert model.stations[36] is None
+
+
+def test_key_generation_restarts_replay_check():
+    model = Rra()
+    add_station(model, PEER, suites.GCMP256, 4, KEY)
+    send(model, protected(1, 50_000))
+    entry = int.from_bytes(PEER, "little") | 4 << 48 | suites.GCMP256 << 54 | 1 << 57
+    write_words(model, rra_model.REG_STATION_DATA, entry)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0xC000 | model.station_status)
+    send(model, protected(2, 1))
+    send(model, protected(3, 1))
+    send(model, protected(4, 2))
+    assert released(model) == [(1, "DECRYPTED"), (2, "DECRYPTED"), (3, "REPLAY"),
+                               (4, "DECRYPTED")]
+
+
+def test_mld_example():
+    # Addresses of the multi-link example in the interface specification
+    client_mld = frames.mac("02:00:00:00:00:10")
+    client_link = frames.mac("02:00:00:00:01:10")
+    ap_link = frames.mac("02:00:00:00:01:01")
+    ap_mld = frames.mac("02:00:00:00:00:01")
+    model = Rra()
+    for word in range(3):
+        model.ring_write(rra_model.REG_AP_MLD_ADDRESS + word,
+                         int.from_bytes(ap_mld[2 * word:2 * word + 2], "little"))
+    for word in range(16):
+        model.ring_write(rra_model.REG_KEY_DATA + word,
+                         int.from_bytes(KEY[2 * word:2 * word + 2], "little"))
+    model.ring_write(rra_model.REG_KEY_COMMAND, 0x8000 | 4)
+    write_words(model, rra_model.REG_STATION_DATA_HIGH, int.from_bytes(client_mld, "little"))
+    write_words(model, rra_model.REG_STATION_DATA, int.from_bytes(client_link, "little")
+                | 4 << 48 | suites.CCMP128 << 54 | 1 << 58)
+    model.ring_write(rra_model.REG_STATION_COMMAND, 0x4000)
+
+    assert model._mld_addresses(1, ap_link, client_link, ap_link, client_mld) == (
+        ap_mld + client_mld + ap_mld)
+    assert model._mld_addresses(1, ap_link, client_link, OTHER, client_mld) == (
+        ap_mld + client_mld + OTHER)
+    assert model._mld_addresses(0, client_link, ap_link, ap_link, client_mld) == (
+        client_mld + ap_mld + ap_mld)
+
+    def frame(sn, aad_addresses=None, **fields):
+        mpdu = Mpdu(a1=ap_link, a2=client_link, a3=OTHER, to_ds=1, sn=sn, tid=2,
+                    body=bytes(range(30)), suite=suites.CCMP128, key=KEY, pn=sn,
+                    aad_addresses=aad_addresses)
+        for name, value in fields.items():
+            setattr(mpdu, name, value)
+        return mpdu
+
+    nonce = suites.nonce(suites.CCMP128, 2, client_mld, 1)
+    assert nonce[1:7] == client_mld
+    send(model, frame(1, ap_mld + client_mld + OTHER))
+    send(model, frame(2))
+    send(model, frame(2, ap_mld + client_mld + ap_link, a3=ap_link))
+    send(model, frame(2, ap_mld + client_mld + ap_mld, a3=ap_link))
+    send(model, frame(5, client_mld + ap_mld + OTHER, to_ds=0, from_ds=1, a1=client_link,
+                      a2=ap_link))
+    send(model, frame(3, to_ds=1, from_ds=1, a4=OTHER))
+    assert released(model) == [(1, "DECRYPTED"), (2, "MIC_FAIL"), (2, "MIC_FAIL"),
+                               (2, "DECRYPTED"), (5, "DECRYPTED"), (3, "DECRYPTED")]
+
+
+def test_group_key_selection():
+    model = Rra()
+    group = frames.mac("01:00:5e:00:00:fb")
+    keys = {63: bytes([1]) * 32, 0: bytes([2]) * 32}
+    for index, key in keys.items():
+        for word in range(16):
+            model.ring_write(rra_model.REG_KEY_DATA + word,
+                             int.from_bytes(key[2 * word:2 * word + 2], "little"))
+        model.ring_write(rra_model.REG_KEY_COMMAND, 0x8000 | index)
+    write_words(model, rra_model.REG_STATION_DATA_HIGH, 62 << 48 | suites.GCMP256 << 54)
+    index = add_station(model, AP)
+
+    def frame(sn, key_id, key, **fields):
+        mpdu = Mpdu(a1=group, a2=AP, a3=OTHER, from_ds=1, sn=sn, tid=0, body=bytes(20),
+                    suite=suites.GCMP256, key=key, pn=sn, key_id=key_id)
+        for name, value in fields.items():
+            setattr(mpdu, name, value)
+        return mpdu
+
+    send(model, frame(3, 1, keys[63]))
+    send(model, frame(2, 2, keys[0]))
+    send(model, frame(1, 0, keys[0]))
+    send(model, frame(4, 1, keys[0]))
+    send(model, frame(5, 2, keys[0], from_ds=0, to_ds=1))
+    assert released(model) == [(3, "DECRYPTED"), (2, "DECRYPTED"), (1, "NO_KEY"),
+                               (4, "MIC_FAIL"), (5, "DECRYPTED")]
+    result = packets(model)
+    assert {packet["station"] for packet in result} == {index}
+    assert [packet["direction"] for packet in result] == [1, 1, 1, 1, 0]
+    assert not any(packet["reordered"] for packet in result)
+
+
+def test_errors_at_the_head_leave_the_session():
+    model = Rra()
+    add_station(model, PEER, suites.GCMP256, 4, KEY)
+    send(model, protected(99, 10))
+    send(model, protected(100, 11), fcs_error=True)
+    send(model, protected(100, 11))
+    send(model, protected(101, 12, corrupt=1))
+    send(model, protected(1124, 13), fcs_error=True)
+    send(model, protected(101, 12))
+    assert released(model) == [(99, "DECRYPTED"), (100, "FCS_ERROR"), (100, "DECRYPTED"),
+                               (101, "MIC_FAIL"), (1124, "FCS_ERROR"), (101, "DECRYPTED")]
+    assert only_session(model).head == 102
+
+
+def test_forced_release_keeps_session(model):
+    send(model, clear(9, tid=4, size=40))
+    for sn in (11, 12, 14):
+        send(model, clear(sn, tid=4, size=1500))
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256 - 72
+    send(model, clear(700, size=200 * 64, subtype=frames.SUBTYPE_DATA))
+    send(model, clear(13, tid=4, size=10))
+    send(model, clear(12, tid=4, size=10))
+    result = packets(model)
+    assert [(packet["sn"], rra_model.STATUS_NAMES[packet["status"]], packet["forced"])
+            for packet in result] == [(9, "CLEAR", 0), (11, "CLEAR", 1), (12, "CLEAR", 1),
+                                      (700, "CLEAR", 0), (13, "CLEAR", 0), (14, "CLEAR", 0),
+                                      (12, "OLD", 0)]
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256
+
+
+def test_forced_release_needs_one_candidate(model):
+    send(model, clear(0, size=10))
+    send(model, clear(2, size=1500))
+    send(model, clear(50, tid=1, size=10))
+    send(model, clear(52, tid=1, size=1500))
+    with pytest.raises(rra_model.ModelError):
+        send(model, clear(700, size=220 * 64, subtype=frames.SUBTYPE_DATA))

@@ -57,11 +57,15 @@ def station_entry(model, address, key_index, suite, key):
         model.ring_write(rra_model.REG_KEY_DATA + word, int.from_bytes(key[2 * word:2 * word + 2],
                                                                        "little"))
     model.ring_write(rra_model.REG_KEY_COMMAND, 0x8000 | key_index)
+    # Address 1 of the vector is group-addressed, so word 1's group key
+    # (base + key ID 0) decrypts it.
     entry = int.from_bytes(address, "little") | key_index << 48 | suite << 54
     for word in range(4):
         model.ring_write(rra_model.REG_STATION_DATA + word, (entry >> (16 * word)) & 0xFFFF)
+        model.ring_write(rra_model.REG_STATION_DATA_HIGH + word,
+                         ((key_index << 48 | suite << 54) >> (16 * word)) & 0xFFFF)
     model.ring_write(rra_model.REG_STATION_COMMAND, 0x4000)
-    return model.station_status & 0x7F
+    return model.station_status & 0x3F
 
 
 def test_model_decrypts_ccmp_vector():

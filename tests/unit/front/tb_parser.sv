@@ -45,9 +45,10 @@ module tb_parser;
   logic station_request = 1'b0;
   logic [1:0] station_op;
   logic [STATION_BITS-1:0] station_index;
-  logic [63:0] station_data;
+  logic [127:0] station_data;
   logic station_acknowledge;
-  logic [7:0] station_result;
+  logic [STATION_BITS:0] station_result;
+  logic [47:0] ap_mld_address = '0;
   logic cipher_valid;
   logic cipher_ready = 1'b0;
   word_t cipher_word;
@@ -85,13 +86,14 @@ module tb_parser;
     .station_data(station_data),
     .station_acknowledge(station_acknowledge),
     .station_result(station_result),
+    .ap_mld_address(ap_mld_address),
     .cipher_valid(cipher_valid),
     .cipher_ready(cipher_ready),
     .cipher_word(cipher_word)
   );
 
   // Stimulus
-  logic [103:0] stim [STIM_DEPTH];
+  logic [159:0] stim [STIM_DEPTH];
   logic [39:0] expected [EXPECT_DEPTH];
   int valid_rate = 80;
   int ready_rate = 70;
@@ -103,7 +105,7 @@ module tb_parser;
   string expect_file;
 
   function automatic logic [3:0] command_of(int i);
-    return stim[i][103:100];
+    return stim[i][159:156];
   endfunction
 
   // Cipher side: ready holds for a whole clk_d4 cycle
@@ -189,21 +191,27 @@ module tb_parser;
     end
   endtask
 
-  // Station commands of one segment, four-phase on clk_d2
+  // Station commands of one segment, four-phase on clk_d2: 1 add, 2 delete,
+  // 4 rewrite
   task automatic drive_commands(int first, int last);
     @(posedge clk_d2);
     for (int i = first; i < last; i++) begin
-      if (command_of(i) == 4'd1 || command_of(i) == 4'd2) begin
+      if (command_of(i) inside {4'd1, 4'd2, 4'd4}) begin
         repeat ($urandom_range(3)) @(posedge clk_d2);
         station_request <= 1'b1;
-        station_op <= (command_of(i) == 4'd1) ? 2'b01 : 2'b10;
-        station_index <= stim[i][6:0];
-        station_data <= stim[i][63:0];
+        case (command_of(i))
+          4'd1: station_op <= 2'b01;
+          4'd2: station_op <= 2'b10;
+          default: station_op <= 2'b11;
+        endcase
+        station_index <= stim[i][149:144];
+        station_data <= stim[i][127:0];
         do begin
           @(posedge clk_d2);
         end while (!station_acknowledge);
-        if (command_of(i) == 4'd1 && station_result != stim[i][71:64]) begin
-          $display("ERROR: station add %h gave result %h, expected %h", stim[i][47:0], station_result, stim[i][71:64]);
+        if (command_of(i) != 4'd2 && station_result != stim[i][142:136]) begin
+          $display("ERROR: station command %0d on %h gave result %h, expected %h", command_of(i), stim[i][47:0],
+                   station_result, stim[i][142:136]);
           errors++;
         end
         station_request <= 1'b0;
@@ -242,7 +250,7 @@ module tb_parser;
       valid_rate = 100;
       ready_rate = 100;
     end
-    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = {4'd15, 100'd0};
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = {4'd15, 156'd0};
     for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = {4'd7, 36'd0};
     $readmemh(stim_file, stim);
     $readmemh(expect_file, expected);
@@ -254,7 +262,7 @@ module tb_parser;
     forever begin
       int stop;
       stop = position;
-      while (command_of(stop) inside {4'd1, 4'd2, 4'd3}) stop++;
+      while (command_of(stop) inside {4'd1, 4'd2, 4'd3, 4'd4}) stop++;
       if (workload && segment == 1) begin
         first_accept = -1;
         beats_accepted = 0;
@@ -265,6 +273,11 @@ module tb_parser;
       join
       segment++;
       case (command_of(stop))
+        4'd5: begin
+          ap_mld_address <= stim[stop][47:0];
+          @(posedge clk_d2);
+          position = stop + 1;
+        end
         4'd6: begin
           wait_words(int'(stim[stop][31:0]));
           position = stop + 1;

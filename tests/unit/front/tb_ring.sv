@@ -62,6 +62,7 @@ module tb_ring;
   logic ring_error;
   logic config_reorder_enable;
   logic [15:0] config_timeout;
+  logic [47:0] ap_mld_address;
   logic key_request;
   logic key_invalidate;
   logic [KEY_BITS-1:0] key_index;
@@ -70,9 +71,9 @@ module tb_ring;
   logic station_request;
   logic [1:0] station_op;
   logic [STATION_BITS-1:0] station_index;
-  logic [63:0] station_data;
+  logic [127:0] station_data;
   logic station_acknowledge;
-  logic [7:0] station_result;
+  logic [STATION_BITS:0] station_result;
   logic stored_event = 1'b0;
   logic status_event = 1'b0;
   logic [63:0] status_word = '0;
@@ -108,6 +109,7 @@ module tb_ring;
     .ring_error(ring_error),
     .config_reorder_enable(config_reorder_enable),
     .config_timeout(config_timeout),
+    .ap_mld_address(ap_mld_address),
     .key_request(key_request),
     .key_invalidate(key_invalidate),
     .key_index(key_index),
@@ -144,6 +146,7 @@ module tb_ring;
     .station_data(station_data),
     .station_acknowledge(station_acknowledge),
     .station_result(station_result),
+    .ap_mld_address(ap_mld_address),
     .cipher_valid(parser_valid),
     .cipher_ready(1'b1),
     .cipher_word(parser_word)
@@ -284,20 +287,44 @@ module tb_ring;
     logic [7:0] folded;
     mac = {8'h00, 8'(salt), 8'h5A, 8'(salt * 3), 8'h11, 8'h02};
     folded = mac[7:0] ^ mac[15:8] ^ mac[23:16] ^ mac[31:24] ^ mac[39:32];
-    mac[47:40] = {3'(salt), 5'(folded[4:0] ^ 5'(bucket))};
+    mac[47:40] = {4'(salt), 4'(folded[3:0] ^ 4'(bucket))};
     return mac;
   endfunction
 
-  task automatic station_add(input logic [47:0] mac, input int key, input logic [2:0] suite,
-                             input bit full, input int index);
-    logic [63:0] entry;
-    entry = {7'd0, suite, 6'(key), mac};
+  // Both words of an entry: word 0 in [63:0], word 1 in [127:64]
+  function automatic logic [127:0] entry_of(input logic [47:0] mac, input int key, input logic [2:0] suite,
+                                            input bit generation, input logic [47:0] mld, input int group_base);
+    logic [63:0] word0;
+    logic [63:0] word1;
+    word0 = {5'd0, mld != 48'd0, generation, suite, 6'(key), mac};
+    word1 = {7'd0, SUITE_GCMP128, 6'(group_base), mld};
+    return {word1, word0};
+  endfunction
+
+  task automatic stage_entry(input logic [127:0] entry);
     for (int w = 0; w < 4; w++) begin
       write_register(16'h0030 + 16'(w), entry[16 * w +: 16]);
+      write_register(16'h0036 + 16'(w), entry[64 + 16 * w +: 16]);
     end
-    write_register(16'h0034, 16'h4000);
-    check_register(16'h0035, {6'd0, full, 2'b00, 7'(index)});
   endtask
+
+  task automatic station_add(input logic [47:0] mac, input int key, input logic [2:0] suite,
+                             input bit full, input int index);
+    stage_entry(entry_of(mac, key, suite, 1'b0, 48'd0, 0));
+    write_register(16'h0034, 16'h4000);
+    check_register(16'h0035, {6'd0, full, 3'b000, 6'(index)});
+  endtask
+
+  task automatic station_rewrite(input int index, input logic [127:0] entry, input bit refused, input int result);
+    stage_entry(entry);
+    write_register(16'h0034, 16'hC000 | 16'(index));
+    check_register(16'h0035, {6'd0, refused, 3'b000, 6'(result)});
+  endtask
+
+  function automatic bit entry_stored(input int index, input logic [127:0] entry);
+    return u_parser.u_table.valid[index] && u_parser.u_stations.u_macro.memory[index] == entry[63:0] &&
+           u_parser.u_stations.u_macro.memory[STATIONS + index] == entry[127:64];
+  endfunction
 
   task automatic status_events(input int count, input logic [3:0] code, input bit forced);
     status_word_t word;
@@ -338,6 +365,7 @@ module tb_ring;
     bit error;
     logic [255:0] key;
     logic [47:0] macs [6];
+    logic [127:0] entry;
 
     // Reset release order: ring, core, d2, d4
     repeat (3) @(posedge ring_clk);
@@ -381,9 +409,22 @@ module tb_ring;
     end
     write_register(16'h0001, 16'h0001);
 
+    // AP MLD address
+    write_register(16'h0004, 16'h0002);
+    write_register(16'h0005, 16'h3300);
+    write_register(16'h0006, 16'h0155);
+    check_register(16'h0004, 16'h0002);
+    check_register(16'h0005, 16'h3300);
+    check_register(16'h0006, 16'h0155);
+    if (ap_mld_address != 48'h0155_3300_0002) begin
+      $display("ERROR: AP MLD address output %h", ap_mld_address);
+      errors++;
+    end
+
     // Unknown addresses
-    check_error(1'b0, 16'h0004);
+    check_error(1'b0, 16'h0007);
     check_error(1'b1, 16'h0022);
+    check_error(1'b0, 16'h003A);
     check_error(1'b0, 16'h0052);
     check_error(1'b0, 16'hFFFF);
 
@@ -440,11 +481,42 @@ module tb_ring;
     station_add(macs[5], 5, SUITE_GCMP256, 1'b0, 9 * 4 + 2);
     station_add(macs[4], 4, SUITE_GCMP256, 1'b1, 9 * 4);
     check_register(16'h0051, 16'd2);
-    if (u_parser.u_table.valid[9 * 4 +: 4] != 4'hF || u_parser.u_stations.u_macro.memory[9 * 4 + 2][47:0] != macs[5]) begin
+    if (u_parser.u_table.valid[9 * 4 +: 4] != 4'hF || !entry_stored(9 * 4 + 2, entry_of(macs[5], 5, SUITE_GCMP256, 1'b0, 48'd0, 0))) begin
       $display("ERROR: station table content");
       errors++;
     end
     check_register(16'h0031, macs[4][31:16]);
+    check_register(16'h0036, 16'h0000);
+    check_register(16'h0039, {7'd0, SUITE_GCMP128, 6'd0});
+
+    // Rewrite in place: both words, the valid bit and the status
+    entry = entry_of(macs[1], 21, SUITE_CCMP256, 1'b1, 48'h10_00_00_00_00_02, 7);
+    station_rewrite(9 * 4 + 1, entry, 1'b0, 9 * 4 + 1);
+    if (!entry_stored(9 * 4 + 1, entry)) begin
+      $display("ERROR: rewritten entry not stored");
+      errors++;
+    end
+    check_register(16'h0037, 16'h0000);
+    check_register(16'h0039, {7'd0, SUITE_GCMP128, 6'd7});
+
+    // A rewrite whose address falls in another bucket is refused and counted
+    station_rewrite(9 * 4 + 1, entry_of(mac_in_bucket(10, 9), 22, SUITE_CCMP128, 1'b0, 48'd0, 0), 1'b1, 10 * 4);
+    check_register(16'h0051, 16'd3);
+    if (!entry_stored(9 * 4 + 1, entry)) begin
+      $display("ERROR: refused rewrite changed the entry");
+      errors++;
+    end
+
+    // A rewrite of a deleted entry makes it valid again and clears bit 9
+    write_register(16'h0034, 16'h8000 | 16'(9 * 4 + 3));
+    check_register(16'h0035, {6'd0, 1'b1, 3'b000, 6'(10 * 4)});
+    entry = entry_of(macs[3], 23, SUITE_GCMP128, 1'b0, 48'd0, 0);
+    station_rewrite(9 * 4 + 3, entry, 1'b0, 9 * 4 + 3);
+    check_register(16'h0051, 16'd3);
+    if (!entry_stored(9 * 4 + 3, entry)) begin
+      $display("ERROR: rewrite of a deleted entry");
+      errors++;
+    end
 
     // Counters
     repeat (5) begin
@@ -494,6 +566,11 @@ module tb_ring;
     check_register(16'h0010, 16'h0000);
     check_register(16'h0040, 16'h0000);
     check_register(16'h0051, 16'h0000);
+    check_register(16'h0005, 16'h0000);
+    if (ap_mld_address != 48'd0) begin
+      $display("ERROR: AP MLD address survives reset");
+      errors++;
+    end
     if (u_parser.u_table.valid != '0) begin
       $display("ERROR: station valid bits survive reset");
       errors++;

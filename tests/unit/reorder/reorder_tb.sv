@@ -11,6 +11,7 @@ module reorder_tb;
   logic stored_ready;
   stored_t stored;
   logic space_needed = 1'b0;
+  logic output_idle = 1'b1;
   logic link_valid;
   logic link_ready = 1'b1;
   logic [CHUNK_BITS-1:0] link_tail;
@@ -31,6 +32,7 @@ module reorder_tb;
     .stored_ready(stored_ready),
     .stored(stored),
     .space_needed(space_needed),
+    .output_idle(output_idle),
     .link_valid(link_valid),
     .link_ready(link_ready),
     .link_tail(link_tail),
@@ -49,6 +51,7 @@ module reorder_tb;
     longint pn;
     int chunk;
     logic clear;
+    logic generation;
   } held_t;
 
   typedef struct packed {
@@ -65,6 +68,8 @@ module reorder_tb;
   held_t held [KEYS][32];
   longint last_pn [KEYS];
   bit last_valid [KEYS];
+  bit last_generation [KEYS];
+  bit latest_generation [KEYS];
   // Expected releases, one ring per key and one for immediate releases
   expect_t expected [KEYS + 1][4096];
   int expected_write [KEYS + 1];
@@ -91,13 +96,18 @@ module reorder_tb;
     expected_write[k]++;
   endfunction
 
-  function automatic void release_frame(int k, int sn, longint pn, int chunk, bit clear, bit flushed, bit forced = 0);
+  // A frame of another key generation than the last PN is checked as if
+  // the session had no last PN when its generation is that of the latest
+  // arrival, and is a replay when it is not
+  function automatic void release_frame(int k, int sn, longint pn, int chunk, bit clear, bit generation, bit flushed,
+                                        bit forced = 0);
     expect_t e;
     e.forced = forced;
     e.sn = sn;
     e.chunk = chunk;
     e.flushed = flushed;
-    if (!clear && last_valid[k] && pn <= last_pn[k]) begin
+    if (!clear && last_valid[k] && (generation == last_generation[k] ? pn <= last_pn[k]
+                                                                     : generation != latest_generation[k])) begin
       e.discard = 1;
       e.status = STATUS_REPLAY;
     end else begin
@@ -106,6 +116,7 @@ module reorder_tb;
       if (!clear) begin
         last_pn[k] = pn;
         last_valid[k] = 1;
+        last_generation[k] = generation;
       end
     end
     push(k, e);
@@ -115,7 +126,8 @@ module reorder_tb;
     int slot;
     slot = head[k] % 32;
     if (held[k][slot].valid) begin
-      release_frame(k, held[k][slot].sn, held[k][slot].pn, held[k][slot].chunk, held[k][slot].clear, flushed, forced);
+      release_frame(k, held[k][slot].sn, held[k][slot].pn, held[k][slot].chunk, held[k][slot].clear,
+                    held[k][slot].generation, flushed, forced);
       held[k][slot].valid = 0;
     end
     head[k] = (head[k] + 1) % 4096;
@@ -137,7 +149,7 @@ module reorder_tb;
     end
   endfunction
 
-  function automatic void reference(int k, int sn, longint pn, int chunk, bit clear);
+  function automatic void reference(int k, int sn, longint pn, int chunk, bit clear, bit generation);
     int delta;
     expect_t e;
     if (!started[k]) begin
@@ -145,6 +157,7 @@ module reorder_tb;
       head[k] = sn;
       last_valid[k] = 0;
     end
+    latest_generation[k] = generation;
     delta = (sn - head[k] + 4096) % 4096;
     if (delta == 0 && held[k][sn % 32].valid) begin
       // a frame held at the head waits for its drain
@@ -156,7 +169,7 @@ module reorder_tb;
       e.forced = 0;
       push(k, e);
     end else if (delta == 0) begin
-      release_frame(k, sn, pn, chunk, clear, 0);
+      release_frame(k, sn, pn, chunk, clear, generation, 0);
       head[k] = (head[k] + 1) % 4096;
       while (held[k][head[k] % 32].valid) begin
         release_head(k, 0);
@@ -179,13 +192,13 @@ module reorder_tb;
         e.forced = 0;
         push(k, e);
       end else begin
-        held[k][sn % 32] = {1'b1, sn, pn, chunk, clear};
+        held[k][sn % 32] = {1'b1, sn, pn, chunk, clear, generation};
       end
     end else begin
       while ((sn - head[k] + 4096) % 4096 >= 32) begin
         release_head(k, 0);
       end
-      held[k][sn % 32] = {1'b1, sn, pn, chunk, clear};
+      held[k][sn % 32] = {1'b1, sn, pn, chunk, clear, generation};
     end
   endfunction
 
@@ -200,6 +213,7 @@ module reorder_tb;
   // duplicates, stale frames and jumps past the window
   int next_sn [KEYS];
   longint next_pn [KEYS];
+  bit generation [KEYS];
   int chunks_free [$];
   stored_t backlog [KEYS];
   bit backlog_valid [KEYS];
@@ -209,13 +223,14 @@ module reorder_tb;
     s = '0;
     s.frame.status = (k == 5) ? STATUS_CLEAR : STATUS_DECRYPTED;
     s.frame.pn = 48'(pn);
+    s.frame.key_generation = generation[k];
     s.frame.body_len = 14'(100 + k);
     s.frame.sn = 12'(sn);
     s.frame.qos = 1'b1;
     s.frame.tid = 4'(k % 3);
     s.frame.direction = k[0];
     s.frame.station_valid = 1'b1;
-    s.frame.station = 7'(10 + k / 2);
+    s.frame.station = STATION_BITS'(10 + k / 2);
     s.head = 8'(chunk);
     s.tail = 8'(chunk);
     return s;
@@ -223,7 +238,7 @@ module reorder_tb;
 
   function automatic int key_of(stored_t s);
     for (int k = 0; k < KEYS; k++) begin
-      if (s.frame.station == 7'(10 + k / 2) && s.frame.direction == k[0] && s.frame.tid == 4'(k % 3)) begin
+      if (s.frame.station == STATION_BITS'(10 + k / 2) && s.frame.direction == k[0] && s.frame.tid == 4'(k % 3)) begin
         return k;
       end
     end
@@ -277,7 +292,7 @@ module reorder_tb;
       k = key_of(m);
       session_key[u_dut.update_session] = k;
       if ($test$plusargs("debug")) $display("%0t issue key %0d sn %0d chunk %0d session %0d fresh %0d", $time, k, m.frame.sn, m.head, u_dut.issue_session, !u_dut.session_hit);
-      reference(k, m.frame.sn, m.frame.pn, m.head, m.frame.status == STATUS_CLEAR);
+      reference(k, m.frame.sn, m.frame.pn, m.head, m.frame.status == STATUS_CLEAR, m.frame.key_generation);
     end
     if (!reset && u_dut.immediate) begin
       expect_t e;
@@ -318,7 +333,10 @@ module reorder_tb;
     end
   end
 
-  // Checker: a transfer seen before the rising edge
+  // Checker: a transfer seen before the rising edge. The last status of
+  // each (key, SN) is kept for the directed checks.
+  int seen_status [int];
+
   always @(negedge clk) begin
     #3;
     if (!reset && release_valid && release_ready) begin
@@ -350,6 +368,7 @@ module reorder_tb;
         end else begin
           e = expected[k][expected_read[k] % 4096];
           expected_read[k]++;
+          seen_status[k * 4096 + int'(released.stored.frame.sn)] = int'(released.stored.frame.status);
           if (e.sn != int'(released.stored.frame.sn) || e.discard != released.discard || e.status != int'(released.stored.frame.status) ||
               e.chunk != int'(released.stored.head) || e.flushed != released.flushed || e.forced != released.forced) begin
             $display("ERROR key %0d: expected sn %0d discard %0d status %0d chunk %0d flushed %0d, got sn %0d discard %0d status %0d chunk %0d flushed %0d",
@@ -372,6 +391,8 @@ module reorder_tb;
 
   always @(negedge clk) begin
     release_ready = ($urandom_range(3, 0) != 0);
+    // the reassembler and output are busy now and then
+    output_idle = ($urandom_range(3, 0) != 0);
     link_ready = ($urandom_range(1, 0) != 0);
     space_needed = force_space || (space_phase && ($urandom_range(1, 0) == 0));
   end
@@ -455,6 +476,7 @@ module reorder_tb;
       next_pn[k] = 1000 * k + 1;
       started[k] = 0;
       last_valid[k] = 0;
+      generation[k] = 0;
       backlog_valid[k] = 0;
       for (int p = 0; p < 32; p++) begin
         held[k][p].valid = 0;
@@ -507,6 +529,13 @@ module reorder_tb;
         end
         next_sn[k] = (next_sn[k] + 1) % 4096;
         next_pn[k] += 3;
+      end else if (pick < 20 && k == 3) begin
+        // new pairwise key: the PN restarts under the other generation
+        generation[k] = !generation[k];
+        next_pn[k] = $urandom_range(4, 1);
+        send(frame(k, next_sn[k], next_pn[k], take_chunk()));
+        next_sn[k] = (next_sn[k] + 1) % 4096;
+        next_pn[k]++;
       end else if (pick < 18) begin
         // not subject to reordering, or an error
         stored_t s;
@@ -623,6 +652,43 @@ module reorder_tb;
     end
     send(frame(0, (next_sn[0] + 4000) % 4096, next_pn[0] - 60, take_chunk()));
     flush_all();
+
+    // Rekey on one session: PN 1 under generation 1 passes after PN 50000
+    // under generation 0, and a repeat of it is a replay. SN +4 to +8 check
+    // the generation kept in the held-frame records. SN +8 arrives under the
+    // old generation, is held, and meets a last PN and a latest arrival of
+    // the new one at its release, so it is a replay.
+    begin
+      int base;
+      int statuses [9];
+      longint pns [9];
+      bit generations [9];
+      int order [9];
+      @(negedge clk);
+      config_timeout = 16'd0;
+      base = next_sn[4];
+      pns = '{50000, 1, 1, 2, 3, 4, 4, 5, 60000};
+      generations = '{0, 1, 1, 1, 1, 1, 1, 1, 0};
+      statuses = '{STATUS_DECRYPTED, STATUS_DECRYPTED, STATUS_REPLAY, STATUS_DECRYPTED, STATUS_DECRYPTED,
+                   STATUS_DECRYPTED, STATUS_REPLAY, STATUS_DECRYPTED, STATUS_REPLAY};
+      order = '{0, 1, 2, 3, 5, 6, 8, 4, 7};
+      for (int i = 0; i < 9; i++) begin
+        generation[4] = generations[order[i]];
+        send(frame(4, (base + order[i]) % 4096, pns[order[i]], take_chunk()));
+      end
+      flush_all();
+      for (int i = 0; i < 9; i++) begin
+        int key;
+        key = 4 * 4096 + (base + i) % 4096;
+        if (!seen_status.exists(key) || seen_status[key] != statuses[i]) begin
+          $display("ERROR rekey: SN +%0d left with status %0d, expected %0d", i,
+                   seen_status.exists(key) ? seen_status[key] : -1, statuses[i]);
+          errors++;
+        end
+      end
+      next_sn[4] = (base + 9) % 4096;
+      next_pn[4] = 60001;
+    end
 
     for (int k = 0; k <= KEYS; k++) begin
       if (expected_read[k] != expected_write[k]) begin
