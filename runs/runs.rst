@@ -73,8 +73,17 @@ ideal until the tree is built.
      - not run
      - not run
      - 32 sessions
+   * - r08 tree with the divider beside the clock pin
+     - 2907512 (RTL 6e947b6)
+     - global route; detailed route stopped
+     - -3.4 ps at global route
+     - not read
+     - -28.4 ps, both corners in one session
+     - 0
+     - not run
+     - 615 hold buffers, SLVT 9.2%
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
-:doc:`r07_clock_tree_32_sessions`.
+:doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`.
