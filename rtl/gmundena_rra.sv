@@ -231,6 +231,9 @@ module gmundena_rra
   logic config_reorder_enable;
   logic [15:0] config_timeout;
 
+  logic reassembly_idle;
+  logic output_empty;
+
   rra_reorder u_reorder (
     .clk(clk_d2),
     .reset(reset_d2),
@@ -253,8 +256,6 @@ module gmundena_rra
 
   logic frame_valid;
   logic frame_ready;
-  logic reassembly_idle;
-  logic output_empty;
   logic [63:0] frame_data;
   logic [7:0] frame_keep;
   logic frame_last;
