@@ -9,15 +9,20 @@ CIPHER_BENCH := tests/unit/cipher/cipher_bench.sv tests/unit/cipher/fakeram7_64x
 CIPHER_GENERATED := cipher_random cipher_sustained_128 cipher_sustained_256
 
 $(CIPHER_BUILD)/obj/Vcipher_bench: $(CIPHER_RTL) $(CIPHER_BENCH)
+	@mkdir -p $(CIPHER_BUILD)/obj
 	verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 		-Mdir $(CIPHER_BUILD)/obj -o Vcipher_bench --top-module cipher_bench \
 		$(CIPHER_RTL) $(CIPHER_BENCH)
 
-$(CIPHER_BUILD)/cases/cipher_random.stim.hex: tests/unit/cipher/make_vectors.py
+# The generator checks its record layout against frame_t, so it reruns when
+# the package changes.
+$(CIPHER_BUILD)/cases/cipher_random.stim.hex: tests/unit/cipher/make_vectors.py rtl/rra_pkg.sv
 	mkdir -p $(CIPHER_BUILD)/cases
 	python3 tests/unit/cipher/make_vectors.py $(CIPHER_BUILD)/cases
 
 unit-cipher: $(CIPHER_BUILD)/obj/Vcipher_bench $(CIPHER_BUILD)/cases/cipher_random.stim.hex
+	cmp tests/cases/cipher_known.stim.hex $(CIPHER_BUILD)/cases/cipher_known.stim.hex
+	cmp tests/cases/cipher_known.expect.hex $(CIPHER_BUILD)/cases/cipher_known.expect.hex
 	$(CIPHER_BUILD)/obj/Vcipher_bench +case=tests/cases/cipher_known | tee $(CIPHER_BUILD)/cipher_known.log
 	grep -q '^PASS' $(CIPHER_BUILD)/cipher_known.log
 	for name in $(CIPHER_GENERATED); do \
@@ -26,4 +31,8 @@ unit-cipher: $(CIPHER_BUILD)/obj/Vcipher_bench $(CIPHER_BUILD)/cases/cipher_rand
 	done
 	grep -h '^FIGURE' $(CIPHER_BUILD)/*.log
 
-.PHONY: unit-cipher
+# Rewrite the kept known-answer case
+cipher-known:
+	python3 tests/unit/cipher/make_vectors.py tests/cases --known
+
+.PHONY: unit-cipher cipher-known

@@ -346,7 +346,11 @@ build/cipher/cases.
    * - Case
      - Contents
    * - cipher_known
-     - The two IEEE test vectors
+     - The two IEEE test vectors, a multi-link uplink frame (CCMP-256, nonce
+       and AAD from the MLD addresses), the same frame sealed with its link
+       addresses (MIC_FAIL), a multi-link downlink fragment (GCMP-128) and a
+       group frame (GCMP-256, key index from the group base and key ID),
+       sealed by the generator with the ``cryptography`` package
    * - cipher_random
      - 400 frames of all four suites, lengths 0 to 1,500 bytes, MIC
        failures, NO_KEY (invalid or invalidated key, suite NONE), CLEAR and
@@ -374,9 +378,9 @@ Results
    * - Case
      - Result
    * - cipher_known
-     - Pass, 9 blocks: both IEEE vectors decrypt and verify
+     - Pass, 32 blocks: both IEEE vectors and the four frames above
    * - cipher_random
-     - Pass, 7,077 blocks
+     - Pass, 7,086 blocks
    * - cipher_sustained_128
      - Pass, 19.904 cycles a block (22,452 cycles, 1,128 blocks); target 20
    * - cipher_sustained_256
@@ -386,7 +390,10 @@ A 1,500-byte frame costs 94 blocks, so the round time alone would give
 exactly 20 and 28. The figures stay below because the next frame's first
 block starts about seven cycles after the last block of the frame before.
 The margin is about 9 cycles a frame with 128-bit keys and 14 with 256-bit
-keys, and the testbench fails a run above its target.
+keys, and the testbench fails a run above its target. In every case the
+count of key writes deferred by a key read is 0, so the random case never
+makes a key write meet a frame's key read on the SRAM port; that collision
+is not exercised by this testbench.
 Each crossing assertion was seen to fire once on an RTL copy with its enable
 removed, and the testbench was seen to fail on a corrupted expected block
 and on missing vectors.
