@@ -276,3 +276,98 @@ against the DR2 case sound, and reported the faults below.
        states the rule.
      - ``test=fragments`` (a fragment repeated in mid-MSDU, the MSDU
        delivered once and the copy discarded as DUPLICATE)
+
+A second reading of the plan against the requirements, by cases worked on
+paper, gave five more. Each was then run on the design as it stood: the
+directed bench run named under "Covered by" was written first, from the
+case, and run on the RTL before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR18
+     - A multi-link client with MLD address M uses link address L on this
+       link, and its protected unicast data frames carry L in address 2.
+       802.11be builds the CCMP and GCMP nonce and AAD from the MLD
+       addresses of both ends, but the plan took them from the header, so
+       every unicast data frame of a multi-link association failed its MIC.
+       A one-word station entry had no room for M.
+     - high
+     - Each station has two words of the station macro (64 stations): the
+       link address, key index, suites and flags in word 0, the MLD address
+       in word 1. The AP's MLD address is a register. A unicast data frame
+       of a multi-link station uses the two MLD addresses in the nonce and
+       AAD (:doc:`interface`, Stations).
+     - ``test=mld`` (each uplink and downlink frame sent twice, sealed once
+       with link and once with MLD addresses; only the MLD copy decrypts).
+       It failed on the one-word RTL.
+   * - DR19
+     - The MPDU at a session's head arrives with an FCS error. Had it gone
+       through the tracker, it would have moved the head, and the good
+       retransmission would have been discarded as OLD; a damaged SN in the
+       header would have moved the window by about 1,000.
+     - high
+     - None needed: a frame whose status is not DECRYPTED or CLEAR (FCS,
+       length, MIC, format errors) is released at once with its status and
+       leaves head, bitmap, slots and last PN unchanged. The interface
+       states the rule.
+     - ``test=fcs_head`` (FCS, length and MIC errors at the window head, a
+       header damaged to SN 1124 and 1125; every good copy that follows is
+       delivered in order). It passed on the RTL as it stood, and fails with
+       the FCS flag removed from the tracker's error test.
+   * - DR20
+     - Head 10, SN 11, 12 and 14 held, and a new frame does not fit. The
+       forced release sends 11 and 12 and stops at the hole at 13. The plan
+       then freed the session, leaving 14 and its chunks unreachable. The
+       RTL already kept the session, but forced again before the chunks of
+       11 and 12 were back, and so pushed 14 out as well.
+     - high
+     - Only a timeout flush retires its session. A forced release keeps
+       the session with its new head, last PN and the frames behind the
+       hole, and the next forced release waits until every frame that the
+       last one released has left the output and its chunks are free.
+     - ``test=forced_keep`` (the case above with 1,500-byte frames: 13 then
+       releases 13 and 14, a replay of 12 is OLD, SN 15 with the PN of 12 is
+       a REPLAY). It failed on the earlier RTL. The reorder unit testbench
+       drives the output idle signal at random, and ``make model`` has the
+       fault "forced release frees its session".
+   * - DR21
+     - A session's last PN is 50,000 when the pairwise key changes. The
+       transmitter restarts its PN at 1, and every frame of the session
+       would have been a REPLAY until the PN passed 50,000 again.
+     - high
+     - A key generation bit in word 0 of the station entry, toggled by
+       software with each new key, travels with the frame and is stored
+       with the last PN. The session also keeps the bit of its latest
+       arrival. A frame of the other generation restarts the check when it
+       is the latest arrival's generation, and is a REPLAY when it is not.
+       The first form of the fix ("any change restarts") let a frame held
+       across a key change pass after frames of the new key; the message
+       model found it.
+     - ``test=rekey`` (PN 1 under the new generation delivered after PN
+       50,001, a repeat of it a REPLAY, and a frame held under the old
+       generation across the change a REPLAY; the last part fails with the
+       "any change restarts" rule), the reorder unit test's rekey section,
+       ``make model`` (faults "no generation bit" and "generation restart on
+       any change")
+   * - DR22
+     - An AP's protected mDNS frame has FromDS set, address 1
+       01:00:5E:00:00:FB and address 2 its BSSID. The plan looked up
+       address 1, a group address, missed, and released the frame
+       encrypted as NO_STATION. One broadcast entry could not serve two APs
+       with different group keys, or an AP that alternates key IDs.
+     - high
+     - A frame whose address 1 has the group bit set is looked up by
+       address 2. The transmitter's entry gives a group key base and group
+       suite, and the key is the base plus the key ID of the CCMP or GCMP
+       header, modulo 64.
+     - ``test=group`` (group frames from two APs with different bases and
+       suites, both key IDs, a group frame of an unknown transmitter). The
+       earlier RTL looked address 1 up and had no group key selection, so
+       the case could not pass there; it was not run on that RTL.

@@ -426,12 +426,18 @@ delivered. CLEAR frames are not checked. This follows IEEE Std 802.11-2020,
 
 A transmitter restarts its PN with each new key, so the last PN is kept
 together with the key generation bit of the station entry that the frame was
-decrypted with. A DECRYPTED frame whose generation bit differs from the one
-stored with the last PN is checked as if the session had no last PN, and its
-PN and bit then become the session's. Software toggles the bit when it
-installs a new pairwise key (see Stations). For example, with a last PN of
-50,000 under generation 0, a frame with PN 1 under generation 1 is delivered,
-and a later frame with PN 1 under generation 1 is a REPLAY.
+decrypted with, and the session also keeps the generation bit of its latest
+arrival. A DECRYPTED frame whose generation bit equals the one stored with
+the last PN is checked as usual. One whose bit differs from it but equals the
+latest arrival's is checked as if the session had no last PN, and its PN and
+bit then become the session's. One whose bit equals neither is a REPLAY,
+because it was decrypted under a key that a later arrival has already
+replaced. Software toggles the bit when it installs a new pairwise key (see
+Stations). For example, with a last PN of 50,000 under generation 0, a frame
+with PN 1 under generation 1 is delivered, and a later frame with PN 1 under
+generation 1 is a REPLAY. A frame held across two key changes is taken for a
+frame of the current key, so two key changes must never fall within one
+session timeout.
 
 All fragments of one MSDU carry one sequence number and fragment numbers
 0, 1, 2 and so on, with More Fragments set on all but the last. Up to 4
@@ -456,8 +462,9 @@ frame buffer needs room, partial MSDUs are discarded one at a time in the
 same order, oldest first, since their chunks can't be force-released. Every
 discarded partial MSDU gives one FRAGMENT_ERROR record with ``reassembled``
 set. The last fragment makes the MSDU complete, and it then counts as one
-arrival at its sequence number, with the body lengths added, the PN of its
-last fragment and ``reassembled`` set.
+arrival at its sequence number, with the body lengths added, the key
+generation of its first fragment, the PN of its last fragment and
+``reassembled`` set.
 
 A session is flushed when no frame has arrived on it for between T and
 1.25 T plus 64 clk_d2 cycles, where T is TIMEOUT x 256 clk_d2 cycles. Its held
@@ -478,9 +485,14 @@ held finds all 32 places taken, the tracker force-releases one session at a
 time in its sweep order: the session's head moves to its first held frame,
 and the run from there up to the next gap is released with ``forced`` set.
 The session stays valid with its new head, its last PN and the frames held
-behind the gap. For example, with head 10 and SN 11, 12 and 14 held, a
-forced release sends 11 and 12, and leaves the head at 13 with 14 held, so a
-later SN 13 releases 13 and 14, and a replayed SN 12 is discarded as OLD.
+behind the gap. Only a timeout flush frees a session. The tracker forces
+the next release only once every frame that the previous one released has
+left the output and its chunks are free, so that a frame that fits after one
+forced release does not cause a second. While it waits, no partial MSDU is
+discarded for room either; a discarded partial MSDU sets no wait of its own. For example, with head 10 and SN 11, 12 and 14
+held, a forced release sends 11 and 12, and leaves the head at 13 with 14
+held, so a later SN 13 releases 13 and 14, and a replayed SN 12 is discarded
+as OLD.
 This repeats until the frame fits. A frame to be held leaves its window
 unchanged while it waits for a place, and it is then handled against the
 window as the forced releases have left it. When no session is free for a new
@@ -694,6 +706,12 @@ data, unchanged.
 
 Every other address is unknown and answers with the error bit.
 
+AP_MLD_ADDRESS takes three ring writes, and the block copies all 48 bits at
+the start of every station lookup. A frame looked up between two of the
+writes would use a partly written address, so software must write
+AP_MLD_ADDRESS only while no frame of a multi-link station is in flight, for
+example before it adds the first entry with the multi-link bit set.
+
 The counters are 16 bits, wrap around, and are cleared by ``rst_n`` only.
 
 .. list-table::
@@ -723,7 +741,7 @@ The counters are 16 bits, wrap around, and are cleared by ``rst_n`` only.
      - status words sent
    * - 0x0051
      - STATION_REFUSED
-     - station adds refused
+     - station adds and rewrites refused
 
 A status word counts when its beat is transferred. An A-MSDU split into three
 subframes therefore counts three status words.
@@ -797,12 +815,15 @@ STATION_COMMAND while a station command is busy are held, as for keys.
 
 STATION_COMMAND = 0xC000 + *i* rewrites both words of entry *i* in place and
 sets its valid bit. The staged link address must fall in the bucket of entry
-*i*, or the rewrite is refused as a full bucket is, with STATION_STATUS[9]
-set and the refusal counted. A rewrite keeps the entry index, so the
-station's sessions stay. To change a pairwise key, software writes the new
-key into a free key slot, then rewrites the entry with the new key index and
-the key generation bit toggled. Frames already past the lookup keep the old
-key and generation, and each frame's replay check uses its own.
+*i*, or the rewrite is refused and nothing is written. STATION_STATUS[9] is
+then set, [5:0] gives way 0 of the bucket of the staged address, and the
+refusal is counted at 0x0051. For example, a rewrite of entry 37 (bucket 9)
+with an address of bucket 10 returns 40 with bit 9 set. A rewrite keeps the
+entry index, so the station's sessions stay. To change a pairwise key,
+software writes the new key into a free key slot, then rewrites the entry
+with the new key index and the key generation bit toggled. Frames already
+past the lookup keep the old key and generation, and each frame's replay
+check uses its own.
 
 A lookup sees an add, delete or rewrite either wholly or not at all. The
 block reads both words of the matching entry during one lookup, and a command
@@ -928,9 +949,13 @@ Requests that meet
        two sessions, is free.
    * - station writes against lookups
      - A station command waits until no lookup is running or about to start,
-       and takes one cycle. A lookup therefore sees the table either wholly
-       before or wholly after a command. Which one a frame sees when the
-       command arrives during its header is free.
+       and takes one or two cycles. A lookup therefore sees the table either
+       wholly before or wholly after a command. Which one a frame sees when
+       the command arrives during its header is free.
+   * - AP_MLD_ADDRESS writes against lookups
+     - A lookup copies the register as it stands when the lookup starts, so a
+       frame looked up between the three writes uses a partly written
+       address. Software must avoid this (see Registers).
    * - ring accesses
      - One transaction is on the ring at a time, so accesses never meet. A
        counter read in the cycle of an increment returns either value. A

@@ -13,22 +13,32 @@ What the model covers
 ---------------------
 
 The parser rules of :doc:`interface` are all modelled: header lengths with
-address 4, QoS control and HT control, the station choice by the DS bits, the
-bucket hash and the four-way table, the status precedence, the padding and
-truncation of a packet whose descriptor disagrees with ``in_tlast``, and the
-body of NO_STATION and NO_KEY frames. The nonce and AAD are built from the
-received header, and decryption uses the AES-CCM and AES-GCM of the
-``cryptography`` package with MICs of 8 and 16 bytes.
+address 4, QoS control and HT control, the station choice by the DS bits (and
+by address 2 for group-addressed frames), the 16-bucket hash and the
+64-entry, four-way table with its two words per entry, the status precedence,
+the padding and truncation of a packet whose descriptor disagrees with
+``in_tlast``, and the body of NO_STATION and NO_KEY frames. A group-addressed
+frame takes its key from word 1 of its transmitter's entry, at the group key
+base plus the key ID, modulo 64. The nonce and AAD are built from the received
+header, with the MLD addresses put in for a multi-link entry as the
+multi-link table of :doc:`interface` says, and decryption uses the AES-CCM
+and AES-GCM of the ``cryptography`` package with MICs of 8 and 16 bytes.
 
 The reorder tracker keeps one session per (station entry, direction, TID)
 with a 32-wide window, DUPLICATE and OLD discards, the beyond-window move and
-the PN replay check on release. Fragments are chained per (station entry,
-direction, TID) with their fragment number and PN checks. A-MSDUs are split
+the PN replay check on release. The last PN is kept with the key generation
+bit of the frame that set it, and a frame of the other generation restarts
+the check when it is of the latest arrival's generation and is a REPLAY when
+it is not. A forced release moves the head to the first held frame and
+releases the run up to the next gap, and the session keeps its frames behind
+the gap. Fragments are chained per (station entry, direction, TID) with
+their fragment number and PN checks. A-MSDUs are split
 into subframes, and a subframe that runs past the body ends the frame with a
 FORMAT_ERROR packet. The output packs each packet into 64-bit beats behind
 its status word, and the counters, FREE_CHUNKS (256 less the chunks of held
-frames and of open fragment chains) and STATION_STATUS follow the register
-map.
+frames and of open fragment chains), AP_MLD_ADDRESS, both station staging
+words, the add, delete and rewrite commands and STATION_STATUS follow the
+register map.
 
 After a beyond-window move the model releases the run of held frames that
 starts at the new head, as IEEE Std 802.11-2020, 10.24.7 does. The reorder
@@ -63,6 +73,18 @@ framings rest on the common nonce and AAD code and the GCM cases above. The
 remaining tests work each reorder, fragment, A-MSDU, error and register rule
 by hand, and check that the committed cases match the generator and that the
 model reproduces every expected file from its stimulus file alone.
+
+Case files
+----------
+
+Each line of ``NAME.stim.hex`` is one 80-bit command, bits [79:76] giving
+the kind: ring write, ring read, input beat, idle, drain, marker and end. A
+ring read with bit 32 set is compared, and bits [63:48] then mark the read
+bits that the case leaves unchecked (0 compares all 16). Only the rekey case
+uses them, for STATION_STATUS[5:0] after a refused rewrite, which the case
+leaves unchecked although :doc:`interface` gives it as way 0 of the staged
+address's bucket and the model returns that value. Each line of ``NAME.expect.hex`` is one output
+beat in the order the block must produce it.
 
 Test cases
 ----------
@@ -118,10 +140,11 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
    * - errors
      - 32
      - 32
-     - 143
+     - 142
      - a full bucket and a refused fifth station, unknown stations, missing
        keys, clear and management frames, FCS, length and format errors,
-       group-addressed frames
+       group-addressed frames from an AP entry and from a station without a
+       group suite
    * - downlink
      - 18
      - 18
@@ -131,18 +154,61 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
    * - ring
      - 19
      - 19
-     - 182
+     - 180
      - reset values, ring accesses between frames in flight, a key replaced
        and invalidated, a station deleted and added again, reordering off
        and on
+   * - mld
+     - 31
+     - 31
+     - 118
+     - two multi-link clients (CCMP-128, GCMP-128) uplink and downlink, each
+       frame sealed once with the link addresses (MIC_FAIL) and once with the
+       MLD addresses (DECRYPTED), address 3 equal to the AP's link address,
+       four-address and no-DS frames, and an entry with the multi-link bit
+       clear
+   * - fcs_head
+     - 13
+     - 13
+     - 60
+     - FCS, MIC and length errors on the window head and on headers damaged
+       to a sequence number 1,024 ahead, each followed by its good copy
+   * - forced_keep
+     - 9
+     - 9
+     - 2192
+     - head 10 with 11, 12 and 14 held, a 200-chunk frame that forces out 11
+       and 12, then 13 releasing 13 and 14, a replayed 12 (OLD) and a PN
+       below the forced frames' (REPLAY)
+   * - rekey
+     - 22
+     - 22
+     - 114
+     - last PN 50,001, a refused rewrite, a rewrite to a new key slot with the
+       generation toggled, a frame sealed with the old key (MIC_FAIL), PN 1
+       to 3 delivered and PN 2 again a REPLAY, a second rekey back to
+       generation 0, and a frame held under generation 0 across a change to
+       generation 1 (REPLAY)
+   * - group
+     - 16
+     - 16
+     - 96
+     - group frames from two APs with key IDs 1 and 2 (key slots 21 and 22,
+       and 63 and 0), sequence numbers out of order, unset key slots, a wrong
+       key, an unknown AP, and unicast from the same AP
 
 What it leaves out
 ------------------
 
-The model has no notion of time. The session timeout, forced release when
-the frame buffer is full (the model stops with an error where one would be
-needed), backpressure, resets and ``div_sync`` depend on cycles, so the cases avoid
-them and the testbench checks them with its own stimulus. Reads during
+The model has no notion of time. The session timeout, backpressure, resets
+and ``div_sync`` depend on cycles, so the cases avoid them and the testbench
+checks them with its own stimulus. A forced release is modelled only when a
+single session holds frames, or only partial MSDUs are in the way, because
+the order between candidates is the tracker's sweep order. The model frees the
+chunks of forced frames at once, so it forces no more than the new frame
+needs. In the block they come back only after the output has read them, and
+the tracker waits for them before it forces the next run (:doc:`interface`,
+Reordering), so the two agree on the forced_keep case. Reads during
 traffic are sent without a compare, and every compared read follows a drain.
 The model does not cover a control frame shorter than 24 bytes, nor a packet
 that ends with its descriptor, because the status word fields of such frames

@@ -110,10 +110,13 @@ a clk_d4 cycle. It extracts frame control, the addresses, the QoS TID, the
 sequence and fragment numbers, and the CCMP or GCMP header (PN and key ID).
 The station is the peer that is not the AP, chosen by the DS bits: address 2
 when ToDS is set and address 1 when FromDS is set. Each client of an AP
-therefore has its own pairwise key and its own sessions. The station table
-holds 128 entries in 32 buckets of 4 ways, and the parser probes the 4 ways of
-the hashed bucket while the rest of the header streams in. A hit gives the
-station index, the key index and the cipher suite. The parser then builds the
+therefore has its own pairwise key and its own sessions. A group-addressed
+frame is looked up by its transmitter, address 2. The station table holds 64
+entries of two words in 16 buckets of 4 ways, and the parser probes word 0 of
+the 4 ways of the hashed bucket while the rest of the header streams in, then
+reads word 1 of the hit. A hit gives the station index, the pairwise key
+index, suite and key generation, and from word 1 the MLD address and the
+group key base and suite. The parser then builds the
 nonce and the AAD and sends the cipher a frame descriptor, the nonce, the AAD,
 the body words and a tail word with its final verdict. Frames that can't be
 decrypted (not protected, unknown station, invalid key, FCS error) take the
@@ -148,7 +151,11 @@ starts. When the reservation does not fit, the reorder tracker force-releases
 held frames one session at a time, in the order of its session sweep. It
 moves the session's head to its first held frame and releases the run from
 there up to the next gap, with a "forced" status and a counter, and repeats
-until the reservation fits. The plan asked for the session with the oldest
+until the reservation fits. The session keeps its new head, its last PN and
+the frames held behind the gap, since only a timeout retires a session.
+After each forced release the tracker waits until the frames it released
+have left the output port and their chunks are free, so that one lack of
+room does not force out more than it needs. The plan asked for the session with the oldest
 held frame, but finding it needs an age compare across all sessions, and the
 message model checks every choice of session, so the order affects only
 which session loses its holes first. The output drains the released frames,
@@ -276,7 +283,7 @@ the cycle after an enabled access only, and a write cycle returns the old word.
    * - ``u_parser/u_stations``
      - fakeram7_128x64
      - clk_d4
-     - 128 station entries, 32 buckets of 4 ways
+     - 64 station entries of two words, 16 buckets of 4 ways
 
 The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
 
@@ -299,18 +306,23 @@ The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
      - [11:0] head sequence number, [43:12] held bitmap relative to the head
        (bit *k* is SN head + *k*), [63:44] zero.
    * - Session word 1 (address ``SESSIONS`` + *s*)
-     - [47:0] last released PN, [48] last PN valid, [63:49] zero.
+     - [47:0] last released PN, [48] last PN valid, [49] key generation of
+       the last PN, [63:50] zero.
    * - Key
      - 256-bit key, key byte 0 in bits [7:0]. A 128-bit suite uses bits
        [127:0].
-   * - Station entry
-     - [47:0] MAC address (address byte 0 in [7:0]), [53:48] key index,
-       [56:54] suite, [63:57] zero. Entry *i* is bucket *i*/4, way *i* mod 4.
+   * - Station entry word 0 (address *i*)
+     - [47:0] link address (address byte 0 in [7:0]), [53:48] pairwise key
+       index, [56:54] pairwise suite, [57] key generation, [58] multi-link,
+       [63:59] zero. Entry *i* is bucket *i*/4, way *i* mod 4.
+   * - Station entry word 1 (address 64 + *i*)
+     - [47:0] MLD address, [53:48] group key base, [56:54] group suite,
+       [63:57] zero.
 
 An 8-bit slot entry has no room for what a release record needs, so it
 holds an index into 32 held-frame records in flops (head and tail chunk,
 body length, PN and flags), described in :doc:`units/reorder`. The SRAM contents are undefined at
-power-up, so every table whose entries can be invalid keeps its valid bits in flops: 128
+power-up, so every table whose entries can be invalid keeps its valid bits in flops: 64
 station valid bits in the parser and 64 key valid bits in the cipher. The
 chunk free list is a 256-bit bitmap in flops, which gives a free chunk every
 cycle.
@@ -324,23 +336,26 @@ on an SRAM path is an estimate for that reason.
 Sessions and the update pipeline
 --------------------------------
 
-The reorder tracker keeps ``SESSIONS`` sessions in flops (valid, retiring,
-held, station index, direction, TID, 3-bit idle age), and a ``SESSIONS``-way match on
-(station, direction, TID) finds the session or allocates a free one. An
-arrival takes a held-frame record, reads session word 0 and the slot word in
-cycle *t*, updates them in *t* + 1 and writes both back in *t* + 2. The
-update stage advances the window in one clk_d2 cycle, which is the fixed
+The reorder tracker keeps ``SESSIONS`` sessions in flops, 20 bits each (valid,
+retiring, held, drain pending, drain forced, station index, direction, TID,
+3-bit idle age and the key generation of the latest arrival), and a
+``SESSIONS``-way match on (station, direction, TID) finds the session or
+allocates a free one. An arrival reads session word 0 and the slot word in
+cycle *t*, updates them in *t* + 1 and writes both back in *t* + 2. The update
+stage advances the window in one clk_d2 cycle, which is the fixed
 window-advance latency. The two macros are single-port and share one port
-schedule, in which the write-back comes first, then the release engine's
-word 1 access, then a new operation's read. A second operation may read in
-*t* + 1, and when it is on the same session its update takes the pending
-write-back instead of the stale macro word, so one session can take an
-update every second cycle. Every MPDU costs at least 17 words on the parser-to-cipher stream (4 descriptor, 4
-nonce, 8 AAD and 1 tail word), which is 34 clk_d2 cycles of that stream, so
-stored records come far less often than one update every second cycle.
+schedule, in which the write-back comes first, then the release engine's word
+1 access, then a new operation's read. A second operation may read in *t* + 1,
+and when it is on the same session its update takes the pending write-back
+instead of the stale macro word, so one session can take an update every
+second cycle. Every MPDU costs at least 17 words on the parser-to-cipher
+stream (4 descriptor, 4 nonce, 8 AAD and 1 tail word), which is 34 clk_d2
+cycles of that stream, so stored records come far less often than one update
+every second cycle.
 
 The release engine reads session word 1 once, checks each released frame's PN
-against the running last PN, and writes word 1 back when its walk ends. A
+against the running last PN with the key generation rule of :doc:`interface`
+(Reordering), and writes word 1 back when its walk ends. A
 hole-filling MPDU carries its own chunk head and PN, so it needs no slot read
 before it leaves.
 
@@ -353,20 +368,32 @@ partial MSDU, before the joined MSDU enters the pipeline as one arrival.
 An idle sweep visits one session a cycle. A timeout flush enters the same
 pipeline as an operation and sets the session's retiring bit. An arrival that
 matches a retiring session waits, and the session is freed only when the
-flush's walk ends. A forced release is an operation of the same pipeline too,
-but it leaves its session valid. This is the fix for the leak in which the sweep
-freed a session in the same cycle as an arrival matched it (DR8 in
+flush's walk ends. This is the fix for the leak in which the sweep freed a
+session in the same cycle as an arrival matched it (DR8 in
 :doc:`design_review`). With no free session, a frame is released at once with
 the "unordered" flag and counted.
 
-The ordering and replay rules were model-checked in Murphi before the RTL was
-written (``make model``). One model covers the messages (arrival, duplicate,
-beyond-window, release, timeout flush, forced release, PN check) with a buffer
-small enough to fill. Fragments and the A-MSDU split are left out of it. The
-other covers the update pipeline cycle by cycle with the session, slot and
-chunk tables and exactly the forwarding described above.
-What the models found, what they leave out and the decisions they forced are
-recorded in :doc:`units/reorder`.
+A forced release is an operation of the same pipeline too, but it leaves its
+session valid. Once it issues, no further forced release starts, neither
+from the sweep nor as an eviction from the fragment joiner, until three
+consecutive quiet cycles have passed, with no update, write-back, drain, walk
+or release record in flight, the reassembler idle and the output port empty.
+The reassembler and the output port each give an ``idle`` output for this
+(DR20 in :doc:`design_review`).
+
+The ordering and replay rules were model-checked in Murphi before the RTL
+was written (``make model``, and ``make model-fault`` for the planted
+faults). The message model covers arrival, duplicate, beyond-window and
+error frames, release, timeout flush, forced release, the held-frame records
+that the sessions share, and the PN check with the key generation bit, with
+a buffer small enough to fill. The pipeline model covers the update pipeline
+cycle by cycle with the session, slot and chunk tables and exactly the
+forwarding described above. Fragments and the A-MSDU split are left out of
+both. The models showed that a frame beyond the window needs a held-frame
+record like a frame held in it, that the PN check may restart only for the
+generation of the session's latest arrival, and that a frame must never be
+held across two key changes. Their sizes, run times, faults and findings
+are recorded in :doc:`units/reorder`.
 
 
 Fixed latencies
@@ -591,6 +618,12 @@ data with a phase enable, and the reason stands beside it in the constraints.
        result
      - four-phase level handshake, data held while the request is high
      - real edges, no exception
+   * - clk_d2 to clk_d4
+     - AP MLD address (``ap_mld_address``, 48 bits)
+     - none, quasi-static. Software writes it only while no multi-link
+       traffic is in flight, and the parser copies it into clock-gated flops
+       when a lookup starts.
+     - real edges, no exception
    * - clk_core to clk_d2 to clk_d4
      - reset release (``reset_core``, ``reset_d2``)
      - two registers in the receiving domain
@@ -616,6 +649,12 @@ launched at the start of phase 2 to a clk_core register at the start of
 phase 3. That includes the 256-bit key data, which is why the register bank
 sits next to the cipher in the floorplan. The clk_d2 to clk_d4 paths get a
 whole clk_d2 cycle (2.08 ns), since clk_d4 rises only with clk_d2.
+
+The AP MLD address has no handshake. Its path is timed at real edges like
+the others, but a lookup that starts between the three register writes
+copies a partly written address. Software therefore writes AP_MLD_ADDRESS
+only while no multi-link traffic is in flight, as :doc:`interface`
+(Registers) requires.
 
 The only asynchronous crossing is the ring, ring_clk to clk_d2 and back. The
 ring node and the registers use a four-phase request and acknowledge pair and
@@ -964,9 +1003,9 @@ Verification
 The specification and a reference model in Python (:doc:`model`) come before
 the RTL. The model generates the test cases in ``tests/cases/``, which the
 self-checking testbench reads. The testbench is written from this specification and
-:doc:`interface` by an engineer other than the RTL's author. Its runs are
-workload, reorder, security, fragments, errors, ap_downlink, ring, resets,
-div_sync, backpressure, forced and timeout. The workload run sends
+:doc:`interface` by an engineer other than the RTL's author. It has twelve
+runs, some of which play several cases in turn, and :doc:`verification`
+lists them. The workload run sends
 back-to-back protected MPDUs with 1,500-byte payloads on 8 sessions, first
 with 128-bit keys (CCMP-128 and GCMP-128 mixed) and then with 256-bit keys. It
 prints ``FIGURE cycles_per_block_128`` and ``FIGURE cycles_per_block_256``

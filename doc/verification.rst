@@ -1,6 +1,231 @@
 Verification
 ============
 
+Top-level testbench
+-------------------
+
+The testbench ``tb/rra_tb.sv`` drives the block's ports as the chip would:
+clk_core at 960 MHz with a ``div_sync`` pulse in every reset, ring_clk at
+100 MHz, an AXI4-Stream master on the input and a slave on the output. Most
+runs play a case from ``tests/cases`` (:doc:`model`). The bench sends its
+stimulus, compares every output beat with the expected file in order, checks
+the compared ring reads, and ends with a drain and a read of FREE_CHUNKS and
+all counters. The other runs build their own clear frames, because their
+outcome depends on timing, and check each session's packets in sequence
+order with the flags that timing allows. Every run also checks the port
+timing against the divided clocks, that no port takes a transfer during
+reset, the framing of each output packet against its status word, and that
+``out_tvalid`` and the beat hold until accepted. A forced release may start
+only after the last packet of the one before it has left the output, so the
+bench fails when the status beat of a new forced release (another session, or
+an SN that does not continue the run) shows less than two clk_d2 cycles after
+that last beat was transferred.
+
+A run that names several cases, joined by commas, plays them in turn with a
+reset between them. ``make bench`` builds the Verilator model and runs the
+twelve runs below, which are also the runs of ``design.json``, and
+``make bench-NAME`` runs one (``make bench-errors,fcs_head``, or a single
+case such as ``make bench-rekey``). The log is ``build/bench/NAME.log``, and
+its last line before Verilator's own report is ``BENCH PASS`` or the first
+failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it shows
+   * - workload
+     - 1,500-byte frames on 8 sessions, decrypted at the target rate, with
+       ``cycles_per_block_128`` and ``cycles_per_block_256`` printed
+   * - reorder,forced_keep
+     - window rules, duplicates, OLD, beyond-window moves, the SN wrap, all
+       32 sessions in use and an unordered frame. Then a forced release of
+       11 and 12 from head 10 keeps the session with head 13 and 14 held, so
+       13 releases 13 and 14, a replayed 12 is OLD, the last PN still holds,
+       and FREE_CHUNKS returns to 256.
+   * - security,mld,rekey,group
+     - the four suites back to back, replays found on release, MIC failures,
+       a failing hole-filler, masked header bits and address 4. Multi-link
+       clients whose frames sealed with the MLD addresses (including the
+       address 3 substitution) are DECRYPTED in both directions for CCMP and
+       GCMP, and whose same frames sealed with link addresses are MIC_FAIL,
+       with no substitution for four-address or no-DS frames or for an entry
+       with the multi-link bit clear. A rewrite with an address of another
+       bucket, refused and counted, then rekeys by rewrites in place. A
+       frame sealed with the old key after the rewrite is MIC_FAIL, PN 1, 2
+       and 3 pass after a last PN of 50,001, PN 2 again is a REPLAY, a second
+       rekey back to generation 0 restarts the check again, and a frame held
+       under the old generation across a key change is a REPLAY. Group frames
+       from two APs decrypt with the key that base plus key ID selects
+       (slots 21 and 22, and 63 and 0), are not reordered, and carry the AP's
+       entry and direction 1. Unset slots give NO_KEY and a wrong key
+       MIC_FAIL.
+   * - fragments
+     - fragment joining, fragment errors, copies, A-MSDU splitting and
+       malformed A-MSDUs
+   * - errors,fcs_head
+     - a full bucket, unknown stations, missing keys, clear and management
+       frames, FCS, length and format errors, group frames. Then an FCS, MIC
+       or length error on the window head leaves the session, so the good
+       copy is released at once as DECRYPTED, and a damaged header that reads
+       SN 1124 does not move the window.
+   * - ap_downlink
+     - AP downlink to two clients on one TID, each with its own key and
+       sequence numbers, plus uplink
+   * - ring
+     - the ring case under concurrent reads and staging writes, packets for
+       other nodes, unknown addresses (also 0x0007 and 0x003A), read-only and
+       write-only registers, and accesses across the start of ``rst_n``
+   * - resets
+     - ``rst_n`` in mid-traffic with ``div_sync`` before and during it,
+       ``ring_rst_n`` alone, the edge at which ``in_tready`` opens, and
+       reset values including AP_MLD_ADDRESS
+   * - div_sync
+     - ``div_sync`` pulses at every phase in mid-traffic change nothing
+   * - backpressure
+     - random ``out_tready`` and input gaps on the basic and reorder cases
+   * - forced
+     - a buffer filled behind a hole, forced runs, no deadlock and every
+       chunk back. The last beat of every forced packet is held at the pins
+       for 64 clk_d2 cycles, and the next forced release must not start
+       during the hold.
+   * - timeout
+     - session flush after the timeout, and arrivals that meet the sweep
+
+The station entries of fcs_head, forced_keep, mld, rekey and group have
+addresses whose byte XOR is below 16, so that they fall in the same entry
+under the earlier 32-bucket hash. That let us run these cases on the RTL
+from before the 64-entry table, where mld, rekey and group must fail and
+fcs_head and forced_keep must not depend on the table.
+
+.. list-table:: Results, RTL with the key generation rule and the wait between forced releases, seed 1
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Run
+     - Result
+     - Note
+   * - all twelve
+     - pass
+     - workload 19.99 and 27.92 clk_core cycles a block
+
+Before the tracker waited between forced releases, forced_keep failed, on
+the RTL both with and without the 64-entry table. SN 14 left with
+``forced`` right after 11 and 12, ahead of the 200-chunk frame, because the
+tracker forced the next run while ``space_needed`` stayed asserted, and that
+lasted until the output had read the chunks of 11 and 12. :doc:`interface`
+now requires the wait, and the RTL implements it.
+
+On the RTL from before the 64-entry table, mld stops at its first write to
+AP_MLD_ADDRESS0 and group at its first write to STATION_DATA7, both with the
+error bit. With those writes taken out of the stimulus, the first MLD frame
+sealed with link addresses comes out DECRYPTED and the first group frame
+NO_STATION. rekey reads STATION_STATUS 0x0020 after the refused rewrite,
+where bit 9 is expected. With each rewrite replaced by a delete and an add,
+PN 1 under the new key is a REPLAY. fcs_head passes there. Every other run
+fails there on the station index in the status word or on the new registers.
+
+Report scripts
+--------------
+
+The scripts under ``scripts/`` measure the targets that the sign-off command
+does not, on an OpenROAD database: ``crossing_slack.tcl`` (worst setup and
+hold slack of each crossing direction, SS and FF each in its own session),
+``clock_latency.tcl`` (sink latency per clock, insertion against the targets
+and the skew at the crossing registers), ``timing_corner.tcl`` (worst and
+total slack by clock at one corner), ``utilization.tcl`` (aspect ratio and
+placed utilization), ``slvt_share.tcl`` and ``instance_count.tcl``. Each
+prints a ``FAIL`` line for every miss and ends with the verdict line
+``NAME: PASS`` or ``NAME: FAIL``, with a non-zero exit on FAIL. A script that
+cannot measure, for example without a database, stops with an error and
+fails too. ``TIMING_ODB`` names the database, and ``TIMING_CASE`` names a
+Tcl file from ``tests/cases`` that is sourced after the design is loaded, to
+spoil it.
+
+``make report-checks-bad`` (``mk/reportcheck.mk``) runs each script on the
+placed database (3_place.odb) with its bad input from ``tests/cases`` and
+passes only if every one fails, with the verdict ``NAME: FAIL`` as its last
+line and the expected ``FAIL`` line in its log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Script
+     - Bad input
+     - Expected failure
+   * - crossing_slack
+     - ``divided_clock_late_bad.tcl``: ideal clocks, clk_d2 and clk_d4
+       320 ps late
+     - negative SS hold slack clk_core to clk_d2
+   * - clock_latency
+     - ``crossing_false_path_bad.tcl``: a false path to clk_d2
+     - no timed path clk_core to clk_d2
+   * - timing_corner
+     - ``divided_clock_late_bad.tcl``
+     - negative clk_d2 hold WNS
+   * - utilization
+     - ``utilization_bad.tcl``: the core cut to four fifths of its height
+     - placed utilization off target
+   * - slvt_share
+     - ``slvt_share_bad.tcl``: every RVT cell swapped for its SLVT twin
+     - SLVT share over 35%
+   * - instance_count
+     - ``instance_count_bad.tcl``: 60,000 buffers added
+     - instance count over 55,000
+
+Cipher unit testbench
+---------------------
+
+``make unit-cipher`` runs the cipher alone in Verilator on the
+parser-to-cipher word stream and checks every block that it sends to the
+buffer. The cases and the bench are described in the cipher unit document
+(Verification). tests/unit/cipher/make_vectors.py builds the frame record
+from named fields and stops when their names and widths differ from
+``frame_t`` in the package, and make reruns it when the package changes. The
+known-answer case is kept in tests/cases, and make stops when the
+generator's copy of it differs (``make cipher-known`` rewrites it).
+
+Besides the two IEEE vectors, the known-answer case holds four frames whose
+nonce and AAD we build from their MAC headers as the Multi-link devices and
+MPDU handling sections of :doc:`interface` give them:
+
+* a multi-link uplink QoS data frame with CCMP-256, nonce and AAD from the
+  MLD addresses and address 3 replaced by AP_MLD_ADDRESS, station 42 and key
+  generation 1
+* the same frame with the link addresses in its nonce and AAD, which must
+  give MIC_FAIL
+* a multi-link downlink fragment with GCMP-128, station 63, address 3 kept
+* a group frame from the AP with GCMP-256 and the header addresses, on key
+  index 0 (group key base 63 plus key ID 1)
+
+.. list-table:: Cipher unit results, RTL with the 64-entry table and MLD support
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Case
+     - Blocks
+     - Result
+   * - cipher_known
+     - 32
+     - pass
+   * - cipher_random
+     - 7,086
+     - pass
+   * - cipher_sustained_128
+     - 1,152
+     - pass, 19.904 clk_core cycles a block
+   * - cipher_sustained_256
+     - 1,152
+     - pass, 27.848 clk_core cycles a block
+
+The vectors written before ``frame_t`` gained ``key_generation`` and lost a
+station bit failed on this RTL with 8 errors in cipher_known, because
+``body_len`` had moved down one bit and every body length read twice its
+value. A flipped byte in an expected block of the known case gives one error
+and FAIL, and the same edit in tests/cases stops make at the comparison.
+
 Scan shift simulation
 ---------------------
 

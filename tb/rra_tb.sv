@@ -382,6 +382,9 @@ module rra_tb;
   expected_packet session_queue[0:4095][$];
 
   bit out_in_packet = 1'b0;
+  bit out_packet_forced = 1'b0;
+  int out_packet_key = 0;
+  int out_packet_sn = 0;
   int out_bytes_left = 0;
   int unsigned packet_cycle = 0;
   out_beat_t packet_beats[$];
@@ -390,6 +393,11 @@ module rra_tb;
   int status_count = 0;
   int status_code_count[16];
   int forced_count = 0;
+  int forced_left_cycle = -1;
+  int forced_left_key = 0;
+  int forced_left_sn = 0;
+  int forced_hold = 0;
+  bit forced_hold_done = 1'b0;
   int unordered_count = 0;
   int flushed_count = 0;
   logic [63:0] status_log[$];
@@ -477,6 +485,9 @@ module rra_tb;
       if (beat.keep != 8'hFF) fail($sformatf("status beat without full tkeep: %s", beat_text(beat)));
       s = unpack_status(beat.data);
       out_bytes_left = s.length;
+      out_packet_forced = s.forced;
+      out_packet_key = session_key(beat.data);
+      out_packet_sn = s.sn;
       if (beat.last != (s.length == 0)) fail($sformatf("status beat tlast disagrees with its length: %s", beat_text(beat)));
       packet_cycle = core_cycle;
       status_count++;
@@ -518,6 +529,35 @@ module rra_tb;
       end
     end
     out_in_packet = !beat.last;
+    if (beat.last && out_packet_forced) begin
+      forced_left_cycle = d2_cycle;
+      forced_left_key = out_packet_key;
+      forced_left_sn = out_packet_sn;
+    end
+  endfunction
+
+  // A forced release starts only after every packet of the one before it has
+  // left the output. It is decided at a clk_d2 edge after that transfer and
+  // reaches the pins through the output register, so its status beat shows
+  // two clk_d2 cycles later at the earliest. A packet of another session, or
+  // one that does not continue the SN run, belongs to a new forced release.
+  function automatic void check_forced_start(out_beat_t beat);
+    status_t s;
+    bit continues;
+    s = unpack_status(beat.data);
+    if (!s.forced || forced_left_cycle < 0) return;
+    continues = session_key(beat.data) == forced_left_key &&
+                (s.sn == forced_left_sn || s.sn == (forced_left_sn + 1) % 4096);
+    if (continues) return;
+    if (d2_cycle - forced_left_cycle < 2) begin
+      fail($sformatf("forced release shown %0d clk_d2 cycle after the last beat of the previous forced release left the output: %s",
+                     d2_cycle - forced_left_cycle, beat_text(beat)));
+      return;
+    end
+    if (trace || forced_hold > 0) begin
+      $display("bench: forced release of tid %0d sn %0d shown %0d clk_d2 cycles after the previous one left", s.tid, s.sn,
+               d2_cycle - forced_left_cycle);
+    end
   endfunction
 
   function automatic void output_step();
@@ -526,21 +566,31 @@ module rra_tb;
       if (!out_tvalid_seen) fail("out_tvalid fell before its beat was accepted");
       else if (out_seen !== stalled_beat) fail($sformatf("output beat changed before it was accepted: %s, then %s", beat_text(stalled_beat), beat_text(out_seen)));
     end
+    if (rst_n && !stalled && out_tvalid_seen && !out_in_packet && out_seen.user) check_forced_start(out_seen);
     stalled = 1'b0;
     if (out_tvalid_seen && out_tready) begin
       output_beat(out_seen);
       last_progress = core_cycle;
+      forced_hold_done = 1'b0;
     end else if (out_tvalid_seen) begin
       stalled = 1'b1;
       stalled_beat = out_seen;
     end
     out_idle_d2 = out_tvalid_seen ? 0 : out_idle_d2 + 1;
 
-    if (!random_ready) begin
-      out_tready = 1'b1;
-    end else if (stall_left > 0) begin
+    // Hold the last beat of a forced packet at the pins for a while, which
+    // is when the next forced release could start too early
+    if (forced_hold > 0 && !forced_hold_done && out_tvalid && out_tlast &&
+        (out_tuser ? out_tdata[BIT_FORCED] : out_packet_forced)) begin
+      stall_left = forced_hold;
+      forced_hold_done = 1'b1;
+    end
+
+    if (stall_left > 0) begin
       out_tready = 1'b0;
       stall_left--;
+    end else if (!random_ready) begin
+      out_tready = 1'b1;
     end else begin
       if ($urandom_range(499) == 0) stall_left = 200;
       out_tready = $urandom_range(99) < ready_percent;
@@ -565,6 +615,7 @@ module rra_tb;
     status_count = 0;
     for (int k = 0; k < 16; k++) status_code_count[k] = 0;
     forced_count = 0;
+    forced_left_cycle = -1;
     unordered_count = 0;
     flushed_count = 0;
     status_log.delete();
@@ -1217,6 +1268,7 @@ module rra_tb;
     int forced_frames;
     bit forced_run;
     check_mode = CHECK_ORDERED;
+    forced_hold = 64;
     add_station(STATION_A, station);
     ring_write(REG_TIMEOUT, 16'h0000);
 
@@ -1258,6 +1310,7 @@ module rra_tb;
     end
     if (forced_frames == 0) fail("no frame of TID 0 was force-released");
     $display("bench: %0d frames of TID 0 force-released", forced_frames);
+    forced_hold = 0;
     check_counters(1'b1);
   endtask
 

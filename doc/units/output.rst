@@ -60,6 +60,10 @@ Ports
      - out
      - 64
      - the status beat sent, valid with the event
+   * - ``idle``
+     - out
+     - 1
+     - neither the output register nor the skid register holds a beat
 
 Operation
 ---------
@@ -74,6 +78,10 @@ With ``out_tready`` high the port carries one beat each cycle, 8 bytes a cycle.
 ``status_event`` is high for one cycle, one cycle after the edge at which a
 status beat (``out_tuser`` high) is sent, and ``status_word`` holds that beat
 meanwhile. The register bank counts frames out and statuses from it.
+
+``idle`` is high while ``out_tvalid`` is low and the skid register is
+empty. The reorder tracker waits for it, together with the reassembler's
+``idle``, before it starts another forced release (:doc:`reorder`).
 
 Port timing
 -----------

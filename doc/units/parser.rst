@@ -50,10 +50,11 @@ the output register while the next descriptor and header come in.
 Each frame therefore stalls the input only in PREFIX (16 cycles) and, for
 short headers, for a cycle or two in LOOKUP. The unit bench sends twelve
 back-to-back MPDUs of 1,542 bytes (a 1,500-byte payload with a QoS header,
-CCMP header and MIC) with the cipher always ready: 4,644 beats take 4,848
-clk_d4 cycles, 17 cycles of stall a frame. The parser sends 394 words a frame
-in those 404 cycles, while the cipher needs about 470 clk_d4 cycles for the
-frame's 94 blocks, so the cipher's ready, not the parser, sets the input rate.
+CCMP header and MIC) with the cipher always ready: 4,644 beats take 4,860
+clk_d4 cycles, 18 cycles of stall a frame, one more than before the lookup
+read the second entry word. The parser sends 394 words a frame in those 405
+cycles, while the cipher needs about 470 clk_d4 cycles for the frame's 94
+blocks, so the cipher's ready, not the parser, sets the input rate.
 
 Input words are masked by their keep bits. Header bytes beyond the
 descriptor length, and every byte after ``in_tlast``, are stored as zero, so
@@ -80,7 +81,11 @@ FORMAT_ERROR when the length is below its header and CLEAR otherwise.
      - length - header - 8 - MIC for DECRYPTED, length - header - 8 for
        NO_STATION and NO_KEY, length - header for CLEAR, 0 for FORMAT_ERROR
    * - ``suite``, ``key_index``
-     - from the station entry for a protected data frame with a hit, else 0
+     - for a protected data frame with a hit: the pairwise suite and key
+       index of word 0, or for a group-addressed frame the group suite of
+       word 1 and (group key base + key ID) mod 64. Else 0
+   * - ``key_generation``
+     - word 0 bit 57 of the hit for an individually addressed frame, else 0
    * - ``pn``
      - from the security header of a protected data frame, else 0
    * - ``aad_len``
@@ -89,7 +94,9 @@ FORMAT_ERROR when the length is below its header and CLEAR otherwise.
      - the lookup result, for every frame
 
 The nonce and AAD words carry the CCMP or GCMP nonce and the AAD only for a
-DECRYPTED frame, and are zero for every other frame. The body is every byte
+DECRYPTED frame, and are zero for every other frame. The suite that picks
+the nonce format and the MIC length is the one in the descriptor, so a group
+frame uses its transmitter's group suite. The body is every byte
 after the header and security header up to the descriptor length, so a
 DECRYPTED frame's body words end with the MIC, and a NO_STATION frame's body
 holds the ciphertext and MIC. The last body word has keep bits for its valid
@@ -136,24 +143,88 @@ delivered bytes differ from the descriptor length, and FCS_ERROR when
      - FORMAT_ERROR
      - 1
 
+Multi-link addresses
+--------------------
+
+The nonce and AAD are built in ``rra_parser_header`` from the stored header,
+and three address multiplexers sit in front of them. They switch to the MLD
+addresses when the lookup hit an entry with its multi-link bit set, the frame
+is individually addressed, and exactly one of ToDS and FromDS is set. The
+station's MLD address comes from word 1 of its entry, and the AP's from
+AP_MLD_ADDRESS.
+
+.. list-table:: Addresses in the nonce and AAD between two MLDs
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Field
+     - ToDS (uplink)
+     - FromDS (downlink)
+   * - nonce address, AAD A2
+     - station MLD
+     - AP MLD
+   * - AAD A1
+     - AP MLD
+     - station MLD
+   * - AAD A3
+     - AP MLD when A3 = A1, else A3
+     - AP MLD when A3 = A2, else A3
+
+AP_MLD_ADDRESS lives in the register bank on clk_d2. We copy it into 48
+clock-gated flops when a lookup starts, so every frame sees one value even
+if software writes the register while frames flow, and the clk_d2 to clk_d4
+path ends at a flop with nothing in front of it. The multiplexer selects and
+the A3 compares settle during LOOKUP, well before PREFIX reads the AAD words.
+
+For example, a client with link address 02:00:00:00:01:10 and MLD address
+02:00:00:00:00:10 sends a QoS data frame to the AP link 02:00:00:00:01:01
+with A3 = A1. With AP_MLD_ADDRESS = 02:00:00:00:00:01 the CCMP nonce
+carries 02:00:00:00:00:10, and AAD A1, A2 and A3 are 02:00:00:00:00:01,
+02:00:00:00:00:10 and 02:00:00:00:00:01.
+
 Station table
 -------------
 
-The table has 128 entries in 32 buckets of 4 ways, with the 64-bit entries in
-``u_stations`` and the 128 valid bits in flops. An entry's index is
-bucket * 4 + way, and the bucket is the low five bits of the XOR of the six
-address bytes.
+The table has 64 entries in 16 buckets of 4 ways. Each entry has two 64-bit
+words in ``u_stations``: word 0 (link address, pairwise key index and suite,
+key generation, multi-link bit) at address *i* and word 1 (MLD address,
+group key base, group suite) at address 64 + *i*. The 64 valid bits are
+flops. An entry's index is bucket * 4 + way, and the bucket is the low four
+bits of the XOR of the six address bytes.
 
-A lookup starts in the cycle that header word 3 arrives. Address 2 ends in
-that word, so its last four bytes come straight from the input. The four ways
-are read on four consecutive cycles, and each word is compared with the
-address, and its valid bit checked, in the cycle after its read. The lowest
-matching way wins. The result is ready five cycles after the start, before the
-header of a protected QoS frame (nine words) has finished arriving.
+A lookup starts in the cycle that header word 3 arrives. The lookup address
+is address 1 for a downlink frame that is not group-addressed and address 2
+otherwise. Address 2 ends in word 3, so its last four bytes come straight
+from the input. The table then runs six steps, one a cycle:
+
+.. list-table:: Lookup steps (the start is cycle 0)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 1 to 4
+     - read word 0 of ways 0 to 3
+   * - 2 to 5
+     - compare the word read in the cycle before with the address, and check
+       its valid bit. The first match loads the station index and the word 0
+       fields
+   * - 5
+     - read word 1 of the matching way, or of way 3 when ways 0 to 2 missed
+   * - 6
+     - load word 1 into 57 clock-gated flops
+
+The result is complete in cycle 7, one cycle later than with single-word
+entries, and still before the header of a protected QoS frame (nine words)
+has arrived at full rate. We read word 1 in cycle 5 before way 3's compare is
+known, so no SRAM output drives the SRAM address in the same cycle. When way
+3 misses too, the word read is never used.
 
 Commands come from the register bank by a four-phase handshake. The parser
-registers ``station_request`` and serves the command in one cycle, then holds
-``station_acknowledge`` high until the request is seen low.
+registers ``station_request``, serves the command, then holds
+``station_acknowledge`` high until the request is seen low. An add or
+rewrite writes word 0 in its first cycle and word 1 in the second, and
+raises the acknowledge after the second.
 
 .. list-table:: Station commands
    :header-rows: 1
@@ -162,39 +233,53 @@ registers ``station_request`` and serves the command in one cycle, then holds
    * - Op
      - Action and ``station_result``
    * - 01 add
-     - writes ``station_data`` to the first free way of its address's bucket
-       and sets the valid bit; result [6:0] the entry index, [7] 0. With all
-       four ways valid nothing is written and the result is [7] 1 with
-       [6:0] the bucket's way 0
+     - writes both staged words to the first free way of the bucket of the
+       word 0 address and sets the valid bit. The result is [6] 0 and [5:0]
+       the entry index. With all four ways valid nothing is written and the
+       result is [6] 1 with [5:0] the bucket's way 0
+   * - 11 rewrite
+     - writes both staged words to entry ``station_index`` and sets its
+       valid bit, with result [6] 0 and [5:0] the index. When the staged
+       address's bucket differs from index / 4 nothing is written and the
+       result is [6] 1 with [5:0] way 0 of the staged address's bucket
    * - 10 delete
      - clears the valid bit of ``station_index``; the SRAM is not written
-   * - 00, 11
+   * - 00
      - acknowledged without effect
 
 An add does not look for its address in the bucket. Adding an address that is
 already there makes a second entry, and lookups return the lower way. A
-station is changed by deleting its entry and adding it again, or by writing
-a new key to the same key index.
+station keeps its entry index, and so its sessions, when software rewrites
+the entry, for example to move it to a new pairwise key with the key
+generation bit toggled.
 
 Commands against lookups
 ------------------------
 
 Lookups and commands share the SRAM port and the valid bits. A lookup has
 priority: a command waits while a lookup runs and in the cycle a lookup
-starts, and it executes in one cycle when neither holds. A lookup therefore
-sees the table wholly before or wholly after any command. A frame whose
-lookup started before the command's cycle uses the old table, and a frame
-whose lookup starts after it uses the new one. Lookups take 5 of at least 24
-cycles a frame, so a command waits at most 5 cycles. The bench runs about
-240 adds and deletes on one bucket while 40 frames look up stations in another,
-and checks that no write reaches the SRAM during a lookup and that every
-lookup result is unchanged.
+starts. A lookup may start in the second cycle of an add or rewrite, because
+its first read comes a cycle later, after both words are written. A lookup
+therefore sees every command wholly or not at all, and never a new word 0
+with an old word 1. A frame whose lookup started before the command's first
+cycle uses the old table, and a frame whose lookup starts after it uses the
+new one. Lookups take 7 of at least 24 cycles a frame, so a command waits at
+most 7 cycles.
+
+The bench runs about 240 adds, rewrites and deletes on one bucket while 40
+frames look up stations in another, and checks that no write reaches the
+SRAM during a lookup and that every lookup result is unchanged. Directed
+parts cover a rewrite with a new key, suite and generation, a rewrite refused
+for its bucket, a rewrite of a deleted entry, group frames with key IDs 2
+and 1 against a group key base of 62 (key indices 0 and 63), and MLD frames
+in both directions with A3 equal to and different from the AP's link
+address.
 
 Reset
 -----
 
 ``reset_d4`` returns the parser to DESCRIPTOR, drops the word in the output
-register and any tail word still due, and clears all 128 valid bits, so every
+register and any tail word still due, and clears all 64 valid bits, so every
 station is unknown after reset and software must add them again. The header
 store and SRAM contents are not cleared and are not used before they are
 written again. A command that is pending when the reset ends is served

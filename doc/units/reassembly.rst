@@ -61,6 +61,10 @@ Ports
      - in
      - 1
      - 
+   * - ``idle``
+     - out
+     - 1
+     - no record in progress and no beat waiting for the output port
 
 Packets
 -------
@@ -154,6 +158,12 @@ A-MSDU is found malformed, the rest of the list is walked with data requests
 at 0, and any data beats still arriving are dropped. The next record is
 accepted once the walk has ended. Every chunk of every record is therefore
 read exactly once and returned to the free list.
+
+``idle`` is high when the unit waits for a record and its beat register is
+empty. The reorder tracker combines it with the output port's ``idle`` and
+starts no forced release after another until both have been high for three
+cycles, so the chunks of the frames that the last one released are free
+again by then.
 
 The reorder tracker must give a body_len equal to the sum of the byte counts
 along the list. If the list holds more bytes, the surplus is dropped. If it

@@ -70,6 +70,58 @@ session is allocated, so the check covers one session lifetime only: a
 replayed frame that arrives after its session timed out starts a new session
 and is delivered.
 
+A transmitter starts its PN again with each new pairwise key, so word 1
+keeps the last PN together with the key generation bit that the parser took
+from the station entry (``frame.key_generation``). The bit travels with the
+frame through the buffer, into the held-frame record and the walk queue.
+Each session also keeps the generation of its latest arrival in its flops
+(``arrival_generation``), written by every arrival that finds or opens the
+session. The check stage (``check_replay``) compares a DECRYPTED frame with
+both.
+
+.. list-table:: PN check of a DECRYPTED frame on release
+   :header-rows: 1
+   :widths: 22 38 12 28
+
+   * - Last PN
+     - Frame
+     - Outcome
+     - Last PN afterwards
+   * - none
+     - any
+     - pass
+     - frame's PN and generation
+   * - valid
+     - generation of the last PN, PN greater
+     - pass
+     - frame's PN and generation
+   * - valid
+     - generation of the last PN, PN not greater
+     - REPLAY
+     - unchanged
+   * - valid
+     - other generation, equal to the latest arrival's
+     - pass
+     - frame's PN and generation
+   * - valid
+     - other generation, not the latest arrival's
+     - REPLAY
+     - unchanged
+
+For example, with a last PN of 50,000 under generation 0, PN 1 under
+generation 1 is delivered and a second PN 1 under generation 1 is a REPLAY.
+A generation 0 frame that leaves after them is a REPLAY too, because the
+latest arrival is of generation 1 and its key has replaced the one the frame
+was decrypted with. A frame held across two key changes has the same bit as
+the current key and is checked as a frame of that key, which is why
+:doc:`../interface` requires that two key changes never fall within one
+session timeout.
+
+The joiner gives a reassembled MSDU the first fragment's generation with the
+last fragment's PN. Fragments of one MSDU share their generation unless the
+entry is rewritten between them, and then the PN restart breaks the MSDU
+anyway.
+
 Fragments
 ~~~~~~~~~
 
@@ -125,9 +177,26 @@ refused for want of a held-frame record waits in the match stage, the sweep
 requests a forced operation for the next session (in sweep order) that holds
 frames. The operation skips the head to the first held frame and releases
 the run from there up to the next gap, with ``forced`` set. The session
-stays valid. The skip and the release are two updates, the skip and a drain,
-as for a move past the window. A forced operation that finds the window
-already emptied by an earlier update changes nothing.
+stays valid with its new head, its last PN and the frames held behind the
+gap, because only a timeout flush retires a session. The skip and the
+release are two updates, the skip and a drain, as for a move past the
+window. A forced operation that finds the window already emptied by an
+earlier update changes nothing.
+
+Once a forced release of a session issues, no other forced release starts
+until the frames it released have left the block. The issue sets
+``force_wait`` (an eviction by the joiner does not), and
+both the sweep and the joiner's eviction see ``force_needed`` only while
+``force_wait`` is low. ``force_wait`` clears after three consecutive quiet
+cycles (``quiet_cycles``). A cycle is quiet when no update, write-back,
+drain, walk or release record is in flight and ``output_idle`` is high,
+which the top level drives from the ``idle`` outputs of the reassembler and
+the output port. The three cycles cover the free count and the
+``space_needed`` and ``force_needed`` registers, so the next decision sees
+the returned chunks. Take head 10 with SN 11, 12 and 14 held. The forced
+release sends 11 and 12. Without the wait, ``space_needed`` would still be
+asserted while their chunks are on their way back, and a second forced
+release would push 14 out as well.
 
 The plan asks for the session with the oldest held frame. Finding it needs an
 age compare across 32 sessions, so sweep order is used instead. The message
@@ -146,20 +215,21 @@ Storage
    * - session flops
      - 32 x 20 bits
      - valid, retiring, held (window not empty), drain pending, drain forced, station,
-       direction, TID, 3-bit idle age
+       direction, TID, 3-bit idle age, key generation of the latest arrival
    * - ``u_sessions`` word 0, address s
      - 64 bits
      - [11:0] head SN, [43:12] held bitmap relative to the head (bit k is SN head + k), rest 0
    * - ``u_sessions`` word 1, address 32 + s
      - 64 bits
-     - [47:0] last released PN, [48] last PN valid, rest 0
+     - [47:0] last released PN, [48] last PN valid, [49] key generation of
+       the last PN, rest 0
    * - ``u_slots``, address s
      - 256 bits
      - slot p (SN mod 32) in bits [8p+7:8p]: held-frame record index in [4:0], rest 0
    * - held-frame records
-     - 32 x 81 bits, flops
+     - 32 x 82 bits, flops
      - [7:0] head chunk, [15:8] tail chunk, [29:16] body length, [30] A-MSDU,
-       [31] reassembled, [79:32] PN, [80] CLEAR
+       [31] reassembled, [79:32] PN, [80] CLEAR, [81] key generation
    * - fragment joiner
      - 4 entries
      - first fragment's stored record with running tail, length, PN, next FN,
@@ -171,7 +241,7 @@ in flops, each with its own clock gate. The SN of a held frame follows from
 its slot and the key from its session, so neither is stored. Only a frame
 that an update holds takes a record, and it gives the record back when it
 leaves. An arrival that its update releases at once or discards carries the
-same 81 bits in its walk queue entry, from the match stage, which still holds
+same 82 bits in its walk queue entry, from the match stage, which still holds
 it in the update cycle. The update cycle writes the first free record
 through its clock gate whatever the outcome, and marks it used only when the
 frame is held, because the hold decision comes late in the cycle. When all
@@ -200,8 +270,9 @@ is registered at the read. One session can therefore take an update every
 second cycle. A new operation is read only when the release engine has room
 for the walk it may produce (one walk active, one waiting).
 
-A walk reads word 1 once, releases one frame a cycle, compares each PN with
-the running last PN, and writes word 1 back at its end (for a new session
+A walk reads word 1 once, releases one frame a cycle, checks each PN against
+the running last PN and its generation (see PN check), and writes word 1
+back at its end (for a new session
 also without a PN, to clear the previous session's word). A timeout walk
 frees its session instead of writing word 1.
 
@@ -297,31 +368,46 @@ Model checking
 --------------
 
 Two Murphi models in ``model/murphi`` were checked with rumur before the RTL
-(``make model``, under 3 minutes on 4 threads, output in
-``build/model/murphi``). Both check that every chunk is owned exactly once
-(free, in an operation in flight, held, in a walk or in a release record),
-that a released frame is the one stored with that SN and PN, that each
-session's deliveries leave in send order (PN increasing), and deadlock.
-Every cover in them must be hit, and rumur counts a missed cover as an
-error.
+(``make model``, output in ``build/model/murphi``). Both check that every
+chunk is owned exactly once (free, in an operation in flight, held, in a
+walk or in a release record), that a released frame is the one stored with
+that SN and PN, that each session's deliveries leave in send order, and
+deadlock. The message model also checks that every held-frame record is free
+or named by exactly one slot, that an error frame leaves every session as it
+was, and that no frame of a replaced key, and no frame whose PN is not above
+the last of its generation, is delivered. Every cover in them must be hit,
+and rumur counts a missed cover as an error. Fragments and the A-MSDU split
+are left out of both. The figures below are from ``make model`` on the
+current sources, with 4 threads.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 26 28 10 20
 
    * - model
+     - covers
      - size
      - states
      - leaves out
    * - ``reorder_messages.m``
-     - 2 transmitters (4 and 3 frames), 1 session, window 4, SN modulo 16, 3 chunks,
-       2 records, 3 frames in flight, 1 duplicate
-     - 8.0 million, 88 s
-     - fragments, cycle timing (every step is atomic)
+     - arrival, duplicate, beyond-window and error frames, release, timeout
+       flush, forced release, held-frame records shared by the sessions, the
+       PN check with the generation bit
+     - 2 transmitters (4 and 2 frames), 2 sessions, window 4, SN modulo 16,
+       3 chunks, 2 records, 2 frames in flight, one copy or bad FCS, one key
+       change
+     - 5.6 million, 98 s
+     - cycle timing (every step is atomic), unordered release, the wait
+       between forced releases
    * - ``reorder_pipeline.m``
-     - 3 transmitters (4 frames from one, 1 from each other), 2 sessions, window 2,
-       SN modulo 8, 3 chunks
-     - 2.7 million, 71 s
-     - word 1 port sharing (the release engine has its own port), records, duplicates
+     - the update pipeline cycle by cycle, with forwarding, drains, timeout
+       and forced operations, the retiring wait and unordered release
+     - 3 transmitters (4 frames from one, 1 from each other), 2 sessions,
+       window 2, SN modulo 8, 3 chunks
+     - 2.7 million, 81 s
+     - word 1 port sharing (the release engine has its own port), held-frame
+       records and so the refused arrival, duplicates, error frames, the
+       generation bit
 
 The message model lets the sender jump its SN by 6 to reach wrap and
 beyond-window arrivals. The pipeline model is clocked, so deadlock is checked
@@ -337,12 +423,28 @@ only when each gives a counterexample:
    :header-rows: 1
 
    * - fault
+     - model
      - counterexample
    * - no PN check
+     - messages
      - release out of order (stale frame delivered)
+   * - error frame updates the window
+     - messages
+     - an error frame changes its session
+   * - forced release frees its session
+     - messages
+     - the frames behind the gap keep records that no slot names
+   * - no generation bit
+     - messages
+     - a frame of the new key, with its PN started again, is a REPLAY
+   * - generation restart on any change
+     - messages
+     - a frame of the replaced key is delivered after frames of the new key
    * - no retiring wait
+     - pipeline
      - chunk owned by nobody (the leak of the design review, DR8)
    * - no forwarding
+     - pipeline
      - update of a new session reads its stale word 0
 
 Findings and decisions
@@ -364,6 +466,15 @@ Findings and decisions
   was split off into a drain update. The pipeline model was changed with the
   RTL and checks the split, including a drain that waits behind other
   updates, since its drain rule may fire at any time.
+* A frame beyond the window counts as held when records are short, because
+  it is held once the head has moved and the update takes its record before
+  the move.
+* The PN check may restart only for the generation of the session's latest
+  arrival. A restart on any change of the bit lets a frame held under the
+  replaced key pass after frames of the new one.
+* One bit cannot tell the current key from the one before the last, so a
+  frame must never be held across two key changes. The model changes the key
+  once, and :doc:`../interface` makes this a rule for software.
 
 Test cases from the counterexamples
 -----------------------------------
@@ -403,6 +514,11 @@ R5, old and duplicate. Send SN 100, 102, 102, 50. Expected: SN 100
 delivered, second SN 102 discarded as DUPLICATE, SN 50 discarded as OLD, SN
 102 leaves when SN 101 arrives or on timeout.
 
+The rules behind the faults "error frame updates the window", "forced
+release frees its session" and "generation restart on any change" are
+covered at the block level by the bench cases fcs_head, forced_keep and
+rekey (DR19 to DR21 in :doc:`../design_review`).
+
 Unit testbench
 --------------
 
@@ -420,17 +536,30 @@ chunk, flushed, forced), every immediate release, and that every chunk comes
 back exactly once. Directed parts cover the release latency, a stretch with
 ``space_needed`` raised, a scan of arrival times around a timeout flush, a
 forced release issued right before an arrival on the same session (which
-needs the write-back forwarding), and a sender that jumps 40 SNs.
+needs the write-back forwarding), a sender that jumps 40 SNs, and a rekey.
+Key 3 also changes its key generation now and then in the random part, with
+its PN starting again at 1 to 4. The rekey part sends, on one session, PN
+50,000 under generation 0, then PN 1, 1 and 2 under generation 1, then holds
+PN 4, 4 and 60,000 (the last under generation 0) behind two holes, which PN 3
+and PN 5 fill. It checks that the nine frames leave as DECRYPTED except the
+second PN 1, the second PN 4 and PN 60,000, which are REPLAY. PN 60,000
+leaves after PN 5 of generation 1 with the latest arrival also of
+generation 1.
 
 The RTL assertions run in the same simulation: the update is written back
 in the cycle after it (one window advance per update), an update behind an
 update of the same session takes its write-back, a retiring session takes
 no arrival, and no two held-frame records hold one chunk.
 
+With the generation compare removed from the check stage, with word 1
+written without its generation bit, or with the held-frame record's
+generation bit forced to 1, the testbench fails on seed 1.
+
 The reference model takes each arrival in its update cycle
 (``arrival_update`` with ``arrival_refused`` low), since an arrival refused
-for want of a record passes the pipeline twice. Seeds 1 to 40 pass, 8 of
-them with a refusal. With the PN compare weakened from "not greater" to
+for want of a record passes the pipeline twice. Seeds 1 to 40 passed, 8 of
+them with a refusal, on the RTL before the key generation and the wait
+between forced releases, and seeds 1 to 5 pass on the current RTL. With the PN compare weakened from "not greater" to
 "less", without the retiring wait, or without the forwarding, the testbench
 fails on every seed tried (the forwarding fault also with assertions off).
 
