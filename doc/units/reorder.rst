@@ -396,7 +396,7 @@ current sources, with 4 threads.
      - 2 transmitters (4 and 2 frames), 2 sessions, window 4, SN modulo 16,
        3 chunks, 2 records, 2 frames in flight, one copy or bad FCS, one key
        change
-     - 5.6 million, 98 s
+     - 5,596,633 states, 112 s
      - cycle timing (every step is atomic), unordered release, the wait
        between forced releases
    * - ``reorder_pipeline.m``
@@ -404,7 +404,7 @@ current sources, with 4 threads.
        and forced operations, the retiring wait and unordered release
      - 3 transmitters (4 frames from one, 1 from each other), 2 sessions,
        window 2, SN modulo 8, 3 chunks
-     - 2.7 million, 81 s
+     - 2,720,149 states, 80 s
      - word 1 port sharing (the release engine has its own port), held-frame
        records and so the refused arrival, duplicates, error frames, the
        generation bit
@@ -446,6 +446,11 @@ only when each gives a counterexample:
    * - no forwarding
      - pipeline
      - update of a new session reads its stale word 0
+
+On the current sources, ``make model`` passed both models with the state
+counts above, and ``make model-fault`` gave a counterexample for each of the
+seven faults, from 3 steps (error frame updates the window) to 13 (no
+retiring wait).
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
