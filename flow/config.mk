@@ -88,9 +88,10 @@ export HOLD_SLACK_MARGIN = 5
 
 # Routing
 # ASAP7's technology LEF has no antenna rules, so the repair after global
-# routing finds nothing and only costs time.
+# routing finds nothing, and its check took 36 minutes on the global-route
+# wires of run r09. Antennas are repaired and checked after detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 0
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
 
 # Final report
