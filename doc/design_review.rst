@@ -368,6 +368,6 @@ case, and run on the RTL before any fix.
        suite, and the key is the base plus the key ID of the CCMP or GCMP
        header, modulo 64.
      - ``test=group`` (group frames from two APs with different bases and
-       suites, both key IDs, a group frame of an unknown transmitter). The
-       earlier RTL looked address 1 up and had no group key selection, so
-       the case could not pass there; it was not run on that RTL.
+       suites, both key IDs, a group frame of an unknown transmitter). On
+       the earlier RTL, with the new register writes taken out of the
+       stimulus, the first group frame came out NO_STATION.
