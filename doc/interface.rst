@@ -501,7 +501,9 @@ set.
 
 The first word of the oldest held frame leaves the output at most 11 clk_d2
 cycles after the verify strobe of the MPDU that fills the hole in front of it,
-with the output idle and ``out_tready`` high. The bound holds for a
+with the output idle and ``out_tready`` high. Idle means that no earlier
+record is being read out, also one discarded, whose chunks the reassembler
+still walks to free them. The bound holds for a
 hole-filling MPDU that is not a fragment and whose session update meets no
 timeout flush or forced release. The verify strobe is the clk_d2 edge at
 which the cipher passes the frame's final result to the buffer. A session

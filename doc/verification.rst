@@ -149,7 +149,7 @@ change, so no test was forced on them, and they stay listed here:
        later. The 11-cycle release bound holds "with the output idle"; it
        is met only if idle includes the reassembler having finished its
        walk (after a 20-chunk discard the hole-filler took 9 cycles, 32 with
-       the mutant). The interface does not yet say which reading is meant.
+       the mutant). The interface now states that idle includes that walk.
    * - ``rra_reorder.sv:62``, ``!reset`` stuck at 1 in the joiner's
        ``in_valid``
      - It differs only in the first cycle of ``reset_d2``. Every valid bit
