@@ -69,9 +69,20 @@ route:
 	case "$$verdict" in pass*) ;; *) [ "$(FLOW_ROUTE_ANYWAY)" = 1 ] || exit 1 ;; esac
 	$(PINNED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Last repair on the routed database, written back as 5_route.odb
+# Last repair on the routed database, written back as 5_route.odb. The
+# routed database is first judged at each corner in a session of its own,
+# and the repair runs only when one of them misses.
+ECO_REPORTS := $(FLOW_DIR)/reports/asap7/gmundena_rra/base
 eco:
-	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@rm -f $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt
+	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl RUN_LOG_NAME_STEM=5_4_eco_judge_slow CORNERS=slow
+	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl RUN_LOG_NAME_STEM=5_4_eco_judge_fast CORNERS=fast
+	@cat $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt
+	@if [ "$$(cat $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt | grep -c '^pass')" = 2 ]; then \
+	  echo "eco: met at both corners, 5_route.odb stays as routed"; \
+	else \
+	  $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	fi
 
 final:
 	$(PINNED) $(ORFS) do-finish
