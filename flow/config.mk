@@ -87,11 +87,14 @@ export FLOW_SDC = constraints/func.sdc
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
-# ASAP7's technology LEF has no antenna rules, so the repair after global
-# routing finds nothing, and its check took 36 minutes on the global-route
-# wires of run r09. Antennas are repaired and checked after detailed routing.
+# ASAP7's technology LEF has no antenna rules, so antenna repair finds
+# nothing, while each check_antennas took over 30 minutes in run r09 (36 on
+# the global-route wires, and as long after detailed routing). The repair
+# is skipped at both stages; the check that ends detailed routing still
+# runs and writes drt_antennas.log, and sign-off's antenna check judges.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
 
 # Final report

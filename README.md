@@ -14,36 +14,51 @@ daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 
 ## Status
 
-RTL, testbench, reference model, constraints and the flow through the clock
-tree exist, and global routing has been reached once. The design is not
-signed off: clk_core skew and hold after the tree, detailed routing, the GDS and the whole
-sign-off run are open. The design is flat, so flat timing across a hierarchy
-does not apply. Figures come from the runs named, at
-the commit given, and timing rests on typical-only fakeram views, so it is
-an estimate.
+The RTL is frozen (see below). Run r09 took it from a clean build folder
+through `make signoff`: synthesis, scan, floorplan, placement, the clock
+tree, global and detailed routing, the ECO stage, the final database and the
+GDS, then the whole sign-off run in modes `func` and `scan_shift`. @VERDICT@
+The design is flat, so flat timing across a hierarchy does not apply.
+Figures come from the runs named, at the commit given. Timing rests on
+typical-only fakeram views, so it is an estimate.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at placement | WNS no worse than -52 ps | +7.7 ps | r07, aeeafa0 |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +177.9 / +181.8 ps | r07, aeeafa0 |
-| utilization | 54% | 54% | r04, 9de38fa |
-| core aspect ratio | 1.6:1 | 1.600 | r02, 576cf33 |
-| SLVT share | at most 35% | 6.6% | r04, 9de38fa |
-| throughput, 128-bit keys | 20 clk_core cycles a block | 19.98 | bench workload, RTL |
+| sign-off | SIGNOFF PASS | @SIGNOFF@ | r09, @COMMIT@ |
+| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, @COMMIT@ |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, @COMMIT@ |
+| utilization at placement | 54% | @UTIL@ | r09, @COMMIT@ |
+| core aspect ratio | 1.6:1 | @ASPECT@ | r09, @COMMIT@ |
+| SLVT share | at most 35% | @SLVT@ | r09, @COMMIT@ |
+| instances | about 50,000 | @INSTANCES@ (missed, in signoff/pending) | r09, @COMMIT@ |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, @COMMIT@ |
+| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, @COMMIT@ |
+| skew at crossing registers | 80 ps | at most 67.4 ps | r09, @COMMIT@ |
+| global route overflow | none | none | r09, @COMMIT@ |
+| setup and hold, routed | no negative slack at SS and FF | @SLACK@ | r09, @COMMIT@ |
+| DRC, LVS | clean | @DECKS@ | r09, @COMMIT@ |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, @COMMIT@ |
+| scan shift, final netlist | every chain shifts | @SCAN@ | r09, @COMMIT@ |
+| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | bench workload, RTL |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | bench workload, RTL |
 | bench | every run passes | 12 of 12 | bench on the RTL |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
-| coverage | 90% of lines and branches | pass | signoff --only coverage |
-| instances | about 50,000 | 78,163 cells at 32 sessions | r04, 9de38fa |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 355.3 / 443.6 / 411.2 ps | r07, aeeafa0 |
-| skew in each domain | 80 ps | 86.8 (missed) / 72.7 / 21.2 ps | r07, aeeafa0 |
-| skew at crossing registers | 80 ps | at most 75.7 ps | r07, aeeafa0 |
-| setup after the tree, SS | no negative slack | +0.43 ps worst | r07, aeeafa0 |
-| hold after the tree | no negative slack | -183.8 ps at SS (r07); -117.6 ps at FF (r06) | r07, aeeafa0 |
-| global route overflow | none | none | r06, e59f90e |
-| detailed routing, GDS, sign-off | SIGNOFF PASS | not run yet | |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
+| coverage | 90% of lines and branches | 99.26% / 98.23% | signoff --only coverage |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`, each with its figure and reason.
+
+### RTL freeze
+
+The RTL is frozen at commit @FREEZE@. From here an RTL change needs a reason
+from a report, a review or a failing test. At freeze the block measures:
+
+| figure | value | source |
+|---|---|---|
+| standard-cell area | @STDAREA@ | r09, final database |
+| macro area (9 SRAMs) | @MACROAREA@ | r09, final database |
+| die outline | 0 x 0 to 256.77 x 162.00 um | r09, floorplan |
+| core outline | 2.16 x 2.16 to 254.61 x 159.84 um (252.45 x 157.68 um) | r09, floorplan |
+| utilization, scripts/utilization.tcl | @UTIL@ at placement | r09 |
 
 ## Layout of the repository
 
@@ -71,11 +86,14 @@ packages, and rumur for the Murphi models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sources, bench and mutants through `signoff run --only`, the flow through global placement, the early sign-off and the floorplan check |
+| `make ci` | the CI test: model tests, unit testbenches, the reset check, sources, bench, coverage and mutants through `signoff run --only`, the flow through placement, the early sign-off and the floorplan check |
 | `make bench` | every run of the top-level testbench |
 | `make model` | the Murphi models of the reorder tracker (outside CI) |
 | `make model-test`, `make cases` | the reference model's tests, and the cases regenerated |
 | `make synth`, `make place` | the flow to placement, in build/flow |
-| `make signoff` | the whole flow to GDS and the whole sign-off |
+| `make signoff` | the whole flow to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks |
+| `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run and the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) |
+| `make report-checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad` | each own check run on a spoiled input, which must fail |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the crossing report in build/handoff |
 
 The test command is `make ci`.
