@@ -82,8 +82,17 @@ ideal until the tree is built.
      - 0
      - not run
      - 615 hold buffers, SLVT 9.2%
+   * - r09 frozen RTL through the whole flow
+     - cb91679 (flow through 1ab5474)
+     - detailed route clean; antenna check, ECO, GDS and sign-off not yet run
+     - +0.2 ps at global route
+     - 0
+     - +3.3 ps at FF one corner a session (tree and global route); -33.1 ps both corners loaded
+     - 0
+     - 0 after detailed routing
+     - 84,857 instances, 53.8% placed, SLVT 11.2%
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
-:doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`.
+:doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`.

@@ -10,35 +10,42 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![placed layout](runs/placed.png)
+![layout after global routing, run r09](runs/r09/global_route.png)
+
+The picture is the r09 database after global routing: SRAMs hatched, cells coloured by unit, clock-tree and repair buffers and unnamed logic in grey.
 
 ## Status
 
-The RTL is frozen (see below). Run r09 took it from a clean build folder
-through `make signoff`: synthesis, scan, floorplan, placement, the clock
-tree, global and detailed routing, the ECO stage, the final database and the
-GDS, then the whole sign-off run in modes `func` and `scan_shift`. @VERDICT@
+The RTL is frozen (see below). Run r09 took it from an empty build folder
+through `make signoff` as far as detailed routing, which ended with no
+violation. The design is not signed off: when these figures were written the
+run was still in the antenna check that closes detailed routing, and fill,
+the ECO stage, the final database, the GDS and the whole sign-off run in
+modes `func` and `scan_shift` had not run. Timing of the routed design is
+therefore not measured yet; the figures below stop at global routing.
 The design is flat, so flat timing across a hierarchy does not apply.
 Figures come from the runs named, at the commit given. Timing rests on
 typical-only fakeram views, so it is an estimate.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | @SIGNOFF@ | r09, @COMMIT@ |
-| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, @COMMIT@ |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, @COMMIT@ |
-| utilization at placement | 54% | @UTIL@ | r09, @COMMIT@ |
-| core aspect ratio | 1.6:1 | @ASPECT@ | r09, @COMMIT@ |
-| SLVT share | at most 35% | @SLVT@ | r09, @COMMIT@ |
-| instances | about 50,000 | @INSTANCES@ (missed, in signoff/pending) | r09, @COMMIT@ |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, @COMMIT@ |
-| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, @COMMIT@ |
-| skew at crossing registers | 80 ps | at most 67.4 ps | r09, @COMMIT@ |
-| global route overflow | none | none | r09, @COMMIT@ |
-| setup and hold, routed | no negative slack at SS and FF | @SLACK@ | r09, @COMMIT@ |
-| DRC, LVS | clean | @DECKS@ | r09, @COMMIT@ |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, @COMMIT@ |
-| scan shift, final netlist | every chain shifts | @SCAN@ | r09, @COMMIT@ |
+| sign-off | SIGNOFF PASS | not run on r09 yet | |
+| early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, cb91679 |
+| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, cb91679 |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, cb91679 |
+| utilization at placement | 54% | 53.8% | r09, cb91679 |
+| core aspect ratio | 1.6:1 | 1.601:1 | r09, cb91679 |
+| SLVT share | at most 35% | 11.2% at global routing | r09, cb91679 |
+| instances | about 50,000 | 84,857 at global routing (missed, in signoff/pending) | r09, cb91679 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, cb91679 |
+| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, cb91679 |
+| skew at crossing registers | 80 ps | at most 67.4 ps | r09, cb91679 |
+| global route overflow | none | none | r09, cb91679 |
+| setup and hold at global routing, one corner a session | no negative slack at SS and FF | setup +1.1 ps (SS), hold +3.3 ps (FF), placement-style parasitics | r09, cb91679 |
+| detailed routing | no violation | 0 violations after 6 iterations | r09, cb91679 |
+| DRC, LVS, routed timing, power, IR | sign-off checks | not run on r09 yet | |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, cb91679 |
+| scan shift, placed netlist | every chain shifts | 9 of 9 chains pass; the final netlist is not yet built | r09, cb91679 |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | bench workload, RTL |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | bench workload, RTL |
 | bench | every run passes | 12 of 12 | bench on the RTL |
@@ -49,16 +56,16 @@ Open items stand in `signoff/pending`, each with its figure and reason.
 
 ### RTL freeze
 
-The RTL is frozen at commit @FREEZE@. From here an RTL change needs a reason
+The RTL is frozen at commit cb91679. From here an RTL change needs a reason
 from a report, a review or a failing test. At freeze the block measures:
 
 | figure | value | source |
 |---|---|---|
-| standard-cell area | @STDAREA@ | r09, final database |
-| macro area (9 SRAMs) | @MACROAREA@ | r09, final database |
+| standard-cell area | 12,551.5 um2 without taps and fill, at global routing | r09, global-route database |
+| macro area (9 SRAMs) | 9,803.5 um2 | r09, global-route database |
 | die outline | 0 x 0 to 256.77 x 162.00 um | r09, floorplan |
 | core outline | 2.16 x 2.16 to 254.61 x 159.84 um (252.45 x 157.68 um) | r09, floorplan |
-| utilization, scripts/utilization.tcl | @UTIL@ at placement | r09 |
+| utilization, scripts/utilization.tcl | 53.8% at placement | r09 |
 
 ## Layout of the repository
 
