@@ -1,7 +1,7 @@
 r09: the frozen RTL through the whole flow and the whole sign-off
 =================================================================
 
-This run took the RTL of commit ab8d33b (64 stations with two-word entries,
+This run took the RTL of commit a5cf1d4 (64 stations with two-word entries,
 group keys, the key generation rule, the wait between forced releases)
 from an empty build folder through ``make signoff`` at 8 threads: synthesis,
 scan, floorplan, placement, the clock tree, global and detailed routing, the

@@ -83,7 +83,7 @@ ideal until the tree is built.
      - not run
      - 615 hold buffers, SLVT 9.2%
    * - r09 frozen RTL through the whole flow
-     - cb91679 (flow through 1ab5474)
+     - 0f1ba08 (flow through cef5d9c)
      - detailed route clean; antenna check, ECO, GDS and sign-off not yet run
      - +0.2 ps at global route
      - 0

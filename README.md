@@ -30,22 +30,22 @@ typical-only fakeram views, so it is an estimate.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | not run on r09 yet | |
-| early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, cb91679 |
-| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, cb91679 |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, cb91679 |
-| utilization at placement | 54% | 53.8% | r09, cb91679 |
-| core aspect ratio | 1.6:1 | 1.601:1 | r09, cb91679 |
-| SLVT share | at most 35% | 11.2% at global routing | r09, cb91679 |
-| instances | about 50,000 | 84,857 at global routing (missed, in signoff/pending) | r09, cb91679 |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, cb91679 |
-| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, cb91679 |
-| skew at crossing registers | 80 ps | at most 67.4 ps | r09, cb91679 |
-| global route overflow | none | none | r09, cb91679 |
-| setup and hold at global routing, one corner a session | no negative slack at SS and FF | setup +1.1 ps (SS), hold +3.3 ps (FF), placement-style parasitics | r09, cb91679 |
-| detailed routing | no violation | 0 violations after 6 iterations | r09, cb91679 |
+| early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
+| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, 0f1ba08 |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, 0f1ba08 |
+| utilization at placement | 54% | 53.8% | r09, 0f1ba08 |
+| core aspect ratio | 1.6:1 | 1.601:1 | r09, 0f1ba08 |
+| SLVT share | at most 35% | 11.2% at global routing | r09, 0f1ba08 |
+| instances | about 50,000 | 84,857 at global routing (missed, in signoff/pending) | r09, 0f1ba08 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, 0f1ba08 |
+| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, 0f1ba08 |
+| skew at crossing registers | 80 ps | at most 67.4 ps | r09, 0f1ba08 |
+| global route overflow | none | none | r09, 0f1ba08 |
+| setup and hold at global routing, one corner a session | no negative slack at SS and FF | setup +1.1 ps (SS), hold +3.3 ps (FF), placement-style parasitics | r09, 0f1ba08 |
+| detailed routing | no violation | 0 violations after 6 iterations | r09, 0f1ba08 |
 | DRC, LVS, routed timing, power, IR | sign-off checks | not run on r09 yet | |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, cb91679 |
-| scan shift, placed netlist | every chain shifts | 9 of 9 chains pass; the final netlist is not yet built | r09, cb91679 |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, 0f1ba08 |
+| scan shift, placed netlist | every chain shifts | 9 of 9 chains pass; the final netlist is not yet built | r09, 0f1ba08 |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | bench workload, RTL |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | bench workload, RTL |
 | bench | every run passes | 12 of 12 | bench on the RTL |
@@ -56,7 +56,7 @@ Open items stand in `signoff/pending`, each with its figure and reason.
 
 ### RTL freeze
 
-The RTL is frozen at commit cb91679. From here an RTL change needs a reason
+The RTL is frozen at commit 0f1ba08. From here an RTL change needs a reason
 from a report, a review or a failing test. At freeze the block measures:
 
 | figure | value | source |
