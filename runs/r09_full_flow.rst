@@ -74,13 +74,26 @@ undriven ``scan_out`` in the four-state reset run. On the global-route
 database the instance count was 84,857 without taps and fill (a miss
 against about 50,000, in signoff/pending) and SLVT cells 11.2%.
 
-Not run
--------
+ECO stage and what did not run
+------------------------------
 
-When this record was written the run was still in the antenna check that
-closes detailed routing, after the repair had found no violation
-(``Found 0 net violations``, ``Found 0 pin violations``). Fill, the ECO
-stage, the final database, the GDS, the routed picture, the hand-off views,
-the whole sign-off run, the scan shift of the final netlist and the report
-scripts on the final database had not run. make signoff starts again from
-the route stage, since no routed database was written yet.
+The antenna check that closes detailed routing ended with no violation, and
+the routed database was written with fill (``5_route.odb``). The ECO stage
+then failed (``eco.txt``)::
+
+   fail slow setup 119.2 ps hold -25.4 ps
+   fail fast setup 269.0 ps hold -40.5 ps
+   eco: 1544 nets to route again
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The fast-corner judgement equals, to the tenth of a picosecond, the one made
+earlier on a database without any parasitics, so the extraction in
+flow/eco_judge.tcl most likely gave none, and its verdict is not to be
+trusted. The repair in flow/eco.tcl then rerouted 1,544 nets incrementally,
+and global routing stopped on congestion, which ended ``make signoff``. The
+routed database stands as routed, without repair. The final database, the
+GDS, the routed picture, the hand-off views, the whole sign-off run, the
+scan shift of the final netlist and the report scripts on the final
+database have not run. What follows: check the extraction of the routed
+database (it should move hold and setup from the no-parasitics figures),
+and find why the incremental route congests where the full route did not.

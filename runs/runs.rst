@@ -84,7 +84,7 @@ ideal until the tree is built.
      - 615 hold buffers, SLVT 9.2%
    * - r09 frozen RTL through the whole flow
      - 0f1ba08 (flow through cef5d9c)
-     - detailed route clean; antenna check, ECO, GDS and sign-off not yet run
+     - detailed route clean; ECO failed (GRT-0116), no GDS or sign-off
      - +0.2 ps at global route
      - 0
      - +3.3 ps at FF one corner a session (tree and global route); -33.1 ps both corners loaded

@@ -17,12 +17,13 @@ The picture is the r09 database after global routing: SRAMs hatched, cells colou
 ## Status
 
 The RTL is frozen (see below). Run r09 took it from an empty build folder
-through `make signoff` as far as detailed routing, which ended with no
-violation. The design is not signed off: when these figures were written the
-run was still in the antenna check that closes detailed routing, and fill,
-the ECO stage, the final database, the GDS and the whole sign-off run in
-modes `func` and `scan_shift` had not run. Timing of the routed design is
-therefore not measured yet; the figures below stop at global routing.
+through `make signoff` as far as a routed database with fill: detailed
+routing ended with no violation. The design is not signed off. The ECO stage
+then failed (its one-corner judgement most likely read no parasitics, and
+the repair's incremental global route stopped on congestion, GRT-0116), so
+the final database, the GDS and the whole sign-off run in modes `func` and
+`scan_shift` have not run, and the timing of the routed design is not
+measured; the timing figures below stop at global routing.
 The design is flat, so flat timing across a hierarchy does not apply.
 Figures come from the runs named, at the commit given. Timing rests on
 typical-only fakeram views, so it is an estimate.
@@ -43,6 +44,7 @@ typical-only fakeram views, so it is an estimate.
 | global route overflow | none | none | r09, 0f1ba08 |
 | setup and hold at global routing, one corner a session | no negative slack at SS and FF | setup +1.1 ps (SS), hold +3.3 ps (FF), placement-style parasitics | r09, 0f1ba08 |
 | detailed routing | no violation | 0 violations after 6 iterations | r09, 0f1ba08 |
+| ECO stage, final database, GDS | built | ECO failed (GRT-0116); not built | r09, 0f1ba08 |
 | DRC, LVS, routed timing, power, IR | sign-off checks | not run on r09 yet | |
 | scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, 0f1ba08 |
 | scan shift, placed netlist | every chain shifts | 9 of 9 chains pass; the final netlist is not yet built | r09, 0f1ba08 |
