@@ -90,11 +90,13 @@ export HOLD_SLACK_MARGIN = 5
 # ASAP7's technology LEF has no antenna rules, so antenna repair finds
 # nothing, while each check_antennas took over 30 minutes in run r09 (36 on
 # the global-route wires, and as long after detailed routing). The repair
-# is skipped at both stages; the check that ends detailed routing still
-# runs and writes drt_antennas.log, and sign-off's antenna check judges.
+# is skipped at both stages, and flow/route_finish.tcl replaces the check
+# that ends detailed routing (about 50 minutes in run r09) with a note in
+# drt_antennas.log. Sign-off's antenna check judges the layout.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = flow/route_finish.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
 
 # Final report
