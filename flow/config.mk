@@ -52,6 +52,13 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+
+# Placement repair: the test inputs get buffer trees (flow/test_inputs.tcl),
+# and repair_design aims 15% under Liberty's slew limit, since routed nets
+# came out up to 0.354 ns against the 0.32 ns limit in run r09.
+export PRE_RESIZE_TCL = flow/resize_prepare.tcl
+export POST_RESIZE_TCL = flow/resize_finish.tcl
+export SLEW_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = flow/strips.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20

@@ -7,7 +7,14 @@
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+source flow/test_inputs.tcl
+test_inputs_free
 repair_design_helper
+test_inputs_hold
+# Routing and extraction took 26 ps from the worst setup path in run r09
+# (clk_core +0.2 ps here, -25.7 ps on the routed database), so setup is
+# repaired here to a margin of 20 ps.
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {

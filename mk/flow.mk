@@ -64,25 +64,51 @@ cts:
 # the timing part of it.
 route:
 	$(PINNED) $(ORFS) do-grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_func.odb
 	@verdict=$$(cat $(FLOW_DIR)/reports/asap7/gmundena_rra/base/5_1_grt_verdict.txt); \
 	echo "route: global route verdict: $$verdict"; \
 	case "$$verdict" in pass*) ;; *) [ "$(FLOW_ROUTE_ANYWAY)" = 1 ] || exit 1 ;; esac
+	$(MAKE) --no-print-directory shift-hold
 	$(PINNED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Last repair on the routed database, written back as 5_route.odb. The
-# routed database is first judged at each corner in a session of its own,
-# and the repair runs only when one of them misses.
+# Hold repair in scan shift mode on the global-route database
+# (flow/shift_hold.tcl), from the functional repair's result, which the
+# route target keeps as 5_1_grt_func.odb
+SHIFT_HOLD_MARGIN := 10
+shift-hold:
+	cp constraints/scan_shift.sdc $(FLOW_RESULTS)/5_1_scan_shift.sdc
+	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
+
+# Last repair on the routed database, written as 5_route.odb. The router's
+# result (5_3_fillcell.odb) is first judged in each mode at each corner, in
+# a session of its own (flow/eco_judge.tcl); the hold judges size a
+# delay-cell fix for each endpoint under the ECO hold margin. Only when a
+# judge fails does flow/eco.tcl repair, in one slow-corner session with one
+# detailed route, and the result is judged again. Those last verdicts are
+# reported, not enforced: sign-off's timing judges the final database.
 ECO_REPORTS := $(FLOW_DIR)/reports/asap7/gmundena_rra/base
+ECO_HOLD_MARGIN := 2
+ECO_JUDGE = $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl
+ECO_CASES := func:slow func:fast scan_shift:fast scan_shift:slow
+define eco_judges
+	for case in $(ECO_CASES); do \
+	  mode=$${case%:*}; corner=$${case#*:}; \
+	  $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$${mode}_$${corner} ECO_MODE=$$mode CORNERS=$$corner $(2) || exit 1; \
+	done
+endef
 eco:
-	@rm -f $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt
-	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl RUN_LOG_NAME_STEM=5_4_eco_judge_slow CORNERS=slow
-	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl RUN_LOG_NAME_STEM=5_4_eco_judge_fast CORNERS=fast
-	@cat $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt
-	@if [ "$$(cat $(ECO_REPORTS)/5_4_eco_judge_slow.txt $(ECO_REPORTS)/5_4_eco_judge_fast.txt | grep -c '^pass')" = 2 ]; then \
-	  echo "eco: met at both corners, 5_route.odb stays as routed"; \
+	@rm -f $(ECO_REPORTS)/5_4_eco_*.txt $(FLOW_RESULTS)/5_4_eco_hold_plan.tcl $(FLOW_RESULTS)/5_4_eco_*.spef
+	cp constraints/scan_shift.sdc $(FLOW_RESULTS)/5_4_scan_shift.sdc
+	$(call eco_judges,judge,ECO_HOLD_PLAN=1 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
+	@cat $(ECO_REPORTS)/5_4_eco_judge_*.txt
+	@if ! grep -q '^fail' $(ECO_REPORTS)/5_4_eco_judge_*.txt; then \
+	  echo "eco: met in both modes at both corners, 5_route.odb stays as routed"; \
+	  cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb; \
 	else \
-	  $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS=slow $(ECO_ARGS); \
 	fi
+	$(call eco_judges,result,ECO_ODB=5_route.odb ECO_TAG=result)
+	@cat $(ECO_REPORTS)/5_4_eco_result_*.txt
 
 final:
 	$(PINNED) $(ORFS) do-finish
@@ -104,4 +130,4 @@ routed-picture:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route eco final gds flow-picture routed-picture clean-flow
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route shift-hold eco final gds flow-picture routed-picture clean-flow

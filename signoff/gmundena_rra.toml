@@ -30,6 +30,11 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.v"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that flow/scan_stitch.tcl places where a scan chain passes from one clock tree to another; they are in the shift path only"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
