@@ -31,6 +31,9 @@ switch -- $mode {
   scan_shift {set sdc 5_4_scan_shift.sdc}
   default {error "eco_judge: ECO_MODE is '$mode', not func or scan_shift"}
 }
+# The tree is built: the SDC's port budgets then count from the mean
+# arrival of each clock at its registers (at_mean_arrival).
+set ::clock_tree_built 1
 load_design $eco_odb $sdc
 set_propagated_clock [all_clocks]
 

@@ -11,6 +11,9 @@
 # with the delay cells placed and globally routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The tree is built: the SDC's port budgets then count from the mean
+# arrival of each clock at its registers (at_mean_arrival).
+set ::clock_tree_built 1
 load_design 5_1_grt_func.odb 5_1_scan_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
