@@ -18,9 +18,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {$::env(CORNERS) ne "slow"} {
   error "eco: the repair session runs at the slow corner alone, CORNERS is '$::env(CORNERS)'"
 }
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source flow/mode_sdc.tcl
+mode_sdc_load 5_3_fillcell.odb
 read_spef $::env(RESULTS_DIR)/5_4_eco_judge.spef
+mode_sdc_read func
 
 proc worst_slack {delay} {
   return [expr {1e12 * [sta::worst_slack_cmd $delay]}]

@@ -4,8 +4,9 @@
 # corner's latency up to the divider at the fast corner too, which shows
 # hold misses that sign-off, one corner at a time, does not see. Each corner
 # is therefore judged in a session of its own (CORNERS=slow or fast), and
-# each mode too: ECO_MODE=func reads the flow's SDC (5_route.sdc), and
-# ECO_MODE=scan_shift the shift mode's (copied to 5_4_scan_shift.sdc).
+# each mode too (ECO_MODE=func or scan_shift), its SDC read from
+# constraints/ after the parasitics, as sign-off reads it
+# (flow/mode_sdc.tcl).
 #
 # ECO_ODB names the database (default 5_3_fillcell.odb, the router's own)
 # and ECO_TAG the report, reports/5_4_eco_<tag>_<mode>_<corner>.txt. The
@@ -26,16 +27,11 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "eco_judge: one corner expected, CORNERS is '$corner'"
 }
-switch -- $mode {
-  func {set sdc 5_route.sdc}
-  scan_shift {set sdc 5_4_scan_shift.sdc}
-  default {error "eco_judge: ECO_MODE is '$mode', not func or scan_shift"}
+if {$mode ni {func scan_shift}} {
+  error "eco_judge: ECO_MODE is '$mode', not func or scan_shift"
 }
-# The tree is built: the SDC's port budgets then count from the mean
-# arrival of each clock at its registers (at_mean_arrival).
-set ::clock_tree_built 1
-load_design $eco_odb $sdc
-set_propagated_clock [all_clocks]
+source flow/mode_sdc.tcl
+mode_sdc_load $eco_odb
 
 # extract_parasitics alone leaves the timer on the wire estimates: the
 # extracted network reaches it only through a SPEF.
@@ -46,6 +42,7 @@ if {![file exists $spef]} {
   write_spef $spef
 }
 read_spef $spef
+mode_sdc_read $mode
 report_parasitic_annotation
 
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]

@@ -11,11 +11,10 @@
 # with the delay cells placed and globally routed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# The tree is built: the SDC's port budgets then count from the mean
-# arrival of each clock at its registers (at_mean_arrival).
-set ::clock_tree_built 1
-load_design 5_1_grt_func.odb 5_1_scan_shift.sdc
-set_propagated_clock [all_clocks]
+source flow/mode_sdc.tcl
+mode_sdc_load 5_1_grt_func.odb
+estimate_parasitics -global_routing
+mode_sdc_read scan_shift
 estimate_parasitics -global_routing
 
 proc worst_hold {} {

@@ -76,7 +76,6 @@ route:
 # route target keeps as 5_1_grt_func.odb
 SHIFT_HOLD_MARGIN := 10
 shift-hold:
-	cp constraints/scan_shift.sdc $(FLOW_RESULTS)/5_1_scan_shift.sdc
 	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 
 # Last repair on the routed database, written as 5_route.odb. The router's
@@ -98,7 +97,6 @@ define eco_judges
 endef
 eco:
 	@rm -f $(ECO_REPORTS)/5_4_eco_*.txt $(FLOW_RESULTS)/5_4_eco_hold_plan.tcl $(FLOW_RESULTS)/5_4_eco_*.spef
-	cp constraints/scan_shift.sdc $(FLOW_RESULTS)/5_4_scan_shift.sdc
 	$(call eco_judges,judge,ECO_HOLD_PLAN=1 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	@cat $(ECO_REPORTS)/5_4_eco_judge_*.txt
 	@if ! grep -q '^fail' $(ECO_REPORTS)/5_4_eco_judge_*.txt; then \
