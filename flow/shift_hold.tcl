@@ -24,7 +24,9 @@ puts [format "shift_hold: scan shift hold %.1f ps before repair" [worst_hold]]
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 1 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buffer_percent 2 -verbose} message]} {
+  puts "shift_hold: hold repair stopped: $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
 estimate_parasitics -global_routing

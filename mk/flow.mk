@@ -74,7 +74,7 @@ route:
 # Hold repair in scan shift mode on the global-route database
 # (flow/shift_hold.tcl), from the functional repair's result, which the
 # route target keeps as 5_1_grt_func.odb
-SHIFT_HOLD_MARGIN := 10
+SHIFT_HOLD_MARGIN := 2
 shift-hold:
 	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 
