@@ -1,17 +1,19 @@
 # Last timing repair on the routed database, with extracted parasitics
 #
 # One session at the slow corner (CORNERS=slow), from the router's own
-# result (5_3_fillcell.odb), written as 5_route.odb:
+# result (5_3_fillcell.odb), written as 5_route.odb (or ECO_OUT):
 #  1. the hold plan that flow/eco_judge.tcl sized in each mode at each
-#     corner (results/5_4_eco_hold_plan.tcl): delay cells in front of the
-#     endpoints under the hold margin, kept from later moves by dont_touch;
-#     then repair_design for slew, capacitance and fanout;
-#  2. setup repair on the SPEF of the judge, by threshold-voltage
-#     swap, sizing, pin swap and buffering, without buffer removal, so that
-#     the delay cells stay;
+#     corner (results/5_4_eco_hold_plan.tcl): threshold-voltage swaps, and
+#     delay cells in front of endpoints that swaps could not mend, kept
+#     from later moves by dont_touch;
+#  2. setup repair on the SPEF of the judge.
+# With swaps alone in the plan, the setup repair is held to swaps too, and
+# the database keeps its placement and wires. With delay cells, repair_design
+# mends slew, capacitance and fanout, setup repair may also size and buffer
+# (without removing buffers, so that the delay cells stay), and then:
 #  3. legalisation of the new and changed cells only, new wires for every
 #     net on them, incremental global routing and detailed routing, fill.
-# Hold and setup are each judged again on the result, one corner a
+# Hold and setup are judged again on the result, one mode and one corner a
 # session, by flow/eco_judge.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,6 +24,8 @@ source flow/mode_sdc.tcl
 mode_sdc_load 5_3_fillcell.odb
 read_spef $::env(RESULTS_DIR)/5_4_eco_judge.spef
 mode_sdc_read func
+
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_route.odb"}]
 
 proc worst_slack {delay} {
   return [expr {1e12 * [sta::worst_slack_cmd $delay]}]
@@ -35,25 +39,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
-
-# 1. Hold plan
+# The plan's delay cells, if any, need placement and routing; swaps alone
+# keep every footprint, so the repair then stays with swaps and the
+# database keeps its wires.
 source flow/eco_hold.tcl
 set plan $::env(RESULTS_DIR)/5_4_eco_hold_plan.tcl
 if {![file exists $plan]} {
   error "eco: no hold plan at $plan"
 }
+set file [open $plan r]
+set routed [regexp -line {^eco_hold_cell } [read $file]]
+close $file
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# 1. Hold plan
 eco_hold_replay $plan
 if {[llength $::eco_hold_cells] > 0} {
   set_dont_touch $::eco_hold_cells
 }
 
 # Slew, capacitance and fanout on the routed nets, the test inputs' trees
-# included (flow/test_inputs.tcl)
+# included (flow/test_inputs.tcl), where the ECO routes anyway.
 # (ECO_SKIP_DESIGN=1 leaves it out, for trials on a database without
 # those trees.)
-if {![info exists ::env(ECO_SKIP_DESIGN)]} {
+if {$routed && ![info exists ::env(ECO_SKIP_DESIGN)]} {
   source flow/test_inputs.tcl
   test_inputs_free
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
@@ -63,9 +75,64 @@ if {![info exists ::env(ECO_SKIP_DESIGN)]} {
 # 2. Setup repair at the slow corner
 set setup [worst_slack max]
 if {$setup < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  if {$routed} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
+  } else {
+    # repair_timing's swap move crashed here (GRT addDirtyNet, signal 11),
+    # so the swaps are made directly: SLVT flavours of the cells on each
+    # failing endpoint's worst path, from the endpoint back, leaving the
+    # hold plan's cells as they are.
+    set margin 5
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    set endpoints {}
+    foreach path_end $ends {
+      lappend endpoints [get_full_name [$path_end pin]]
+    }
+    set swaps 0
+    foreach endpoint $endpoints {
+      set pin [eco_hold_endpoint $endpoint]
+      set slack [get_property $pin slack_max]
+      foreach name [eco_hold_path_cells $pin max] {
+        if {$slack >= $margin} break
+        if {$name in $::eco_swapped} continue
+        set fast [eco_fast_master [get_property [get_cells $name] ref_name]]
+        if {$fast eq ""} continue
+        replace_cell [get_cells $name] [get_lib_cells */$fast]
+        incr swaps
+        set slack [get_property $pin slack_max]
+      }
+    }
+    puts "eco: $swaps setup swaps on [llength $endpoints] endpoints under $margin ps"
+  }
 }
-puts [format "eco: setup %.1f ps after repair (changed nets not extracted)" [worst_slack max]]
+puts [format "eco: setup %.1f ps after repair" [worst_slack max]]
+
+if {!$routed} {
+  # Every change must be a swap within one footprint
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "eco: swap-only repair added $name"
+    }
+    lassign [dict get $before $name] master location
+    set now [$inst getMaster]
+    if {$master ne [$now getName]} {
+      set old [[ord::get_db] findMaster $master]
+      if {[$old getWidth] != [$now getWidth] || [$old getHeight] != [$now getHeight]} {
+        error "eco: $name changed footprint from $master to [$now getName]"
+      }
+      incr changed
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "eco: the swap-only repair changed the instance count"
+  }
+  puts "eco: $changed cells swapped, wires kept"
+  orfs_write_db $::env(RESULTS_DIR)/$eco_out
+  exit
+}
 
 # 3. Only new and changed cells move in legalisation
 set changed {}
@@ -119,4 +186,4 @@ global_connect
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_out

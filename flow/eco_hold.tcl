@@ -1,10 +1,10 @@
-# Delay cells of the ECO hold plan, shared by flow/eco_judge.tcl and
-# flow/eco.tcl
+# The ECO hold plan, shared by flow/eco_judge.tcl and flow/eco.tcl
 #
-# results/5_4_eco_hold_plan.tcl is a list of 'eco_hold_cell ENDPOINT CELL'
-# lines: a delay cell CELL in front of ENDPOINT, a register or macro pin or
-# an output port. Each judge of the hold plan first replays the lines that
-# the judges before it wrote, so that the plan holds each fix once.
+# results/5_4_eco_hold_plan.tcl holds 'eco_swap_cell INSTANCE MASTER'
+# lines, threshold-voltage swaps, and 'eco_hold_cell ENDPOINT CELL' lines,
+# a delay cell CELL in front of ENDPOINT, a register or macro pin or an
+# output port. Each judge of the hold plan first replays the lines that the
+# judges before it wrote, so that the plan holds each fix once.
 
 set ::eco_hold_cells {}
 
@@ -29,5 +29,70 @@ proc eco_hold_replay {plan} {
   if {[file exists $plan]} {
     source $plan
   }
-  puts "eco_hold: [llength $::eco_hold_cells] delay cells replayed from $plan"
+  puts "eco_hold: $::eco_swaps swaps and [llength $::eco_hold_cells] delay cells replayed from $plan"
+}
+
+# Threshold-voltage swaps of the ECO plan: 'eco_swap_cell INSTANCE MASTER'
+# lines. The kit's LVT, RVT and SLVT flavours of a cell share one layout
+# footprint, so a swap needs no new placement or routing.
+set ::eco_swaps 0
+
+# The SLVT flavour of a cell, the fastest, or "" if it is SLVT already or
+# has none
+proc eco_fast_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set fast ${stem}SL
+  if {[llength [get_lib_cells -quiet */$fast]] == 0} {
+    return ""
+  }
+  return $fast
+}
+
+set ::eco_swapped {}
+proc eco_swap_cell {name master} {
+  lappend ::eco_swapped $name
+  replace_cell [get_cells $name] [get_lib_cells */$master]
+  incr ::eco_swaps
+}
+
+# The RVT flavour of a cell, the slowest, or "" if it is RVT already or
+# has none
+proc eco_slow_master {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+    return ""
+  }
+  set slow ${stem}R
+  if {[llength [get_lib_cells -quiet */$slow]] == 0} {
+    return ""
+  }
+  return $slow
+}
+
+# Instances that drive the data path of the worst hold (or, with delay max,
+# setup) path to a pin, from
+# the endpoint back to the launching register, which is the last one; the
+# walk stops at an input port or the clock network, and macros and clock
+# gates are left out. A path's pins come from its endpoint back.
+proc eco_hold_path_cells {pin {delay min}} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set cells {}
+  foreach path_pin [[[lindex $ends 0] path] pins] {
+    if {[$path_pin is_top_level_port]} break
+    if {[get_property $path_pin direction] ne "output"} continue
+    if {[sta::is_clock $path_pin]} break
+    set inst [$path_pin instance]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} break
+    if {$name ni $cells} {
+      lappend cells $name
+    }
+    if {[regexp {^(SDF|DFF|DLL)} $master]} break
+  }
+  return $cells
 }

@@ -62,9 +62,11 @@ if {![info exists ::env(ECO_HOLD_PLAN)]} {
 }
 
 # Hold plan: the plan so far, then for each endpoint still under the
-# margin a delay cell in front of it, from HB1 up to HB4, and further ones
-# where HB4 is not enough (four at most). The new nets have no parasitics
-# here, so the result is judged again after routing.
+# margin, first RVT swaps of the cells on its worst hold path, from the
+# endpoint back, then the capturing register's best flavour (no new
+# routing), and only where these are not enough, delay
+# cells in front of the endpoint, from HB1 up to HB4, four at most (which
+# flow/eco.tcl then places and routes). The result is judged again.
 set plan $::env(RESULTS_DIR)/5_4_eco_hold_plan.tcl
 eco_hold_replay $plan
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -80,6 +82,44 @@ foreach endpoint $endpoints {
   set pin [eco_hold_endpoint $endpoint]
   set before [get_property $pin slack_min]
   set slack $before
+  foreach name [eco_hold_path_cells $pin] {
+    if {$slack >= $margin} break
+    set master [get_property [get_cells $name] ref_name]
+    set slow [eco_slow_master $master]
+    if {$slow eq ""} continue
+    eco_swap_cell $name $slow
+    lappend added [list eco_swap_cell $name $slow]
+    set slack [get_property $pin slack_min]
+  }
+  # The capturing register's own flavour sets its hold time: the best of
+  # its flavours, if that is enough
+  if {$slack < $margin && ![$pin is_top_level_port]} {
+    set capture [$pin instance]
+    set name [get_full_name $capture]
+    set master [get_property $capture ref_name]
+    if {[regexp {^(SDF.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+      set best $master
+      set best_slack $slack
+      foreach flavour {SL L R} {
+        set other ${stem}$flavour
+        if {$other eq $master || [llength [get_lib_cells -quiet */$other]] == 0} continue
+        replace_cell $capture [get_lib_cells */$other]
+        set trial [get_property $pin slack_min]
+        if {$trial > $best_slack} {
+          set best $other
+          set best_slack $trial
+        }
+      }
+      replace_cell $capture [get_lib_cells */$best]
+      if {$best ne $master && $best_slack >= $margin} {
+        lappend added [list eco_swap_cell $name $best]
+        incr ::eco_swaps
+        set slack $best_slack
+      } else {
+        replace_cell $capture [get_lib_cells */$master]
+      }
+    }
+  }
   for {set stage 0} {$stage < 4 && $slack < $margin} {incr stage} {
     set inst [eco_hold_cell $endpoint [lindex $delay_cells 0]]
     foreach cell $delay_cells {
@@ -89,14 +129,14 @@ foreach endpoint $endpoints {
         break
       }
     }
-    lappend added [list $endpoint $cell]
+    lappend added [list eco_hold_cell $endpoint $cell]
   }
   puts [format "eco_judge: hold plan %s %s %s %.1f ps -> %.1f ps" $mode $corner $endpoint $before $slack]
 }
 set file [open $plan a]
 puts $file "# $mode $corner: [llength $endpoints] endpoints under $margin ps (flow/eco_judge.tcl)"
 foreach item $added {
-  puts $file "eco_hold_cell $item"
+  puts $file $item
 }
 close $file
-puts "eco_judge: hold plan $mode $corner: [llength $added] delay cells added"
+puts "eco_judge: hold plan $mode $corner: [llength $added] changes added"

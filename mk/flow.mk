@@ -80,11 +80,13 @@ shift-hold:
 
 # Last repair on the routed database, written as 5_route.odb. The router's
 # result (5_3_fillcell.odb) is first judged in each mode at each corner, in
-# a session of its own (flow/eco_judge.tcl); the hold judges size a
-# delay-cell fix for each endpoint under the ECO hold margin. Only when a
-# judge fails does flow/eco.tcl repair, in one slow-corner session with one
-# detailed route, and the result is judged again. Those last verdicts are
-# reported, not enforced: sign-off's timing judges the final database.
+# a session of its own (flow/eco_judge.tcl); the hold judges plan a fix for
+# each endpoint under the ECO hold margin, threshold-voltage swaps first and
+# delay cells only where swaps are not enough. Only when a judge fails does
+# flow/eco.tcl repair, in one slow-corner session: with swaps alone it keeps
+# the wires, with delay cells it routes them. The result is judged again.
+# Those last verdicts are reported, not enforced: sign-off's timing judges
+# the final database.
 ECO_REPORTS := $(FLOW_DIR)/reports/asap7/gmundena_rra/base
 ECO_HOLD_MARGIN := 2
 ECO_JUDGE = $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl

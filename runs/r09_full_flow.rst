@@ -97,3 +97,63 @@ scan shift of the final netlist and the report scripts on the final
 database have not run. What follows: check the extraction of the routed
 database (it should move hold and setup from the no-parasitics figures),
 and find why the incremental route congests where the full route did not.
+
+The routed database, judged and signed off without ECO
+-------------------------------------------------------
+
+``extract_parasitics`` alone leaves OpenROAD's timer on its wire
+estimates: the extracted network reaches it only through a SPEF. With the
+judge writing and reading one, the routed database read, one corner a
+session (``eco_judges_spef.txt``)::
+
+   fail slow setup -25.7 ps hold 2.9 ps
+   fail fast setup 232.4 ps hold -5.3 ps
+
+``make final gds`` was then run on the routed database as it stood, and
+``signoff run --only timing,layout,logic`` on the result
+(``signoff_routed_no_eco.txt``; the run was stopped during the ``rtl``
+check, which therefore has no verdict). Placement, size, grid, crossings,
+parasitics, corners, equiv, exceptions, constrained, clocks, sdc, power,
+routing, macros and IR drop passed. The misses:
+
+* ``slack``: func setup at SS -25.7 ps on 25 endpoints in the cipher's
+  AES round (the judge's figure to the tenth), func hold at FF -5.3 ps on
+  3 endpoints (two write-data pins of the links SRAM, one scan input),
+  scan-shift hold at SS, TT and FF down to -46.1 ps on 77 to 108 endpoints,
+  and a scan-shift output hold of -4.7 ps on ``scan_out[1]``.
+* ``electrical``: ``scan_en`` had no buffer at all, a slew of 1.2 us on
+  its 14,364 SE pins. The flow's SDC holds it at 0 by case analysis, and
+  neither buffer_ports nor repair_design buffers a constant net. About 44
+  other pins had slews of up to 0.354 ns against 0.32 ns.
+* ``structure``: the six lockup latches of the scan chains were not listed
+  under ``[[allow]]``.
+
+The shift-mode hold misses run from the functional inputs (``in_tdata`` and
+the rest, whose minimum input delay in shift mode is 0 at clk_core's mean
+arrival) to the clk_d4 input registers. In shift mode every register is on
+clk_core, and the reference register that sign-off picks for the mean sat
+at 230.6 ps at FF, while the clk_d4 input registers sit at 287.3 ps on
+their tree. The flow times only the functional mode, so it never saw these
+paths. A first shift-mode judge saw none of them either (+5.8 ps): the
+kit's SEQ Liberty conditions the ICG clock arc on ``(ENA) + (!ENA * SE)``,
+so OpenSTA passes no clock through a gate whose SE is held at 1, as
+``scan_en`` is in shift mode; sign-off reads the SEQ files without that
+condition. Loaded the same way (``flow/mode_sdc.tcl``) the judge read
+-44.5 ps at FF, sign-off's figure.
+
+A trial of the routed ECO (7 delay cells, 11 threshold-voltage swaps, 46
+nets rerouted) showed that detailed routing on the ECO database reroutes
+the whole design: track assignment of every net, 34 minutes and 32 GB for
+the first iteration, which left 1,411 violations. It was stopped. An ECO
+that only swaps cells between their LVT, RVT and SLVT flavours, which share
+one footprint, keeps every wire.
+
+Changes that followed, for run r10: a buffer tree on ``scan_en`` (the
+input freed for repair_design at placement and global routing,
+``flow/test_inputs.tcl``); a 15% slew margin; a 20 ps setup margin in the
+global-route repair; a scan-shift hold repair on the global-route database
+before detailed routing, both corners in one session since shift mode has
+no divided clock (``flow/shift_hold.tcl``); the lockup latches listed; and
+an ECO judged in both modes at both corners, repairing by swaps where it
+can and by delay cells, with routing, only where it must
+(``flow/eco_judge.tcl``, ``flow/eco.tcl``).
