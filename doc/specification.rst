@@ -690,6 +690,16 @@ resets synchronously. Clock gates are ICG cells (``rra_clock_gate``) whose
 test enable is ``scan_en``. The scan ports are timed at half the 10 ns shift
 period.
 
+In shift mode every register of the three synchronous domains is clocked by
+clk_core through the open divider gates, so the clk_d2 and clk_d4 trees,
+which end later than clk_core's mean arrival, capture from clk_core
+registers and from the functional inputs, whose minimum input delay in that
+mode is 0 at clk_core's mean arrival. The flow times the functional mode and
+repairs shift-mode hold in a stage of its own on the global-route database
+(``flow/shift_hold.tcl``); the ECO stage judges both modes at both corners.
+``scan_en`` reaches every scan flop, and the flow builds a buffer tree on it
+(``flow/test_inputs.tcl``), so the port drives a single buffer.
+
 
 Resets
 ------

@@ -212,6 +212,9 @@ line and the expected ``FAIL`` line in its log.
      - ``instance_count_bad.tcl``: 60,000 buffers added
      - instance count over 55,000
 
+On run r09's placed database every one of the six failed as it must, with
+its expected ``FAIL`` line (``runs/r09/report_checks_bad.txt``).
+
 Cipher unit testbench
 ---------------------
 

@@ -91,6 +91,15 @@ ideal until the tree is built.
      - 0
      - 0 after detailed routing
      - 84,857 instances, 53.8% placed, SLVT 11.2%
+   * - r09 routed database, final and GDS without ECO, partial sign-off
+     - 0f1ba08 (judges at 10d6633)
+     - sign-off of timing, layout and logic (``rtl`` stopped), LVS
+     - -25.7 ps extracted (func, SS)
+     - -162.8 ps
+     - -5.3 ps func FF; -46.1 ps scan_shift SS
+     - 0
+     - LVS pass; DRC see record
+     - scan_en unbuffered (slew 1.2 us)
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
