@@ -157,3 +157,9 @@ no divided clock (``flow/shift_hold.tcl``); the lockup latches listed; and
 an ECO judged in both modes at both corners, repairing by swaps where it
 can and by delay cells, with routing, only where it must
 (``flow/eco_judge.tcl``, ``flow/eco.tcl``).
+
+On the same GDS, ``signoff run --only drc,lvs`` passed both
+(``signoff_decks.txt``): LVS in 268 s, and DRC in 1,700 s on the 89 of the
+die's 442 windows that the deck drew, where 43,179 markers lie in the 18
+rules that stock blocks break too and are not judged. The four fakeram
+macros are black boxes taken as their LEF pins.
