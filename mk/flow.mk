@@ -88,7 +88,11 @@ shift-hold:
 # Those last verdicts are reported, not enforced: sign-off's timing judges
 # the final database.
 ECO_REPORTS := $(FLOW_DIR)/reports/asap7/gmundena_rra/base
-ECO_HOLD_MARGIN := 2
+# The judges equal sign-off's timing to a tenth of a picosecond (run r09:
+# -25.7, -5.3 and -44.5 ps both ways), so the hold plan keeps only half a
+# picosecond in hand; at 2 ps, six shift-mode endpoints of run r10 within
+# 2 ps of zero needed delay cells and so a new detailed route.
+ECO_HOLD_MARGIN := 0.5
 ECO_JUDGE = $(PINNED) $(ORFS) run RUN_SCRIPT=flow/eco_judge.tcl
 ECO_CASES := func:slow func:fast scan_shift:fast scan_shift:slow
 define eco_judges
