@@ -106,6 +106,26 @@ if {$setup < 0} {
     puts "eco: $swaps setup swaps on [llength $endpoints] endpoints under $margin ps"
   }
 }
+
+# Slew: the driver of each pin over 300 ps at the slow corner, 6% under the
+# kit's 320 ps limit (run r10 read up to 321.7 ps at SS and 322.9 ps at FF
+# after routing), takes its SLVT flavour, which drives harder in the same
+# footprint. Drivers that the hold plan slowed stay as they are.
+if {!$routed} {
+  set_max_transition 300 [current_design]
+  set slew_swaps 0
+  set slew_pins [eco_slew_pins]
+  foreach name $slew_pins {
+    set driver [eco_driver $name]
+    if {$driver eq "" || $driver in $::eco_swapped} continue
+    set fast [eco_fast_master [get_property [get_cells $driver] ref_name]]
+    if {$fast eq ""} continue
+    replace_cell [get_cells $driver] [get_lib_cells */$fast]
+    lappend ::eco_swapped $driver
+    incr slew_swaps
+  }
+  puts "eco: $slew_swaps slew swaps for [llength $slew_pins] pins over 300 ps, [llength [eco_slew_pins]] left"
+}
 puts [format "eco: setup %.1f ps after repair" [worst_slack max]]
 
 if {!$routed} {

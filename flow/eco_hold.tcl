@@ -96,3 +96,31 @@ proc eco_hold_path_cells {pin {delay min}} {
   }
   return $cells
 }
+
+# Pins over a slew limit, from report_check_types, at the session's corner
+proc eco_slew_pins {} {
+  set file [file join $::env(RESULTS_DIR) eco_slew.rpt]
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set in [open $file r]
+  set pins {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  close $in
+  return $pins
+}
+
+# The instance that drives a pin's net, or "" for a port
+proc eco_driver {name} {
+  set pin [get_pins $name]
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    return [get_full_name [$driver instance]]
+  }
+  return ""
+}

@@ -47,11 +47,13 @@ report_parasitic_annotation
 
 set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+set slews [llength [eco_slew_pins]]
 set verdict pass
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $slews > 0} {
   set verdict fail
 }
-set line [format "%s %s %s setup %.1f ps hold %.1f ps (%s)" $verdict $mode $corner $setup $hold $eco_odb]
+set line [format "%s %s %s setup %.1f ps hold %.1f ps slew violations %d (%s)" \
+  $verdict $mode $corner $setup $hold $slews $eco_odb]
 puts "eco_judge: $line"
 set file [open $::env(REPORTS_DIR)/5_4_eco_${eco_tag}_${mode}_$corner.txt w]
 puts $file $line

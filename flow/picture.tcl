@@ -1,4 +1,4 @@
-# Instance boxes of the placed design, by unit, for the picture
+# Instance boxes of the placed or routed design, by unit, for the picture
 
 set placed build/flow/results/asap7/gmundena_rra/base/3_place.odb
 if {[info exists ::env(PICTURE_ODB)]} {
@@ -15,6 +15,8 @@ set out [open $boxes w]
 set die [$block getDieArea]
 puts $out "die die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
+  # Fill, decap and tap cells would cover the picture of a routed database
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
