@@ -248,6 +248,15 @@ def cell_models(work, masters):
     for path in MACRO_MODELS + (CLOCK_GATE_MODEL,):
         with open(path) as handle:
             defined |= set(re.findall(r"^module (\w+)", handle.read(), flags=re.M))
+    # Decap and fill cells of a routed netlist have no signal pin: each gets
+    # an empty module, written once into the cached models.
+    physical = sorted(master for master in set(masters) - defined
+                      if re.match(r"(DECAP|FILLER)\w*_ASAP7_75t_(L|R|SL)$", master))
+    if physical:
+        with open(models, "a") as handle:
+            for master in physical:
+                handle.write(f"\nmodule {master}();\nendmodule\n")
+        defined |= set(physical)
     missing = sorted(set(masters) - defined)
     if missing:
         fail(f"no model for {', '.join(missing)}")
