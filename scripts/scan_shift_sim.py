@@ -102,6 +102,11 @@ def read_netlist(path):
 
 # Chain tracing
 
+# Non-inverting cells that a chain may pass: buffers, and the delay cells
+# that hold repair puts on shift paths
+BUFFERS = ("BUF", "HB")
+
+
 def is_scan_flop(master):
     return master.startswith("SDFH")
 
@@ -142,7 +147,7 @@ def trace_chains(instances):
                     steps.append((name, "QN", 1, "flop"))
                 elif master.startswith("DLL") and pin == "D" and name.startswith("scan_lockup"):
                     steps.append((name, "Q", 0, "lockup"))
-                elif master.startswith("BUF") and pin == "A":
+                elif master.startswith(BUFFERS) and pin == "A":
                     steps.append((name, "Y", 0, "buffer"))
                 elif master.startswith("INV") and pin == "A":
                     steps.append((name, "Y", 1, "inverter"))
@@ -186,7 +191,7 @@ def reaches_chain(instances, loads, net, end, depth):
             return True
         if master.startswith("DLL") and pin == "D" and name.startswith("scan_lockup"):
             return True
-        if (master.startswith("BUF") or master.startswith("INV")) and pin == "A":
+        if master.startswith(BUFFERS + ("INV",)) and pin == "A":
             if reaches_chain(instances, loads, instances[name][1]["Y"], end, depth + 1):
                 return True
     return False
