@@ -10,49 +10,63 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![layout after global routing, run r09](runs/r09/global_route.png)
+![routed layout, run r10](runs/r10/routed.png)
 
-The picture is the r09 database after global routing: SRAMs hatched, cells coloured by unit, clock-tree and repair buffers and unnamed logic in grey.
+The picture is the final database of run r10: SRAMs hatched, cells coloured
+by unit, clock-tree, repair and scan-enable buffers and unnamed logic in
+grey, fill, decap and tap cells left out.
 
 ## Status
 
-The RTL is frozen (see below). Run r09 took it from an empty build folder
-through `make signoff` as far as a routed database with fill: detailed
-routing ended with no violation. The design is not signed off. The ECO stage
-then failed (its one-corner judgement most likely read no parasitics, and
-the repair's incremental global route stopped on congestion, GRT-0116), so
-the final database, the GDS and the whole sign-off run in modes `func` and
-`scan_shift` have not run, and the timing of the routed design is not
-measured; the timing figures below stop at global routing.
-The design is flat, so flat timing across a hierarchy does not apply.
-Figures come from the runs named, at the commit given. Timing rests on
-typical-only fakeram views, so it is an estimate.
+**SIGNOFF PASS**: the machine's `signoff` command passed all 28 checks
+that apply (frozen, antenna, rebuilt, levels, faults and record have
+nothing to judge here) on the final database and GDS of run r10, in modes
+`func` and `scan_shift` at SS, TT and FF (runs/r10/signoff.txt).
+
+Run r10 took the frozen RTL from an empty build folder through `make
+signoff` to a routed database with no detailed-routing violation. The run
+is not yet the single-commit run from a clean checkout that the hand-off
+asks for: its checkout was moved forward three times to scripts of later
+stages while it ran, and its ECO stage was stopped once and run again by
+hand, so the sign-off below comes from the routed database of r10, repaired
+by `make eco` at commit 82f5bf6 and followed by `make final gds` and the
+sign-off command (runs/r10_whole_flow.rst). The design is flat, so flat
+timing across a hierarchy does not apply. Timing and power rest on
+typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | not run on r09 yet | |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r10, 82f5bf6 |
+| setup, every mode and corner, extracted | no negative slack | worst +5.25 ps (func, SS); routed before the ECO -2.1 ps | r10, 82f5bf6 |
+| hold, every mode and corner, extracted | no negative slack | worst +0.54 ps; routed before the ECO -1.9 ps (scan_shift, FF) | r10, 82f5bf6 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | electrical pass (13 of 13) | r10, 82f5bf6 |
+| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r10, 82f5bf6 |
+| static IR drop | at most 3% | ir pass | r10, 82f5bf6 |
+| power at the workload | reported | 44.4 mW (estimate: typical-only SRAM views, no glitch power) | r10, 82f5bf6 |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
-| clk_core setup at placement | WNS no worse than -52 ps | +21.7 ps | r09, 0f1ba08 |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +169.4 ps | r09, 0f1ba08 |
-| utilization at placement | 54% | 53.8% | r09, 0f1ba08 |
-| core aspect ratio | 1.6:1 | 1.601:1 | r09, 0f1ba08 |
-| SLVT share | at most 35% | 11.2% at global routing | r09, 0f1ba08 |
-| instances | about 50,000 | 84,857 at global routing (missed, in signoff/pending) | r09, 0f1ba08 |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.9 / 417.2 ps | r09, 0f1ba08 |
-| skew in each domain | 80 ps | 64.2 / 73.6 / 24.0 ps | r09, 0f1ba08 |
-| skew at crossing registers | 80 ps | at most 67.4 ps | r09, 0f1ba08 |
-| global route overflow | none | none | r09, 0f1ba08 |
-| setup and hold at global routing, one corner a session | no negative slack at SS and FF | setup +1.1 ps (SS), hold +3.3 ps (FF), placement-style parasitics | r09, 0f1ba08 |
-| detailed routing | no violation | 0 violations after 6 iterations | r09, 0f1ba08 |
-| ECO stage, final database, GDS | built | ECO failed (GRT-0116); not built | r09, 0f1ba08 |
-| DRC, LVS, routed timing, power, IR | sign-off checks | not run on r09 yet | |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk) | r09, 0f1ba08 |
-| scan shift, placed netlist | every chain shifts | 9 of 9 chains pass; the final netlist is not yet built | r09, 0f1ba08 |
-| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | bench workload, RTL |
-| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | bench workload, RTL |
-| bench | every run passes | 12 of 12 | bench on the RTL |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | signoff --only mutants |
-| coverage | 90% of lines and branches | 99.26% / 98.23% | signoff --only coverage |
+| clk_core setup at placement | WNS no worse than -52 ps | +19.7 ps | r10, 099f202 |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +167.0 ps | r10, 099f202 |
+| utilization at placement | 54% | 54.4% | r10, 099f202 |
+| core aspect ratio | 1.6:1 | 1.601:1 | r10, 099f202 |
+| SLVT share | at most 35% | 11.1% on the final database | r10, 82f5bf6 |
+| instances | about 50,000 | 85,814 without taps and fill (missed, in signoff/pending) | r10, 82f5bf6 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.8 / 418.0 ps after the tree; 323.3 / 385.0 / 388.9 ps extracted on the final database | r10 |
+| skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r10 |
+| skew at crossing registers | 80 ps | at most 51.8 ps final | r10, 82f5bf6 |
+| global route overflow | none | none | r10, 099f202 |
+| detailed routing | no violation | 0 after 6 iterations (6,015 s) | r10, 099f202 |
+| ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r10, 82f5bf6 |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk, in signoff/pending) | r10 |
+| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r10 |
+| four-state reset run | no control output unknown | pass | r10 |
+| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r10, 82f5bf6 |
+| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r10 |
+| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r10 |
+| bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r10 |
+| mutants | 85% of 30, 70% of 20 | pass | r10 |
+| coverage | 90% of lines and branches | pass | r10 |
+
+The own checks (`make own-checks`) ran on the same final database.
 
 Open items stand in `signoff/pending`, each with its figure and reason.
 
