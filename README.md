@@ -19,9 +19,10 @@ grey, fill, decap and tap cells left out.
 ## Status
 
 **SIGNOFF PASS**: the machine's `signoff` command passed all 28 checks
-that apply (frozen, antenna, rebuilt, levels, faults and record have
-nothing to judge here) on the final database and GDS of run r10, in modes
-`func` and `scan_shift` at SS, TT and FF (runs/r10/signoff.txt).
+that apply on the final database and GDS of run r10, in modes `func` and
+`scan_shift` at SS, TT and FF (runs/r10/signoff.txt). Frozen, antenna,
+rebuilt, levels and faults have nothing to judge in this design, and record
+wrote its first runs/signoff.csv, which later runs are held to.
 
 Run r10 took the frozen RTL from an empty build folder through `make
 signoff` to a routed database with no detailed-routing violation. The run
