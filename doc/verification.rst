@@ -279,7 +279,8 @@ stage inverts.
 ``make scan-shift`` writes the netlist of the placed database (the make
 variable ``SCAN_ODB``, 3_place.odb by default) with OpenROAD and checks it in
 Icarus Verilog. The script first traces each chain from its scan_in pin
-through SI, QN, lockup latches, buffers and inverters to its scan_out pin,
+through SI, QN, lockup latches, buffers, the delay cells of hold repair and
+inverters to its scan_out pin,
 which gives the chain's length and whether it inverts. It compares the length
 with the flow's own stitch report. The testbench then holds test_mode and
 scan_en at 1, runs clk_core and ring_clk in phase at 100 MHz and shifts the
@@ -287,12 +288,14 @@ same stream into all nine scan_in pins: a 0011 pattern longer than the longest
 chain, a single one in as many zeros, and a short 0011 tail. A chain passes
 when its scan_out repeats the stream after exactly the traced number of cycles
 and with the traced polarity, and at no other shift. ``make scan-shift-final``
-does the same on 6_final.odb.
+does the same on 6_final.odb; on the final database of run r10 all nine
+chains passed (``runs/r10/scan_shift_final.txt``).
 
 The cell models come from the kit's typical Liberty files through Yosys
 (read_liberty), for all three threshold voltages. Liberty gives no model for
 the clock gate, so the testbench's ICGx2 model is used, and the SRAMs use
-their testbench models. Every flop and latch gets 10 ps of clock-to-output
+their testbench models. Decap and fill cells, which have no signal pin, get
+empty modules. Every flop and latch gets 10 ps of clock-to-output
 delay. Without it, a register on a deeper clock buffer would take the new
 value of its neighbour in a zero-delay run, which matters once the clock tree
 is in the netlist.
