@@ -218,21 +218,38 @@ Hand-off views
    * - LEF
      - abstract with pins, obstructions and the M8 supply pins
    * - Liberty, SS and FF
-     - timing model of the block at both corners. Paths through the SRAMs
-       rest on their typical-only views with a 10% derate, so their figures
-       are estimates.
+     - timing model of the block at both corners, each written in a session
+       with only its own corner loaded. A Liberty model can relate arcs only
+       to the block's clock pins, so the views are written from
+       ``flow/handoff_views.sdc``, which declares clk_core and ring_clk only:
+       every arc of the stream ports and ``div_sync`` is related to the
+       ``clk_core`` pin and carries the real latency through the divider
+       clock gates. The integrator times ``in_*`` at the clk_d4 period and
+       ``out_*`` at the clk_d2 period, on the clk_core edges at which the
+       divided clocks rise (Reset and div_sync sequence above). Paths
+       through the SRAMs rest on their typical-only views, and the models
+       carry no derate and no uncertainty, so their figures are estimates.
    * - netlist
      - Verilog netlist of the routed block, with scan chains
    * - SPEF
-     - extracted parasitics of the routed block
+     - extracted parasitics of the routed block, from the final report's
+       extraction (the kit has one set of extraction rules for every corner)
    * - SDC
-     - the constraints of the func and scan_shift modes, as used for sign-off
+     - the constraints of the func and scan_shift modes as used for
+       sign-off (``func.sdc``, ``scan_shift.sdc``, which source the sign-off
+       command's ``sdc.tcl``), and each mode resolved on the final database
+       by ``write_sdc`` (``gmundena_rra_func.sdc``,
+       ``gmundena_rra_scan_shift.sdc``), with the reference registers that
+       the port budgets count from written out
    * - crossing report
      - worst setup and hold slack of every crossing direction between
-       clk_core, clk_d2 and clk_d4, at SS and FF
+       clk_core, clk_d2, clk_d4 and ring_clk, at SS and FF
    * - sink-latency report
      - insertion delay and skew of every clock, with the divider branch and
        the crossing registers shown apart
+
+``make handoff`` writes them all to build/handoff from the final database,
+and ``make signoff`` ends with it.
 
 All views come from one signed-off build. The README states whether the build
 that produced them is signed off.

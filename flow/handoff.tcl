@@ -9,26 +9,13 @@ file mkdir $out
 set ::env(TIMING_ODB) build/flow/results/asap7/gmundena_rra/base/6_final.odb
 set ::env(TIMING_CORNER) $::env(HANDOFF_CORNER)
 
-# The views are written from the constraints without the port drivers,
-# since write_timing_model would count the driving cell into every arc
-set sdc_text [read [open constraints/func.sdc]]
-set view_sdc $out/func_views.sdc
-set handle [open $view_sdc w]
-foreach line [split $sdc_text "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $handle $line
-  }
-}
-close $handle
-set ::env(TIMING_SDC) $view_sdc
-set ::env(TIMING_SPEF) $out/gmundena_rra_$::env(HANDOFF_CORNER).spef
-
-# Parasitics of this corner
-read_db $::env(TIMING_ODB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $::env(TIMING_SPEF)
-ord::close_db
+# The views are written from constraints of their own, with no divided
+# clock and no port driver (flow/handoff_views.sdc)
+set ::env(TIMING_SDC) flow/handoff_views.sdc
+# The parasitics are those that the final report extracted with the
+# platform's rules (6_final.spef, the database's own), which the report
+# scripts read too; ASAP7 has one set of rules for every corner.
+set ::env(TIMING_SPEF) [file rootname $::env(TIMING_ODB)].spef
 
 source scripts/timing_load.tcl
 

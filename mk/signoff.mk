@@ -16,6 +16,7 @@ signoff:
 	$(MAKE) --no-print-directory final gds
 	-taskset -c 0-7 signoff run signoff/gmundena_rra.toml -j 8 --record > build/signoff.log 2>&1; tail -40 build/signoff.log
 	-$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory handoff
 	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS" && [ -f build/own-checks.pass ]
 
 own-checks:
@@ -40,13 +41,18 @@ timing-reports:
 	for report in build/reports/*.txt; do tail -n 1 $$report; done; \
 	test $$failed = 0
 
-# GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and crossing report
+# GDS, LEF, Liberty at both corners, netlist, SPEF, SDC, the crossing
+# report and the sink-latency report, all from the final database
 handoff: $(FINAL_ODB)
 	@mkdir -p build/handoff
 	HANDOFF_CORNER=slow openroad -exit -no_splash -threads 8 flow/handoff.tcl
 	HANDOFF_CORNER=fast openroad -exit -no_splash -threads 8 flow/handoff.tcl
 	cp build/flow/results/asap7/gmundena_rra/base/6_final.gds build/handoff/gmundena_rra.gds
+	cp build/flow/results/asap7/gmundena_rra/base/6_final.spef build/handoff/gmundena_rra.spef
 	cp constraints/func.sdc constraints/scan_shift.sdc build/handoff/
+	HANDOFF_MODE=func openroad -exit -no_splash -threads 8 flow/handoff_sdc.tcl
+	HANDOFF_MODE=scan_shift openroad -exit -no_splash -threads 8 flow/handoff_sdc.tcl
 	openroad -exit -no_splash -threads 8 scripts/crossing_slack.tcl > build/handoff/crossing.txt
+	openroad -exit -no_splash -threads 8 scripts/clock_latency.tcl > build/handoff/clock_latency.txt
 
 .PHONY: signoff own-checks timing-reports handoff

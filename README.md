@@ -115,9 +115,9 @@ packages, and rumur for the Murphi models.
 | `make model` | the Murphi models of the reorder tracker (outside CI) |
 | `make model-test`, `make cases` | the reference model's tests, and the cases regenerated |
 | `make synth`, `make place` | the flow to placement, in build/flow |
-| `make signoff` | the whole flow to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks |
+| `make signoff` | the whole flow to GDS, the whole sign-off (recorded in runs/signoff.csv), the project's own checks and the hand-off views |
 | `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run and the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) |
 | `make report-checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad` | each own check run on a spoiled input, which must fail |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the crossing report in build/handoff |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (as written and as resolved), the crossing report and the sink-latency report in build/handoff, from the final database; the last step of `make signoff` |
 
 The test command is `make ci`.
