@@ -288,8 +288,9 @@ same stream into all nine scan_in pins: a 0011 pattern longer than the longest
 chain, a single one in as many zeros, and a short 0011 tail. A chain passes
 when its scan_out repeats the stream after exactly the traced number of cycles
 and with the traced polarity, and at no other shift. ``make scan-shift-final``
-does the same on 6_final.odb; on the final database of run r10 all nine
-chains passed (``runs/r10/scan_shift_final.txt``).
+does the same on 6_final.odb; on the final databases of runs r10 and r11
+all nine chains passed (``runs/r10/scan_shift_final.txt``,
+``runs/r11/scan_shift_final.txt``).
 
 The cell models come from the kit's typical Liberty files through Yosys
 (read_liberty), for all three threshold voltages. Liberty gives no model for

@@ -109,9 +109,18 @@ ideal until the tree is built.
      - 0
      - 0 after detailed routing; sign-off DRC and LVS pass
      - 85,814 instances, 54.4% placed, SLVT 11.1%
+   * - r11 make signoff from a clean checkout
+     - 712d34b, one commit; hand-off views at c38d718
+     - GDS, the whole sign-off (SIGNOFF PASS, 28 checks), own checks, hand-off views
+     - -2.1 ps routed, +5.3 ps after the ECO (func, SS)
+     - 0 after the ECO
+     - -0.2 ps func FF and -1.9 ps scan_shift FF routed; +0.5 ps after the ECO
+     - 0
+     - 0 after detailed routing; sign-off DRC and LVS pass
+     - 85,814 instances, 54.4% placed, SLVT 11.1%; the same database as r10
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
-:doc:`r10_whole_flow`.
+:doc:`r10_whole_flow`, :doc:`r11_clean_signoff`.

@@ -10,62 +10,64 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![routed layout, run r10](runs/r10/routed.png)
+![routed layout, run r11](runs/r11/routed.png)
 
-The picture is the final database of run r10: SRAMs hatched, cells coloured
+The picture is the final database of run r11: SRAMs hatched, cells coloured
 by unit, clock-tree, repair and scan-enable buffers and unnamed logic in
 grey, fill, decap and tap cells left out.
 
 ## Status
 
-**SIGNOFF PASS**: the machine's `signoff` command passed all 28 checks
-that apply on the final database and GDS of run r10, in modes `func` and
-`scan_shift` at SS, TT and FF (runs/r10/signoff.txt). Frozen, antenna,
-rebuilt, levels and faults have nothing to judge in this design, and record
-wrote its first runs/signoff.csv, which later runs are held to.
+**SIGNOFF PASS**: `make signoff` from a clean checkout of commit 712d34b,
+with an empty build folder, rebuilt the frozen RTL to the final database
+and GDS (run r11, runs/r11_clean_signoff.rst), and the machine's `signoff`
+command passed all 28 checks that apply, in modes `func` and `scan_shift`
+at SS, TT and FF (runs/r11/signoff.txt). Frozen, antenna, rebuilt, levels
+and faults have nothing to judge in this design, and record wrote
+runs/signoff.csv, whose figures equal the committed ones. The project's own
+checks on the same database passed but for the instance count (85,814
+against about 50,000, in signoff/pending), so `make signoff` ends with a
+non-zero status after the sign-off command's SIGNOFF PASS. The hand-off
+views came from the same build by `make handoff` at commit c38d718, which
+now ends `make signoff` (runs/r11/handoff.txt).
 
-Run r10 took the frozen RTL from an empty build folder through `make
-signoff` to a routed database with no detailed-routing violation. The run
-is not yet the single-commit run from a clean checkout that the hand-off
-asks for: its checkout was moved forward three times to scripts of later
-stages while it ran, and its ECO stage was stopped once and run again by
-hand, so the sign-off below comes from the routed database of r10, repaired
-by `make eco` at commit 82f5bf6 and followed by `make final gds` and the
-sign-off command (runs/r10_whole_flow.rst). The design is flat, so flat
-timing across a hierarchy does not apply. Timing and power rest on
-typical-only fakeram views, so they are estimates.
+Run r11 rebuilt run r10's design exactly (the same placed database, final
+DEF and final netlist), so every figure of r10 is also r11's. The
+design is flat, so flat timing across a hierarchy does not apply. Timing
+and power rest on typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r10, 82f5bf6 |
-| setup, every mode and corner, extracted | no negative slack | worst +5.25 ps (func, SS); routed before the ECO -2.1 ps | r10, 82f5bf6 |
-| hold, every mode and corner, extracted | no negative slack | worst +0.54 ps; routed before the ECO -1.9 ps (scan_shift, FF) | r10, 82f5bf6 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | electrical pass (13 of 13) | r10, 82f5bf6 |
-| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r10, 82f5bf6 |
-| static IR drop | at most 3% | ir pass | r10, 82f5bf6 |
-| power at the workload | reported | 44.4 mW (estimate: typical-only SRAM views, no glitch power) | r10, 82f5bf6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r11, 712d34b |
+| setup, every mode and corner, extracted | no negative slack | worst +5.25 ps (func, SS); routed before the ECO -2.1 ps | r11, 712d34b |
+| hold, every mode and corner, extracted | no negative slack | worst +0.54 ps; routed before the ECO -1.9 ps (scan_shift, FF) | r11, 712d34b |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | electrical pass (13 of 13) | r11, 712d34b |
+| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r11, 712d34b |
+| static IR drop | at most 3% | ir pass | r11, 712d34b |
+| power at the workload | reported | 44.4 mW (estimate: typical-only SRAM views, no glitch power) | r11, 712d34b |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
-| clk_core setup at placement | WNS no worse than -52 ps | +19.7 ps | r10, 099f202 |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +167.0 ps | r10, 099f202 |
-| utilization at placement | 54% | 54.4% | r10, 099f202 |
-| core aspect ratio | 1.6:1 | 1.601:1 | r10, 099f202 |
-| SLVT share | at most 35% | 11.1% on the final database | r10, 82f5bf6 |
-| instances | about 50,000 | 85,814 without taps and fill (missed, in signoff/pending) | r10, 82f5bf6 |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.8 / 418.0 ps after the tree; 323.3 / 385.0 / 388.9 ps extracted on the final database | r10 |
-| skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r10 |
-| skew at crossing registers | 80 ps | at most 51.8 ps final | r10, 82f5bf6 |
-| global route overflow | none | none | r10, 099f202 |
-| detailed routing | no violation | 0 after 6 iterations (6,015 s) | r10, 099f202 |
-| ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r10, 82f5bf6 |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk, in signoff/pending) | r10 |
-| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r10 |
-| four-state reset run | no control output unknown | pass | r10 |
-| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r10, 82f5bf6 |
-| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r10 |
-| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r10 |
-| bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r10 |
-| mutants | 85% of 30, 70% of 20 | pass | r10 |
-| coverage | 90% of lines and branches | pass | r10 |
+| clk_core setup at placement | WNS no worse than -52 ps | +19.7 ps | r11, 712d34b |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +167.0 ps | r11, 712d34b |
+| utilization at placement | 54% | 54.4% | r11, 712d34b |
+| core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
+| SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
+| instances | about 50,000 | 85,814 without taps and fill (missed, in signoff/pending) | r11, 712d34b |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.8 / 418.0 ps after the tree; 323.3 / 385.0 / 388.9 ps extracted on the final database | r11, 712d34b |
+| skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
+| skew at crossing registers | 80 ps | at most 51.8 ps final | r11, 712d34b |
+| global route overflow | none | none | r11, 712d34b |
+| detailed routing | no violation | 0 after 6 iterations (5,254 s) | r11, 712d34b |
+| ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r11, 712d34b |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk, in signoff/pending) | r11, 712d34b |
+| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r11, 712d34b |
+| four-state reset run | no control output unknown | pass | r11, 712d34b |
+| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r11, 712d34b |
+| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
+| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
+| bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r11, 712d34b |
+| mutants | 85% of 30, 70% of 20 | pass | r11, 712d34b |
+| coverage | 90% of lines and branches | pass | r11, 712d34b |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
 The own checks (`make own-checks`) ran on the same final database.
 
