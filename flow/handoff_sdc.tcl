@@ -6,7 +6,7 @@
 # names a reference register when the SDC is read, so the SDC is read once
 # the parasitics are in, as sign-off reads it. write_sdc then writes every
 # constraint with the reference pins and values that it resolved to, so
-# that the copy needs no helper procedure.
+# that the copy needs none of the procedures of the sign-off command.
 
 set mode $::env(HANDOFF_MODE)
 if {![file exists constraints/$mode.sdc]} {
