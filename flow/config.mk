@@ -32,11 +32,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1041
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # Floorplan
-# flow/floorplan.tcl sizes the core from the scan netlist. Placement changes
-# the cell area by about 1%, so the placed design lands near the target and
+# The outline is fixed since RTL freeze (flow/floorplan.tcl): 4,675 sites by
+# 584 rows, what 54% utilization of the frozen scan netlist gave. Placement
+# changes the cell area by about 1%, so the placed design lands near 54% and
 # the clock tree and hold buffers come on top.
 export FLOW_UTILIZATION = 54
-export FLOW_ASPECT = 1.6
+export FLOW_CORE_SITES = 4675
+export FLOW_CORE_ROWS = 584
 export FLOW_PLACE_GROWTH = 1.01
 export FLOW_CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl

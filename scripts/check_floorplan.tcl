@@ -32,7 +32,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name value} {FLOW_UTILIZATION 54 FLOW_ASPECT 1.6 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {name value} {FLOW_UTILIZATION 54 FLOW_CORE_SITES 4675 FLOW_CORE_ROWS 584 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $value} {
     fault "flow setting $name is [expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}], not $value"
   } else {

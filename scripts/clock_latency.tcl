@@ -10,7 +10,7 @@ set_timing_derate -late 1.0
 set block [ord::get_db_block]
 set skew_limit 80.0
 set insertion {clk_core 350.0 clk_d2 420.0 clk_d4 420.0}
-set insertion_margin 0.10
+set insertion_margin 0.05
 set faults {}
 
 proc arrival {pin} {

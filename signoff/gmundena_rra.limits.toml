@@ -88,3 +88,7 @@ max = 20.0
 [[goal]]
 figure = "bench_cycles_per_block_256"
 max = 28.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 41600.0
