@@ -187,13 +187,24 @@ foreach iterm [loads_of $root_net] {
 }
 set clock_pin [lindex [[$::tree_block findBTerm clk_core] getBPins] 0]
 lassign [center [lindex [$clock_pin getBoxes] 0]] pin_x pin_y
+
+# The chains are tuned on placement estimates, which read this tree slower
+# than the extraction of the routed database: by 17.2, 43.8 and 29.1 ps
+# for clk_core, clk_d2 and clk_d4 on the final database of run r11, 23 ps of
+# it on the divider branch. Neither global-route parasitics (348.6, 419.9
+# and 409.3 ps on the same tree) nor one clock-wire RC for every tree
+# agreed with the extraction (runs/r12_insertion_delay.rst), so each
+# target is raised by its clock's measured difference (TREE_EXTRACTION_GAP).
+set tree_gap $::env(TREE_EXTRACTION_GAP)
 set chains {}
-dict set chains clk_core [list $root_net $core_loads [list $pin_x [expr {$pin_y + 3 * [$::tree_block getDbUnitsPerMicron]}]] 350.0]
+dict set chains clk_core [list $root_net $core_loads [list $pin_x [expr {$pin_y + 3 * [$::tree_block getDbUnitsPerMicron]}]] \
+  [expr {350.0 + [dict get $tree_gap clk_core]}]]
 foreach clock {clk_d2 clk_d4} gate {u_d2_gate u_d4_gate} {
   foreach inst $divider_cells {
     if {[string match "*${gate}*" [$inst getName]]} {
       set net [[$inst findITerm GCLK] getNet]
-      dict set chains $clock [list $net [loads_of $net] [center [$inst getBBox]] 420.0]
+      dict set chains $clock [list $net [loads_of $net] [center [$inst getBBox]] \
+        [expr {420.0 + [dict get $tree_gap $clock]}]]
     }
   }
 }

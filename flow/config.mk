@@ -93,6 +93,10 @@ export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = constraints/func.sdc
+# Insertion targets are met on the extracted database. The tree stage's
+# estimate reads each tree slower than the extraction by these amounts in
+# ps (run r11), so it tunes the head chains to the targets plus them.
+export TREE_EXTRACTION_GAP = clk_core 17.2 clk_d2 43.8 clk_d4 29.1
 export HOLD_SLACK_MARGIN = 5
 
 # Routing

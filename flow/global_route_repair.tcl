@@ -6,8 +6,6 @@
 # freed as after the tree.
 
 estimate_parasitics -global_routing
-source flow/clock_retune.tcl
-
 global_route -start_incremental
 source flow/test_inputs.tcl
 test_inputs_free

@@ -274,6 +274,16 @@ what the tree builder can't:
   buffer and adds as many as the target needs, or none where the tree alone
   already reaches it. A chain behind a gate is part of the generated clock,
   so its delay counts at each corner on its own.
+* The insertion targets hold on the extracted database, but the chains are
+  tuned on placement estimates, which read the tree slower. On the final
+  database of run r11 the extraction gave 323.3, 385.0 and 388.9 ps where
+  the tree stage had read 340.5, 428.8 and 418.0 ps for the same tree, and
+  the divider branch alone came 23 ps earlier at the divider gates.
+  Global-route parasitics read the same tree like the estimate (348.6,
+  419.9 and 409.3 ps), and no single clock-wire RC brought every tree to
+  its extracted figure (runs/r12_insertion_delay.rst). The chains are
+  therefore tuned to each target plus its clock's measured difference
+  (``TREE_EXTRACTION_GAP`` in ``flow/config.mk``: 17.2, 43.8 and 29.1 ps).
 * The clk_core registers at the crossings (those that launch into or capture
   from clk_d2 and clk_d4) get one more buffer on their leaf. That moves them
   about 25 ps towards the divided clocks' registers, so that the skew at a
