@@ -133,32 +133,89 @@ Coverage and mutants
 forced-release wait gave 99.26% of lines (2,279 of 2,296) and 98.23% of
 branches (1,329 of 1,353), with no coverage pragma, and caught 29 of 30
 mutants over all modules and 18 of 20 in control logic. Three mutants
-survive. We found no behaviour that the specification fixes and that they
-change, so no test was forced on them, and they stay listed here:
+survive that run. The sign-off command judges them with the top-level
+benches and its own short proof alone, so it still counts all three, but
+we have since caught one with the datapath unit testbench and proved one to
+change no output. The third stays open:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 12 58
 
    * - Mutant
-     - Why no test catches it
+     - Status
+     - Evidence
    * - ``rra_buffer_read.sv:121``, ``current_data`` stuck at 1
-     - A chain walked without data then reads every bank of each chunk
-       instead of one. The dropped beats are the same, and the walk only
-       takes 4 clk_d2 cycles a chunk instead of 2, so chunks come back
-       later. The 11-cycle release bound holds "with the output idle"; it
-       is met only if idle includes the reassembler having finished its
-       walk (after a 20-chunk discard the hole-filler took 9 cycles, 32 with
-       the mutant). The interface now states that idle includes that walk.
+     - caught by a unit test
+     - A chain walked without data then reads every bank of each chunk,
+       where the buffer manager must return a single beat for a request
+       with ``read_request_data`` at 0. The datapath unit testbench
+       (``make unit-datapath``) now checks every such request, and
+       ``make unit-datapath-mutant`` builds it on the mutated copy, where it
+       fails at cycle 21,395 of seed 1 on a 64-byte chunk. The top-level
+       bench can't see it, because the chunks only come back later and the
+       release bound excludes the walk.
    * - ``rra_reorder.sv:62``, ``!reset`` stuck at 1 in the joiner's
        ``in_valid``
-     - It differs only in the first cycle of ``reset_d2``. Every valid bit
-       it could set is cleared by the reset, and the joiner's unreset
-       registers are read only for entries opened after it.
+     - open
+     - It differs only while ``reset_d2`` is high. We proved that every
+       output of the fragment joiner is then equal in each cycle with reset
+       low (``link_tail`` only with ``link_valid``). Not proved are the
+       match stage registers, which load the joiner's output during reset,
+       and ``link_valid`` in the first reset cycle, which reaches the buffer
+       manager while it is in reset. We have not tried a proof of the
+       tracker and the buffer manager together, with their SRAMs.
    * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
+     - proved equivalent
      - The funnel is cleared in IDLE and DRAIN, and IDLE follows only DRAIN
-       or reset, so ``funnel_count <= 16`` already holds in IDLE.
+       or reset, so ``funnel_count <= 16`` already holds in IDLE. That
+       invariant is proved on the real module from the first reset on, and
+       the real and mutated modules are also proved to give equal outputs
+       in every cycle.
+
+``make formal-mutants`` (``mk/formal.mk``) runs the proofs with SymbiYosys
+and the abc pdr engine, which proves without a depth bound, and fails
+unless each ends with PASS. ``tests/formal/mutate.py`` writes the mutated
+copies into the build folder, so the RTL is never edited. The miters hold the
+real and the mutated module on the same inputs, with reset free, and start
+from all registers at zero, as the sign-off command's own proof does. The
+invariant starts from any state. ``make formal-mutants-bad`` runs each proof
+on a bad input and passes only when every one fails. The times are the
+elapsed clock times that SymbiYosys reports, one core for each proof.
+
+.. list-table:: Mutant proofs
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Proof
+     - Claim
+     - Result
+     - Time
+   * - ``reassembly_idle``, task idle
+     - ``funnel_count <= 16`` in IDLE
+     - PASS
+     - 2 s
+   * - ``reassembly_mutant``, task idle_0
+     - real and mutated reassembler give equal outputs
+     - PASS
+     - 313 s alone, 570 s beside other runs
+   * - ``fragments_mutant``, task reset_1
+     - joiner outputs equal with reset low
+     - PASS
+     - 137 s
+   * - ``reassembly_idle``, task bad
+     - no byte stays in the funnel in PLAIN (false)
+     - FAIL
+     - 3 s
+   * - ``reassembly_mutant``, task idle_1
+     - the same term stuck at 1 is equivalent (false)
+     - FAIL
+     - 18 s
+   * - ``fragments_mutant``, task reset_0
+     - the same term stuck at 0 is equivalent (false)
+     - FAIL
+     - 4 s
 
 The fourth survivor of the run before, ``output_empty`` stuck at 1, is
 caught by the bench's check of the wait between forced releases.

@@ -367,6 +367,30 @@ module tb_datapath;
     end
   end
 
+  // A read request without data returns one beat, marked first and last
+  logic request_data_queue[$];
+  logic request_data;
+  int bare_reads = 0;
+
+  always @(negedge clk) begin
+    if (!reset && read_valid && read_ready && read_first) begin
+      if (request_data_queue.size() == 0) begin
+        fail("chunk beat without a read request");
+      end else begin
+        request_data = request_data_queue.pop_front();
+        if (!request_data && !read_last) begin
+          fail($sformatf("request without data for a chunk of %0d bytes returned more than one beat", read_bytes));
+        end
+        if (!request_data && read_bytes > 7'd16) begin
+          bare_reads++;
+        end
+      end
+    end
+    if (!reset && read_request_valid && read_request_ready) begin
+      request_data_queue.push_back(read_request_data);
+    end
+  end
+
   // Coverage of the cases that the checks rely on
   int read_waits = 0;
   int space_cycles = 0;
@@ -753,9 +777,10 @@ module tb_datapath;
     if (status_events != status_beats) begin
       fail($sformatf("%0d status events for %0d status beats", status_events, status_beats));
     end
-    $display("coverage: %0d read waits on a written bank, %0d cycles of space_needed, %0d early headers, %0d format errors, %0d links, %0d queued beats",
-      read_waits, space_cycles, early_headers, format_errors, links_done, queue_used);
-    if (packets == 0 || read_waits == 0 || space_cycles == 0 || early_headers == 0 || format_errors == 0 || links_done == 0 || queue_used == 0) begin
+    $display("coverage: %0d read waits on a written bank, %0d cycles of space_needed, %0d early headers, %0d format errors, %0d links, %0d queued beats, %0d reads without data",
+      read_waits, space_cycles, early_headers, format_errors, links_done, queue_used, bare_reads);
+    if (packets == 0 || read_waits == 0 || space_cycles == 0 || early_headers == 0 || format_errors == 0 || links_done == 0 || queue_used == 0 ||
+        bare_reads == 0) begin
       fail("a covered case never occurred");
     end
     if (errors == 0) begin
