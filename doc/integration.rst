@@ -200,8 +200,45 @@ registers should be balanced to the block's clk_d2 arrival and the route
 across the die must fit in that. ``out_tready`` needs the same on its way
 back. The input stream is adjacent to its deframer and has 1.88 ns outside.
 
-In scan shift, ``test_mode`` and ``scan_en`` are held at 1 and clk_core runs
-at 100 MHz. Chains 0 to 7 shift on ``clk_core`` and chain 8 on ``ring_clk``.
+
+Scan
+----
+
+The block has full scan in nine chains, each from ``scan_in[i]`` to
+``scan_out[i]``. For shift, ``test_mode`` and ``scan_en`` are held at 1 and
+``clk_core`` and ``ring_clk`` run at 100 MHz. ``test_mode`` holds both divider
+clock gates open, so ``clk_core`` clocks every register of the three
+synchronous domains. Capture uses ``test_mode`` at 1 and ``scan_en`` at 0. In
+functional operation both are tied to 0. The scan ports are timed at half
+the 10 ns shift period (5.0 ns outside, min 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Chains
+     - Registers each
+     - Clock
+     - Notes
+   * - 0, 2, 4, 6
+     - 1,760
+     - clk_core
+     - ``scan_out`` gives the bits as shifted in
+   * - 1, 3, 5, 7
+     - 1,761
+     - clk_core
+     - ``scan_out`` gives the bits inverted, because every ASAP7 scan flop
+       passes its data on through QN and the chain has an odd length
+   * - 8
+     - 116
+     - ring_clk
+     - every ring_clk register, and only those
+
+Chains 0 to 7 hold the clk_d4, clk_core and clk_d2 registers, cut by
+location, and change clock tree at most once, with a lockup latch where
+they do. Shift time follows the longest chain, 1,761 cycles at 100 MHz, so
+a load and unload takes 17.6 us. The chain lengths and polarities are those
+of the final netlist, traced and shifted by ``scripts/scan_shift_sim.py``.
 
 
 Hand-off views
@@ -249,7 +286,45 @@ Hand-off views
        the crossing registers shown apart
 
 ``make handoff`` writes them all to build/handoff from the final database,
-and ``make signoff`` ends with it.
+with a manifest of each file's size and SHA-256, and ``make signoff`` runs
+it before the sign-off command. The LEF, both Liberty models, the two
+reports and the manifest are also committed under handoff/, and the
+sign-off command's rebuilt check compares them with the views just built.
+
+Timing models
+~~~~~~~~~~~~~
+
+``scripts/model_check.tcl`` (``make model-check``) compares each Liberty
+model with flat timing of the final database at its own corner, for a few
+ports of every interface (``in_tdata``, ``in_tready``, ``out_tdata``,
+``out_tready``, ``div_sync``, ``ring_in_data``, ``ring_out_data``). Both sides
+use the constraints that the model was written from, with ideal input slew,
+4 fF on every output, propagated clocks, no derate and no uncertainty,
+because the model carries none of these. An input's setup and hold are
+single values in the model, taken from the flat paths, so they must agree
+to rounding (0.5 ps). A clock-to-output arc is a table over the output load,
+and the model lumps the port net's wire with the external load, where flat
+timing sees a resistive wire. Each output is therefore allowed 0.5 ps plus
+the table's slope at 4 fF times that net's wire capacitance. The model
+writes only the latest arrival at an output, so its hold slack there is
+larger than flat timing's by the spread between the port's latest and
+earliest arrival, which the check takes from the flat side as the expected
+difference.
+
+The models cannot carry:
+
+* on-chip variation and clock uncertainty, which the chip's timing must
+  apply, as the block's own sign-off does (5% derate, 3% of the period for
+  setup, 8 ps for hold)
+* the divided periods: every stream-port arc is related to the ``clk_core``
+  pin, and the integrator times ``in_*`` at the clk_d4 period and ``out_*``
+  at the clk_d2 period on the clk_core edges at which the divided clocks
+  rise
+* real SRAM corners: the arcs through the SRAMs come from their typical-only
+  views at both corners, so those figures are estimates
+
+The models must be timed with propagated clocks. With ideal clocks OpenSTA
+takes the model's clock-tree path off the clock-to-output.
 
 All views come from one signed-off build. The README states whether the build
 that produced them is signed off.

@@ -119,8 +119,19 @@ ideal until the tree is built.
      - 0 after detailed routing; sign-off DRC and LVS pass
      - 85,814 instances, 54.4% placed, SLVT 11.1%; the same database as r10
 
+   * - r12 insertion retuned on global routes
+     - 8b2b258
+     - global routing, stopped in the repair (EST-0104); tree equal to r11's
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - insertion on global routes 348.6 / 419.9 / 409.3 ps, as on estimates
+
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
-:doc:`r10_whole_flow`, :doc:`r11_clean_signoff`.
+:doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
+:doc:`r12_insertion_delay`.
