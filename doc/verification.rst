@@ -158,13 +158,22 @@ change no output. The third stays open:
    * - ``rra_reorder.sv:62``, ``!reset`` stuck at 1 in the joiner's
        ``in_valid``
      - open
-     - It differs only while ``reset_d2`` is high. We proved that every
-       output of the fragment joiner is then equal in each cycle with reset
-       low (``link_tail`` only with ``link_valid``). Not proved are the
-       match stage registers, which load the joiner's output during reset,
-       and ``link_valid`` in the first reset cycle, which reaches the buffer
-       manager while it is in reset. We have not tried a proof of the
-       tracker and the buffer manager together, with their SRAMs.
+     - It differs only while ``reset_d2`` is high. The joiner can then take
+       a fragment, load the match stage and raise ``link_valid`` in the
+       first reset cycle, when the buffer manager is in reset with it and
+       may read a link entry and hold off a read request. We split the claim
+       at the ports of the three clk_d2 units that see this, all on
+       ``reset_d2``. ``reorder_mutant`` holds the real and the mutated
+       tracker on the same inputs: every port must agree in every cycle,
+       except ``released`` (only with ``release_valid``) and the link request
+       (only outside reset, and its chunks in the first reset cycle of a
+       waiting request). ``buffer_link`` feeds two buffer managers link
+       requests that differ that way, and ``reassembly_reset`` feeds two
+       reassemblers read ports that differ while reset is high. The bad
+       twins fail, but none of the three main proofs ended. pdr had
+       proved 2 of the 12 tracker properties and 2 of the buffer manager's
+       when they were stopped, so the mutant stays open, and ``make
+       formal-mutants-open``, which runs these three, does not pass.
    * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
      - proved equivalent
@@ -183,6 +192,26 @@ from all registers at zero, as the sign-off command's own proof does. The
 invariant starts from any state. ``make formal-mutants-bad`` runs each proof
 on a bad input and passes only when every one fails. The times are the
 elapsed clock times that SymbiYosys reports, one core for each proof.
+
+The three proofs for the tracker's reset mutant read each unit whole, with
+its macros and clock gates. ``tests/formal/ungate.py`` moves every flop
+behind a clock gate to an enable on ``clk``, which is what the gate does for
+an enable that settles before the clock edge, and ``scan_en`` is tied low.
+Each macro gives a free read word in each copy. The copies must write alike
+in every cycle, reset included, and they read the same word only when both
+read the same address in the cycle before, because a macro leaves its output
+unknown after a cycle without an access (``tests/formal/sram_pair.sv``). The
+two trackers must read alike as well, and share the read word after each
+access. Each
+proof assumes at its inputs only what the proof of the unit that drives them
+asserts, for example that the tracker holds a link request until
+``link_ready`` and the buffer manager holds a stored record until
+``stored_ready``. The output port then gets equal frame signals in every
+cycle and equal ``frame_data`` whenever ``frame_valid`` is high. Its register
+shows other data only on ``out_tdata`` while ``out_tvalid`` is low, where the
+interface leaves ``out_tdata`` undefined. That last step is read from the RTL,
+not proved. The tracker's own concurrent assertions are left out of the
+copies, since ``read_slang`` can't read them.
 
 .. list-table:: Mutant proofs
    :header-rows: 1
@@ -212,10 +241,34 @@ elapsed clock times that SymbiYosys reports, one core for each proof.
      - the same term stuck at 1 is equivalent (false)
      - FAIL
      - 18 s
+   * - ``reorder_mutant``, task reset_1
+     - real and mutated tracker agree at every port
+     - undecided
+     - stopped at 2,400 s
+   * - ``buffer_link``, task link
+     - buffer managers agree with the link requests of the two trackers
+     - undecided
+     - stopped at 2,400 s
+   * - ``reassembly_reset``, task ready
+     - reassemblers agree with the read ports of the two buffer managers
+     - undecided
+     - stopped at 1,800 s
    * - ``fragments_mutant``, task reset_0
      - the same term stuck at 0 is equivalent (false)
      - FAIL
      - 4 s
+   * - ``reorder_mutant``, task reset_0
+     - the same term stuck at 0 is equivalent (false)
+     - FAIL
+     - 166 s
+   * - ``buffer_link``, task ready_in_reset
+     - ``read_request_ready`` agrees during reset too (false)
+     - FAIL
+     - 38 s
+   * - ``reassembly_reset``, task ready_free
+     - reassemblers agree with a free read request ready (false)
+     - FAIL
+     - 11 s
 
 The fourth survivor of the run before, ``output_empty`` stuck at 1, is
 caught by the bench's check of the wait between forced releases.

@@ -3,18 +3,48 @@
 
 FORMAL_DIR ?= build/formal
 FORMAL_CPUS ?= 12-14
-FORMAL_SBY := tests/formal/reassembly_idle.sby tests/formal/reassembly_mutant.sby tests/formal/fragments_mutant.sby
+FORMAL_SBY := tests/formal/reassembly_idle.sby tests/formal/reassembly_mutant.sby tests/formal/fragments_mutant.sby \
+              tests/formal/reorder_mutant.sby tests/formal/buffer_link.sby tests/formal/reassembly_reset.sby
+
+REORDER_FORMAL := rra_pkg.sv rra_sram_128x64.sv rra_sram_64x256.sv rra_clock_gate.sv formal_cells.sv \
+                  rra_reorder_window.sv rra_reorder_sessions.sv rra_reorder_records.sv rra_reorder_release.sv \
+                  rra_reorder_fragments.sv rra_reorder.sv
+BUFFER_FORMAL := rra_pkg.sv rra_sram_256x128.sv rra_sram_256x32.sv rra_clock_gate.sv formal_cells.sv \
+                 rra_buffer_free.sv rra_buffer_read.sv rra_buffer.sv sram_pair.sv buffer_miter.sv
+
+# $(1) design name, $(2) read_slang options and files, $(3) top. The design
+# is flattened and its gated flops are moved to enables on clk, since the
+# proofs run on one clock.
+define formal_flatten
+	cd $(FORMAL_DIR)/src && taskset -c $(FORMAL_CPUS) yosys -q -l $(1).flat.log \
+	  -p "read_slang $(2) --top $(3); prep -flatten -top $(3); opt_clean; write_rtlil $(1).flat.il" > /dev/null || \
+	  { tail -20 $(FORMAL_DIR)/src/$(1).flat.log; exit 1; }
+	python3 tests/formal/ungate.py $(FORMAL_DIR)/src/$(1).flat.il $(FORMAL_DIR)/src/$(1).il
+endef
 
 # Copies of the RTL that the proofs read, and the generated mutant copies
 formal-sources:
 	@mkdir -p $(FORMAL_DIR)/src
 	cp rtl/rra_pkg.sv rtl/rra_reassembly_funnel.sv rtl/rra_reassembly.sv rtl/rra_reorder_fragments.sv $(FORMAL_DIR)/src/
 	cp tests/formal/reassembly_miter.sv tests/formal/fragments_miter.sv $(FORMAL_DIR)/src/
+	cp rtl/rra_sram_128x64.sv rtl/rra_sram_64x256.sv rtl/rra_sram_256x128.sv rtl/rra_sram_256x32.sv rtl/rra_clock_gate.sv \
+	   rtl/rra_reorder_window.sv rtl/rra_reorder_sessions.sv rtl/rra_reorder_release.sv \
+	   rtl/rra_buffer_free.sv rtl/rra_buffer_read.sv rtl/rra_buffer.sv $(FORMAL_DIR)/src/
+	cp tests/formal/formal_cells.sv tests/formal/sram_pair.sv tests/formal/reorder_miter.sv tests/formal/buffer_miter.sv \
+	   tests/formal/reassembly_reset_miter.sv $(FORMAL_DIR)/src/
 	cp $(FORMAL_SBY) $(FORMAL_DIR)/
 	python3 tests/formal/mutate.py --source rtl/rra_reassembly.sv --append tests/formal/reassembly_idle.svh $(FORMAL_DIR)/src/reassembly_probed_idle.sv
 	python3 tests/formal/mutate.py --source rtl/rra_reassembly.sv --append tests/formal/reassembly_idle_bad.svh $(FORMAL_DIR)/src/reassembly_probed_bad.sv
 	python3 tests/formal/mutate.py --mutant reassembly_idle_0 --rename rra_reassembly_mutant $(FORMAL_DIR)/src/reassembly_idle_0.sv
 	python3 tests/formal/mutate.py --mutant reassembly_idle_1 --rename rra_reassembly_mutant $(FORMAL_DIR)/src/reassembly_idle_1.sv
+	python3 tests/formal/mutate.py --source rtl/rra_reorder.sv --no-properties $(FORMAL_DIR)/src/rra_reorder.sv
+	python3 tests/formal/mutate.py --source rtl/rra_reorder_records.sv --no-properties $(FORMAL_DIR)/src/rra_reorder_records.sv
+	python3 tests/formal/mutate.py --mutant reorder_reset_1 --no-properties --rename rra_reorder_mutant $(FORMAL_DIR)/src/reorder_reset_1.sv
+	python3 tests/formal/mutate.py --mutant reorder_reset_0 --no-properties --rename rra_reorder_mutant $(FORMAL_DIR)/src/reorder_reset_0.sv
+	$(call formal_flatten,reorder_reset_1,$(REORDER_FORMAL) reorder_reset_1.sv reorder_miter.sv,reorder_miter)
+	$(call formal_flatten,reorder_reset_0,$(REORDER_FORMAL) reorder_reset_0.sv reorder_miter.sv,reorder_miter)
+	$(call formal_flatten,buffer_link,$(BUFFER_FORMAL),buffer_miter)
+	$(call formal_flatten,buffer_ready_in_reset,-D READY_IN_RESET $(BUFFER_FORMAL),buffer_miter)
 
 # $(1) sby file, $(2) task, $(3) the status that sby must end with. Any
 # other status fails the target, an undecided or crashed proof too.
@@ -32,10 +62,21 @@ formal-mutants: formal-sources
 	$(call formal_run,reassembly_mutant.sby,idle_0,PASS)
 	$(call formal_run,fragments_mutant.sby,reset_1,PASS)
 
+# The proofs for the tracker's reset mutant have not ended (doc/verification.rst),
+# so this target does not pass yet. It stays apart, so that the proofs above
+# keep a target that ends.
+formal-mutants-open: formal-sources
+	$(call formal_run,reorder_mutant.sby,reset_1,PASS)
+	$(call formal_run,buffer_link.sby,link,PASS)
+	$(call formal_run,reassembly_reset.sby,ready,PASS)
+
 formal-mutants-bad: formal-sources
 	$(call formal_run,reassembly_idle.sby,bad,FAIL)
 	$(call formal_run,reassembly_mutant.sby,idle_1,FAIL)
 	$(call formal_run,fragments_mutant.sby,reset_0,FAIL)
+	$(call formal_run,reorder_mutant.sby,reset_0,FAIL)
+	$(call formal_run,buffer_link.sby,ready_in_reset,FAIL)
+	$(call formal_run,reassembly_reset.sby,ready_free,FAIL)
 
 # The datapath bench built with current_data stuck at 1 must fail on its
 # single-beat check
@@ -62,4 +103,4 @@ unit-datapath-mutant:
 	  echo "unit-datapath-mutant: the mutant failed, as it must"; \
 	fi
 
-.PHONY: formal-sources formal-mutants formal-mutants-bad unit-datapath-mutant
+.PHONY: formal-sources formal-mutants formal-mutants-open formal-mutants-bad unit-datapath-mutant

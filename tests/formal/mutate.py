@@ -19,6 +19,7 @@ parser.add_argument("--mutant", choices=sorted(MUTANTS))
 parser.add_argument("--source", help="copy this file unchanged apart from --rename and --append")
 parser.add_argument("--rename", help="new module name")
 parser.add_argument("--append", help="text inserted before endmodule")
+parser.add_argument("--no-properties", action="store_true", help="drop the concurrent assertions, which read_slang can't read")
 parser.add_argument("output")
 args = parser.parse_args()
 
@@ -38,6 +39,11 @@ if line is not None:
     lines[line - 1] = lines[line - 1].replace(text, replacement)
 
 body = "\n".join(lines)
+
+if args.no_properties:
+    body, found = re.subn(r"^[ \t]*assert property\b.*?\);[ \t]*\n", "", body, flags=re.M | re.S)
+    if found == 0:
+        sys.exit(f"mutate.py: no concurrent assertion in {source}")
 
 if args.rename:
     body, found = re.subn(r"^module\s+(\w+)", f"module {args.rename}", body, count=1, flags=re.M)

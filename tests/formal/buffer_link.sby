@@ -1,0 +1,23 @@
+[tasks]
+link
+ready_in_reset bad
+
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+link: read_rtlil buffer_link.il
+ready_in_reset: read_rtlil buffer_ready_in_reset.il
+cutpoint -blackbox
+memory_map
+techmap
+opt -fast
+setundef -anyseq
+setundef -zero -init
+
+[files]
+link: src/buffer_link.il
+ready_in_reset: src/buffer_ready_in_reset.il

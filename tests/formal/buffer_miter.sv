@@ -1,0 +1,208 @@
+// Two buffer managers on the same inputs, apart from the fragment link
+// request, which may differ while reset is high, and the chunk numbers of a
+// link or a read request, which count only with their valid
+
+module buffer_miter
+  import rra_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic block_valid,
+  input block_t block,
+  input logic stored_ready,
+  input logic real_link_valid,
+  input logic [CHUNK_BITS-1:0] real_link_tail,
+  input logic [CHUNK_BITS-1:0] real_link_head,
+  input logic copy_link_valid,
+  input logic [CHUNK_BITS-1:0] copy_link_tail,
+  input logic [CHUNK_BITS-1:0] copy_link_head,
+  input logic read_request_valid,
+  input logic [CHUNK_BITS-1:0] real_read_request_chunk,
+  input logic real_read_request_data,
+  input logic [CHUNK_BITS-1:0] copy_read_request_chunk,
+  input logic copy_read_request_data,
+  input logic read_ready
+);
+
+  typedef struct packed {
+    logic block_ready;
+    logic stored_valid;
+    stored_t stored;
+    logic space_needed;
+    logic link_ready;
+    logic read_request_ready;
+    logic read_valid;
+    logic [127:0] read_data;
+    logic read_first;
+    logic read_last;
+    logic [CHUNK_BITS-1:0] read_next;
+    logic [6:0] read_bytes;
+    logic read_end;
+    logic [CHUNK_BITS:0] free_chunks;
+  } outputs_t;
+
+  outputs_t real_out;
+  outputs_t copy_out;
+
+  // The tracker holds a link request until link_ready, and in the first
+  // reset cycle its joiner still shows the chunks of a request in progress.
+  // Its own proof gives both.
+  logic reset_before;
+  logic link_waiting;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    link_waiting <= !reset && real_link_valid && !real_out.link_ready;
+  end
+
+  always_comb begin
+    if (!reset && link_waiting) begin
+      assume (real_link_valid);
+    end
+    if (reset && !reset_before && link_waiting) begin
+      assume (real_link_tail == copy_link_tail);
+      assume (real_link_head == copy_link_head);
+    end
+  end
+
+  always_comb begin
+    if (!reset) begin
+      assume (real_link_valid == copy_link_valid);
+      if (real_link_valid) begin
+        assume (real_link_tail == copy_link_tail);
+        assume (real_link_head == copy_link_head);
+      end
+    end
+    if (read_request_valid) begin
+      assume (real_read_request_chunk == copy_read_request_chunk);
+      assume (real_read_request_data == copy_read_request_data);
+    end
+  end
+
+  rra_buffer u_real (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .block_valid(block_valid),
+    .block_ready(real_out.block_ready),
+    .block(block),
+    .stored_valid(real_out.stored_valid),
+    .stored_ready(stored_ready),
+    .stored(real_out.stored),
+    .space_needed(real_out.space_needed),
+    .link_valid(real_link_valid),
+    .link_ready(real_out.link_ready),
+    .link_tail(real_link_tail),
+    .link_head(real_link_head),
+    .read_request_valid(read_request_valid),
+    .read_request_ready(real_out.read_request_ready),
+    .read_request_chunk(real_read_request_chunk),
+    .read_request_data(real_read_request_data),
+    .read_valid(real_out.read_valid),
+    .read_ready(read_ready),
+    .read_data(real_out.read_data),
+    .read_first(real_out.read_first),
+    .read_last(real_out.read_last),
+    .read_next(real_out.read_next),
+    .read_bytes(real_out.read_bytes),
+    .read_end(real_out.read_end),
+    .free_chunks(real_out.free_chunks)
+  );
+
+  rra_buffer u_copy (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .block_valid(block_valid),
+    .block_ready(copy_out.block_ready),
+    .block(block),
+    .stored_valid(copy_out.stored_valid),
+    .stored_ready(stored_ready),
+    .stored(copy_out.stored),
+    .space_needed(copy_out.space_needed),
+    .link_valid(copy_link_valid),
+    .link_ready(copy_out.link_ready),
+    .link_tail(copy_link_tail),
+    .link_head(copy_link_head),
+    .read_request_valid(read_request_valid),
+    .read_request_ready(copy_out.read_request_ready),
+    .read_request_chunk(copy_read_request_chunk),
+    .read_request_data(copy_read_request_data),
+    .read_valid(copy_out.read_valid),
+    .read_ready(read_ready),
+    .read_data(copy_out.read_data),
+    .read_first(copy_out.read_first),
+    .read_last(copy_out.read_last),
+    .read_next(copy_out.read_next),
+    .read_bytes(copy_out.read_bytes),
+    .read_end(copy_out.read_end),
+    .free_chunks(copy_out.free_chunks)
+  );
+
+  // Macros
+  `define SRAM_PAIR(name, address_bits, width) \
+    sram_pair #(.ADDRESS_BITS(address_bits), .WIDTH(width)) u_pair_``name ( \
+      .clk(clk), \
+      .real_enable(u_real.u_``name.enable), \
+      .real_write(u_real.u_``name.write), \
+      .real_address(u_real.u_``name.address), \
+      .real_write_data(u_real.u_``name.write_data), \
+      .real_read_data(u_real.u_``name.read_data), \
+      .copy_enable(u_copy.u_``name.enable), \
+      .copy_write(u_copy.u_``name.write), \
+      .copy_address(u_copy.u_``name.address), \
+      .copy_write_data(u_copy.u_``name.write_data), \
+      .copy_read_data(u_copy.u_``name.read_data) \
+    );
+
+  `SRAM_PAIR(bank0, 8, 128)
+  `SRAM_PAIR(bank1, 8, 128)
+  `SRAM_PAIR(bank2, 8, 128)
+  `SRAM_PAIR(bank3, 8, 128)
+  `SRAM_PAIR(links, 8, 32)
+
+  // A stored record is held until stored_ready, into the first reset cycle
+  logic stored_waiting;
+  stored_t stored_before;
+
+  always_ff @(posedge clk) begin
+    stored_waiting <= !reset && real_out.stored_valid && !stored_ready;
+    stored_before <= real_out.stored;
+  end
+
+  always_comb begin
+    if (stored_waiting) begin
+      assert (real_out.stored_valid);
+      assert (real_out.stored == stored_before);
+    end
+  end
+
+  // The cipher, the reorder tracker and the register bank see equal ports in
+  // every cycle. The read port may differ in its ready while reset is high,
+  // and its beat counts only with read_valid.
+  always_comb begin
+    assert (real_out.block_ready == copy_out.block_ready);
+    assert (real_out.stored_valid == copy_out.stored_valid);
+    assert (real_out.stored == copy_out.stored);
+    assert (real_out.space_needed == copy_out.space_needed);
+    assert (real_out.link_ready == copy_out.link_ready);
+    assert (real_out.free_chunks == copy_out.free_chunks);
+    assert (real_out.read_valid == copy_out.read_valid);
+    if (real_out.read_valid) begin
+      assert (real_out.read_data == copy_out.read_data);
+      assert (real_out.read_first == copy_out.read_first);
+      assert (real_out.read_last == copy_out.read_last);
+      assert (real_out.read_next == copy_out.read_next);
+      assert (real_out.read_bytes == copy_out.read_bytes);
+      assert (real_out.read_end == copy_out.read_end);
+    end
+`ifdef READY_IN_RESET
+    assert (real_out.read_request_ready == copy_out.read_request_ready);
+`else
+    if (!reset) begin
+      assert (real_out.read_request_ready == copy_out.read_request_ready);
+    end
+`endif
+  end
+
+endmodule

@@ -1,0 +1,21 @@
+[tasks]
+ready
+ready_free bad
+
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+ready: read_slang rra_pkg.sv rra_reassembly_funnel.sv rra_reassembly.sv reassembly_reset_miter.sv --top reassembly_reset_miter
+ready_free: read_slang -D READY_FREE rra_pkg.sv rra_reassembly_funnel.sv rra_reassembly.sv reassembly_reset_miter.sv --top reassembly_reset_miter
+prep -flatten -top reassembly_reset_miter
+setundef -zero -init
+
+[files]
+src/rra_pkg.sv
+src/rra_reassembly_funnel.sv
+src/rra_reassembly.sv
+src/reassembly_reset_miter.sv

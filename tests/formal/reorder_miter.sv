@@ -1,0 +1,157 @@
+// Reorder tracker beside its copy with the joiner's in_valid left high during
+// reset, both on the same inputs and the same SRAM read data
+
+module reorder_miter
+  import rra_pkg::*;
+(
+  input logic clk,
+  input logic reset,
+  input logic config_reorder_enable,
+  input logic [15:0] config_timeout,
+  input logic stored_valid,
+  input stored_t stored,
+  input logic space_needed,
+  input logic output_idle,
+  input logic link_ready,
+  input logic release_ready
+);
+
+  typedef struct packed {
+    logic stored_ready;
+    logic link_valid;
+    logic [CHUNK_BITS-1:0] link_tail;
+    logic [CHUNK_BITS-1:0] link_head;
+    logic release_valid;
+    release_t released;
+  } outputs_t;
+
+  outputs_t real_out;
+  outputs_t mutant_out;
+
+  rra_reorder u_real (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .config_reorder_enable(config_reorder_enable),
+    .config_timeout(config_timeout),
+    .stored_valid(stored_valid),
+    .stored_ready(real_out.stored_ready),
+    .stored(stored),
+    .space_needed(space_needed),
+    .output_idle(output_idle),
+    .link_valid(real_out.link_valid),
+    .link_ready(link_ready),
+    .link_tail(real_out.link_tail),
+    .link_head(real_out.link_head),
+    .release_valid(real_out.release_valid),
+    .release_ready(release_ready),
+    .released(real_out.released)
+  );
+
+  rra_reorder_mutant u_mutant (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .config_reorder_enable(config_reorder_enable),
+    .config_timeout(config_timeout),
+    .stored_valid(stored_valid),
+    .stored_ready(mutant_out.stored_ready),
+    .stored(stored),
+    .space_needed(space_needed),
+    .output_idle(output_idle),
+    .link_valid(mutant_out.link_valid),
+    .link_ready(link_ready),
+    .link_tail(mutant_out.link_tail),
+    .link_head(mutant_out.link_head),
+    .release_valid(mutant_out.release_valid),
+    .release_ready(release_ready),
+    .released(mutant_out.released)
+  );
+
+  // The buffer manager holds a stored record until stored_ready, into the
+  // first reset cycle too. Its own proof gives this.
+  logic reset_before;
+  logic stored_waiting;
+  stored_t stored_before;
+
+  always_ff @(posedge clk) begin
+    reset_before <= reset;
+    stored_waiting <= !reset && stored_valid && !real_out.stored_ready;
+    stored_before <= stored;
+  end
+
+  always_comb begin
+    if (stored_waiting) begin
+      assume (stored_valid);
+      assume (stored == stored_before);
+    end
+  end
+
+  // SRAM read data is shared only in the cycle after an enabled access. The
+  // macros leave it unknown otherwise, so each copy then reads its own word.
+  logic sessions_accessed;
+  logic slots_accessed;
+
+  always_ff @(posedge clk) begin
+    sessions_accessed <= u_real.u_sessions.enable;
+    slots_accessed <= u_real.u_slots.enable;
+  end
+
+  always_comb begin
+    if (sessions_accessed) begin
+      assume (u_real.u_sessions.read_data == u_mutant.u_sessions.read_data);
+    end
+    if (slots_accessed) begin
+      assume (u_real.u_slots.read_data == u_mutant.u_slots.read_data);
+    end
+  end
+
+  // Equal accesses in every cycle, reset included, keep the SRAM contents
+  // equal, which the shared read data above relies on
+  always_comb begin
+    assert (u_real.u_sessions.enable == u_mutant.u_sessions.enable);
+    if (u_real.u_sessions.enable) begin
+      assert (u_real.u_sessions.write == u_mutant.u_sessions.write);
+      assert (u_real.u_sessions.address == u_mutant.u_sessions.address);
+      assert (!u_real.u_sessions.write || u_real.u_sessions.write_data == u_mutant.u_sessions.write_data);
+    end
+    assert (u_real.u_slots.enable == u_mutant.u_slots.enable);
+    if (u_real.u_slots.enable) begin
+      assert (u_real.u_slots.write == u_mutant.u_slots.write);
+      assert (u_real.u_slots.address == u_mutant.u_slots.address);
+      assert (!u_real.u_slots.write || u_real.u_slots.write_data == u_mutant.u_slots.write_data);
+    end
+  end
+
+  // Ports. The release record counts only with release_valid, and the link
+  // request only outside reset, with its chunks only with link_valid.
+  always_comb begin
+    assert (real_out.stored_ready == mutant_out.stored_ready);
+    assert (real_out.release_valid == mutant_out.release_valid);
+    assert (!real_out.release_valid || real_out.released == mutant_out.released);
+    if (!reset) begin
+      assert (real_out.link_valid == mutant_out.link_valid);
+      assert (!real_out.link_valid || real_out.link_tail == mutant_out.link_tail);
+      assert (!real_out.link_valid || real_out.link_head == mutant_out.link_head);
+    end
+  end
+
+  // A link request stays until link_ready, and in the first reset cycle
+  // after a waiting request the chunks are still those of the request
+  logic link_waiting;
+
+  always_ff @(posedge clk) begin
+    link_waiting <= !reset && real_out.link_valid && !link_ready;
+  end
+
+  always_comb begin
+    if (!reset && link_waiting) begin
+      assert (real_out.link_valid);
+    end
+    if (reset && !reset_before && link_waiting) begin
+      assert (real_out.link_tail == mutant_out.link_tail);
+      assert (real_out.link_head == mutant_out.link_head);
+    end
+  end
+
+endmodule
