@@ -170,9 +170,11 @@ change no output. The third stays open:
        waiting request). ``buffer_link`` feeds two buffer managers link
        requests that differ that way, and ``reassembly_reset`` feeds two
        reassemblers read ports that differ while reset is high. The bad
-       twins fail, but none of the three main proofs ended. pdr had
-       proved 2 of the 12 tracker properties and 2 of the buffer manager's
-       when they were stopped, so the mutant stays open, and ``make
+       twins fail. Of the three main proofs only ``reassembly_reset``
+       ended, with ABC's ``scorr -c`` and ``dprove`` run by hand, which no
+       make target runs yet. pdr had proved 2 of the 12 tracker properties
+       and 2 of the buffer manager's when they were stopped, and
+       correspondence did not end on them either, so the mutant stays open, and ``make
        formal-mutants-open``, which runs these three, does not pass.
    * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
@@ -243,16 +245,19 @@ copies, since ``read_slang`` can't read them.
      - 18 s
    * - ``reorder_mutant``, task reset_1
      - real and mutated tracker agree at every port
-     - undecided
-     - stopped at 2,400 s
+     - undecided with pdr and with ABC ``scorr -c``
+     - pdr stopped at 2,400 s, ``scorr -c`` stopped at 900 s
    * - ``buffer_link``, task link
      - buffer managers agree with the link requests of the two trackers
-     - undecided
-     - stopped at 2,400 s
+     - undecided with pdr, and with ``scorr -c`` (142 of 1,935 registers
+       merged) then ``dprove``
+     - pdr stopped at 2,400 s, ``dprove`` gave up at 159 s
    * - ``reassembly_reset``, task ready
      - reassemblers agree with the read ports of the two buffer managers
-     - undecided
-     - stopped at 1,800 s
+     - undecided with pdr. Run by hand on the same model, ``scorr -c``
+       merges every register pair and leaves the outputs constant, so
+       ``dprove`` gives PASS.
+     - pdr stopped at 1,800 s, ``scorr -c`` 21 s
    * - ``fragments_mutant``, task reset_0
      - the same term stuck at 0 is equivalent (false)
      - FAIL
@@ -267,8 +272,8 @@ copies, since ``read_slang`` can't read them.
      - 38 s
    * - ``reassembly_reset``, task ready_free
      - reassemblers agree with a free read request ready (false)
-     - FAIL
-     - 11 s
+     - FAIL with pdr, and with ``scorr -c`` then ``dprove`` by hand
+     - 11 s, 18 s
 
 The fourth survivor of the run before, ``output_empty`` stuck at 1, is
 caught by the bench's check of the wait between forced releases.
