@@ -278,6 +278,57 @@ copies, since ``read_slang`` can't read them.
 The fourth survivor of the run before, ``output_empty`` stuck at 1, is
 caught by the bench's check of the wait between forced releases.
 
+Other draws
+~~~~~~~~~~~
+
+The sign-off command draws its mutants from a seed. With seeds 11, 23 and
+37 (``signoff run signoff/gmundena_rra.toml --only mutants --seed N``, run
+r13) the bench caught 25, 24 and 24 of 30 over all modules, under the bar
+of 85%, so the default draw's 29 of 30 overstates the bench. The survivors
+have no test yet and stand as misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Mutant
+     - Where
+   * - a header byte offset (``bytes[30 + b]`` bit 1 inverted)
+     - ``rra_parser_header.sv:128``
+   * - the realign condition of ``div_seen`` stuck at 0
+     - ``rra_clocks.sv:81``
+   * - a clock gate's clock inverted
+     - ``rra_clock_gate.sv:10``, in the cipher's header slot 0
+   * - ``arrival_old`` bit 0 stuck at 0 for ``window[0]``
+     - ``rra_reorder_window.sv:129``
+   * - ``key_valid[19]`` stuck at 1
+     - ``rra_cipher.sv:51``
+   * - ``valid[6]`` of the station table stuck at 1
+     - ``rra_station_table.sv:82``
+   * - the joiner's ``older`` clear stuck at 1, and bit 0 of ``older[a]``
+       stuck at 1
+     - ``rra_reorder_fragments.sv:236`` and ``:52``
+   * - the gap search's next-bit term inverted, and bit 15 of ``~window``
+       stuck at 0
+     - ``rra_reorder_window.sv:51`` and ``:41``
+   * - ``retiring`` bit 22 clear stuck at 1
+     - ``rra_reorder_sessions.sv:202``
+   * - the idle-age terms of the session sweep (three mutants)
+     - ``rra_reorder_sessions.sv:229`` to ``:231``
+   * - a held-frame record bit stuck at 1, and a ``used`` bit clear stuck
+       at 0
+     - ``rra_reorder_records.sv:73`` and ``:51``
+   * - ``reassembly_idle`` stuck at 1 in the output idle term
+     - ``gmundena_rra.sv:247``
+   * - the write-back forward stuck at 0
+     - ``rra_reorder.sv:464``
+   * - bit 1 of the parser's decrypt flag select inverted
+     - ``rra_cipher_ctrl.sv:246``
+   * - a station delete decode stuck at 1
+     - ``rra_station_table.sv:216``
+   * - ``~blocked`` stuck at 1 in the register ring's perform
+     - ``rra_regs.sv:163``
+
 Report scripts
 --------------
 

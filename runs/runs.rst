@@ -128,10 +128,19 @@ ideal until the tree is built.
      - not read
      - not run
      - insertion on global routes 348.6 / 419.9 / 409.3 ps, as on estimates
+   * - r13 insertion targets raised by the measured gap
+     - 5e26311, one commit
+     - detailed routing, second iteration (not finished)
+     - -5.0 ps at global route
+     - not read
+     - -44.0 ps at global route (both corners in one session); scan shift +4.2 ps after its repair
+     - 0
+     - 23,286 at 50% of the router's second iteration
+     - 57% at global route, SLVT 10.5%; insertion 365.3 / 481.8 / 442.7 ps on estimates
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
 :doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
-:doc:`r12_insertion_delay`.
+:doc:`r12_insertion_delay`, :doc:`r13_tree_gap`.

@@ -18,23 +18,29 @@ grey, fill, decap and tap cells left out.
 
 ## Status
 
-**SIGNOFF PASS**: `make signoff` from a clean checkout of commit 712d34b,
-with an empty build folder, rebuilt the frozen RTL to the final database
-and GDS (run r11, runs/r11_clean_signoff.rst), and the machine's `signoff`
-command passed all 28 checks that apply, in modes `func` and `scan_shift`
-at SS, TT and FF (runs/r11/signoff.txt). Frozen, antenna, rebuilt, levels
-and faults have nothing to judge in this design, and record wrote
-runs/signoff.csv, whose figures equal the committed ones. The project's own
-checks on the same database passed but for the instance count (85,814
-against about 50,000, in signoff/pending), so `make signoff` ends with a
-non-zero status after the sign-off command's SIGNOFF PASS. The hand-off
-views came from the same build by `make handoff` at commit c38d718, which
-now ends `make signoff` (runs/r11/handoff.txt).
+**Last SIGNOFF PASS: run r11**, `make signoff` from a clean checkout of
+commit 712d34b, with an empty build folder: the machine's `signoff` command
+passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
+and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt).
 
-Run r11 rebuilt run r10's design exactly (the same placed database, final
-DEF and final netlist), so every figure of r10 is also r11's. The
-design is flat, so flat timing across a hierarchy does not apply. Timing
-and power rest on typical-only fakeram views, so they are estimates.
+**The current commit is not signed off.** Since r11 the specification holds
+each clock's extracted insertion delay within 5% of its target, and r11's
+final database misses that for all three clocks (323.3, 385.0 and 388.9 ps
+against 350 and 420 ps, in signoff/pending). The tree stage now tunes to
+each target plus the gap that r11 measured between its estimate and the
+extraction (runs/r12_insertion_delay.rst). Run r13, `make signoff` from a
+clean checkout of 5e26311, passed global routing with no overflow and was
+stopped during detailed routing (runs/r13_tree_gap.rst), so that flow has
+no extracted figures, sign-off verdict or hand-off views yet. The outline
+is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against the
+specification's 41,600), and the planned size is corrected to about 86,000
+instances after trial synthesis (doc/specification.rst, Planned size).
+
+Also open: the mutant check fails with three other seeds (24 or 25 of 30
+caught, bar 85%), the tracker's reset mutant has no finished proof, and the
+ECO's delay-cell path has never run to completion. The design is flat, so
+flat timing across a hierarchy does not apply. Timing and power rest on
+typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -49,27 +55,30 @@ and power rest on typical-only fakeram views, so they are estimates.
 | clk_core setup at placement | WNS no worse than -52 ps | +19.7 ps | r11, 712d34b |
 | clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +167.0 ps | r11, 712d34b |
 | utilization at placement | 54% | 54.4% | r11, 712d34b |
+| die area | at most 41,600 um2 | 41,597 um2 (256.77 x 162.00 um) | r11, 712d34b |
 | core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
 | SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
-| instances | about 50,000 | 85,814 without taps and fill (missed, in signoff/pending) | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps | 340.5 / 428.8 / 418.0 ps after the tree; 323.3 / 385.0 / 388.9 ps extracted on the final database | r11, 712d34b |
+| instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 323.3 / 385.0 / 388.9 ps extracted (missed, in signoff/pending); 365.3 / 481.8 / 442.7 ps on estimates with the raised targets, not yet extracted | r11, 712d34b; r13, 5e26311 |
 | skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
 | skew at crossing registers | 80 ps | at most 51.8 ps final | r11, 712d34b |
 | global route overflow | none | none | r11, 712d34b |
 | detailed routing | no violation | 0 after 6 iterations (5,254 s) | r11, 712d34b |
 | ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r11, 712d34b |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers, chain 8 116 (ring_clk, in signoff/pending) | r11, 712d34b |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers; chain 8 holds the 116 ring_clk registers | r11, 712d34b |
 | scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r11, 712d34b |
 | four-state reset run | no control output unknown | pass | r11, 712d34b |
 | crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r11, 712d34b |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
 | bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r11, 712d34b |
-| mutants | 85% of 30, 70% of 20 | pass | r11, 712d34b |
+| mutants | 85% of 30, 70% of 20 | pass with the default draw; fail with seeds 11, 23 and 37 (25, 24, 24 of 30) | r11, 712d34b; r13, 5e26311 |
 | coverage | 90% of lines and branches | pass | r11, 712d34b |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
-The own checks (`make own-checks`) ran on the same final database.
+The own checks (`make own-checks`) ran on r11's final database; the
+instance count then judged against about 50,000 and the insertion delay
+against 10%, the limits of that commit.
 
 Open items stand in `signoff/pending`, each with its figure and reason.
 
@@ -106,7 +115,7 @@ The project needs the `signoff` command of the machine, which is its
 sign-off; only SIGNOFF PASS is signed off. It also uses Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
 Icarus Verilog, KLayout, Python 3 with the `cryptography` and `pytest`
-packages, and rumur for the Murphi models.
+packages, rumur for the Murphi models, and SymbiYosys with ABC for the mutant proofs.
 
 ## Use
 
@@ -118,8 +127,9 @@ packages, and rumur for the Murphi models.
 | `make model-test`, `make cases` | the reference model's tests, and the cases regenerated |
 | `make synth`, `make place` | the flow to placement, in build/flow |
 | `make signoff` | the whole flow to GDS, the whole sign-off (recorded in runs/signoff.csv), the project's own checks and the hand-off views |
-| `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run and the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) |
+| `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run, the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) and the timing models against flat timing (`make model-check`) |
+| `make formal-mutants`, `make formal-mutants-bad` | the proofs and the unit test that settle surviving mutants, and each shown failing on a non-equivalent twin; `make formal-mutants-open` holds the undecided ones |
 | `make report-checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad` | each own check run on a spoiled input, which must fail |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (as written and as resolved), the crossing report and the sink-latency report in build/handoff, from the final database; the last step of `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (as written and as resolved), the crossing report, the sink-latency report and a manifest with sizes and SHA-256 in build/handoff, from the final database; `make signoff` runs it before the sign-off command |
 
 The test command is `make ci`.
