@@ -288,8 +288,10 @@ Hand-off views
 ``make handoff`` writes them all to build/handoff from the final database,
 with a manifest of each file's size and SHA-256, and ``make signoff`` runs
 it before the sign-off command. The LEF, both Liberty models, the two
-reports and the manifest are also committed under handoff/, and the
-sign-off command's rebuilt check compares them with the views just built.
+reports and the manifest of a signed-off build are to be committed under
+handoff/, for the sign-off command's rebuilt check to compare with the
+views of every later build. No build of the current flow has written them
+yet, so handoff/ does not exist and the rebuilt check has nothing to judge.
 
 Timing models
 ~~~~~~~~~~~~~

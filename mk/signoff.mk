@@ -46,8 +46,7 @@ timing-reports:
 # resolved, the crossing table and the sink-latency report, and a manifest
 # with each file's size and SHA-256. The GDS is written again without
 # timestamps and the SPEF's date is emptied, so that their checksums follow
-# their content. The LEF, the Liberty models, the two reports and the
-# manifest are committed under handoff/ and compared on every sign-off run.
+# their content, and a build can be compared with the committed views.
 HANDOFF := build/handoff
 HANDOFF_RUN = taskset -c 0-7 openroad -exit -no_splash -threads 8
 HANDOFF_FILES := gmundena_rra.gds gmundena_rra.lef gmundena_rra_slow.lib gmundena_rra_fast.lib \
