@@ -223,10 +223,18 @@ foreach clock {clk_core clk_d2 clk_d4} {
 }
 
 set pitch [expr {round(0.648 * [$::tree_block getDbUnitsPerMicron])}]
+# Delay of one chain buffer: a buffer in a chain adds about 24 ps (run r13:
+# 24.4 to 24.7 ps). The first buffer on a gate output that drives a whole
+# tree adds far less, since it takes the gate's load, so a step's measured
+# gain is floored at 15 ps; with the floor at 5 ps, run r13 read its first
+# clk_d2 buffer as a 5 ps step and overshot its target by 18 ps. A clock
+# within half a buffer of its target gets no buffer.
+set buffer_delay 24.0
+set buffer_floor 15.0
 set state {}
 dict for {clock chain} $chains {
   lassign $chain net loads location target
-  dict set state $clock [list $net 0 15.0 [mean_arrival [dict get $sinks $clock]] 0]
+  dict set state $clock [list $net 0 $buffer_delay [mean_arrival [dict get $sinks $clock]] 0]
   puts [format "clock_tree: %s tree alone %.1f ps, target %.0f" $clock \
     [lindex [dict get $state $clock] 3] $target]
 }
@@ -265,7 +273,7 @@ for {set round 0} {$round < 12} {incr round} {
     lassign $chain output count delay before done added
     if {$done} continue
     set now [mean_arrival [dict get $sinks $clock]]
-    set delay [expr {max(5.0, ($now - $before) / $added)}]
+    set delay [expr {max($buffer_floor, ($now - $before) / $added)}]
     dict set state $clock [list $output $count $delay $now 0]
   }
 }

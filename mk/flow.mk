@@ -138,3 +138,77 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route shift-hold eco final gds flow-picture routed-picture clean-flow
+
+# The whole flow, stage by stage, each only where its inputs changed
+# A stage's key is the SHA-256 of the key of the stage before it, the tool
+# versions, the files that every stage reads (FLOW_COMMON), its own scripts
+# and its make settings. A stage whose key equals the one stored in
+# build/stamps and whose database exists is kept, and its results are
+# touched so that the flow's own date rules do not rebuild them; every later
+# stage then chains on that key. A checkout laid anew thus restarts at the
+# first stage whose inputs' content differ, not at the first with a new date.
+# A failed stage leaves no key. The ECO may fail: the router's own
+# 5_route.odb then stands, and the stages after it chain on a missing key.
+STAMPS := build/stamps
+FLOW_COMMON := flow/config.mk mk/flow.mk constraints/func.sdc constraints/scan_shift.sdc \
+	flow/parasitics.tcl flow/timing_summary.tcl flow/mode_sdc.tcl flow/test_inputs.tcl
+STAGE_FILES_synth = $(FLOW_RTL) flow/scan_replace.tcl
+STAGE_FILES_floorplan := flow/floorplan.tcl flow/macros.tcl flow/macro_check.tcl flow/pdn.tcl \
+	flow/supply_pins.tcl
+STAGE_FILES_place := flow/pins.tcl flow/scan_stitch.tcl flow/resize_prepare.tcl \
+	flow/resize_finish.tcl flow/strips.tcl flow/place_repair.tcl flow/constrained_check.tcl
+STAGE_FILES_cts := flow/cts_prepare.tcl flow/clock_tree.tcl
+STAGE_FILES_route := flow/global_route_check.tcl flow/global_route_repair.tcl flow/shift_hold.tcl \
+	flow/route_finish.tcl
+STAGE_FILES_eco := flow/eco.tcl flow/eco_hold.tcl flow/eco_judge.tcl
+STAGE_FILES_final := flow/final_prepare.tcl
+STAGE_FILES_gds :=
+STAGE_ARGS_route = SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
+STAGE_ARGS_eco = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ARGS=$(ECO_ARGS)
+STAGE_OUT_synth := 1_synth.odb
+STAGE_OUT_floorplan := 2_floorplan.odb
+STAGE_OUT_place := 3_place.odb
+STAGE_OUT_cts := 4_cts.odb
+STAGE_OUT_route := 5_3_fillcell.odb
+STAGE_OUT_eco := 5_route.odb
+STAGE_OUT_final := 6_final.odb
+STAGE_OUT_gds := 6_final.gds
+STAGE_TOUCH_synth := 1_*
+STAGE_TOUCH_floorplan := 2_*
+STAGE_TOUCH_place := 3_*
+STAGE_TOUCH_cts := 4_*
+STAGE_TOUCH_route := 5_1_* 5_2_* 5_3_* 5_route.sdc
+STAGE_TOUCH_eco := 5_4_* 5_route.odb
+STAGE_TOUCH_final := 6_1_* 6_final.odb 6_final.v 6_final.sdc 6_final.spef
+STAGE_TOUCH_gds := 6_final.gds
+TOOL_VERSIONS = openroad -version 2>&1; yosys -V 2>&1; echo "$(FLOW_HOME)"
+# $(call flow_stage,STAGE,PREVIOUS,may-fail)
+define flow_stage
+	@sha256sum $(FLOW_COMMON) $(STAGE_FILES_$(1)) > $(STAMPS)/$(1).files
+	@{ cat $(STAMPS)/$(2).key 2>/dev/null || echo "no $(2) key"; echo "$(1) $(STAGE_ARGS_$(1))"; \
+	  $(TOOL_VERSIONS); cat $(STAMPS)/$(1).files; } | sha256sum | cut -c 1-64 > $(STAMPS)/$(1).want
+	@if [ -f $(FLOW_RESULTS)/$(STAGE_OUT_$(1)) ] && cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1).key; then \
+	  echo "flow: $(1) kept, its inputs are unchanged (key $$(cut -c 1-12 $(STAMPS)/$(1).key))"; \
+	  for file in $(addprefix $(FLOW_RESULTS)/,$(STAGE_TOUCH_$(1))); do \
+	    if [ -e "$$file" ]; then touch "$$file"; fi; \
+	  done; \
+	else \
+	  rm -f $(STAMPS)/$(1).key; \
+	  echo "flow: $(1) runs (key $$(cut -c 1-12 $(STAMPS)/$(1).want))"; \
+	  if $(MAKE) --no-print-directory $(1); then mv $(STAMPS)/$(1).want $(STAMPS)/$(1).key; \
+	  elif [ "$(3)" = may-fail ]; then echo "flow: $(1) failed, the stages after it go on"; \
+	  else exit 1; fi; \
+	fi
+endef
+flow:
+	@mkdir -p $(STAMPS)
+	$(call flow_stage,synth,none)
+	$(call flow_stage,floorplan,synth)
+	$(call flow_stage,place,floorplan)
+	$(call flow_stage,cts,place)
+	$(call flow_stage,route,cts)
+	$(call flow_stage,eco,route,may-fail)
+	$(call flow_stage,final,eco)
+	$(call flow_stage,gds,final)
+
+.PHONY: flow

@@ -3,17 +3,16 @@
 SIGNOFF_OUT := build/signoff/gmundena_rra
 FINAL_ODB := build/flow/results/asap7/gmundena_rra/base/6_final.odb
 
-# The whole flow from a clean checkout, the hand-off views, the sign-off
-# command and the project's own checks. Every step runs; the target fails if any failed.
+# The whole flow (make flow: each stage runs unless its inputs' content is
+# unchanged since it last ran in this build folder), the hand-off views, the
+# sign-off command and the project's own checks. The target fails if any
+# step failed.
 # Routing goes on past a failed global-route verdict here, and the final
 # stages past a failed ECO (which leaves the router's own 5_route.odb), so
 # that the run always ends with a GDS to judge. The run writes runs/signoff.csv, its
 # main figures, which a later run is held to.
 signoff:
-	$(MAKE) --no-print-directory synth floorplan place cts
-	$(MAKE) --no-print-directory route FLOW_ROUTE_ANYWAY=1
-	-$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory final gds
+	$(MAKE) --no-print-directory flow FLOW_ROUTE_ANYWAY=1
 	-$(MAKE) --no-print-directory handoff
 	-taskset -c 0-7 signoff run signoff/gmundena_rra.toml -j 8 --record > build/signoff.log 2>&1; tail -40 build/signoff.log
 	-$(MAKE) --no-print-directory -k own-checks
