@@ -171,8 +171,9 @@ change no output. The third stays open:
        requests that differ that way, and ``reassembly_reset`` feeds two
        reassemblers read ports that differ while reset is high. The bad
        twins fail. Of the three main proofs only ``reassembly_reset``
-       ended, with ABC's ``scorr -c`` and ``dprove`` run by hand, which no
-       make target runs yet. pdr had proved 2 of the 12 tracker properties
+       ended, with ABC's ``scorr -c`` and ``dprove``, which ``make
+       formal-mutants`` now runs on the miter's AIGER model
+       (tests/formal/reassembly_reset_model.sby). pdr had proved 2 of the 12 tracker properties
        and 2 of the buffer manager's when they were stopped, and
        correspondence did not end on them either, so the mutant stays open, and ``make
        formal-mutants-open``, which runs these three, does not pass.
@@ -254,10 +255,11 @@ copies, since ``read_slang`` can't read them.
      - pdr stopped at 2,400 s, ``dprove`` gave up at 159 s
    * - ``reassembly_reset``, task ready
      - reassemblers agree with the read ports of the two buffer managers
-     - undecided with pdr. Run by hand on the same model, ``scorr -c``
-       merges every register pair and leaves the outputs constant, so
-       ``dprove`` gives PASS.
-     - pdr stopped at 1,800 s, ``scorr -c`` 21 s
+     - undecided with pdr. On the same model, ``scorr -c`` under the
+       miter's assumptions merges every register pair and leaves the
+       property outputs constant, and ``dprove`` then gives PASS
+       (``make formal-mutants``).
+     - pdr stopped at 1,800 s, ``scorr -c`` 5 s
    * - ``fragments_mutant``, task reset_0
      - the same term stuck at 0 is equivalent (false)
      - FAIL
@@ -272,8 +274,8 @@ copies, since ``read_slang`` can't read them.
      - 38 s
    * - ``reassembly_reset``, task ready_free
      - reassemblers agree with a free read request ready (false)
-     - FAIL with pdr, and with ``scorr -c`` then ``dprove`` by hand
-     - 11 s, 18 s
+     - FAIL with pdr, and with ``scorr -c`` then ``dprove`` (``make formal-mutants-bad``)
+     - 11 s, 7 s
 
 The fourth survivor of the run before, ``output_empty`` stuck at 1, is
 caught by the bench's check of the wait between forced releases.

@@ -4,7 +4,8 @@
 FORMAL_DIR ?= build/formal
 FORMAL_CPUS ?= 12-14
 FORMAL_SBY := tests/formal/reassembly_idle.sby tests/formal/reassembly_mutant.sby tests/formal/fragments_mutant.sby \
-              tests/formal/reorder_mutant.sby tests/formal/buffer_link.sby tests/formal/reassembly_reset.sby
+              tests/formal/reorder_mutant.sby tests/formal/buffer_link.sby tests/formal/reassembly_reset.sby \
+              tests/formal/reassembly_reset_model.sby
 
 REORDER_FORMAL := rra_pkg.sv rra_sram_128x64.sv rra_sram_64x256.sv rra_clock_gate.sv formal_cells.sv \
                   rra_reorder_window.sv rra_reorder_sessions.sv rra_reorder_records.sv rra_reorder_release.sv \
@@ -57,10 +58,33 @@ define formal_run
 	  echo "$$line" | grep -q "DONE ($(3)," || { echo "$(basename $(1)) $(2): expected $(3) ($(FORMAL_DIR)/$(basename $(1))_$(2).log)"; exit 1; }
 endef
 
+# $(1) task of reassembly_reset_model.sby, $(2) PASS or FAIL. pdr does not
+# end on this miter, but register correspondence under the miter's
+# assumptions (ABC scorr -c) merges every register pair and leaves the
+# property outputs constant, which the combinational check then proves.
+# Only an empty, unsatisfiable property cone is a PASS, and only a
+# counterexample is a FAIL.
+define formal_scorr
+	@cd $(FORMAL_DIR) && rm -rf reassembly_reset_model_$(1) && \
+	  taskset -c $(FORMAL_CPUS) sby -f reassembly_reset_model.sby $(1) > reassembly_reset_model_$(1).log 2>&1 || \
+	  { echo "reassembly_reset $(1): the AIGER model was not built"; exit 1; }; \
+	  model=reassembly_reset_model_$(1)/model/design_aiger.aig; \
+	  outputs=$$(yosys-abc -c "read_aiger $$model; print_stats" | sed -n 's/.*i\/o = *[0-9]*\/ *\([0-9]*\)(c= *\([0-9]*\)).*/\1 \2/p'); \
+	  set -- $$outputs; [ -n "$$2" ] || { echo "reassembly_reset $(1): no outputs read from $$model"; exit 1; }; \
+	  timeout 600 taskset -c $(FORMAL_CPUS) yosys-abc -c "read_aiger $$model; scorr -c; cone -O 0 -R $$(($$1 - $$2)); print_stats; dprove" \
+	    > reassembly_reset_scorr_$(1).log 2>&1; \
+	  if grep -q "lat = *0  and = *0 " reassembly_reset_scorr_$(1).log && grep -q "^UNSATISFIABLE" reassembly_reset_scorr_$(1).log; then \
+	    verdict=PASS; elif grep -q "Networks are not equivalent" reassembly_reset_scorr_$(1).log; then verdict=FAIL; \
+	  else verdict=UNDECIDED; fi; \
+	  echo "reassembly_reset $(1) (scorr -c, dprove): $$verdict"; \
+	  [ $$verdict = $(2) ] || { echo "reassembly_reset $(1): expected $(2) ($(FORMAL_DIR)/reassembly_reset_scorr_$(1).log)"; exit 1; }
+endef
+
 formal-mutants: formal-sources
 	$(call formal_run,reassembly_idle.sby,idle,PASS)
 	$(call formal_run,reassembly_mutant.sby,idle_0,PASS)
 	$(call formal_run,fragments_mutant.sby,reset_1,PASS)
+	$(call formal_scorr,ready,PASS)
 
 # The proofs for the tracker's reset mutant have not ended (doc/verification.rst),
 # so this target does not pass yet. It stays apart, so that the proofs above
@@ -77,6 +101,7 @@ formal-mutants-bad: formal-sources
 	$(call formal_run,reorder_mutant.sby,reset_0,FAIL)
 	$(call formal_run,buffer_link.sby,ready_in_reset,FAIL)
 	$(call formal_run,reassembly_reset.sby,ready_free,FAIL)
+	$(call formal_scorr,ready_free,FAIL)
 
 # The datapath bench built with current_data stuck at 1 must fail on its
 # single-beat check
