@@ -223,37 +223,37 @@ foreach clock {clk_core clk_d2 clk_d4} {
 }
 
 set pitch [expr {round(0.648 * [$::tree_block getDbUnitsPerMicron])}]
-# Delay of one chain buffer: a buffer in a chain adds about 24 ps (run r13:
-# 24.4 to 24.7 ps). The first buffer on a gate output that drives a whole
-# tree adds far less, since it takes the gate's load, so a step's measured
-# gain is floored at 15 ps; with the floor at 5 ps, run r13 read its first
-# clk_d2 buffer as a 5 ps step and overshot its target by 18 ps. A clock
-# within half a buffer of its target gets no buffer.
+# Each round measures every clock again, since a chain on one clock moves
+# the others: the first clk_core buffer takes the clk_core loads off the
+# root net, and the divider gates on that net then switch about 24 ps
+# earlier (run r13). A chain buffer adds about 24 ps, so each clock ends
+# within half a buffer of its target. A clock that would add again after
+# a removal stays where it is, so that no clock goes back and forth.
 set buffer_delay 24.0
-set buffer_floor 15.0
 set state {}
 dict for {clock chain} $chains {
   lassign $chain net loads location target
-  dict set state $clock [list $net 0 $buffer_delay [mean_arrival [dict get $sinks $clock]] 0]
+  dict set state $clock [list $net 0 0]
   puts [format "clock_tree: %s tree alone %.1f ps, target %.0f" $clock \
-    [lindex [dict get $state $clock] 3] $target]
+    [mean_arrival [dict get $sinks $clock]] $target]
 }
 for {set round 0} {$round < 12} {incr round} {
-  set growing 0
+  set changed 0
   dict for {clock chain} $chains {
     lassign $chain net loads location target
-    lassign [dict get $state $clock] output count delay now done
-    if {$done} continue
-    set gap [expr {$target - $now}]
-    if {$gap < 0.5 * $delay} {
-      if {$count && $gap < -0.5 * $delay} {
-        set output [remove_delay $output]
-        incr count -1
-      }
-      dict set state $clock [list $output $count $delay $now 1]
+    lassign [dict get $state $clock] output count last
+    set gap [expr {$target - [mean_arrival [dict get $sinks $clock]]}]
+    if {abs($gap) <= 0.5 * $buffer_delay} continue
+    if {$gap < 0} {
+      if {!$count} continue
+      set output [remove_delay $output]
+      incr count -1
+      dict set state $clock [list $output $count -1]
+      incr changed
       continue
     }
-    set added [expr {max(1, int($gap / $delay / 2))}]
+    if {$last < 0} continue
+    set added [expr {max(1, int($gap / $buffer_delay / 2))}]
     for {set index 0} {$index < $added} {incr index} {
       lassign $location x y
       set place [list [expr {$x + $count * $pitch}] $y]
@@ -264,23 +264,16 @@ for {set round 0} {$round < 12} {incr round} {
       }
       incr count
     }
-    dict set state $clock [list $output $count $delay $now 0 $added]
-    incr growing
+    dict set state $clock [list $output $count 1]
+    incr changed
   }
-  if {!$growing} break
+  if {!$changed} break
   refresh
-  dict for {clock chain} $state {
-    lassign $chain output count delay before done added
-    if {$done} continue
-    set now [mean_arrival [dict get $sinks $clock]]
-    set delay [expr {max($buffer_floor, ($now - $before) / $added)}]
-    dict set state $clock [list $output $count $delay $now 0]
-  }
 }
 refresh
 dict for {clock chain} $state {
-  lassign $chain output count delay
-  puts [format "clock_tree: %s %d delay buffers of about %.1f ps, %.1f ps" $clock $count $delay \
+  lassign $chain output count
+  puts [format "clock_tree: %s %d delay buffers, %.1f ps" $clock $count \
     [mean_arrival [dict get $sinks $clock]]]
 }
 
