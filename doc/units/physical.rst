@@ -270,10 +270,13 @@ what the tree builder can't:
 * Each tree gets its insertion delay from a chain of BUFx4 cells at its head:
   between the pin and clk_core's first buffer, and between each divider gate
   and its clock's first buffer. The script measures the mean register
-  latency at the slow corner without derates, learns the delay of one
-  buffer and adds as many as the target needs, or none where the tree alone
-  already reaches it. A chain behind a gate is part of the generated clock,
-  so its delay counts at each corner on its own.
+  latency at the slow corner without derates and adds buffers of about
+  24 ps until each clock lies within half a buffer of its target, or none
+  where the tree alone already does. Every clock is measured again after
+  each round, because the chains interact. The first clk_core buffer takes
+  the clk_core loads off the root net, and the divider gates, which stay on
+  that net, then switch about 24 ps earlier. A chain behind a gate is part
+  of the generated clock, so its delay counts at each corner on its own.
 * The insertion targets hold on the extracted database, but the chains are
   tuned on placement estimates, which read the tree slower. On the final
   database of run r11 the extraction gave 323.3, 385.0 and 388.9 ps where
