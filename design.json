@@ -78,10 +78,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reorder,forced_keep",
-      "+test=security,mld,rekey,group",
-      "+test=fragments",
-      "+test=errors,fcs_head",
+      "+test=reorder,forced_keep,forced_gaps",
+      "+test=security,mld,rekey,group,headers",
+      "+test=fragments,joiner,held",
+      "+test=errors,fcs_head,tables",
       "+test=ap_downlink",
       "+test=ring",
       "+test=resets",

@@ -196,9 +196,10 @@ against the DR2 case sound, and reported the faults below.
        evicted partial MSDU leaves as FRAGMENT_ERROR with ``reassembled``
        set. A partial MSDU is not timed out.
      - ``test=fragments`` (a lone partial MSDU is evicted while space is
-       needed, five MSDUs in flight evict the oldest), ``test=forced``
-       (three stale partial MSDUs, then an 11,454-byte MPDU passes and every
-       chunk is free at the end)
+       needed, five MSDUs in flight evict the oldest, and the joiner case
+       evicts the oldest in every opening order of the four entries),
+       ``test=forced`` (three stale partial MSDUs, then an 11,454-byte MPDU
+       passes and every chunk is free at the end)
    * - DR14
      - Every reorderable arrival takes one of the 32 held-frame records when
        it issues, also one that its update releases at once. Session A

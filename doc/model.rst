@@ -31,10 +31,11 @@ bit of the frame that set it, and a frame of the other generation restarts
 the check when it is of the latest arrival's generation and is a REPLAY when
 it is not. A forced release moves the head to the first held frame and
 releases the run up to the next gap, and the session keeps its frames behind
-the gap. Fragments are chained per (station entry, direction, TID) with
-their fragment number and PN checks. A-MSDUs are split
-into subframes, and a subframe that runs past the body ends the frame with a
-FORMAT_ERROR packet. The output packs each packet into 64-bit beats behind
+the gap. At most 32 frames wait in windows, and a frame that arrives at its
+window head takes no place, since it leaves at once. Fragments are chained
+per (station entry, direction, TID) with their fragment number and PN
+checks. A-MSDUs are split into subframes, and a subframe that runs past the
+body ends the frame with a FORMAT_ERROR packet. The output packs each packet into 64-bit beats behind
 its status word, and the counters, FREE_CHUNKS (256 less the chunks of held
 frames and of open fragment chains), AP_MLD_ADDRESS, both station staging
 words, the add, delete and rewrite commands and STATION_STATUS follow the
@@ -196,6 +197,51 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
      - group frames from two APs with key IDs 1 and 2 (key slots 21 and 22,
        and 63 and 0), sequence numbers out of order, unset key slots, a wrong
        key, an unknown AP, and unicast from the same AP
+   * - tables
+     - 156
+     - 156
+     - 407
+     - a group entry rewritten with each group key base, so that every key
+       slot but one is used unwritten (NO_KEY), unkeyed frames back to back
+       with clear frames in both cipher slots, and each bucket filled with
+       one address four times, so that each of the 64 deletes moves the
+       lookup to the next way and the last leaves none
+   * - headers
+     - 18
+     - 18
+     - 78
+     - the six MAC header layouts (24, 26, 30 with HT control, 30 with
+       address 4, 32 and 36 bytes), each with a good frame, a frame with
+       ExtIV clear and a group frame with key ID 1, whose key ID octet read
+       at any other header length would fail
+   * - forced_gaps
+     - 23
+     - 23
+     - 12299
+     - forced releases whose first held frame lies 16, 24, 28, 30 and 31
+       behind the head, then a forced run that ends in a 1,500-byte REPLAY
+       and frees exactly the room that the waiting frame needs
+   * - held
+     - 148
+     - 144
+     - 551
+     - four rounds of 31 frames held on one session and one on another,
+       with other sizes, PNs, clear frames, A-MSDUs and joined fragments,
+       each round released in order without ``forced``
+   * - joiner
+     - 76
+     - 44
+     - 268
+     - partial MSDUs opened, completed and opened again so that the oldest
+       sits below a younger entry in every way the four entries allow, then
+       a fifth fragment 0 that evicts the oldest, with reordering off
+   * - joiner_lone
+     - 3
+     - 2
+     - 9
+     - a fragment without a partial MSDU between the two fragments of
+       another TID's MSDU, which must still be joined (not in a bench run,
+       see :doc:`verification`)
 
 What it leaves out
 ------------------
@@ -208,7 +254,11 @@ the order between candidates is the tracker's sweep order. The model frees the
 chunks of forced frames at once, so it forces no more than the new frame
 needs. In the block they come back only after the output has read them, and
 the tracker waits for them before it forces the next run (:doc:`interface`,
-Reordering), so the two agree on the forced_keep case. Reads during
+Reordering), so the two agree on the forced_keep and forced_gaps cases, where
+the last frame of a forced run is a REPLAY whose chunks the reassembler frees
+only as it walks them. A frame to be held that finds all 32 places taken
+needs a forced release with at least two sessions holding frames, so the
+model refuses it too. Reads during
 traffic are sent without a compare, and every compared read follows a drain.
 The model does not cover a control frame shorter than 24 bytes, nor a packet
 that ends with its descriptor, because the status word fields of such frames

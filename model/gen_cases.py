@@ -949,6 +949,284 @@ def case_group(case):
     case.final_reads()
 
 
+
+def case_tables(case):
+    case.setup()
+    written = 37
+    case.key(written, case.payload(16))
+    bssid = case.address(bucket=6)
+    entry = case.station(suites.NONE, 0, address=bssid, group_base=0, group_suite=suites.CCMP128)
+    case.idle(16)
+    multicast = frames.mac("01:00:5e:00:00:2a")
+    pn = 0x500
+
+    def group_frame(key_id, size, note):
+        nonlocal pn
+        pn += 1
+        key = case.model.keys[(case.model.stations[entry.index].group_key_base + key_id) % 64]
+        case.send(Mpdu(a1=multicast, a2=bssid, a3=BRIDGE, from_ds=1, sn=pn % 4096,
+                       subtype=frames.SUBTYPE_DATA, body=case.payload(size), suite=suites.CCMP128,
+                       key_id=key_id, pn=pn, key=key or bytes(16)), note=note)
+
+    # Only STATION_DATA7 changes between rewrites: group key base in [5:0]
+    # and group suite in [8:6] of word 1 bits [63:48]
+    case.note(f"entry {entry.index} rewritten with each group key base, only key {written} written")
+    for base in range(0, rra_model.KEYS, 4):
+        case.write(rra_model.REG_STATION_DATA_HIGH + 3, base | suites.CCMP128 << 6)
+        case.write(rra_model.REG_STATION_COMMAND, 0xC000 | entry.index)
+        case.idle(8)
+        for key_id in range(4):
+            index = base + key_id
+            group_frame(key_id, 16, "decrypted" if index == written else f"key {index} never written")
+        case.idle(8)
+
+    case.note("frames without a key back to back with clear frames, in both cipher slots")
+    for index in range(12):
+        if index % 3 == 1:
+            group_frame(index % 4, 20 + index, f"key {60 + index % 4} never written")
+        else:
+            case.send(Mpdu(a1=AP, a2=bssid, a3=BRIDGE, to_ds=1, subtype=frames.SUBTYPE_DATA,
+                           sn=300 + index, body=bytes((index + 20) * [0xFF])), note="clear")
+    case.idle(8)
+    case.delete_station(entry)
+    case.idle(8)
+
+    # One address added four times fills its bucket, and a lookup takes the
+    # lowest matching way, so each delete moves the hit to the next entry
+    case.note("every entry added, looked up, deleted and looked up again")
+    case.write(rra_model.REG_STATION_DATA, 0x5A02)
+    case.write(rra_model.REG_STATION_DATA + 2, 0x7777)
+    case.write(rra_model.REG_STATION_DATA + 3, 0x0000)
+    for bucket in range(rra_model.STATIONS // 4):
+        byte3 = 0xC0 | (bucket ^ 0x02 ^ 0x5A ^ 0x33) & 0xF
+        case.write(rra_model.REG_STATION_DATA + 1, byte3 << 8 | 0x33)
+        address = bytes([0x02, 0x5A, 0x33, byte3, 0x77, 0x77])
+        for way in range(4):
+            case.write(rra_model.REG_STATION_COMMAND, 0x4000)
+            if case.model.station_status != 4 * bucket + way:
+                raise rra_model.ModelError("station sweep: entry out of place")
+        for way in range(5):
+            case.idle(8)
+            case.send(Mpdu(a1=AP, a2=address, a3=BRIDGE, to_ds=1, subtype=frames.SUBTYPE_DATA,
+                           sn=bucket * 8 + way, body=case.payload(4)),
+                      note=f"entry {4 * bucket + way}" if way < 4 else "every way deleted")
+            case.idle(8)
+            if way < 4:
+                case.write(rra_model.REG_STATION_COMMAND, 0x8000 | 4 * bucket + way)
+    case.final_reads()
+
+
+def case_headers(case):
+    case.setup()
+    station = case.station(suites.CCMP128, 5, bucket=2)
+    group_keys = {index: case.payload(16) for index in range(40, 44)}
+    for index, key in group_keys.items():
+        case.key(index, key)
+    bssid = case.address(bucket=3)
+    case.station(suites.NONE, 0, address=bssid, group_base=40, group_suite=suites.CCMP128)
+    case.idle(16)
+    multicast = frames.mac("01:00:5e:00:00:16")
+    fill = bytes(6 * [0x11])
+    layouts = [
+        ("24-byte header", dict(subtype=frames.SUBTYPE_DATA)),
+        ("26-byte header", dict()),
+        ("30-byte header with HT control", dict(order=1, ht_control=bytes(4))),
+        ("30-byte header with address 4", dict(subtype=frames.SUBTYPE_DATA, to_ds=1, from_ds=1,
+                                               a4=fill)),
+        ("32-byte header with address 4", dict(to_ds=1, from_ds=1, a4=fill)),
+        ("36-byte header with address 4 and HT control",
+         dict(to_ds=1, from_ds=1, a4=fill, order=1, ht_control=bytes(4))),
+    ]
+    offsets = (24, 26, 30, 32, 36)
+    link = Link(case, station, tid=6, sn=900, pn=0)
+    pn = 0x10000
+    sn = 900
+    group_sn = 50
+
+    # The key ID octet read at any other header length must break the
+    # frame: its ExtIV bit clear, or another key ID for a group frame
+    def breaks(data, length, key_id=None):
+        for offset in offsets:
+            if offset == length or offset + 3 >= len(data):
+                continue
+            octet = data[offset + 3]
+            if (octet >> 5) & 1 and (key_id is None or octet >> 6 == key_id):
+                return False
+        return True
+
+    def searched(build, key_id=None):
+        nonlocal pn
+        for attempt in range(256):
+            mpdu = build(pn + attempt)
+            if breaks(mpdu.encode(), len(mpdu.header()), key_id):
+                pn += attempt + 1
+                return mpdu
+        raise rra_model.ModelError("no PN gives a frame that the other header lengths break")
+
+    for name, fields in layouts:
+        case.note(name)
+        mpdu = searched(lambda value: link.frame(0, 40, pn=value, sn=sn, **fields))
+        case.send(mpdu, note=f"{name}, the octet at other lengths has ExtIV clear")
+        sn += mpdu.qos
+
+        filled = dict(fields)
+        for key in ("a4", "ht_control"):
+            if key in filled:
+                filled[key] = bytes(len(filled[key]) * [0xFF])
+        clear = link.frame(0, 40, pn=0xFFFF_FFFF_FFFF, sn=sn, ext_iv=0, key_id=3, **filled)
+        length = len(clear.header())
+        case.send(clear.encode()[:length + 8] + bytes(40 * [0xFF]),
+                  note=f"{name}, ExtIV clear, the bytes around it 0xFF")
+
+        group_fields = dict(from_ds=1)
+        group_fields.update(fields)
+        group = searched(lambda value: Mpdu(a1=multicast, a2=bssid, a3=BRIDGE, sn=group_sn,
+                                            body=case.payload(36), suite=suites.CCMP128,
+                                            key_id=1, pn=value, key=group_keys[41],
+                                            **group_fields), key_id=1)
+        case.send(group, note=f"{name}, group frame with key ID 1 (key 41)")
+        group_sn += 1
+    case.final_reads()
+
+
+def case_forced_gaps(case):
+    case.setup()
+    station = case.station(suites.CCMP128, 1, bucket=12)
+    link = Link(case, station, tid=3, sn=399, pn=0x3000)
+    case.idle(16)
+    case.send(link.frame(0, 40), note="session start, head 400")
+
+    def filler(chunks, note):
+        case.send(Mpdu(a1=AP, a2=station.address, a3=BRIDGE, to_ds=1, subtype=frames.SUBTYPE_DATA,
+                       sn=3000 + chunks, body=case.payload(64 * (chunks - 1) + 1)), note=note)
+
+    # The forced skip moves the head by the count of empty slots in front of
+    # the first held frame. A wrong term for any one slot of that count
+    # changes the skip for at least one of these gaps.
+    head = 1
+    for gap in (16, 24, 28, 30, 31):
+        case.note(f"first held frame {gap} behind the head")
+        held = [head + gap] + ([head + gap + 2] if gap <= 29 else [])
+        for offset in held:
+            case.send(link.frame(offset, 1500), note="held, 24 chunks")
+        free = rra_model.CHUNKS - case.model.held_chunks
+        filler(free + 1, f"{free + 1} chunks with {free} free: forces the frame {gap} behind the head")
+        head += gap + 1
+        if len(held) > 1:
+            case.send(link.frame(head, 40), note="releases the frame held behind it")
+            head += 2
+
+    case.note("a forced run that ends in a replay, whose chunks return only after the walk")
+    last = link.pn + 4 * (head - 1)
+    case.send(link.frame(head + 1, 40, pn=last + 10), note="held")
+    case.send(link.frame(head + 2, 1500, pn=last + 5), note="held, PN below the frame before it")
+    case.send(link.frame(head + 4, 1500, pn=last + 20), note="held behind a gap")
+    case.send(link.frame(head + 5, 1500, pn=last + 21), note="held behind a gap")
+    free = rra_model.CHUNKS - case.model.held_chunks
+    filler(free + 25, f"{free + 25} chunks with {free} free: the run of two frees exactly enough")
+    case.send(link.frame(head + 3, 40, pn=last + 19), note="releases the run behind the gap")
+    case.final_reads()
+
+
+def case_held(case):
+    case.setup()
+    first = case.station(suites.CCMP128, 2, bucket=13)
+    second = case.station(suites.GCMP128, 3, bucket=14)
+    clear = case.station(suites.NONE, 0, bucket=15)
+    case.idle(16)
+    mac = case.address
+
+    # Every held-frame record is taken in each round, by frames of other
+    # sizes, PNs and flags, and the records are all released again
+    for round_number, (station, sizes) in enumerate(((first, (20, 60)), (first, (65, 190)),
+                                                      (clear, (1, 130)), (first, (129, 200)))):
+        case.note(f"round {round_number}: 31 frames held on one session and 1 on another")
+        pn = case.random.randrange(1, 1 << 47)
+        a = Link(case, station, tid=1 + round_number, sn=case.random.randrange(4096), pn=0)
+        b = Link(case, second, tid=5 + round_number, sn=case.random.randrange(4096), pn=0x10)
+        case.send(a.frame(0, 30, pn=pn), note="session start")
+        case.send(b.frame(0, 30), note="session start")
+        for offset in range(2, 33):
+            pn += case.random.randrange(1, 1 << (4 + offset % 40))
+            size = case.random.randrange(*sizes)
+            if offset % 7 == 3 and round_number == 1:
+                body = frames.amsdu([(mac(), mac(), case.payload(size // 2)),
+                                     (mac(), mac(), case.payload(size // 3))])
+                case.send(a.frame(offset, 0, pn=pn, amsdu=1, body=body), note="A-MSDU held")
+            elif offset % 9 == 4 and round_number == 3:
+                parts = a.fragments(offset, [size, size // 2 + 1], pns=[pn, pn + 1])
+                pn += 1
+                for part in parts:
+                    case.send(part, note="fragment, joined and held")
+            else:
+                case.send(a.frame(offset, size, pn=pn), note="held")
+        case.send(b.frame(2, case.random.randrange(*sizes)), note="held, the 32nd")
+        case.drain()
+        case.read(rra_model.REG_FREE_CHUNKS)
+        case.send(a.frame(1, 40, pn=pn + 1), note="releases 32 frames")
+        case.send(b.frame(1, 40), note="releases 2 frames")
+    case.final_reads()
+
+
+def case_joiner(case):
+    case.setup()
+    station = case.station(suites.NONE, 0, bucket=1)
+    links = [Link(case, station, tid=tid, sn=100 * tid + 7, pn=0) for tid in range(8)]
+    case.note("reordering off, so that an evicted MSDU leaves no hole")
+    case.write(rra_model.REG_CONTROL, 0)
+    case.idle(16)
+    offsets = [0] * 8
+
+    def open_msdu(tid, text):
+        case.send(links[tid].fragments(offsets[tid], [30 + tid, 20])[0], note=text)
+
+    def complete(tid, text):
+        case.send(links[tid].fragments(offsets[tid], [30 + tid, 20])[1], note=text)
+        offsets[tid] += 1
+
+    # Each order leaves the first partial MSDU opened in a lower joiner
+    # entry than a later one with every other entry opened after that one
+    # (entries are taken lowest free first), then a fifth evicts the oldest
+    orders = [
+        ((0, 1, 2, 3), (), ()),
+        ((0, 1, 2), (1,), (4, 5)),
+        ((0, 1, 2, 3), (1, 2), (4, 5)),
+        ((0, 1, 2), (0,), (4, 5)),
+        ((0, 1, 2, 3), (0, 2), (4, 5)),
+        ((0, 1, 2, 3), (0, 1), (4, 5)),
+    ]
+    for number, (first, completed, again) in enumerate(orders):
+        case.note(f"eviction order {number}")
+        opened = []
+        for tid in first:
+            open_msdu(tid, "fragment 0")
+            opened.append(tid)
+        for tid in completed:
+            complete(tid, "fragment 1 completes it")
+            opened.remove(tid)
+        for tid in again:
+            open_msdu(tid, "fragment 0")
+            opened.append(tid)
+        open_msdu(6, "fragment 0 of a fifth: evicts the oldest")
+        for tid in opened[1:] + [6]:
+            complete(tid, "fragment 1 completes it")
+        complete(opened[0], "fragment 1 of the evicted MSDU")
+        case.drain()
+    case.final_reads()
+
+
+def case_joiner_lone(case):
+    case.setup()
+    station = case.station(suites.NONE, 0, bucket=1)
+    links = [Link(case, station, tid=tid, sn=100 * tid + 7, pn=0) for tid in range(2)]
+    case.write(rra_model.REG_CONTROL, 0)
+    case.idle(16)
+    parts = [link.fragments(0, [30, 20]) for link in links]
+    case.send(parts[0][0], note="fragment 0 opens a partial MSDU")
+    case.send(parts[1][1], note="fragment 1 of another TID without a partial MSDU: discarded")
+    case.send(parts[0][1], note="fragment 1 completes the first")
+    case.final_reads()
+
 CASES = [
     ("basic", "four protected frames of two stations in order", case_basic),
     ("workload", "sustained 1,500-byte frames on 8 sessions, 128-bit then 256-bit keys",
@@ -969,6 +1247,15 @@ CASES = [
     ("rekey", "pairwise key change by rewriting the entry with a new key generation",
      case_rekey),
     ("group", "group frames from two APs with group keys selected by key ID", case_group),
+    ("tables", "every key slot and station entry written, deleted and looked up", case_tables),
+    ("headers", "security header at every MAC header length", case_headers),
+    ("forced_gaps", "forced skips over long gaps and a forced run that ends in a replay",
+     case_forced_gaps),
+    ("held", "every held-frame record taken and released, four times", case_held),
+    ("joiner", "partial MSDUs evicted in every opening order of the joiner entries",
+     case_joiner),
+    ("joiner_lone", "a fragment without a partial MSDU leaves the other partial MSDUs",
+     case_joiner_lone),
 ]
 
 

@@ -560,7 +560,9 @@ class Rra:
             session.head = (session.head + 1) % SN_MODULO
 
     def _hold(self, session, frame):
-        if sum(len(other.held) for other in self.sessions.values()) >= HELD_PLACES:
+        # A frame at its window head is released at once and takes no place
+        if (frame.sn != session.head
+                and sum(len(other.held) for other in self.sessions.values()) >= HELD_PLACES):
             raise ModelError("every place for a held frame taken: forced release")
         session.held[frame.sn] = frame
         self.held_chunks += frame.chunks

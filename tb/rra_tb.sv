@@ -1178,6 +1178,7 @@ module rra_tb;
     frame_spec_t f;
     logic [15:0] value;
     bit error;
+    int beats_before;
     check_mode = CHECK_ORDERED;
 
     // rst_n in mid-traffic, with a div_sync pulse just ahead of its start
@@ -1257,7 +1258,39 @@ module rra_tb;
     drain();
     if (ordered_queue.size() != 0) fail($sformatf("%0d frames never came out after ring_rst_n", ordered_queue.size()));
     check_counters(1'b1);
-    if (ready_opened < 3) fail($sformatf("in_tready opening checked after %0d releases of rst_n, 3 expected", ready_opened));
+
+    // rst_n without a div_sync pulse: the domains stay in reset after it
+    // rises, until a reset that has one
+    core_edges(1);
+    rst_n = 1'b0;
+    close_ports();
+    core_edges(60);
+    rst_n = 1'b1;
+    $display("bench: rst_n released without a div_sync pulse");
+    beats_before = beats_in;
+    epoch = input_epoch;
+    f = clear_frame(STATION_A, 1, 1100, 40);
+    fork send_frame(f, null, epoch); join_none
+    core_edges(40);
+    ring_acquire();
+    ring_access_raw(2'b10, REG_ID, 16'h0000, 1, value, error);
+    ring_access_raw(2'b10, REG_FREE_CHUNKS, 16'h0000, 1, value, error);
+    ring_release();
+    core_edges(200);
+    if (beats_in != beats_before) fail($sformatf("%0d input beats taken after a reset without a div_sync pulse", beats_in - beats_before));
+    rst_n = 1'b0;
+    close_ports();
+    core_edges(20);
+    pulse_div_sync();
+    epoch = input_epoch;
+    f = clear_frame(STATION_A, 1, 1200, 60);
+    fork send_frame(f, delivered(f, 0, 1'b0), epoch); join_none
+    core_edges(40);
+    leave_reset();
+    check_defaults();
+    drain();
+    check_counters(1'b1);
+    if (ready_opened < 4) fail($sformatf("in_tready opening checked after %0d releases of rst_n, 4 expected", ready_opened));
   endtask
 
   task automatic run_forced();
@@ -1374,6 +1407,80 @@ module rra_tb;
       expected_count += 36;
       wait_status_count(expected_count, 16 * 1024);
     end
+    drain();
+
+    // Every session holds a frame and times out. The frames all arrive
+    // within one timeout, so all 32 sessions are in use together and a
+    // 33rd (station, direction, TID) finds none free.
+    ring_write(REG_TIMEOUT, 16'h0001);
+    core_edges(2000);
+    ring_write(REG_TIMEOUT, 16'h0010);
+    expected_count = status_count;
+    for (int k = 0; k < 32; k++) begin
+      f = clear_frame(macs[k / 16], k % 16, 600 + 8 * k, 0);
+      send_frame(f, delivered(f, station[k / 16], 1'b1), input_epoch);
+      f = clear_frame(macs[k / 16], k % 16, 602 + 8 * k, 0);
+      e = delivered(f, station[k / 16], 1'b1);
+      e.beats[0].data[BIT_FLUSHED] = 1'b1;
+      e.flush_units = 16;
+      send_frame(f, e, input_epoch);
+    end
+    f = clear_frame(macs[2], 0, 900, 20);
+    e = delivered(f, station[2], 1'b1);
+    e.beats[0].data[BIT_REORDERED] = 1'b0;
+    e.beats[0].data[BIT_UNORDERED] = 1'b1;
+    send_frame(f, e, input_epoch);
+    expected_count += 65;
+    wait_status_count(expected_count, 12 * 16 * 512);
+    drain();
+
+    // A session times out while the output is held, so its flush walk waits.
+    // 22 other sessions stay busy, a new session is allocated during the
+    // walk, and the session allocated after the walk must keep its held
+    // frame. With sessions taken lowest free first, the one that times out
+    // is the 23rd and the last new one takes its place. With TIMEOUT 16 the
+    // flush comes 8,192 to 10,368 clk_core cycles after the last held frame,
+    // inside the output hold from 7,500 to 11,500, and the new session at
+    // 10,800 meets the walk.
+    expected_count = status_count;
+    for (int k = 0; k < 22; k++) begin
+      f = clear_frame(macs[k / 16], k % 16, 1000 + 8 * k, 0);
+      send_frame(f, delivered(f, station[k / 16], 1'b1), input_epoch);
+    end
+    f = clear_frame(macs[1], 6, 2000, 0);
+    send_frame(f, delivered(f, station[1], 1'b1), input_epoch);
+    for (int next = 2002; next <= 2004; next++) begin
+      f = clear_frame(macs[1], 6, next, 1500);
+      e = delivered(f, station[1], 1'b1);
+      e.beats[0].data[BIT_FLUSHED] = 1'b1;
+      e.flush_units = 16;
+      send_frame(f, e, input_epoch);
+    end
+    while (!mpdu_last_cycle.exists(mpdu_pushed - 1)) @(posedge clk_core);
+    start = mpdu_last_cycle[mpdu_pushed - 1];
+    for (int round = 0; round < 2; round++) begin
+      wait_core_cycle(start + 500 + 4000 * round);
+      for (int k = 0; k < 22; k++) begin
+        f = clear_frame(macs[k / 16], k % 16, 1001 + 8 * k + round, 0);
+        send_frame(f, delivered(f, station[k / 16], 1'b1), input_epoch);
+      end
+    end
+    wait_core_cycle(start + 7500);
+    stall_left = 2000;
+    wait_core_cycle(start + 10800);
+    f = clear_frame(macs[1], 7, 3000, 0);
+    send_frame(f, delivered(f, station[1], 1'b1), input_epoch);
+    f = clear_frame(macs[1], 8, 3100, 0);
+    send_frame(f, delivered(f, station[1], 1'b1), input_epoch);
+    wait_core_cycle(start + 12500);
+    for (int next = 3101; next <= 3102; next++) begin
+      f = clear_frame(macs[1], 8, next, 30);
+      e = delivered(f, station[1], 1'b1);
+      session_queue[e.key].push_back(e);
+    end
+    for (int next = 3102; next >= 3101; next--) send_frame(clear_frame(macs[1], 8, next, 30), null, input_epoch);
+    expected_count += 22 + 4 + 44 + 4;
+    wait_status_count(expected_count, 16 * 1024);
     drain();
     for (int k = 0; k < 4096; k++) begin
       if (session_queue[k].size() != 0) fail($sformatf("%s never came out", session_queue[k][0].name));

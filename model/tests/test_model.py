@@ -303,6 +303,27 @@ def test_held_places_run_out(model):
         send(model, clear(103, tid=1, size=10))
 
 
+def test_head_frame_takes_no_place(model):
+    # The example of Reordering: SN 1 to 31 held behind a lost SN 0 and one
+    # frame held on another session, then SN 0 releases all 32 unforced
+    send(model, clear(4095, size=10))
+    send(model, clear(99, tid=1, size=10))
+    for sn in range(1, 32):
+        send(model, clear(sn, size=10))
+    send(model, clear(101, tid=1, size=10))
+    send(model, clear(0, size=10))
+    assert [sn for sn, _ in released(model)] == [4095, 99] + list(range(32))
+    assert not any(packet["forced"] for packet in packets(model))
+
+
+def test_lone_fragment_leaves_other_partials(model):
+    send(model, clear(7, tid=0, fn=0, more_frag=1))
+    send(model, clear(8, tid=1, fn=1))
+    send(model, clear(7, tid=0, fn=1))
+    assert released(model) == [(8, "FRAGMENT_ERROR"), (7, "CLEAR")]
+    assert packets(model)[1]["reassembled"] == 1
+
+
 def test_sessions_run_out(model):
     third = frames.mac("02:00:00:00:00:03")
     add_station(model, OTHER)

@@ -36,11 +36,12 @@ is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against the
 specification's 41,600), and the planned size is corrected to about 86,000
 instances after trial synthesis (doc/specification.rst, Planned size).
 
-Also open: the mutant check fails with three other seeds (24 or 25 of 30
-caught, bar 85%), the tracker's reset mutant has no finished proof, and the
-ECO's delay-cell path has never run to completion. The design is flat, so
-flat timing across a hierarchy does not apply. Timing and power rest on
-typical-only fakeram views, so they are estimates.
+Also open: the joiner_lone case fails on the RTL, since a fragment without a
+partial MSDU drops joiner entry 0 (doc/verification.rst), the tracker's reset
+mutant has no finished proof, and the ECO's delay-cell path has never run to
+completion. The design is flat, so flat timing across a hierarchy does not
+apply. Timing and power rest on typical-only fakeram views, so they are
+estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -72,7 +73,7 @@ typical-only fakeram views, so they are estimates.
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
 | bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r11, 712d34b |
-| mutants | 85% of 30, 70% of 20 | pass with the default draw; fail with seeds 11, 23 and 37 (25, 24, 24 of 30) | r11, 712d34b; r13, 5e26311 |
+| mutants | 85% of 30, 70% of 20 | pass with the default draw (29 of 30) and with seeds 11, 23 and 37 (28, 30 and 29 of 30) | r11, 712d34b; doc/verification.rst, Other draws |
 | coverage | 90% of lines and branches | pass | r11, 712d34b |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
