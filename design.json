@@ -80,7 +80,7 @@
       "+test=workload",
       "+test=reorder,forced_keep,forced_gaps",
       "+test=security,mld,rekey,group,headers",
-      "+test=fragments,joiner,held",
+      "+test=fragments,joiner,held,joiner_lone",
       "+test=errors,fcs_head,tables",
       "+test=ap_downlink",
       "+test=ring",

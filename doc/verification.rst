@@ -137,18 +137,17 @@ tracker forced the next run while ``space_needed`` stayed asserted, and that
 lasted until the output had read the chunks of 11 and 12. :doc:`interface`
 now requires the wait, and the RTL implements it.
 
-The joiner_lone case fails on the current RTL, so it is in no run of
-``design.json``: the mutant check needs every run to pass without a mutant.
-``make bench-joiner_lone`` runs it. It sends fragment 0 of an MSDU on TID 0,
-then fragment 1 on TID 1, which has no partial MSDU, then fragment 1 on
-TID 0. Under :doc:`interface` (Reordering) the lone fragment is discarded as
-FRAGMENT_ERROR and the partial MSDU of TID 0 is joined, and the model expects
-that. The block gives FRAGMENT_ERROR for TID 0 as well (output beat 1). A
-breaking fragment without a matching entry clears ``valid[hit_index]`` in
-``rra_reorder_fragments``, and ``hit_index`` is 0 when nothing matches, so
-entry 0 is dropped without its FRAGMENT_ERROR record and its chunks are not
-returned. The joiner case sends the fragment of an evicted MSDU only after the
-others have completed, so that it does not meet this.
+The joiner_lone case sends fragment 0 of an MSDU on TID 0, then fragment 1
+on TID 1, which has no partial MSDU, then fragment 1 on TID 0. Under
+:doc:`interface` (Reordering) the lone fragment is discarded as
+FRAGMENT_ERROR and the partial MSDU of TID 0 is joined, and the model
+expects that. On the RTL frozen at 0f1ba08 the block gave FRAGMENT_ERROR for
+TID 0 as well (output beat 1). A breaking fragment without a matching entry
+cleared ``valid[hit_index]`` in ``rra_reorder_fragments``, and ``hit_index``
+is 0 when nothing matches, so entry 0 was dropped without its
+FRAGMENT_ERROR record and its chunks were never returned to the free list.
+The clear now needs a hit, and joiner_lone runs with fragments, joiner and
+held. On the old RTL ``make bench-joiner_lone`` fails at output beat 1.
 
 On the RTL from before the 64-entry table, mld stops at its first write to
 AP_MLD_ADDRESS0 and group at its first write to STATION_DATA7, both with the

@@ -220,7 +220,7 @@ module rra_reorder_fragments
           valid[target] <= 1'b1;
         end else if (continues && in.frame.more_frag) begin
           valid[target] <= 1'b1;
-        end else if (!copy) begin
+        end else if (!copy && hit) begin
           valid[hit_index] <= 1'b0;
         end
       end

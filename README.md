@@ -36,12 +36,9 @@ is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against the
 specification's 41,600), and the planned size is corrected to about 86,000
 instances after trial synthesis (doc/specification.rst, Planned size).
 
-Also open: the joiner_lone case fails on the RTL, since a fragment without a
-partial MSDU drops joiner entry 0 (doc/verification.rst), the tracker's reset
-mutant has no finished proof, and the ECO's delay-cell path has never run to
-completion. The design is flat, so flat timing across a hierarchy does not
-apply. Timing and power rest on typical-only fakeram views, so they are
-estimates.
+Also open: the tracker's reset mutant has no finished proof. The design is
+flat, so flat timing across a hierarchy does not apply. Timing and power
+rest on typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -85,8 +82,11 @@ Open items stand in `signoff/pending`, each with its figure and reason.
 
 ### RTL freeze
 
-The RTL is frozen at commit 0f1ba08. From here an RTL change needs a reason
-from a report, a review or a failing test. At freeze the block measures:
+The RTL was frozen at commit 0f1ba08. From there an RTL change needs a
+reason from a report, a review or a failing test. One change has been made
+since: the fragment joiner dropped joiner entry 0 when a fragment matched
+no partial MSDU, which the joiner_lone case shows (doc/verification.rst).
+At freeze the block measures:
 
 | figure | value | source |
 |---|---|---|
