@@ -322,7 +322,9 @@ bench of run r13 caught 25, 24 and 24 of 30 over all modules, under the bar
 of 85%, so the default draw's 29 of 30 overstated it. The tables, headers,
 forced_gaps, held and joiner cases and the new parts of the resets and
 timeout runs answer those survivors. The draws depend on the RTL only, so
-they are the same mutants before and after.
+they are the same mutants before and after. The "after" figures were
+measured again on the RTL with the fixed fragment joiner (commit 9bc6964,
+runs/r14/rtl_mutants_*.txt), with the same survivors.
 
 .. list-table:: Mutants caught
    :header-rows: 1
