@@ -65,13 +65,17 @@ cts:
 # Detailed routing starts only when global routing has no overflow and the
 # verdict of flow/global_route_check.tcl is pass. FLOW_ROUTE_ANYWAY=1 skips
 # the timing part of it.
-route:
+route: grt droute
+
+grt:
 	$(PINNED) $(ORFS) do-grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_func.odb
 	@verdict=$$(cat $(FLOW_DIR)/reports/asap7/gmundena_rra/base/5_1_grt_verdict.txt); \
 	echo "route: global route verdict: $$verdict"; \
 	case "$$verdict" in pass*) ;; *) [ "$(FLOW_ROUTE_ANYWAY)" = 1 ] || exit 1 ;; esac
 	$(MAKE) --no-print-directory shift-hold
+
+droute:
 	$(PINNED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair in scan shift mode on the global-route database
@@ -137,7 +141,7 @@ routed-picture:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route shift-hold eco final gds flow-picture routed-picture clean-flow
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route grt droute shift-hold eco final gds flow-picture routed-picture clean-flow
 
 # The whole flow, stage by stage, each only where its inputs changed
 # A stage's key is the SHA-256 of the key of the stage before it, the tool
@@ -158,18 +162,19 @@ STAGE_FILES_floorplan := flow/floorplan.tcl flow/macros.tcl flow/macro_check.tcl
 STAGE_FILES_place := flow/pins.tcl flow/scan_stitch.tcl flow/resize_prepare.tcl \
 	flow/resize_finish.tcl flow/strips.tcl flow/place_repair.tcl flow/constrained_check.tcl
 STAGE_FILES_cts := flow/cts_prepare.tcl flow/clock_tree.tcl
-STAGE_FILES_route := flow/global_route_check.tcl flow/global_route_repair.tcl flow/shift_hold.tcl \
-	flow/route_finish.tcl
+STAGE_FILES_grt := flow/global_route_check.tcl flow/global_route_repair.tcl flow/shift_hold.tcl
+STAGE_FILES_droute := flow/route_finish.tcl
 STAGE_FILES_eco := flow/eco.tcl flow/eco_hold.tcl flow/eco_judge.tcl
 STAGE_FILES_final := flow/final_prepare.tcl
 STAGE_FILES_gds :=
-STAGE_ARGS_route = SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
+STAGE_ARGS_grt = SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 STAGE_ARGS_eco = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ARGS=$(ECO_ARGS)
 STAGE_OUT_synth := 1_synth.odb
 STAGE_OUT_floorplan := 2_floorplan.odb
 STAGE_OUT_place := 3_place.odb
 STAGE_OUT_cts := 4_cts.odb
-STAGE_OUT_route := 5_3_fillcell.odb
+STAGE_OUT_grt := 5_1_grt.odb
+STAGE_OUT_droute := 5_3_fillcell.odb
 STAGE_OUT_eco := 5_route.odb
 STAGE_OUT_final := 6_final.odb
 STAGE_OUT_gds := 6_final.gds
@@ -177,7 +182,8 @@ STAGE_TOUCH_synth := 1_*
 STAGE_TOUCH_floorplan := 2_*
 STAGE_TOUCH_place := 3_*
 STAGE_TOUCH_cts := 4_*
-STAGE_TOUCH_route := 5_1_* 5_2_* 5_3_* 5_route.sdc
+STAGE_TOUCH_grt := 5_1_*
+STAGE_TOUCH_droute := 5_2_* 5_3_* 5_route.sdc
 STAGE_TOUCH_eco := 5_4_* 5_route.odb
 STAGE_TOUCH_final := 6_1_* 6_final.odb 6_final.v 6_final.sdc 6_final.spef
 STAGE_TOUCH_gds := 6_final.gds
@@ -206,8 +212,9 @@ flow:
 	$(call flow_stage,floorplan,synth)
 	$(call flow_stage,place,floorplan)
 	$(call flow_stage,cts,place)
-	$(call flow_stage,route,cts)
-	$(call flow_stage,eco,route,may-fail)
+	$(call flow_stage,grt,cts)
+	$(call flow_stage,droute,grt)
+	$(call flow_stage,eco,droute,may-fail)
 	$(call flow_stage,final,eco)
 	$(call flow_stage,gds,final)
 
