@@ -317,6 +317,17 @@ Filler cells close every row after routing. ``make eco`` repairs what is left
 on the routed database with extracted parasitics, and writes it back
 unchanged when nothing fails.
 
+``make flow`` runs the stages in order and keeps a stage whose inputs have
+not changed. Each stage has a key, the SHA-256 of the key before it, the
+tool versions, its own scripts, the files every stage reads
+(``flow/config.mk``, ``mk/flow.mk``, the constraints and the shared
+scripts) and its make settings. A stage runs when its key differs from
+the one in ``build/stamps`` or its database is missing, and writes its key
+only when it ends without error. A kept stage's results are touched, so
+that the flow's own date rules do not rebuild them in a fresh checkout.
+Detailed routing takes about 2 h 50 min on this machine (run r14), so a
+run that stops there starts again after global routing.
+
 Scan
 ----
 

@@ -1,0 +1,66 @@
+r14: tree chains measured every round, through detailed routing
+================================================================
+
+``make signoff`` from a fresh clone of commit 248d8b6, with an empty build
+folder and every tool pinned to 8 threads. The tree stage of that commit
+read clk_d2 at 428.8 ps after its chains, 35 ps short of its raised target,
+so the run was stopped in the tree's timing repair. Commit d9dd397 fixed
+the cause (below), and ``make signoff`` was started again in the same
+clone after ``git pull``. The flow's stage keys (``make flow``,
+``build/stamps``) kept synthesis, floorplan and placement, whose inputs had
+not changed, and ran the tree stage and everything after it.
+
+The RTL of this run is the RTL frozen at 0f1ba08, with the fragment
+joiner's entry 0 fault that commit 9bc6964 fixes
+(:doc:`../doc/verification`). This build is therefore not a release
+candidate, whatever its verdict.
+
+Tree chains
+-----------
+
+At 248d8b6 the chain loop took a buffer to be worth 24 ps and marked a
+clock done as soon as it lay within half a buffer of its target. clk_d2 read
+453.3 ps with the tree alone, 10.7 ps short, so it was marked done in the
+first round. The first clk_core buffer, added in the same round, took the
+clk_core loads off the root net, and the divider gates, which stay on that
+net, then switched about 24 ps earlier, so clk_d2 ended at 428.8 ps with no
+buffer. Run r13's overshoot had the same cause: its first clk_d2 buffer
+seemed to add 5 ps because the root net became faster in the same round.
+The loop now measures every clock again after each round, adds or removes
+buffers of 24 ps until each clock lies within half a buffer of its target,
+and does not add again after a removal.
+
+================  ==========  ====================  ====================  ===========
+clock             target      248d8b6, after chains d9dd397, after chains  band, 5%
+================  ==========  ====================  ====================  ===========
+clk_core          367.2       365.3 (4 buffers)     365.3 (4 buffers)     332.5-367.5
+clk_d2            463.8       428.8 (0 buffers)     457.1 (2 buffers)     399-441
+clk_d4            449.1       442.7 (5 buffers)     442.7 (5 buffers)     399-441
+================  ==========  ====================  ====================  ===========
+
+The targets are 350 and 420 ps plus r11's gap between estimate and
+extraction (17.2, 43.8 and 29.1 ps), and the band applies to the extracted
+figure. On those gaps the extracted means would be 348.1, 413.3 and
+413.6 ps. The crossing skew on estimates was at most 73.0 ps
+(clk_core to clk_d2), where r13 had 97.6 ps.
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow. With both corners in one session setup was
+-5.0 ps on clk_core and hold -44.0 ps, the same mixed-corner reading as in
+r11 and r13, so the verdict failed and the run went on. The shift-mode hold
+repair took scan-shift hold from -46.9 to +0.4 ps.
+
+The detailed router was far slower than in r11 on the same design size:
+
+==========  ==========  ==========  ===================
+iteration   r11         r14         r14 elapsed
+==========  ==========  ==========  ===================
+0           31,370      31,062      1 h 06 min
+1           4,523       4,310       1 h 19 min
+==========  ==========  ==========  ===================
+
+r11's whole detailed route took 1 h 27 min. The violation counts follow
+r11's, so the router meets the same problems, and the time goes into each
+iteration's work. The cause is not found.

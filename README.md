@@ -23,22 +23,33 @@ commit 712d34b, with an empty build folder: the machine's `signoff` command
 passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
 and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt).
 
-**The current commit is not signed off.** Since r11 the specification holds
-each clock's extracted insertion delay within 5% of its target, and r11's
-final database misses that for all three clocks (323.3, 385.0 and 388.9 ps
-against 350 and 420 ps, in signoff/pending). The tree stage now tunes to
-each target plus the gap that r11 measured between its estimate and the
-extraction (runs/r12_insertion_delay.rst). Run r13, `make signoff` from a
-clean checkout of 5e26311, passed global routing with no overflow and was
-stopped during detailed routing (runs/r13_tree_gap.rst), so that flow has
-no extracted figures, sign-off verdict or hand-off views yet. The outline
-is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against the
-specification's 41,600), and the planned size is corrected to about 86,000
-instances after trial synthesis (doc/specification.rst, Planned size).
+**The current commit is not signed off.** Two changes since r11 have not
+been through a whole run:
 
-Also open: the tracker's reset mutant has no finished proof. The design is
-flat, so flat timing across a hierarchy does not apply. Timing and power
-rest on typical-only fakeram views, so they are estimates.
+- The specification holds each clock's extracted insertion delay within 5%
+  of its target, and r11's final database misses that (323.3, 385.0 and
+  388.9 ps against 350 and 420 ps, in signoff/pending). The tree stage now
+  tunes each clock to its target plus the gap that r11 measured between
+  estimate and extraction, and measures every clock again after each round
+  of chain buffers (runs/r14_tree_rounds.rst).
+- The fragment joiner dropped joiner entry 0 when a fragment matched no
+  partial MSDU (doc/verification.rst, the joiner_lone case). Commit 9bc6964
+  fixes it; the bench, coverage and every mutant draw pass on the fixed RTL
+  (runs/r14/rtl_mutants_*.txt), and it has no layout yet.
+
+Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
+fix) RESULT_R14. The detailed router needs about 2 h 50 min here, where r11
+took 1 h 27 min, so a whole run no longer fits in one working period, and
+the flow keeps each stage by the content of its inputs (`make flow`,
+build/stamps) so that a run can go on from the last finished stage. The
+outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
+the specification's 41,600), and the planned size is corrected to about
+86,000 instances after trial synthesis (doc/specification.rst, Planned size).
+
+Also open: the tracker's reset mutant has no finished proof, and the ECO's
+delay-cell path has never run to completion. The design is flat, so flat
+timing across a hierarchy does not apply. Timing and power rest on
+typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -127,7 +138,8 @@ packages, rumur for the Murphi models, and SymbiYosys with ABC for the mutant pr
 | `make model` | the Murphi models of the reorder tracker (outside CI) |
 | `make model-test`, `make cases` | the reference model's tests, and the cases regenerated |
 | `make synth`, `make place` | the flow to placement, in build/flow |
-| `make signoff` | the whole flow to GDS, the whole sign-off (recorded in runs/signoff.csv), the project's own checks and the hand-off views |
+| `make flow` | synthesis to GDS stage by stage (synth, floorplan, place, cts, grt, droute, eco, final, gds); a stage runs only when the SHA-256 key of its inputs, tool versions and settings differs from the one stored in build/stamps or its database is missing, and every later stage chains on its key |
+| `make signoff` | `make flow`, the whole sign-off (recorded in runs/signoff.csv), the project's own checks and the hand-off views |
 | `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run, the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) and the timing models against flat timing (`make model-check`) |
 | `make formal-mutants`, `make formal-mutants-bad` | the proofs and the unit test that settle surviving mutants, and each shown failing on a non-equivalent twin; `make formal-mutants-open` holds the undecided ones |
 | `make report-checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad` | each own check run on a spoiled input, which must fail |
