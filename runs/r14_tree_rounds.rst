@@ -64,3 +64,45 @@ iteration   r11         r14         r14 elapsed
 r11's whole detailed route took 1 h 27 min. The violation counts follow
 r11's, so the router meets the same problems, and the time goes into each
 iteration's work. The cause is not found.
+
+The stage lines are in ``r14/stages.txt`` and the tree's latency report on
+estimates in ``r14/cts_clock_latency.txt``.
+
+Fixed joiner RTL through global routing (r15)
+---------------------------------------------
+
+``make flow`` in a fresh clone of commit 169eb22, which holds the fixed
+fragment joiner, ran on the seven other cores beside r14 and was stopped
+when detailed routing began, so that the two routers did not share the
+machine's memory. Its stage keys up to global routing are stored.
+
+==================================  ==================  ==================
+figure                              r14 (d9dd397)       r15 (169eb22)
+==================================  ==================  ==================
+clk_core / clk_d2 / clk_d4, est.    365.3/457.1/442.7   375.5/461.5/440.8
+skew clk_core / clk_d2 / clk_d4     66.1/72.5/21.9      54.1/74.0/20.8
+worst crossing skew, est.           73.0                85.1
+global route overflow               0                   0
+clk_core setup at global route      -5.0 ps             -13.9 ps
+hold, both corners in one session   -44.0 ps            -17.8 ps
+scan shift hold after its repair    +0.4 ps             +4.9 ps
+==================================  ==================  ==================
+
+The joiner fix moved the placement, and with it the clk_core tree, which
+came 10 ps later than in r14. clk_core is within half a buffer of its
+raised target, but on r11's gap it would come to 358.3 ps extracted,
+9 ps inside the band. The crossing skew between clk_core and clk_d2 reads
+84.3 and 85.1 ps on estimates, over the 80 ps limit, which the extraction
+is expected to lower (r11 lost 25 ps there) but which no run has measured.
+Both are figures to watch when r15 is routed (``r15/stages.txt``,
+``r15/cts_clock_latency.txt``).
+
+Not run
+-------
+
+At the time of writing r14 was in the router's fourth iteration (2,847
+violations after the third; r11 had 3,141). The ECO, the final report, the
+GDS, the hand-off views, the sign-off command and the own checks had not
+run, so this record has no extracted figure and no verdict. The ECO
+delay-cell trial on a routed database was not run either, because no
+routed database was ready in time.

@@ -137,10 +137,29 @@ ideal until the tree is built.
      - 0
      - 23,286 at 50% of the router's second iteration
      - 57% at global route, SLVT 10.5%; insertion 365.3 / 481.8 / 442.7 ps on estimates
+   * - r14 tree chains measured every round
+     - d9dd397 (synthesis to placement kept from 248d8b6 by key)
+     - detailed routing, fourth iteration (not finished)
+     - -5.0 ps at global route
+     - not read
+     - -44.0 ps at global route (both corners in one session); scan shift +0.4 ps after its repair
+     - 0
+     - 31,062 / 4,310 / 2,847 after iterations 0 to 2
+     - SLVT 10.4% at global route; insertion 365.3 / 457.1 / 442.7 ps on estimates
+   * - r15 fixed joiner RTL
+     - 169eb22
+     - global routing (stopped before detailed routing)
+     - -13.9 ps at global route
+     - not read
+     - -17.8 ps at global route (both corners in one session); scan shift +4.9 ps after its repair
+     - 0
+     - not run
+     - SLVT 8.5% at global route; insertion 375.5 / 461.5 / 440.8 ps on estimates, crossing skew 85.1 ps on estimates
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
 :doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
-:doc:`r12_insertion_delay`, :doc:`r13_tree_gap`.
+:doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
+:doc:`r14_tree_rounds` (with r15).

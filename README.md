@@ -38,7 +38,10 @@ been through a whole run:
   (runs/r14/rtl_mutants_*.txt), and it has no layout yet.
 
 Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
-fix) RESULT_R14. The detailed router needs about 2 h 50 min here, where r11
+fix) passed global routing with no overflow and was in the detailed
+router's fourth iteration when work stopped (runs/r14_tree_rounds.rst), so
+it has no extracted figure or verdict. Run r15 took the fixed RTL through
+global routing with no overflow. The detailed router needs about 2 h 50 min here, where r11
 took 1 h 27 min, so a whole run no longer fits in one working period, and
 the flow keeps each stage by the content of its inputs (`make flow`,
 build/stamps) so that a run can go on from the last finished stage. The
@@ -68,7 +71,7 @@ typical-only fakeram views, so they are estimates.
 | core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
 | SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
 | instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 323.3 / 385.0 / 388.9 ps extracted (missed, in signoff/pending); 365.3 / 481.8 / 442.7 ps on estimates with the raised targets, not yet extracted | r11, 712d34b; r13, 5e26311 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 323.3 / 385.0 / 388.9 ps extracted (missed, in signoff/pending); with the raised targets 365.3 / 457.1 / 442.7 ps (r14) and 375.5 / 461.5 / 440.8 ps (r15) on estimates, not yet extracted | r11, 712d34b; r14, d9dd397; r15, 169eb22 |
 | skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
 | skew at crossing registers | 80 ps | at most 51.8 ps final | r11, 712d34b |
 | global route overflow | none | none | r11, 712d34b |
@@ -81,7 +84,7 @@ typical-only fakeram views, so they are estimates.
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
 | bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r11, 712d34b |
-| mutants | 85% of 30, 70% of 20 | pass with the default draw (29 of 30) and with seeds 11, 23 and 37 (28, 30 and 29 of 30) | r11, 712d34b; doc/verification.rst, Other draws |
+| mutants | 85% of 30, 70% of 20 | pass with the default draw (29 of 30, 18 of 20) and with seeds 11, 23 and 37 (28, 30 and 29 of 30) on the fixed joiner RTL | 9bc6964, runs/r14/rtl_mutants_*.txt |
 | coverage | 90% of lines and branches | pass | r11, 712d34b |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
