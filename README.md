@@ -35,16 +35,17 @@ been through a whole run:
 - The fragment joiner dropped joiner entry 0 when a fragment matched no
   partial MSDU (doc/verification.rst, the joiner_lone case). Commit 9bc6964
   fixes it; the bench, coverage and every mutant draw pass on the fixed RTL
-  (runs/r14/rtl_mutants_*.txt), and it has no layout yet.
+  (runs/r14/rtl_mutants_*.txt), and its layout has reached global routing
+  (run r15).
 
 Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
 fix) passed global routing with no overflow and was in the detailed
 router's fourth iteration when work stopped (runs/r14_tree_rounds.rst), so
 it has no extracted figure or verdict. Run r15 took the fixed RTL through
-global routing with no overflow. The detailed router needs about 2 h 50 min here, where r11
-took 1 h 27 min, so a whole run no longer fits in one working period, and
-the flow keeps each stage by the content of its inputs (`make flow`,
-build/stamps) so that a run can go on from the last finished stage. The
+global routing with no overflow. The detailed router needs about 3 h on this machine, where r11
+took 1 h 27 min, so a whole run takes over four hours. The flow therefore
+keeps each stage by the content of its inputs (`make flow`, build/stamps),
+and a stopped run goes on from the last finished stage. The
 outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
 the specification's 41,600), and the planned size is corrected to about
 86,000 instances after trial synthesis (doc/specification.rst, Planned size).
