@@ -59,6 +59,9 @@ iteration   r11         r14         r14 elapsed
 ==========  ==========  ==========  ===================
 0           31,370      31,062      1 h 06 min
 1           4,523       4,310       1 h 19 min
+2           3,141       2,847       about 50 min
+3           113         52          about 25 min
+4           4           1           a few minutes
 ==========  ==========  ==========  ===================
 
 r11's whole detailed route took 1 h 27 min. The violation counts follow
@@ -100,8 +103,8 @@ Both are figures to watch when r15 is routed (``r15/stages.txt``,
 Not run
 -------
 
-At the time of writing r14 was in the router's fourth iteration (2,847
-violations after the third; r11 had 3,141). The ECO, the final report, the
+At the time of writing r14 was in the router's last iterations (one
+violation left after the sixth pass, ``r14/stages.txt``). The ECO, the final report, the
 GDS, the hand-off views, the sign-off command and the own checks had not
 run, so this record has no extracted figure and no verdict. The ECO
 delay-cell trial on a routed database was not run either, because no

@@ -40,7 +40,7 @@ been through a whole run:
 
 Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
 fix) passed global routing with no overflow and was in the detailed
-router's fourth iteration when work stopped (runs/r14_tree_rounds.rst), so
+router's last iterations, one violation left, when work stopped (runs/r14_tree_rounds.rst), so
 it has no extracted figure or verdict. Run r15 took the fixed RTL through
 global routing with no overflow. The detailed router needs about 3 h on this machine, where r11
 took 1 h 27 min, so a whole run takes over four hours. The flow therefore
