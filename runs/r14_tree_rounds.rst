@@ -100,12 +100,40 @@ is expected to lower (r11 lost 25 ps there) but which no run has measured.
 Both are figures to watch when r15 is routed (``r15/stages.txt``,
 ``r15/cts_clock_latency.txt``).
 
+Extracted insertion on the routed database
+------------------------------------------
+
+Detailed routing ended with 0 violations. The first ECO judge extracted the
+routed database (5_3_fillcell.odb) and read setup -11.0 ps and hold
++8.6 ps in mode func at SS, with no slew violation
+(``r14/eco_judge_first.txt``). ``scripts/clock_latency.tcl`` on that
+database and SPEF, at SS (``r14/routed_clock_latency.txt``)::
+
+   clock       sinks      min     mean      max     skew   target
+   clk_core     6273    320.8    345.1    383.9     63.1    350.0
+   clk_d2       7018    395.8    422.7    468.4     72.6    420.0
+   clk_d4        791    401.7    412.5    423.3     21.6    420.0
+   clock_latency: PASS, every skew and insertion target met
+
+=========  ===============  ===============  ====================  ===========
+clock      r11 final        r14 estimate     r14 routed, extracted  band, 5%
+=========  ===============  ===============  ====================  ===========
+clk_core   323.3            365.3            345.1                  332.5-367.5
+clk_d2     385.0            457.1            422.7                  399-441
+clk_d4     388.9            442.7            412.5                  399-441
+=========  ===============  ===============  ====================  ===========
+
+Every clock lies inside its band, within 8 ps of its target, and the
+crossing skew is at most 60.5 ps. The gaps between estimate and extraction
+were 20.2, 34.4 and 30.2 ps, against r11's 17.2, 43.8 and 29.1 ps. This is
+the routed database before the ECO and with the judge's extraction, not the
+final database, so the pending row stays until a final database is
+measured.
+
 Not run
 -------
-
-At the time of writing r14 was in the router's last iterations (one
-violation left after the sixth pass, ``r14/stages.txt``). The ECO, the final report, the
+ The ECO, the final report, the
 GDS, the hand-off views, the sign-off command and the own checks had not
-run, so this record has no extracted figure and no verdict. The ECO
+run, so this record has no final figure and no verdict. The ECO
 delay-cell trial on a routed database was not run either, because no
 routed database was ready in time.

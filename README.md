@@ -39,9 +39,11 @@ been through a whole run:
   (run r15).
 
 Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
-fix) passed global routing with no overflow and was in the detailed
-router's last iterations, one violation left, when work stopped (runs/r14_tree_rounds.rst), so
-it has no extracted figure or verdict. Run r15 took the fixed RTL through
+fix) routed with no overflow and 0 detailed-routing violations. Extracted
+before its ECO, its insertion delays were 345.1, 422.7 and 412.5 ps, each
+inside 5% of its target, with crossing skew at most 60.5 ps
+(runs/r14_tree_rounds.rst). Work stopped during its ECO, so it has no final
+database, views or verdict. Run r15 took the fixed RTL through
 global routing with no overflow. The detailed router needs about 3 h on this machine, where r11
 took 1 h 27 min, so a whole run takes over four hours. The flow therefore
 keeps each stage by the content of its inputs (`make flow`, build/stamps),
@@ -72,7 +74,7 @@ typical-only fakeram views, so they are estimates.
 | core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
 | SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
 | instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 323.3 / 385.0 / 388.9 ps extracted (missed, in signoff/pending); with the raised targets 365.3 / 457.1 / 442.7 ps (r14) and 375.5 / 461.5 / 440.8 ps (r15) on estimates, not yet extracted | r11, 712d34b; r14, d9dd397; r15, 169eb22 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 345.1 / 422.7 / 412.5 ps extracted on the routed database before the ECO, crossing skew at most 60.5 ps (pass); r11 final 323.3 / 385.0 / 388.9 ps (missed, in signoff/pending); r15 375.5 / 461.5 / 440.8 ps on estimates | r14, d9dd397; r11, 712d34b; r15, 169eb22 |
 | skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
 | skew at crossing registers | 80 ps | at most 51.8 ps final | r11, 712d34b |
 | global route overflow | none | none | r11, 712d34b |
