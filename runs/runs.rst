@@ -139,13 +139,13 @@ ideal until the tree is built.
      - 57% at global route, SLVT 10.5%; insertion 365.3 / 481.8 / 442.7 ps on estimates
    * - r14 tree chains measured every round
      - d9dd397 (synthesis to placement kept from 248d8b6 by key)
-     - detailed routing, last iterations (1 violation left, not finished)
-     - -5.0 ps at global route
+     - routed, stopped in the ECO's judges
+     - -5.0 ps at global route; -11.0 ps routed, extracted
      - not read
-     - -44.0 ps at global route (both corners in one session); scan shift +0.4 ps after its repair
+     - -44.0 ps at global route (both corners in one session); +8.6 ps routed, extracted (func, SS); scan shift +0.4 ps after its repair
      - 0
-     - 31,062 / 4,310 / 2,847 / 52 / 1 after iterations 0 to 4
-     - SLVT 10.4% at global route; insertion 365.3 / 457.1 / 442.7 ps on estimates
+     - 0 after the router (31,062 after iteration 0)
+     - SLVT 10.4% at global route; insertion 365.3 / 457.1 / 442.7 ps on estimates, 345.1 / 422.7 / 412.5 ps routed and extracted
    * - r15 fixed joiner RTL
      - 169eb22
      - global routing (stopped before detailed routing)
