@@ -168,8 +168,8 @@ of 20 in control logic. Before the tables, headers, forced_gaps, held and
 joiner cases and the new reset and timeout parts, it gave 99.26% and 98.23%
 with the same mutant counts. Three mutants survive the default draw. The sign-off command judges them with the top-level
 benches and its own short proof alone, so it still counts all three, but
-we have since caught one with the datapath unit testbench and proved one to
-change no output. The third stays open:
+we have since caught one with the datapath unit testbench and proved the
+other two to change no output:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ change no output. The third stays open:
        release bound excludes the walk.
    * - ``rra_reorder.sv:62``, ``!reset`` stuck at 1 in the joiner's
        ``in_valid``
-     - open
+     - proved equivalent
      - It differs only while ``reset_d2`` is high. The joiner can then take
        a fragment, load the match stage and raise ``link_valid`` in the
        first reset cycle, when the buffer manager is in reset with it and
@@ -202,14 +202,9 @@ change no output. The third stays open:
        (only outside reset, and its chunks in the first reset cycle of a
        waiting request). ``buffer_link`` feeds two buffer managers link
        requests that differ that way, and ``reassembly_reset`` feeds two
-       reassemblers read ports that differ while reset is high. The bad
-       twins fail. Of the three main proofs only ``reassembly_reset``
-       ended, with ABC's ``scorr -c`` and ``dprove``, which ``make
-       formal-mutants`` now runs on the miter's AIGER model
-       (tests/formal/reassembly_reset_model.sby). pdr had proved 2 of the 12 tracker properties
-       and 2 of the buffer manager's when they were stopped, and
-       correspondence did not end on them either, so the mutant stays open, and ``make
-       formal-mutants-open``, which runs these three, does not pass.
+       reassemblers read ports that differ while reset is high. All three
+       end with PASS in ``make formal-mutants``, and their bad twins fail in
+       ``make formal-mutants-bad``.
    * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
      - proved equivalent
@@ -220,14 +215,17 @@ change no output. The third stays open:
        in every cycle.
 
 ``make formal-mutants`` (``mk/formal.mk``) runs the proofs with SymbiYosys
-and the abc pdr engine, which proves without a depth bound, and fails
-unless each ends with PASS. ``tests/formal/mutate.py`` writes the mutated
-copies into the build folder, so the RTL is never edited. The miters hold the
-real and the mutated module on the same inputs, with reset free, and start
-from all registers at zero, as the sign-off command's own proof does. The
-invariant starts from any state. ``make formal-mutants-bad`` runs each proof
-on a bad input and passes only when every one fails. The times are the
-elapsed clock times that SymbiYosys reports, one core for each proof.
+and fails unless each ends with PASS. Every engine used proves without a
+depth bound: the abc pdr engine, k-induction with smtbmc and Yices, and
+register correspondence with ABC (``scorr -c`` then ``dprove``).
+``tests/formal/mutate.py`` writes the mutated copies into the build folder,
+so the RTL is never edited. The miters hold the real and the mutated module
+on the same inputs, with reset free, and start from all registers at zero,
+as the sign-off command's own proof does. The invariant starts from any
+state. ``make formal-mutants-bad`` runs each proof on a bad input and passes
+only when every one fails. The times are the elapsed clock times that
+SymbiYosys reports, with one core for each proof and two for k-induction,
+whose base case and step run side by side.
 
 The three proofs for the tracker's reset mutant read each unit whole, with
 its macros and clock gates. ``tests/formal/ungate.py`` moves every flop
@@ -248,6 +246,33 @@ shows other data only on ``out_tdata`` while ``out_tvalid`` is low, where the
 interface leaves ``out_tdata`` undefined. That last step is read from the RTL,
 not proved. The tracker's own concurrent assertions are left out of the
 copies, since ``read_slang`` can't read them.
+
+pdr and register correspondence did not decide the tracker and buffer
+manager miters, because there the two copies are equal only where the reset
+difference is not read. We write these conditions into the miters as
+assertions, which makes the claim inductive, and k-induction then proves it
+at depth 1 for the tracker and depth 2 for the buffer manager. In the buffer
+manager, a link request in reset can start a chunk read in one copy alone.
+It leaves its chunk, beat count and link entry in the read engine, but reset
+clears ``active`` and ``return_valid``, and those registers are compared only
+under these flags. In the tracker, the mutated joiner writes entries that
+reset leaves invalid, and loads the match stage and the release record,
+which reset leaves empty. The entries are compared only while valid, the
+match stage only outside the cycle after reset, and the release record only
+with ``release_valid``. Every other register must be equal in every cycle. A
+few facts of one copy are asserted as well, for example that an update or a
+PN read follows an access of the session macro, so that its read word is
+shared. Every one of these assertions is proved along with the ports, so
+none of them is assumed.
+
+For the tracker, ``tests/formal/share.py`` lets the mutant read the real
+tracker's flop wherever the two must be equal, and asserts that both load
+the same value into it in every cycle. The copies start equal and that
+assertion keeps them equal, so the shared model behaves as the miter does,
+while the solver sees one copy of that logic. Without this step, k-induction
+at depth 2 did not end within 1,200 s. The bad twin ``match_shared`` also
+shares the match record, and fails in its first cycle, with reset high and
+a fragment waiting.
 
 .. list-table:: Mutant proofs
    :header-rows: 1
@@ -279,13 +304,16 @@ copies, since ``read_slang`` can't read them.
      - 18 s
    * - ``reorder_mutant``, task reset_1
      - real and mutated tracker agree at every port
-     - undecided with pdr and with ABC ``scorr -c``
-     - pdr stopped at 2,400 s, ``scorr -c`` stopped at 900 s
+     - PASS with k-induction at depth 1 on the shared model. Undecided
+       with pdr and with ABC ``scorr -c``, which with the register
+       assertions merged 78 of 10,322 registers.
+     - 347 s. pdr stopped at 2,400 s, ``scorr -c`` at 900 s. With the
+       assertions, pdr stopped at 660 s and ``scorr -c`` ended at 722 s.
    * - ``buffer_link``, task link
      - buffer managers agree with the link requests of the two trackers
-     - undecided with pdr, and with ``scorr -c`` (142 of 1,935 registers
-       merged) then ``dprove``
-     - pdr stopped at 2,400 s, ``dprove`` gave up at 159 s
+     - PASS with k-induction at depth 2. Undecided with pdr, and with
+       ``scorr -c`` (142 of 1,935 registers merged) then ``dprove``.
+     - 37 s. pdr stopped at 2,400 s, ``dprove`` gave up at 159 s.
    * - ``reassembly_reset``, task ready
      - reassemblers agree with the read ports of the two buffer managers
      - undecided with pdr. On the same model, ``scorr -c`` under the
@@ -299,12 +327,16 @@ copies, since ``read_slang`` can't read them.
      - 4 s
    * - ``reorder_mutant``, task reset_0
      - the same term stuck at 0 is equivalent (false)
-     - FAIL
-     - 166 s
+     - FAIL with k-induction (base case), and with pdr
+     - 32 s, 166 s
+   * - ``reorder_mutant``, task match_shared
+     - the match record can be shared between the copies too (false)
+     - FAIL with k-induction (base case)
+     - 28 s
    * - ``buffer_link``, task ready_in_reset
      - ``read_request_ready`` agrees during reset too (false)
-     - FAIL
-     - 38 s
+     - FAIL with k-induction (base case), and with pdr
+     - 9 s, 38 s
    * - ``reassembly_reset``, task ready_free
      - reassemblers agree with a free read request ready (false)
      - FAIL with pdr, and with ``scorr -c`` then ``dprove`` (``make formal-mutants-bad``)

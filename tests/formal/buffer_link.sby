@@ -4,9 +4,10 @@ ready_in_reset bad
 
 [options]
 mode prove
+depth 2
 
 [engines]
-abc pdr
+smtbmc yices
 
 [script]
 link: read_rtlil buffer_link.il

@@ -177,6 +177,83 @@ module buffer_miter
     end
   end
 
+  // Register correspondence. The copies differ only through the link
+  // request in reset, which can start a chunk read in one copy alone. Such a
+  // read leaves its chunk, beat count and returned link entry behind, but
+  // reset clears active and return_valid, and these registers are read only
+  // under those flags, so they are compared only there. Every other register
+  // is equal in every cycle. These assertions make the claim inductive.
+  always_comb begin
+    assert (u_real.captured == u_copy.captured);
+    assert (u_real.captured_kind == u_copy.captured_kind);
+    assert (u_real.captured_data == u_copy.captured_data);
+    assert (u_real.write_state == u_copy.write_state);
+    assert (u_real.block_ready == u_copy.block_ready);
+    assert (u_real.space_needed == u_copy.space_needed);
+    assert (u_real.frame == u_copy.frame);
+    assert (u_real.needed == u_copy.needed);
+    assert (u_real.last_bytes == u_copy.last_bytes);
+    assert (u_real.blocks_left == u_copy.blocks_left);
+    assert (u_real.head == u_copy.head);
+    assert (u_real.chunk == u_copy.chunk);
+    assert (u_real.word == u_copy.word);
+    assert (u_real.end_status == u_copy.end_status);
+    assert (u_real.link_state == u_copy.link_state);
+    assert (u_real.link_bytes == u_copy.link_bytes);
+    assert (u_real.u_free.free_map == u_copy.u_free.free_map);
+    assert (u_real.u_free.free_count == u_copy.u_free.free_count);
+    assert (u_real.u_read.active == u_copy.u_read.active);
+    assert (u_real.u_read.return_valid == u_copy.u_read.return_valid);
+    assert (u_real.u_read.queue_count == u_copy.u_read.queue_count);
+    assert (u_real.u_read.queue_head == u_copy.u_read.queue_head);
+    assert (u_real.u_read.queue_tail == u_copy.u_read.queue_tail);
+    assert (u_real.u_read.g_entry[0].value == u_copy.u_read.g_entry[0].value);
+    assert (u_real.u_read.g_entry[1].value == u_copy.u_read.g_entry[1].value);
+    if (!reset_before) begin
+      assert (u_real.u_read.return_first == u_copy.u_read.return_first);
+    end
+    if (u_real.u_read.active) begin
+      assert (u_real.u_read.current_chunk == u_copy.u_read.current_chunk);
+      assert (u_real.u_read.current_data == u_copy.u_read.current_data);
+      assert (u_real.u_read.issued == u_copy.u_read.issued);
+    end
+    if (u_real.u_read.active && !u_real.u_read.return_first) begin
+      assert (u_real.u_read.total_saved == u_copy.u_read.total_saved);
+      assert (u_real.u_read.entry_saved == u_copy.u_read.entry_saved);
+    end
+    if (u_real.u_read.return_valid) begin
+      assert (u_real.u_read.return_beat == u_copy.u_read.return_beat);
+      assert (u_real.u_read.return_chunk == u_copy.u_read.return_chunk);
+    end
+  end
+
+  // Facts of one copy that the correspondence needs. Reset clears the read
+  // engine, and a read or link lookup in flight was issued alike in both
+  // copies, so its SRAM word is shared. Link state 0 is LINK_IDLE and 1 is
+  // LINK_LOOKUP.
+  always_comb begin
+    if (reset_before) begin
+      assert (!u_real.u_read.active);
+      assert (!u_real.u_read.return_valid);
+    end
+    if (u_real.u_read.return_valid) begin
+      assert (u_real.u_read.active);
+      assert (u_pair_bank0.same_read || u_real.u_read.return_beat != 2'd0);
+      assert (u_pair_bank1.same_read || u_real.u_read.return_beat != 2'd1);
+      assert (u_pair_bank2.same_read || u_real.u_read.return_beat != 2'd2);
+      assert (u_pair_bank3.same_read || u_real.u_read.return_beat != 2'd3);
+    end
+    if (u_real.u_read.return_first && !reset_before) begin
+      assert (u_pair_links.same_read);
+    end
+    if (u_real.link_state != 2'd0) begin
+      assert (link_waiting);
+    end
+    if (u_real.link_state == 2'd1) begin
+      assert (u_pair_links.same_read);
+    end
+  end
+
   // The cipher, the reorder tracker and the register bank see equal ports in
   // every cycle. The read port may differ in its ready while reset is high,
   // and its beat counts only with read_valid.

@@ -123,6 +123,65 @@ module reorder_miter
     end
   end
 
+  // Register correspondence. The copies differ only through the joiner in
+  // reset, where the mutant can take a fragment. That writes joiner entries
+  // that reset then leaves invalid, and loads the match stage and the release
+  // record, which reset leaves empty. These registers keep a flop in each
+  // copy and are compared only where they are read. Every other flop of the
+  // mutant is replaced by its twin in the real tracker (tests/formal/share.py),
+  // with an assertion that both load the same value in every cycle.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      if (u_real.u_fragments.valid[e]) begin
+        assert (u_real.u_fragments.entry[e] == u_mutant.u_fragments.entry[e]);
+        assert (u_real.u_fragments.next_fn[e] == u_mutant.u_fragments.next_fn[e]);
+      end
+      for (int f = 0; f < 4; f++) begin
+        if (e != f && u_real.u_fragments.valid[e] && u_real.u_fragments.valid[f]) begin
+          assert (u_real.u_fragments.older[e][f] == u_mutant.u_fragments.older[e][f]);
+        end
+      end
+    end
+    if (!reset_before) begin
+      assert (u_real.match_record == u_mutant.match_record);
+      assert (u_real.match_reassembled == u_mutant.match_reassembled);
+      assert (u_real.match_discard == u_mutant.match_discard);
+    end
+    if (u_real.release_valid) begin
+      assert (u_real.released == u_mutant.released);
+    end
+  end
+
+  // Facts of one copy that the correspondence needs. Reset leaves the match
+  // and update stages and the drain and flush requests empty, so nothing
+  // reads the match record in the cycle after reset. An update and the PN
+  // read of a walk follow a macro access, so their read words are shared.
+  // The walk queue holds at most one walk behind the active one, and only a
+  // walk that started at once can have read its PN early. Release state 0
+  // is STATE_IDLE and 2 is STATE_PN_DATA.
+  always_comb begin
+    if (reset_before) begin
+      assert (!u_real.match_valid);
+      assert (!u_real.update_valid);
+      assert (u_real.u_table.drain_pending == '0);
+      assert (!u_real.u_table.flush_valid);
+    end
+    if (u_real.update_valid) begin
+      assert (sessions_accessed);
+      assert (slots_accessed);
+    end
+    if (u_real.u_release.state == 3'd2) begin
+      assert (sessions_accessed);
+    end
+    assert (u_real.u_release.count != 2'd3);
+    assert ((u_real.u_release.count == 2'd0) == (u_real.u_release.state == 3'd0));
+    assert (u_real.u_release.write_pointer == (u_real.u_release.read_pointer ^ (u_real.u_release.count == 2'd1)));
+    if (u_real.u_release.count == 2'd2) begin
+      assert (!u_real.update_valid);
+      assert (!u_real.u_release.queued[!u_real.u_release.read_pointer].pn_read);
+    end
+  end
+
   // Ports. The release record counts only with release_valid, and the link
   // request only outside reset, with its chunks only with link_valid.
   always_comb begin

@@ -52,10 +52,9 @@ outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
 the specification's 41,600), and the planned size is corrected to about
 86,000 instances after trial synthesis (doc/specification.rst, Planned size).
 
-Also open: the tracker's reset mutant has no finished proof, and the ECO's
-delay-cell path has never run to completion. The design is flat, so flat
-timing across a hierarchy does not apply. Timing and power rest on
-typical-only fakeram views, so they are estimates.
+Also open: the ECO's delay-cell path has never run to completion. The
+design is flat, so flat timing across a hierarchy does not apply. Timing and
+power rest on typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
@@ -133,7 +132,8 @@ The project needs the `signoff` command of the machine, which is its
 sign-off; only SIGNOFF PASS is signed off. It also uses Yosys with read_slang,
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
 Icarus Verilog, KLayout, Python 3 with the `cryptography` and `pytest`
-packages, rumur for the Murphi models, and SymbiYosys with ABC for the mutant proofs.
+packages, rumur for the Murphi models, and SymbiYosys with ABC and Yices for
+the mutant proofs.
 
 ## Use
 
@@ -147,7 +147,7 @@ packages, rumur for the Murphi models, and SymbiYosys with ABC for the mutant pr
 | `make flow` | synthesis to GDS stage by stage (synth, floorplan, place, cts, grt, droute, eco, final, gds); a stage runs only when the SHA-256 key of its inputs, tool versions and settings differs from the one stored in build/stamps or its database is missing, and every later stage chains on its key |
 | `make signoff` | `make flow`, the whole sign-off (recorded in runs/signoff.csv), the project's own checks and the hand-off views |
 | `make own-checks` | scan shift through every chain of the final netlist, the four-state reset run, the report scripts (crossing table, sink latencies, timing at SS and FF, utilization and aspect, SLVT share, instance count) and the timing models against flat timing (`make model-check`) |
-| `make formal-mutants`, `make formal-mutants-bad` | the proofs and the unit test that settle surviving mutants, and each shown failing on a non-equivalent twin; `make formal-mutants-open` holds the undecided ones |
+| `make formal-mutants`, `make formal-mutants-bad` | the proofs and the unit test that settle surviving mutants, and each shown failing on a non-equivalent twin |
 | `make report-checks-bad`, `make scan-shift-bad`, `make reset-xcheck-bad`, `make check-floorplan-bad` | each own check run on a spoiled input, which must fail |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC (as written and as resolved), the crossing report, the sink-latency report and a manifest with sizes and SHA-256 in build/handoff, from the final database; `make signoff` runs it before the sign-off command |
 
