@@ -8,7 +8,8 @@
 #     from later moves by dont_touch;
 #  2. setup repair on the SPEF of the judge.
 # With swaps alone in the plan, the setup repair is held to swaps too, and
-# the database keeps its placement and wires. With delay cells, repair_design
+# the database keeps its placement and wires, unless slew is left that no
+# swap mends. With delay cells, or with that slew, repair_design
 # mends slew, capacitance and fanout, setup repair may also size and buffer
 # (without removing buffers, so that the delay cells stay), and then:
 #  3. legalisation of the new and changed cells only, new wires for every
@@ -124,7 +125,22 @@ if {!$routed} {
     lappend ::eco_swapped $driver
     incr slew_swaps
   }
-  puts "eco: $slew_swaps slew swaps for [llength $slew_pins] pins over 300 ps, [llength [eco_slew_pins]] left"
+  set slew_left [llength [eco_slew_pins]]
+  puts "eco: $slew_swaps slew swaps for [llength $slew_pins] pins over 300 ps, $slew_left left"
+
+  # A driver that is SLVT already needs a larger size or a buffer, so the
+  # repair goes on routed (run r16: one BUFx10 with 96 loads and 85 fF read
+  # 381 ps at SS)
+  if {$slew_left > 0} {
+    puts "eco: slew left after the swaps, so the repair is routed"
+    set routed 1
+    remove_fillers
+    global_route -start_incremental
+    source flow/test_inputs.tcl
+    test_inputs_free
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+    test_inputs_hold
+  }
 }
 puts [format "eco: setup %.1f ps after repair" [worst_slack max]]
 
