@@ -155,6 +155,15 @@ ideal until the tree is built.
      - 0
      - not run
      - SLVT 8.5% at global route; insertion 375.5 / 461.5 / 440.8 ps on estimates, crossing skew 85.1 ps on estimates
+   * - r16 fixed joiner RTL, final database
+     - 12739c7
+     - sign-off, SIGNOFF FAIL on slew alone
+     - +5.3 ps
+     - not read
+     - +0.65 ps
+     - 0
+     - pass
+     - 85,577 cells; insertion 354.6 / 417.2 / 411.1 ps extracted; one net at 381 ps slew
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -162,4 +171,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
 :doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
 :doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
-:doc:`r14_tree_rounds` (with r15).
+:doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`.

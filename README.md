@@ -23,36 +23,34 @@ commit 712d34b, with an empty build folder: the machine's `signoff` command
 passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
 and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt).
 
-**The current commit is not signed off.** Two changes since r11 have not
-been through a whole run:
+**The current commit is not signed off.** Since r11, the tree stage tunes
+each clock to its extracted target (runs/r14_tree_rounds.rst), and commit
+9bc6964 fixes the fragment joiner, which dropped joiner entry 0 when a
+fragment matched no partial MSDU (doc/verification.rst, the joiner_lone
+case). The bench, coverage and every mutant draw pass on the fixed RTL
+(runs/r14/rtl_mutants_*.txt).
 
-- The specification holds each clock's extracted insertion delay within 5%
-  of its target, and r11's final database misses that (323.3, 385.0 and
-  388.9 ps against 350 and 420 ps, in signoff/pending). The tree stage now
-  tunes each clock to its target plus the gap that r11 measured between
-  estimate and extraction, and measures every clock again after each round
-  of chain buffers (runs/r14_tree_rounds.rst).
-- The fragment joiner dropped joiner entry 0 when a fragment matched no
-  partial MSDU (doc/verification.rst, the joiner_lone case). Commit 9bc6964
-  fixes it; the bench, coverage and every mutant draw pass on the fixed RTL
-  (runs/r14/rtl_mutants_*.txt), and its layout has reached global routing
-  (run r15).
-
-Run r14 (`make signoff` in a clean clone of d9dd397, RTL before the joiner
-fix) routed with no overflow and 0 detailed-routing violations. Extracted
-before its ECO, its insertion delays were 345.1, 422.7 and 412.5 ps, each
-inside 5% of its target, with crossing skew at most 60.5 ps
-(runs/r14_tree_rounds.rst). Work stopped during its ECO, so it has no final
-database, views or verdict. Run r15 took the fixed RTL through
-global routing with no overflow. The detailed router needs about 3 h on this machine, where r11
-took 1 h 27 min, so a whole run takes over four hours. The flow therefore
-keeps each stage by the content of its inputs (`make flow`, build/stamps),
-and a stopped run goes on from the last finished stage. The
+Run r16 (`make signoff` in a clean clone of 12739c7, the fixed joiner RTL,
+with synthesis to global routing kept by key from run r15) reached a final
+database and the sign-off command: SIGNOFF FAIL, 27 checks passed, and
+electrical failed on one net alone. A BUFx10 buffer from the placement repair
+drives 96 loads at 381 ps at SS and 406 ps at FF, against 320 ps, and the
+swap-only ECO has no move for it (runs/r16_routed_slew.rst). Worst setup was
++5.3 ps and worst hold +0.65 ps. The extracted insertion delays of that
+final database are 354.6, 417.2 and 411.1 ps, each inside 5% of its target,
+with crossing skew at most 69.9 ps, so the insertion-delay row has left
+signoff/pending. Commit 1f1a6e7 sends the ECO on to the routed repair when
+slew is left after the swaps. That repair has not yet finished a run: its
+detailed route on r16's database was stopped in its first iteration. Detailed
+routing needs about 3 h 45 min on this machine, so a whole run takes over
+five hours, and the flow keeps each stage by the content of its inputs
+(`make flow`, build/stamps). The
 outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
 the specification's 41,600), and the planned size is corrected to about
 86,000 instances after trial synthesis (doc/specification.rst, Planned size).
 
-Also open: the ECO's delay-cell path has never run to completion. The
+Also open: the ECO's routed path (delay cells or buffers, then routing)
+has never run to completion. The
 design is flat, so flat timing across a hierarchy does not apply. Timing and
 power rest on typical-only fakeram views, so they are estimates.
 
@@ -73,9 +71,9 @@ power rest on typical-only fakeram views, so they are estimates.
 | core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
 | SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
 | instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 345.1 / 422.7 / 412.5 ps extracted on the routed database before the ECO, crossing skew at most 60.5 ps (pass); r11 final 323.3 / 385.0 / 388.9 ps (missed, in signoff/pending); r15 375.5 / 461.5 / 440.8 ps on estimates | r14, d9dd397; r11, 712d34b; r15, 169eb22 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 354.6 / 417.2 / 411.1 ps on the final database (pass), skew 49.7 / 71.3 / 20.2 ps; r11 final 323.3 / 385.0 / 388.9 ps (missed) | r16, 12739c7; r11, 712d34b |
 | skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
-| skew at crossing registers | 80 ps | at most 51.8 ps final | r11, 712d34b |
+| skew at crossing registers | 80 ps | at most 69.9 ps final (r16, 12739c7); at most 51.8 ps final (r11, 712d34b) | r16; r11 |
 | global route overflow | none | none | r11, 712d34b |
 | detailed routing | no violation | 0 after 6 iterations (5,254 s) | r11, 712d34b |
 | ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r11, 712d34b |
