@@ -81,7 +81,8 @@ each inside 5% of its target, and the crossing table passes at SS and FF
 Not done
 --------
 
-The project's own checks were started after the sign-off command and were
+Of the project's own checks, the scan shift (9 of 9 chains) and the
+four-state reset run passed. The timing reports and the model check were
 stopped with the end of the working time, so they have no verdict for this
 database. The hand-off views were written but are not committed, because
 the build is not signed off. The ECO delay-cell trial on run r14's routed
