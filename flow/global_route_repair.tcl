@@ -20,6 +20,20 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
   puts "global_route_repair: hold repair stopped: $message"
 }
+# Setup repair clones gates onto their inputs' nets, and hold repair adds
+# buffers, after repair_design has sized those nets. In run r16 one placement
+# repair buffer (BUFx10) ended with 96 loads, two of them clones, at 381 ps
+# of routed slew against the 0.32 ns limit, which no threshold-voltage swap
+# could mend. So slew, capacitance and fanout are repaired once more, on the
+# same global-routing parasitics, after the timing repairs.
+proc global_route_slew_pins {} {
+  return [sta::max_slew_violation_count]
+}
+puts "global_route_repair: [global_route_slew_pins] slew violations before the last design repair"
+test_inputs_free
+repair_design_helper
+test_inputs_hold
+puts "global_route_repair: [global_route_slew_pins] slew violations after it"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
