@@ -170,12 +170,22 @@ if {!$routed} {
   exit
 }
 
-# 3. Only new and changed cells move in legalisation
+# 3. Only new and resized cells move in legalisation. A cell swapped to
+# another flavour of the same footprint keeps its place, as an unchanged
+# cell does, and its wires are kept. The first routed repair of run r16's
+# database left the swapped cells free to move and read 1,548 violations in
+# the first detailed-route iteration for 75 nets; the cause was not found,
+# and this takes one possible source away.
+proc eco_same_footprint {old_name inst} {
+  set old [[ord::get_db] findMaster $old_name]
+  set now [$inst getMaster]
+  return [expr {$old ne "NULL" && [$old getWidth] == [$now getWidth] && [$old getHeight] == [$now getHeight]}]
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [eco_same_footprint [lindex [dict get $before $name] 0] $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -194,8 +204,9 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  # A swap within one footprint keeps the pins where the wires end
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation]
+      && [eco_same_footprint [lindex [dict get $before $name] 0] $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
