@@ -8,7 +8,7 @@ MODEL_CHECK_THREADS ?= 8
 model-check:
 	@mkdir -p $(MODEL_CHECK_DIR); failed=0; \
 	for corner in slow fast; do \
-	  TIMING_CORNER=$$corner taskset -c 0-7 openroad -exit -no_splash -threads $(MODEL_CHECK_THREADS) \
+	  TIMING_CORNER=$$corner taskset -c $(SIGNOFF_CPUS) openroad -exit -no_splash -threads $(MODEL_CHECK_THREADS) \
 	    scripts/model_check.tcl > $(MODEL_CHECK_DIR)/model_check_$$corner.txt 2>&1 || failed=1; \
 	  tail -n 1 $(MODEL_CHECK_DIR)/model_check_$$corner.txt; \
 	done; \

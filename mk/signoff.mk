@@ -1,6 +1,9 @@
 # Sign-off of the whole level, and the hand-off views
 
 SIGNOFF_OUT := build/signoff/gmundena_rra
+# Cores for the sign-off command, the hand-off views and the reports; a
+# second run beside the flow's sets SIGNOFF_CPUS=8-14
+SIGNOFF_CPUS ?= 0-7
 FINAL_ODB := build/flow/results/asap7/gmundena_rra/base/6_final.odb
 
 # The whole flow (make flow: each stage runs unless its inputs' content is
@@ -14,7 +17,7 @@ FINAL_ODB := build/flow/results/asap7/gmundena_rra/base/6_final.odb
 signoff:
 	$(MAKE) --no-print-directory flow FLOW_ROUTE_ANYWAY=1
 	-$(MAKE) --no-print-directory handoff
-	-taskset -c 0-7 signoff run signoff/gmundena_rra.toml -j 8 --record > build/signoff.log 2>&1; tail -40 build/signoff.log
+	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/gmundena_rra.toml -j 8 --record > build/signoff.log 2>&1; tail -40 build/signoff.log
 	-$(MAKE) --no-print-directory -k own-checks
 	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS" && [ -f build/own-checks.pass ] && [ -f build/handoff/manifest.txt ]
 
@@ -27,7 +30,7 @@ own-checks:
 # aspect at placement (the 54% is a placement target, before the tree and
 # hold buffers), SLVT share and instance count. Each script ends with its
 # own verdict, and every one runs before the target fails.
-REPORT_RUN = taskset -c 0-7 openroad -exit -no_splash -threads 8
+REPORT_RUN = taskset -c $(SIGNOFF_CPUS) openroad -exit -no_splash -threads 8
 timing-reports:
 	@mkdir -p build/reports; failed=0; \
 	$(REPORT_RUN) scripts/crossing_slack.tcl > build/reports/crossing.txt 2>&1 || failed=1; \
@@ -47,7 +50,7 @@ timing-reports:
 # timestamps and the SPEF's date is emptied, so that their checksums follow
 # their content, and a build can be compared with the committed views.
 HANDOFF := build/handoff
-HANDOFF_RUN = taskset -c 0-7 openroad -exit -no_splash -threads 8
+HANDOFF_RUN = taskset -c $(SIGNOFF_CPUS) openroad -exit -no_splash -threads 8
 HANDOFF_FILES := gmundena_rra.gds gmundena_rra.lef gmundena_rra_slow.lib gmundena_rra_fast.lib \
 	gmundena_rra.v gmundena_rra.spef func.sdc scan_shift.sdc gmundena_rra_func.sdc \
 	gmundena_rra_scan_shift.sdc crossing.txt clock_latency.txt
