@@ -164,6 +164,15 @@ ideal until the tree is built.
      - 0
      - pass
      - 85,577 cells; insertion 354.6 / 417.2 / 411.1 ps extracted; one net at 381 ps slew
+   * - r17 last slew repair at global routing
+     - 5e047d3
+     - routed ECO (11 buffers), stopped in its detailed route; no verdict
+     - -13.9 ps at global route; -11.1 ps routed before the ECO (func, SS)
+     - not read
+     - -17.8 ps at global route (both corners in one session); -1.6 ps routed before the ECO (FF)
+     - 0
+     - 0 after the router (30,585 after iteration 0), 3 h 35 min
+     - 15 pins over the slew limit before the ECO, up to 328.6 ps, on one 74-load BUFx10
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -171,4 +180,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r07_clock_tree_32_sessions`, :doc:`r08_clock_tree_divider`, :doc:`r09_full_flow`,
 :doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
 :doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
-:doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`.
+:doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`,
+:doc:`r17_grt_slew_repair`.

@@ -30,21 +30,24 @@ fragment matched no partial MSDU (doc/verification.rst, the joiner_lone
 case). The bench, coverage and every mutant draw pass on the fixed RTL
 (runs/r14/rtl_mutants_*.txt).
 
-Run r16 (`make signoff` in a clean clone of 12739c7, the fixed joiner RTL,
-with synthesis to global routing kept by key from run r15) reached a final
-database and the sign-off command: SIGNOFF FAIL, 27 checks passed, and
-electrical failed on one net alone. A BUFx10 buffer from the placement repair
-drives 96 loads at 381 ps at SS and 406 ps at FF, against 320 ps, and the
-swap-only ECO has no move for it (runs/r16_routed_slew.rst). Worst setup was
-+5.3 ps and worst hold +0.65 ps. The extracted insertion delays of that
-final database are 354.6, 417.2 and 411.1 ps, each inside 5% of its target,
-with crossing skew at most 69.9 ps, so the insertion-delay row has left
-signoff/pending. Commit 1f1a6e7 sends the ECO on to the routed repair when
-slew is left after the swaps. That repair has not yet finished a run: its
-detailed route on r16's database was stopped in its first iteration. Detailed
-routing needs about 3 h 45 min on this machine, so a whole run takes over
-five hours, and the flow keeps each stage by the content of its inputs
-(`make flow`, build/stamps). The
+Run r16 (`make signoff` in a clean clone of 12739c7, the fixed joiner RTL)
+reached a final database and the sign-off command: SIGNOFF FAIL, 27 checks
+passed, and electrical failed on one net alone, a BUFx10 buffer from the
+placement repair with 96 loads at 381 ps at SS and 406 ps at FF against
+320 ps, which the swap-only ECO could not mend (runs/r16_routed_slew.rst).
+Worst setup was +5.3 ps and worst hold +0.65 ps. The extracted insertion
+delays of that final database are 354.6, 417.2 and 411.1 ps, each inside 5%
+of its target, with crossing skew at most 69.9 ps.
+
+Run r17 (`make signoff` in a clean clone of 5e047d3, empty build folder)
+repairs slew once more at global routing after the timing repairs, which
+split r16's net. Detailed routing took 3 h 35 min and ended with 0
+violations. The router's database then read setup -11.1 ps at SS and 15
+pins over the slew limit, up to 328.6 ps, on another BUFx10 from the
+placement repair (74 loads, LVT), so estimates at global routing still read
+such nets too low. The ECO's slew swap left 19 pins over its 300 ps aim, so the ECO took its routed repair (11 buffers, 79 nets to route again), whose whole-die detailed route was stopped early in its first iteration by the end of the working time; r17 has no final database and no verdict (runs/r17_grt_slew_repair.rst).
+The flow keeps each stage by the content of its inputs (`make flow`,
+build/stamps), and a whole run takes over five hours on this machine. The
 outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
 the specification's 41,600), and the planned size is corrected to about
 86,000 instances after trial synthesis (doc/specification.rst, Planned size).
