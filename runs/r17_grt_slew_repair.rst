@@ -60,8 +60,11 @@ over its 300 ps aim, so the repair went on routed: repair_design inserted
 30 new, resized or swapped cells (8.7 um in all, at most 1.6 um). 79 nets
 lost their wires for the incremental global and detailed route. That
 detailed route read 0 violations at 10% of its first iteration over the
-whole die after 5 minutes (run r16's first routed repair read 1,150 at 70%),
-and was stopped there with the end of the working time. So the ECO, the
+whole die after 5 minutes, 729 at 30% after 13 minutes and still 729 at 50%
+after 22 minutes (run r16's first routed repair read 1,150 at 70% after 50
+minutes), and was stopped there with the end of the working time. Where
+those violations lie, and whether the later iterations clear them, was not
+read. So the ECO, the
 final stage, the GDS and everything after have no result for this build.
 
 Not done

@@ -166,7 +166,7 @@ ideal until the tree is built.
      - 85,577 cells; insertion 354.6 / 417.2 / 411.1 ps extracted; one net at 381 ps slew
    * - r17 last slew repair at global routing
      - 5e047d3
-     - routed ECO (11 buffers), stopped in its detailed route; no verdict
+     - routed ECO (11 buffers), stopped at half of its first detailed-route iteration (729 violations); no verdict
      - -13.9 ps at global route; -11.1 ps routed before the ECO (func, SS)
      - not read
      - -17.8 ps at global route (both corners in one session); -1.6 ps routed before the ECO (FF)

@@ -45,7 +45,7 @@ split r16's net. Detailed routing took 3 h 35 min and ended with 0
 violations. The router's database then read setup -11.1 ps at SS and 15
 pins over the slew limit, up to 328.6 ps, on another BUFx10 from the
 placement repair (74 loads, LVT), so estimates at global routing still read
-such nets too low. The ECO's slew swap left 19 pins over its 300 ps aim, so the ECO took its routed repair (11 buffers, 79 nets to route again), whose whole-die detailed route was stopped early in its first iteration by the end of the working time; r17 has no final database and no verdict (runs/r17_grt_slew_repair.rst).
+such nets too low. The ECO's slew swap left 19 pins over its 300 ps aim, so the ECO took its routed repair (11 buffers, 79 nets to route again), whose whole-die detailed route read 729 violations at half of its first iteration and was stopped there by the end of the working time; r17 has no final database and no verdict (runs/r17_grt_slew_repair.rst).
 The flow keeps each stage by the content of its inputs (`make flow`,
 build/stamps), and a whole run takes over five hours on this machine. The
 outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
