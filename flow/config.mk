@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = gmundena_rra
 export PLATFORM = asap7
 export VERILOG_FILES = $(FLOW_RTL)
 export SDC_FILE = constraints/func.sdc
-export NUM_CORES = 8
+export NUM_CORES = 14
 
 # SRAM macros, typical-only views
 SRAM_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64

@@ -51,9 +51,12 @@ ci-flow:
 
 # Stages after placement
 # Each starts from the database that the stage before it saved, so any of
-# them can be run again on its own. The runs are pinned to eight cores.
-PINNED := taskset -c 0-7
-REPORT = $(PINNED) openroad -exit -no_splash -threads 8
+# them can be run again on its own. The runs are pinned to fourteen cores
+# at fourteen threads (NUM_CORES in flow/config.mk), which leaves one core of
+# the machine's fifteen free; detailed routing at eight threads took 3 h 35 min
+# in run r17.
+PINNED := taskset -c 0-13
+REPORT = $(PINNED) openroad -exit -no_splash -threads 14
 
 # The sink latencies after the tree are on placement estimates, which read
 # above the extracted figures that the targets hold to, so this report does
