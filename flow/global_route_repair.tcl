@@ -7,6 +7,60 @@
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The lockup latch into the divider counter
+# flow/scan_stitch.tcl puts a lockup latch, on the launching register's clock,
+# at every change of tree in a chain, so one sits in front of the divider
+# counter, whose early branch at the root of clk_core (flow/clock_tree.tcl)
+# clocks it about 400 ps before the clk_core registers. There the latch guards
+# no hold: the capture edge comes first, and a late launch only adds hold
+# margin. But it opens on the late falling edge, half a period after its
+# launch, so in mode func the counter's SI pin had 123 ps between that edge
+# and its own rising edge, less than the latch's delay, setup time and
+# uncertainty, and read -28.7 ps after repair (run r18, global routing).
+# The counter's SI therefore takes the launching register's output directly,
+# and the latch goes. The latches behind the counter, whose launch is early,
+# stay.
+proc lockup_into_counter {inst} {
+  set q [[$inst findITerm Q] getNet]
+  if {$q eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$q getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match {u_clocks?divider_count*} [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set block [ord::get_db_block]
+set lockups {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup* [$inst getName]] && [lockup_into_counter $inst]} {
+    lappend lockups $inst
+  }
+}
+if {[llength $lockups] < 1 || [llength $lockups] > 2} {
+  error "global_route_repair: expected one or two lockup latches into the divider counter, found [llength $lockups]"
+}
+foreach inst $lockups {
+  set name [$inst getName]
+  set d [[$inst findITerm D] getNet]
+  set q [[$inst findITerm Q] getNet]
+  set sinks {}
+  foreach iterm [$q getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $d
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $q
+  puts "global_route_repair: lockup latch $name removed, its [llength $sinks] loads now on [$d getName]"
+}
 source flow/test_inputs.tcl
 test_inputs_free
 repair_design_helper
