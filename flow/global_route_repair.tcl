@@ -5,7 +5,6 @@
 # repair held to 3% of the instances as buffers, with the kit's hold buffers
 # freed as after the tree.
 
-estimate_parasitics -global_routing
 global_route -start_incremental
 
 # The lockup latch into the divider counter
@@ -61,6 +60,10 @@ foreach inst $lockups {
   odb::dbNet_destroy $q
   puts "global_route_repair: lockup latch $name removed, its [llength $sinks] loads now on [$d getName]"
 }
+# The repair below needs parasitics of the changed routes (EST-0104 without)
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 source flow/test_inputs.tcl
 test_inputs_free
 repair_design_helper
