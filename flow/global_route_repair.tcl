@@ -60,8 +60,13 @@ foreach inst $lockups {
   odb::dbNet_destroy $q
   puts "global_route_repair: lockup latch $name removed, its [llength $sinks] loads now on [$d getName]"
 }
-# The repair below needs parasitics of the changed routes (EST-0104 without)
+# The edit leaves its nets marked as changed for the parasitics estimator,
+# and only a placement estimate clears those marks, so the design repair
+# below stopped on EST-0104 (inconsistent parasitics state) after a global
+# routing estimate alone. The placement estimate comes first, then the global
+# routing one that the repairs use.
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
 source flow/test_inputs.tcl
