@@ -236,7 +236,7 @@ the 10 ns shift period (5.0 ns outside, min 0).
 
 Chains 0 to 7 hold the clk_d4, clk_core and clk_d2 registers, cut by
 location, and change clock tree at most once, with a lockup latch where
-they do. Shift time follows the longest chain, 1,761 cycles at 100 MHz, so
+they do (none in front of the divider counter, whose clock comes first). Shift time follows the longest chain, 1,761 cycles at 100 MHz, so
 a load and unload takes 17.6 us. The chain lengths and polarities are those
 of the final netlist, traced and shifted by ``scripts/scan_shift_sim.py``.
 

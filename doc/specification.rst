@@ -709,7 +709,8 @@ Modes
 
 There are nine scan chains. Chains 0 to 7 hold the clk_core, clk_d2 and
 clk_d4 registers, grouped by domain so that a chain changes clock tree at
-most once, with a lockup latch where it does. Chain 8 holds the ring_clk
+most once, with a lockup latch where it does, except into the divider
+counter, which its early clock branch captures before any launch. Chain 8 holds the ring_clk
 registers. ASAP7 scan flops have no asynchronous reset, so every register
 resets synchronously.
 

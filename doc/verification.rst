@@ -585,7 +585,9 @@ The flow stitches nine scan chains after the first global placement. Chains 0
 to 7 hold the clk_core, clk_d2 and clk_d4 registers and shift on clk_core,
 because test_mode opens the divider gates. Chain 8 holds the ring_clk
 registers and shifts on ring_clk. A DLLx1 lockup latch sits wherever a chain
-changes clock tree. Every register is an SDFHx1, which has only QN, so each
+changes clock tree, except in front of the divider counter, whose clock comes
+first (:doc:`units/physical`); the global-route repair takes that one out, so
+the placed database of the table below still has it. Every register is an SDFHx1, which has only QN, so each
 stage inverts.
 
 ``make scan-shift`` writes the netlist of the placed database (the make

@@ -337,7 +337,14 @@ by location after the first global placement (``flow/scan_stitch.tcl``).
 Chains 0 to 7 take the clk_d4, clk_core and clk_d2 registers in that order,
 which is their order from west to east, cut into eight equal parts, so a
 chain changes tree at most once. A DLLx1 lockup latch on the launching
-register's clock sits where it does. Chain 8 takes the ring_clk registers.
+register's clock sits where it does. The divider counter is the exception:
+its early branch at the root of clk_core clocks it about 400 ps before any
+tree's registers, so a transfer into it cannot miss hold, and a latch there
+would open half a period late and leave its SI too little setup time in mode
+func (-28.7 ps at global routing, run r18). The global-route repair
+(``flow/global_route_repair.tcl``) takes that latch out and joins the
+counter's SI to the launching register's QN. The latches behind the counter,
+whose launch comes early, stay. Chain 8 takes the ring_clk registers.
 No chain ends on a synchronizer's first stage.
 
 Checks
