@@ -14,11 +14,17 @@ FINAL_ODB := build/flow/results/asap7/gmundena_rra/base/6_final.odb
 # stages past a failed ECO (which leaves the router's own 5_route.odb), so
 # that the run always ends with a GDS to judge. The run writes runs/signoff.csv, its
 # main figures, which a later run is held to.
+# The own checks run beside the sign-off command, on the other cores
+# (OWN_CHECK_CPUS), with their log in build/own-checks.log.
+# SIGNOFF_FLAGS=--release holds the run to the release bars.
+OWN_CHECK_CPUS ?= 8-14
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory flow FLOW_ROUTE_ANYWAY=1
 	-$(MAKE) --no-print-directory handoff
-	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/gmundena_rra.toml -j 8 --record > build/signoff.log 2>&1; tail -40 build/signoff.log
-	-$(MAKE) --no-print-directory -k own-checks
+	-taskset -c $(SIGNOFF_CPUS) signoff run signoff/gmundena_rra.toml -j 8 --record $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & \
+	$(MAKE) --no-print-directory -k own-checks SIGNOFF_CPUS=$(OWN_CHECK_CPUS) > build/own-checks.log 2>&1; \
+	wait; tail -40 build/signoff.log; tail -30 build/own-checks.log
 	@tail -1 build/signoff.log | grep -q "^SIGNOFF PASS" && [ -f build/own-checks.pass ] && [ -f build/handoff/manifest.txt ]
 
 own-checks:
