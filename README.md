@@ -30,24 +30,26 @@ fragment matched no partial MSDU (doc/verification.rst, the joiner_lone
 case). The bench, coverage and every mutant draw pass on the fixed RTL
 (runs/r14/rtl_mutants_*.txt).
 
-Run r16 (`make signoff` in a clean clone of 12739c7, the fixed joiner RTL)
-reached a final database and the sign-off command: SIGNOFF FAIL, 27 checks
-passed, and electrical failed on one net alone, a BUFx10 buffer from the
-placement repair with 96 loads at 381 ps at SS and 406 ps at FF against
-320 ps, which the swap-only ECO could not mend (runs/r16_routed_slew.rst).
-Worst setup was +5.3 ps and worst hold +0.65 ps. The extracted insertion
-delays of that final database are 354.6, 417.2 and 411.1 ps, each inside 5%
-of its target, with crossing skew at most 69.9 ps.
+Run r16 (12739c7) reached SIGNOFF FAIL on slew alone: one BUFx10 of the
+placement repair with 96 loads read 381 ps against 320 ps
+(runs/r16_routed_slew.rst). Its extracted insertion delays, 354.6, 417.2
+and 411.1 ps, were inside 5% of each target. Run r17 (5e047d3) met the same
+kind of miss on another 74-load buffer and stopped in the ECO's routed
+repair (runs/r17_grt_slew_repair.rst).
 
-Run r17 (`make signoff` in a clean clone of 5e047d3, empty build folder)
-repairs slew once more at global routing after the timing repairs, which
-split r16's net. Detailed routing took 3 h 35 min and ended with 0
-violations. The router's database then read setup -11.1 ps at SS and 15
-pins over the slew limit, up to 328.6 ps, on another BUFx10 from the
-placement repair (74 loads, LVT), so estimates at global routing still read
-such nets too low. The ECO's slew swap left 19 pins over its 300 ps aim, so the ECO took its routed repair (11 buffers, 79 nets to route again), whose whole-die detailed route read 729 violations at half of its first iteration and was stopped there by the end of the working time; r17 has no final database and no verdict (runs/r17_grt_slew_repair.rst).
+Run r18 (`make signoff` in a clean clone, flow at 14 threads) limits the
+placement repair's nets to 40 loads, and the global-route repair takes out
+the scan lockup latch in front of the divider counter, whose half-period
+launch left the counter's SI at -28.7 ps (runs/r18_fanout_lockup.rst).
+Global routing then read clk_core +20.0 ps and no overflow; detailed
+routing took 2 h 27 min with 0 violations; the router's database had no
+pin over the slew limit at any corner, and the ECO's swap-only repair (8
+flavour swaps, every wire kept) took setup from -48.3 to +8.4 ps at SS.
+R18 was stopped by the end of the working time after the ECO, before the
+final report, the GDS and the sign-off command, so it has no verdict.
 The flow keeps each stage by the content of its inputs (`make flow`,
-build/stamps), and a whole run takes over five hours on this machine. The
+build/stamps), and a whole run with sign-off takes about five and a half
+hours on this machine. The
 outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
 the specification's 41,600), and the planned size is corrected to about
 86,000 instances after trial synthesis (doc/specification.rst, Planned size).
