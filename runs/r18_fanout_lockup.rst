@@ -118,10 +118,29 @@ Weaknesses seen
 * Hold after the ECO is +0.7 ps at FF, resting on the judges agreeing with
   sign-off to a fraction of a picosecond, as in r11.
 
+Final database
+--------------
+
+The final stage and the GDS finished, and ``make handoff`` was writing the
+views when the run was stopped. ``scripts/clock_latency.tcl`` on the final
+database, extracted, at SS (``r18/final_clock_latency.txt``):
+
+.. code-block:: text
+
+   clock       sinks      min     mean      max     skew   target
+   clk_core     6273    334.9    359.5    399.6     64.8    350.0
+   clk_d2       7018    374.4    419.2    456.9     82.5    420.0
+   clk_d4        791    390.4    400.6    412.1     21.7    420.0
+   FAIL clk_d2 skew 82.5 ps over 80
+
+Each mean insertion lies inside 5% of its target, and the crossing skews are
+at most 61.0 ps, but **the skew inside clk_d2 is 82.5 ps against 80 ps**, so
+the own check fails on this build (r16: 71.3 ps). Its cause was not read.
+
 Not done
 --------
 
-The run was stopped by the end of the working time while the final stage
-ran, so r18 has no final database, GDS, hand-off views, sign-off verdict or
-own checks, and the extracted insertion delays of its final database are
-not measured. The ECO delay-cell trial was not run.
+The run was stopped by the end of the working time in the hand-off step,
+so r18 has no sign-off verdict, no complete hand-off views and no other own
+check. The ECO delay-cell trial was not run. ``make signoff`` with the own
+checks beside the sign-off command (commit 2b117a8) has not run yet.

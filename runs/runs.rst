@@ -175,13 +175,13 @@ ideal until the tree is built.
      - 15 pins over the slew limit before the ECO, up to 328.6 ps, on one 74-load BUFx10
    * - r18 fanout limit at placement, no lockup latch into the divider counter, 14 threads
      - 8513ac7 (synthesis to the tree kept by key from a4c276d)
-     - ECO (swap-only), stopped before the final report; no verdict
+     - final database and GDS, stopped in the hand-off step; no verdict
      - +20.0 ps at global route; -48.3 ps routed before the ECO, +8.4 ps after it (func, SS)
      - not read
      - -10.6 ps at global route (both corners in one session); -2.4 ps routed before the ECO (FF); scan shift +4.3 ps after its repair
      - 0
      - 0 after the router (30,352 after iteration 0), 2 h 27 min at 14 threads
-     - 1,668 fanout buffers at placement; no pin over the slew limit on the routed database; SLVT 8.6% at global route; tree 379.9 / 462.5 / 440.4 ps on estimates
+     - 1,668 fanout buffers at placement; no pin over the slew limit on the routed database; SLVT 8.6% at global route; tree 379.9 / 462.5 / 440.4 ps on estimates, 359.5 / 419.2 / 400.6 ps final extracted, clk_d2 skew 82.5 ps (over 80)
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,

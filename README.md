@@ -45,8 +45,11 @@ Global routing then read clk_core +20.0 ps and no overflow; detailed
 routing took 2 h 27 min with 0 violations; the router's database had no
 pin over the slew limit at any corner, and the ECO's swap-only repair (8
 flavour swaps, every wire kept) took setup from -48.3 to +8.4 ps at SS.
-R18 was stopped by the end of the working time after the ECO, before the
-final report, the GDS and the sign-off command, so it has no verdict.
+On r18's final database the extracted insertion delays are 359.5, 419.2
+and 400.6 ps, inside 5% of each target, but the skew inside clk_d2 is
+82.5 ps against 80 ps, so the own clock-latency check fails. R18 was stopped
+by the end of the working time in the hand-off step, so it has no sign-off
+verdict.
 The flow keeps each stage by the content of its inputs (`make flow`,
 build/stamps), and a whole run with sign-off takes about five and a half
 hours on this machine. The
