@@ -282,8 +282,8 @@ Hand-off views
      - worst setup and hold slack of every crossing direction between
        clk_core, clk_d2, clk_d4 and ring_clk, at SS and FF
    * - sink-latency report
-     - insertion delay and skew of every clock, with the divider branch and
-       the crossing registers shown apart
+     - insertion delay and skew of every clock (registers and SRAM clock
+       pins), with the divider branch and the crossing registers shown apart
 
 ``make handoff`` writes them all to build/handoff from the final database,
 with a manifest of each file's size and SHA-256, and ``make signoff`` runs

@@ -1016,7 +1016,7 @@ Targets
    * - hold
      - SS and FF, uncertainty 8 ps
    * - skew inside each domain
-     - 80 ps
+     - 80 ps over every register and SRAM clock pin of the domain
    * - skew between clk_core and a divided clock at crossing registers
      - 80 ps
    * - insertion delay

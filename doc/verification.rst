@@ -481,8 +481,9 @@ Report scripts
 The scripts under ``scripts/`` measure the targets that the sign-off command
 does not, on an OpenROAD database: ``crossing_slack.tcl`` (worst setup and
 hold slack of each crossing direction, SS and FF each in its own session),
-``clock_latency.tcl`` (sink latency per clock, insertion against the targets
-and the skew at the crossing registers), ``timing_corner.tcl`` (worst and
+``clock_latency.tcl`` (sink latency per clock, insertion against the targets,
+the skew inside each domain over its registers and SRAM clock pins, and the
+skew at the crossing registers), ``timing_corner.tcl`` (worst and
 total slack by clock at one corner), ``utilization.tcl`` (aspect ratio and
 placed utilization), ``slvt_share.tcl`` and ``instance_count.tcl``. Each
 prints a ``FAIL`` line for every miss and ends with the verdict line
@@ -511,6 +512,10 @@ line and the expected ``FAIL`` line in its log.
    * - clock_latency
      - ``crossing_false_path_bad.tcl``: a false path to clk_d2
      - no timed path clk_core to clk_d2
+   * - clock_latency
+     - ``clock_latency_r11.txt``: run r11's clk_d2 arrivals, read in place
+       of a database (``CLOCK_LATENCY_FIGURES``)
+     - clk_d2 skew 80.7 ps over 80, its SRAM clock pins counted
    * - timing_corner
      - ``divided_clock_late_bad.tcl``
      - negative clk_d2 hold WNS

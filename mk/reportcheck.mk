@@ -29,6 +29,21 @@ crossing-bad:
 clock-latency-bad:
 	$(call report_bad,clock-latency-bad,clock_latency,crossing_false_path_bad.tcl,no timed path clk_core>clk_d2)
 
+# Run r11's clk_d2 figures, with its SRAM clock pins counted in the skew
+clock-latency-r11:
+	@mkdir -p $(REPORT_CHECK_DIR)
+	@log=$(REPORT_CHECK_DIR)/clock-latency-r11.log; \
+	CLOCK_LATENCY_FIGURES=tests/cases/clock_latency_r11.txt \
+	  openroad -exit -no_splash -threads 1 scripts/clock_latency.tcl > $$log 2>&1; \
+	status=$$?; \
+	grep -E "^(FAIL|clock_latency:|Error)" $$log; \
+	if [ $$status -eq 0 ] || ! tail -n 1 $$log | grep -q "^clock_latency: FAIL$$" || \
+	    ! grep -q "^FAIL clk_d2 skew 80.7 ps over 80$$" $$log; then \
+	  echo "clock-latency-r11: the r11 figures did not fail on clk_d2 skew ($$log)"; exit 1; \
+	else \
+	  echo "clock-latency-r11: the r11 figures failed on clk_d2 skew, as they must"; \
+	fi
+
 timing-corner-bad:
 	$(call report_bad,timing-corner-bad,timing_corner,divided_clock_late_bad.tcl,clk_d2 hold WNS -)
 
@@ -41,6 +56,6 @@ slvt-share-bad:
 instance-count-bad:
 	$(call report_bad,instance-count-bad,instance_count,instance_count_bad.tcl,[0-9]* instances)
 
-report-checks-bad: crossing-bad clock-latency-bad timing-corner-bad utilization-bad slvt-share-bad instance-count-bad
+report-checks-bad: crossing-bad clock-latency-bad clock-latency-r11 timing-corner-bad utilization-bad slvt-share-bad instance-count-bad
 
-.PHONY: crossing-bad clock-latency-bad timing-corner-bad utilization-bad slvt-share-bad instance-count-bad report-checks-bad
+.PHONY: crossing-bad clock-latency-bad clock-latency-r11 timing-corner-bad utilization-bad slvt-share-bad instance-count-bad report-checks-bad

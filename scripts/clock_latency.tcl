@@ -1,13 +1,6 @@
 # Sink latency per clock and at the crossing registers, against the
 # specification's insertion targets and its 80 ps skew limits
 
-source scripts/timing_load.tcl
-
-# Nominal latency at the corner: no derate
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-
-set block [ord::get_db_block]
 set skew_limit 80.0
 set insertion {clk_core 350.0 clk_d2 420.0 clk_d4 420.0}
 set insertion_margin 0.05
@@ -23,35 +16,81 @@ proc figures {values} {
     [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-# The divider branch: clock-generation cells, reported apart
-set divider {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks[./](u_d[24]_gate[./]|divider_count)} [$inst getName]]} {
-    dict set divider [$inst getName] [arrival [sta::find_pin "[$inst getName]/CLK"]]
-  }
-}
-
-# Register sinks of each clock, SRAMs apart
-set sinks {}
+# Sink arrivals
+# Registers and SRAM clock pins are the sinks of their clock. An SRAM is
+# clocked from a leaf of its own clock's register tree, so it counts in the
+# skew of its domain; the mean insertion is taken over the registers alone.
+# CLOCK_LATENCY_FIGURES names a table of arrivals (clock, kind, name, ps)
+# in place of a database, to judge typed-in figures of an earlier run. Its
+# register lines may be a clock's extremes alone, with its mean given apart.
+set registers {}
+set means {}
 set srams {}
-foreach clock {clk_core clk_d2 clk_d4 ring_clk} {
-  if {![llength [get_clocks -quiet $clock]]} {
-    error "clock $clock is not defined in [file tail $timing_sdc]"
-  }
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[dict exists $divider [$inst getName]]} continue
-    if {[[$inst getMaster] isBlock]} {
-      lappend srams [list [$inst getName] $clock [arrival $pin]]
+set divider {}
+set figures_file [expr {[info exists ::env(CLOCK_LATENCY_FIGURES)] ? $::env(CLOCK_LATENCY_FIGURES) : ""}]
+if {$figures_file ne ""} {
+  set channel [open $figures_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(register|sram|mean)\s+(\S+)\s+([0-9.]+)\s*$} $line - clock kind name latency]} {
+      error "unreadable line in $figures_file: $line"
+    }
+    if {$kind eq "mean"} {
+      dict set means $clock $latency
+    } elseif {$kind eq "sram"} {
+      lappend srams [list $name $clock $latency]
     } else {
-      dict lappend sinks $clock [arrival $pin]
+      dict lappend registers $clock $latency
+    }
+  }
+  close $channel
+  puts "timing: sink arrivals from [file tail $figures_file], no database"
+  set clocks [dict keys $registers]
+} else {
+  source scripts/timing_load.tcl
+
+  # Nominal latency at the corner: no derate
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set block [ord::get_db_block]
+  set clocks {clk_core clk_d2 clk_d4 ring_clk}
+
+  # The divider branch: clock-generation cells, reported apart
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clocks[./](u_d[24]_gate[./]|divider_count)} [$inst getName]]} {
+      dict set divider [$inst getName] [arrival [sta::find_pin "[$inst getName]/CLK"]]
+    }
+  }
+
+  foreach clock $clocks {
+    if {![llength [get_clocks -quiet $clock]]} {
+      error "clock $clock is not defined in [file tail $timing_sdc]"
+    }
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[dict exists $divider [$inst getName]]} continue
+      if {[[$inst getMaster] isBlock]} {
+        lappend srams [list [$inst getName] $clock [arrival $pin]]
+      } else {
+        dict lappend registers $clock [arrival $pin]
+      }
     }
   }
 }
 
 puts [format "%-10s %6s %8s %8s %8s %8s %8s" clock sinks min mean max skew target]
-foreach clock {clk_core clk_d2 clk_d4 ring_clk} {
-  lassign [figures [dict get $sinks $clock]] count low mean high
+foreach clock $clocks {
+  set sinks [dict get $registers $clock]
+  foreach sram $srams {
+    if {[lindex $sram 1] eq $clock} {
+      lappend sinks [lindex $sram 2]
+    }
+  }
+  lassign [figures [dict get $registers $clock]] - - mean -
+  if {[dict exists $means $clock]} {
+    set mean [dict get $means $clock]
+  }
+  lassign [figures $sinks] count low - high
   set skew [expr {$high - $low}]
   set target [expr {[dict exists $insertion $clock] ? [dict get $insertion $clock] : "-"}]
   puts [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f %8s" $clock $count $low $mean $high $skew $target]
@@ -67,6 +106,15 @@ dict for {name latency} $divider {
 }
 foreach sram $srams {
   puts [format "SRAM %-30s %-9s %8.1f" {*}$sram]
+}
+
+if {$figures_file ne ""} {
+  lappend faults "crossing registers not measured without a database"
+  foreach fault $faults {
+    puts "FAIL $fault"
+  }
+  puts "clock_latency: FAIL"
+  exit 1
 }
 
 # Crossing registers: both ends of every timed path between registers of

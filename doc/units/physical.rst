@@ -229,7 +229,7 @@ still sees about 4,200 divided registers on both clocks.
    * - clock
      - sinks
      - insertion target at SS
-     - skew
+     - skew over registers and SRAM clock pins
    * - clk_core
      - cipher, phase counter, reset synchronizer
      - 350 ps
