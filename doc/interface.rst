@@ -442,8 +442,13 @@ session timeout.
 All fragments of one MSDU carry one sequence number and fragment numbers
 0, 1, 2 and so on, with More Fragments set on all but the last. Up to 4
 partial MSDUs are joined at a time, one for each (station, direction, TID),
-whether or not the MSDU is reordered later. A fragment with fragment number 0
-and More Fragments set opens a partial MSDU. A later fragment continues it
+whether or not the MSDU is reordered later. Only DECRYPTED and CLEAR
+fragments are joined. A fragment with any other status leaves at once under
+its own status and leaves every partial MSDU as it was. For example, when
+fragment 1 of a partial MSDU arrives with an FCS error, it leaves as
+FCS_ERROR, and its good retransmission then continues the partial MSDU. A
+fragment with fragment number 0 and More Fragments set opens a partial MSDU.
+A later fragment continues it
 when its sequence number matches, its fragment number is the next one, its
 status equals the first fragment's and, for DECRYPTED fragments, its PN is
 the previous fragment's PN plus 1. A fragment that repeats the last fragment

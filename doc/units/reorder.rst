@@ -10,8 +10,9 @@ when the session times out or when the buffer needs room.
 Operation
 ---------
 
-A stored record first waits in the match stage. Fragments take a detour
-through the fragment joiner and come back as one record per MSDU. A record
+A stored record first waits in the match stage. DECRYPTED and CLEAR
+fragments take a detour through the fragment joiner and come back as one
+record per MSDU, and fragments with any other status skip it. A record
 is subject to reordering when its status is DECRYPTED or CLEAR, QoS is set,
 the frame is not group addressed, the station is valid and the reorder
 enable bit of CONTROL is set. Every other record is released at once, with
