@@ -231,7 +231,11 @@ A protected data frame has an 8-byte security header after that.
 
 Only data frames (type 2) are decrypted and reordered. Management and control
 frames pass through as CLEAR frames with their body as received, unordered,
-even when their Protected bit is set. Every frame is taken to have at least
+even when their Protected bit is set. A management frame, or a frame of the
+reserved type 3, with More Fragments set or a nonzero fragment number is
+joined like a data fragment (see Reordering), because IEEE Std 802.11-2020
+fragments MMPDUs too. A lone fragment of such a frame, whose other fragments
+are missing, becomes FRAGMENT_ERROR. Every frame is taken to have at least
 the 24-byte header, so a control frame shorter than that (an ACK of 10
 bytes, for example) gets FORMAT_ERROR and a status word alone.
 
