@@ -734,7 +734,8 @@ The counters are 16 bits, wrap around, and are cleared by ``rst_n`` only.
      - Counts
    * - 0x0040
      - FRAMES_STORED
-     - frames stored in the frame buffer
+     - every MPDU taken from the input, error frames, fragments and
+       descriptor-only packets included
    * - 0x0041 to 0x004C
      - STATUS_0 to STATUS_11
      - status words sent with status code 0 to 11 (0x0041 + code)

@@ -94,7 +94,8 @@ All registers are 16 bits. Bits not listed read as 0.
    * - 0x0040
      - FRAMES_STORED
      - RO
-     - frames stored in the buffer
+     - every MPDU taken from the input, error frames, fragments and
+       descriptor-only packets included
    * - 0x0041 to 0x004C
      - STATUS_0 to STATUS_11
      - RO
