@@ -309,7 +309,8 @@ link address 02:00:00:00:01:01. The CCMP nonce then holds
 02:00:00:00:00:10. Group-addressed frames and frames of entries without the
 multi-link bit use the addresses in the header.
 
-Each frame gets one status code, in the order of this table.
+Each frame gets one status code. FORMAT_ERROR, LENGTH_ERROR and FCS_ERROR,
+in that order, replace every other code.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -370,13 +371,11 @@ Each frame gets one status code, in the order of this table.
      - fragment numbers or PNs of one MSDU not consecutive
      - status word alone
 
-FORMAT_ERROR takes precedence over LENGTH_ERROR, and LENGTH_ERROR over
-FCS_ERROR. Any of the three replaces the MIC result. The body of a
-NO_STATION frame is everything after the security header, still encrypted and
-with its MIC, because without a station the MIC length is unknown. A NO_KEY
-frame whose station entry has suite 0 or an unknown suite is delivered the
-same way. A NO_KEY frame whose suite is known but whose key is invalid is
-delivered still encrypted without its MIC.
+The body of a NO_STATION frame is everything after the security header, still
+encrypted and with its MIC, because without a station the MIC length is
+unknown. A NO_KEY frame whose station entry has suite 0 or an unknown suite is
+delivered the same way. A NO_KEY frame whose suite is known but whose key is
+invalid is delivered still encrypted without its MIC.
 
 
 Reordering
