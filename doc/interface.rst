@@ -346,8 +346,10 @@ in that order, replace every other code.
      - status word alone
    * - 6
      - FORMAT_ERROR
-     - MPDU shorter than its header, security header and MIC, ExtIV clear,
-       or a malformed A-MSDU subframe
+     - the descriptor length or the bytes delivered fall short of the header,
+       the security header and, for a frame to be decrypted (protected data,
+       station found, known suite), the MIC. Also ExtIV clear, or a malformed
+       A-MSDU subframe
      - status word alone
    * - 7
      - MIC_FAIL

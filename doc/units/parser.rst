@@ -102,11 +102,12 @@ DECRYPTED frame's body words end with the MIC, and a NO_STATION frame's body
 holds the ciphertext and MIC. The last body word has keep bits for its valid
 bytes, and its other bytes are zero.
 
-The tail status is the descriptor status with these overrides, the first that
-applies winning: FORMAT_ERROR when fewer bytes were delivered than the
-header, security header and (for DECRYPTED) the MIC, LENGTH_ERROR when the
-delivered bytes differ from the descriptor length, and FCS_ERROR when
-``in_tuser`` was set on the last beat.
+A FORMAT_ERROR descriptor status is kept in the tail whatever was delivered.
+Any other descriptor status takes these overrides, the first that applies
+winning: FORMAT_ERROR when fewer bytes were delivered than the header,
+security header and (for DECRYPTED) the MIC, LENGTH_ERROR when the delivered
+bytes differ from the descriptor length, and FCS_ERROR when ``in_tuser`` was
+set on the last beat.
 
 .. list-table:: Examples
    :header-rows: 1
@@ -132,6 +133,11 @@ delivered bytes differ from the descriptor length, and FCS_ERROR when
      - DECRYPTED
      - LENGTH_ERROR
      - 39, 2 dropped
+   * - Same, descriptor length 40
+     - 0
+     - FORMAT_ERROR
+     - FORMAT_ERROR
+     - 37, 27 dropped
    * - ACK frame, length 10
      - 0
      - FORMAT_ERROR
