@@ -579,7 +579,7 @@ The reassembler section (:doc:`units/reassembly`) works an example.
      - the frame is an A-MSDU (A-MSDU present bit of its QoS control)
    * - [29:24]
      - subframe
-     - subframe index within the A-MSDU, from 0
+     - subframe index within the A-MSDU, from 0, modulo 64
    * - [30]
      - direction
      - 0 uplink, 1 downlink
