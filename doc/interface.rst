@@ -716,7 +716,8 @@ data, unchanged.
      - RO
      - see below
 
-Every other address is unknown and answers with the error bit.
+Every other address is unknown and answers with the error bit, and a read of
+it returns 0.
 
 AP_MLD_ADDRESS takes three ring writes, and the block copies all 48 bits at
 the start of every station lookup. A frame looked up between two of the

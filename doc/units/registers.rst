@@ -17,7 +17,8 @@ the read data and the error bit into their flops and raises ``acknowledge``.
 It holds all three until the synchronized request falls, then drops
 ``acknowledge``. A read of a write-only register returns 0, and a write to a
 read-only register is ignored. Neither sets the error bit. An address outside
-the map gets the error bit, and a write to it has no effect.
+the map gets the error bit, a read of it returns 0, and a write to it has no
+effect.
 
 A write to KEY_DATA0 to 15 or KEY_COMMAND waits while a key write is in
 progress, and a write to STATION_DATA0 to 7 or STATION_COMMAND waits while a
