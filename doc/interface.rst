@@ -207,8 +207,32 @@ and is ignored on other beats. A transfer happens at a clk_d4 edge with
 queue could fill. The parser holds the input back only while it sends the 16
 descriptor, nonce and AAD words of a frame to the cipher, while it waits for
 the station lookup, and when the payload FIFO in front of the cipher is
-full. The sustained input rate is therefore the
-cipher's, one 16-byte block every 20 clk_core cycles (28 with 256-bit keys).
+full. For long payloads, such as the workload's 1,500 bytes, the sustained
+input rate is therefore the cipher's, one 16-byte block every 20 clk_core
+cycles (28 with 256-bit keys). A shorter frame takes longer per block,
+because its per-frame work (such as those 16 words) no longer fits behind its
+payload. The table gives the rate measured at the ports for back-to-back
+frames of one station.
+
+.. list-table:: Sustained rate for shorter payloads
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Suite
+     - Payload (bytes)
+     - clk_core cycles per block
+   * - CCMP-128
+     - 512
+     - about 19.75
+   * - CCMP-128
+     - 256
+     - about 23.5
+   * - CCMP-128
+     - 128
+     - about 31
+   * - CCMP-256
+     - 512
+     - about 27.3
 
 When the descriptor length and the bytes delivered up to ``in_tlast``
 disagree, the frame gets LENGTH_ERROR. If the MPDU is short, the parser pads
@@ -231,7 +255,11 @@ A protected data frame has an 8-byte security header after that.
 
 Only data frames (type 2) are decrypted and reordered. Management and control
 frames pass through as CLEAR frames with their body as received, unordered,
-even when their Protected bit is set. Every frame is taken to have at least
+even when their Protected bit is set. A management frame, or a frame of the
+reserved type 3, with More Fragments set or a nonzero fragment number is
+joined like a data fragment (see Reordering), because IEEE Std 802.11-2020
+fragments MMPDUs too. A lone fragment of such a frame, whose other fragments
+are missing, becomes FRAGMENT_ERROR. Every frame is taken to have at least
 the 24-byte header, so a control frame shorter than that (an ACK of 10
 bytes, for example) gets FORMAT_ERROR and a status word alone.
 
@@ -305,7 +333,8 @@ link address 02:00:00:00:01:01. The CCMP nonce then holds
 02:00:00:00:00:10. Group-addressed frames and frames of entries without the
 multi-link bit use the addresses in the header.
 
-Each frame gets one status code, in the order of this table.
+Each frame gets one status code. FORMAT_ERROR, LENGTH_ERROR and FCS_ERROR,
+in that order, replace every other code.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -341,8 +370,10 @@ Each frame gets one status code, in the order of this table.
      - status word alone
    * - 6
      - FORMAT_ERROR
-     - MPDU shorter than its header, security header and MIC, ExtIV clear,
-       or a malformed A-MSDU subframe
+     - the descriptor length or the bytes delivered fall short of the header,
+       the security header and, for a frame to be decrypted (protected data,
+       station found, known suite), the MIC. Also ExtIV clear, or a malformed
+       A-MSDU subframe
      - status word alone
    * - 7
      - MIC_FAIL
@@ -366,13 +397,11 @@ Each frame gets one status code, in the order of this table.
      - fragment numbers or PNs of one MSDU not consecutive
      - status word alone
 
-FORMAT_ERROR takes precedence over LENGTH_ERROR, and LENGTH_ERROR over
-FCS_ERROR. Any of the three replaces the MIC result. The body of a
-NO_STATION frame is everything after the security header, still encrypted and
-with its MIC, because without a station the MIC length is unknown. A NO_KEY
-frame whose station entry has suite 0 or an unknown suite is delivered the
-same way. A NO_KEY frame whose suite is known but whose key is invalid is
-delivered still encrypted without its MIC.
+The body of a NO_STATION frame is everything after the security header, still
+encrypted and with its MIC, because without a station the MIC length is
+unknown. A NO_KEY frame whose station entry has suite 0 or an unknown suite is
+delivered the same way. A NO_KEY frame whose suite is known but whose key is
+invalid is delivered still encrypted without its MIC.
 
 
 Reordering
@@ -442,8 +471,13 @@ session timeout.
 All fragments of one MSDU carry one sequence number and fragment numbers
 0, 1, 2 and so on, with More Fragments set on all but the last. Up to 4
 partial MSDUs are joined at a time, one for each (station, direction, TID),
-whether or not the MSDU is reordered later. A fragment with fragment number 0
-and More Fragments set opens a partial MSDU. A later fragment continues it
+whether or not the MSDU is reordered later. Only DECRYPTED and CLEAR
+fragments are joined. A fragment with any other status leaves at once under
+its own status and leaves every partial MSDU as it was. For example, when
+fragment 1 of a partial MSDU arrives with an FCS error, it leaves as
+FCS_ERROR, and its good retransmission then continues the partial MSDU. A
+fragment with fragment number 0 and More Fragments set opens a partial MSDU.
+A later fragment continues it
 when its sequence number matches, its fragment number is the next one, its
 status equals the first fragment's and, for DECRYPTED fragments, its PN is
 the previous fragment's PN plus 1. A fragment that repeats the last fragment
@@ -569,7 +603,7 @@ The reassembler section (:doc:`units/reassembly`) works an example.
      - the frame is an A-MSDU (A-MSDU present bit of its QoS control)
    * - [29:24]
      - subframe
-     - subframe index within the A-MSDU, from 0
+     - subframe index within the A-MSDU, from 0, modulo 64
    * - [30]
      - direction
      - 0 uplink, 1 downlink
@@ -706,7 +740,8 @@ data, unchanged.
      - RO
      - see below
 
-Every other address is unknown and answers with the error bit.
+Every other address is unknown and answers with the error bit, and a read of
+it returns 0.
 
 AP_MLD_ADDRESS takes three ring writes, and the block copies all 48 bits at
 the start of every station lookup. A frame looked up between two of the
@@ -725,7 +760,8 @@ The counters are 16 bits, wrap around, and are cleared by ``rst_n`` only.
      - Counts
    * - 0x0040
      - FRAMES_STORED
-     - frames stored in the frame buffer
+     - every MPDU taken from the input, error frames, fragments and
+       descriptor-only packets included
    * - 0x0041 to 0x004C
      - STATUS_0 to STATUS_11
      - status words sent with status code 0 to 11 (0x0041 + code)
