@@ -22,7 +22,8 @@ an SN that does not continue the run) shows less than two clk_d2 cycles after
 that last beat was transferred.
 
 A run that names several cases, joined by commas, plays them in turn with a
-reset between them. ``make bench`` builds the Verilator model and runs the
+reset between them. ``make bench`` builds the Verilator model with
+``--assert``, so that a failed assertion of the RTL stops the run, and runs the
 twelve runs below, which are also the runs of ``design.json``, and
 ``make bench-NAME`` runs one (``make bench-errors,fcs_head``, or a single
 case such as ``make bench-rekey``). The log is ``build/bench/NAME.log``, and

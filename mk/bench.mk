@@ -13,7 +13,7 @@ BENCH_RUNS := workload reorder,forced_keep,forced_gaps security,mld,rekey,group,
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 --top-module rra_tb --timescale 1ns/1ps \
+	verilator --binary --timing --assert -j 4 --top-module rra_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj -o Vrra_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
