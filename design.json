@@ -79,9 +79,9 @@
     "plusargs": [
       "+test=workload",
       "+test=reorder,forced_keep,forced_gaps",
-      "+test=security,mld,rekey,group,headers",
-      "+test=fragments,joiner,held,joiner_lone",
-      "+test=errors,fcs_head,tables",
+      "+test=security,mld,rekey,group,headers,amsdu_latency",
+      "+test=fragments,joiner,held,joiner_lone,room",
+      "+test=errors,fcs_head,tables,control",
       "+test=ap_downlink",
       "+test=ring",
       "+test=resets",

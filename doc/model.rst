@@ -17,7 +17,9 @@ address 4, QoS control and HT control, the station choice by the DS bits (and
 by address 2 for group-addressed frames), the 16-bucket hash and the
 64-entry, four-way table with its two words per entry, the status precedence,
 the padding and truncation of a packet whose descriptor disagrees with
-``in_tlast``, and the body of NO_STATION and NO_KEY frames. A group-addressed
+``in_tlast``, and the body of NO_STATION and NO_KEY frames. A control frame
+has no sequence control (IEEE Std 802.11-2020, 9.3.1), so it is never taken
+for a fragment. A group-addressed
 frame takes its key from word 1 of its transmitter's entry, at the group key
 base plus the key ID, modulo 64. The nonce and AAD are built from the received
 header, with the MLD addresses put in for a multi-link entry as the
@@ -85,7 +87,9 @@ bits that the case leaves unchecked (0 compares all 16). Only the rekey case
 uses them, for STATION_STATUS[5:0] after a refused rewrite, which the case
 leaves unchecked although :doc:`interface` gives it as way 0 of the staged
 address's bucket and the model returns that value. Each line of ``NAME.expect.hex`` is one output
-beat in the order the block must produce it.
+beat in the order the block must produce it. Bit 64 of a status beat leaves
+its sn field unchecked. The model sets it for every control frame, whose
+sequence number :doc:`interface` does not give.
 
 Test cases
 ----------
@@ -242,6 +246,28 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
      - a fragment without a partial MSDU between the two fragments of
        another TID's MSDU, which must still be joined (not in a bench run,
        see :doc:`verification`)
+   * - control
+     - 10
+     - 9
+     - 44
+     - compressed and basic BlockAcks with a nonzero low nibble in byte 22,
+       More Fragments or the Protected bit set, one of them between two
+       fragments of a data MSDU from the same station, then a BlockAckReq
+       and an Ack shorter than 24 bytes
+   * - room
+     - 12
+     - 5
+     - 1655
+     - four partial MSDUs of two 1,800-byte fragments each (24 chunks
+       left), then a 29-chunk frame that must discard only the oldest, and
+       the last fragments of the other three
+   * - amsdu_latency
+     - 14
+     - 14
+     - 83
+     - six A-MSDUs of one subframe, each followed on the next input beat by
+       a clear, NO_KEY, FCS_ERROR or NO_STATION frame, then an A-MSDU in two
+       fragments whose first holds 13 bytes of the body
 
 What it leaves out
 ------------------
@@ -260,7 +286,6 @@ only as it walks them. A frame to be held that finds all 32 places taken
 needs a forced release with at least two sessions holding frames, so the
 model refuses it too. Reads during
 traffic are sent without a compare, and every compared read follows a drain.
-The model does not cover a control frame shorter than 24 bytes, nor a packet
-that ends with its descriptor, because the status word fields of such frames
-are not specified. In a reassembled MSDU it keeps the PN of the last fragment for
+The model does not cover a packet that ends with its descriptor, because the
+status word fields of such a packet are not specified. In a reassembled MSDU it keeps the PN of the last fragment for
 the replay check, and the cases never depend on that choice.

@@ -48,7 +48,7 @@ failure.
        and 31 empty slots, and a forced run whose last frame is a REPLAY
        frees exactly the room needed, so nothing more is forced once the
        reassembler has walked its chunks.
-   * - security,mld,rekey,group
+   * - security,mld,rekey,group,headers,amsdu_latency
      - the four suites back to back, replays found on release, MIC failures,
        a failing hole-filler, masked header bits and address 4. Multi-link
        clients whose frames sealed with the MLD addresses (including the
@@ -66,14 +66,22 @@ failure.
        entry and direction 1. Unset slots give NO_KEY and a wrong key
        MIC_FAIL. The security header is found at each MAC header length
        (24 to 36 bytes), and the key ID octet at any other length would
-       clear ExtIV or pick another group key.
-   * - fragments,joiner,held
+       clear ExtIV or pick another group key. Then six A-MSDUs are each
+       released with the output idle while the frame right behind them is
+       written (clear frames of 1, 5 and 16 bytes, NO_KEY, FCS_ERROR and
+       NO_STATION), and an A-MSDU arrives in two fragments split inside its
+       first subframe header. The release-latency assertion of the RTL must
+       hold for all seven.
+   * - fragments,joiner,held,joiner_lone,room
      - fragment joining, fragment errors, copies, A-MSDU splitting and
        malformed A-MSDUs. The joiner evicts the oldest partial MSDU in every
        order of its four entries. Every held-frame record is taken in four
        rounds, 31 frames on one session and one on another, and the frame
-       at the head releases the 32 without ``forced``.
-   * - errors,fcs_head,tables
+       at the head releases the 32 without ``forced``. Then four partial
+       MSDUs of 58 chunks leave 24 free, and a 29-chunk frame discards only
+       the oldest of them (FREE_CHUNKS 24, then 82), so the other three are
+       joined.
+   * - errors,fcs_head,tables,control
      - a full bucket, unknown stations, missing keys, clear and management
        frames, FCS, length and format errors, group frames. Then an FCS, MIC
        or length error on the window head leaves the session, so the good
@@ -82,7 +90,11 @@ failure.
        NO_KEY, also for frames back to back with clear frames in both cipher
        slots, and each of the 64 station entries is found after its add and
        missed after its delete (one address in all four ways of a bucket,
-       deleted way by way).
+       deleted way by way). Then compressed and basic BlockAcks whose bytes
+       22 and 23 or More Fragments bit would mark a fragment pass as CLEAR
+       with their body, also one between two fragments of a data MSDU, and
+       short control frames give FORMAT_ERROR. The sn of a control frame is
+       not compared, because :doc:`interface` does not give it.
    * - ap_downlink
      - AP downlink to two clients on one TID, each with its own key and
        sequence numbers, plus uplink

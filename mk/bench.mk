@@ -7,9 +7,9 @@ BENCH_RTL := rtl/rra_pkg.sv $(filter-out rtl/rra_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_SOURCES := tb/rra_tb_pkg.sv tb/rra_tb.sv
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 # The same runs as design.json. A run may join several cases with commas.
-BENCH_RUNS := workload reorder,forced_keep,forced_gaps security,mld,rekey,group,headers \
-              fragments,joiner,held,joiner_lone errors,fcs_head,tables ap_downlink ring resets div_sync \
-              backpressure forced timeout
+BENCH_RUNS := workload reorder,forced_keep,forced_gaps security,mld,rekey,group,headers,amsdu_latency \
+              fragments,joiner,held,joiner_lone,room errors,fcs_head,tables,control ap_downlink ring \
+              resets div_sync backpressure forced timeout
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)

@@ -12,6 +12,12 @@ SUBTYPE_DATA = 0
 SUBTYPE_QOS_DATA = 8
 SUBTYPE_BEACON = 8
 SUBTYPE_ACTION = 13
+SUBTYPE_BLOCK_ACK_REQUEST = 8
+SUBTYPE_BLOCK_ACK = 9
+SUBTYPE_ACK = 13
+
+MORE_FRAGMENTS = 0x04
+PROTECTED = 0x40
 
 
 def mac(text):
@@ -116,6 +122,14 @@ class Mpdu:
         if self.corrupt is not None:
             sealed[self.corrupt] ^= 0x01
         return header + security + bytes(sealed)
+
+
+def control(subtype, a1, a2=None, rest=b"", flags=0, duration=0x002C):
+    """Control frame: frame control with byte 1 from flags, then the duration and addresses."""
+    data = bytes([TYPE_CONTROL << 2 | subtype << 4, flags]) + duration.to_bytes(2, "little") + a1
+    if a2 is not None:
+        data += a2
+    return data + rest
 
 
 def amsdu(subframes, pad_last=False):

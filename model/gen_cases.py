@@ -79,6 +79,7 @@ class Case:
         self.frame_count = 0
         self.labels = {}
         self.stations = []
+        self.held_limit = rra_model.CHUNKS - 72
 
     def payload(self, size):
         return bytes(self.random.getrandbits(8) for _ in range(size))
@@ -210,7 +211,7 @@ class Case:
         for packet in range(before, len(self.model.packet)):
             self.labels[packet] = self.frame_count
         self.frame_count += 1
-        if self.model.held_chunks > rra_model.CHUNKS - 72:
+        if self.model.held_chunks > self.held_limit:
             raise rra_model.ModelError("held frames leave too little buffer, forced release")
 
     def idle(self, cycles):
@@ -241,8 +242,10 @@ class Case:
         lines = [f"// {GENERATED}", f"// {self.name}: {self.title}"]
         position = 0
         for packet, (word, count) in enumerate(self.model.packet):
+            unchecked = self.model.beats[position].sn_unchecked
             lines.append(f"// frame {self.labels[packet]}: "
-                         f"{rra_model.describe_status_word(word)}")
+                         f"{rra_model.describe_status_word(word)}"
+                         + (", sn unchecked" if unchecked else ""))
             for beat in self.model.beats[position:position + count]:
                 lines.append(hexio.entry(beat.encode()))
             position += count
@@ -1227,6 +1230,115 @@ def case_joiner_lone(case):
     case.send(parts[0][1], note="fragment 1 completes the first")
     case.final_reads()
 
+
+def case_control(case):
+    case.setup()
+    station = case.station(suites.NONE, 0)
+    link = Link(case, station, tid=0, sn=500, pn=0)
+    case.idle(16)
+
+    # In a BlockAck (IEEE Std 802.11-2020, 9.3.1) the BA control and the
+    # starting sequence control follow address 2, so bytes 22 and 23 are
+    # bitmap bytes
+    def block_ack(bitmap_bytes, from_22, ba_type=2, flags=0):
+        bitmap = bytearray(case.payload(bitmap_bytes))
+        bitmap[2:2 + len(from_22)] = from_22
+        ba_control = (6 << 12 | ba_type << 1).to_bytes(2, "little")
+        starting = (link.sn << 4).to_bytes(2, "little")
+        return frames.control(frames.SUBTYPE_BLOCK_ACK, AP, station.address,
+                              ba_control + starting + bytes(bitmap), flags=flags)
+
+    case.send(block_ack(8, b"\x11"), note="compressed BlockAck, byte 22 0x11")
+    case.send(block_ack(8, b"\x30", flags=frames.MORE_FRAGMENTS),
+              note="compressed BlockAck with More Fragments set")
+    case.send(block_ack(8, b"\x0f", flags=frames.PROTECTED),
+              note="compressed BlockAck with the Protected bit set, byte 22 0x0f")
+    case.send(block_ack(128, b"\x07", ba_type=0, flags=frames.MORE_FRAGMENTS),
+              note="basic BlockAck with More Fragments set, byte 22 0x07")
+
+    case.note("a BlockAck whose bytes 22 and 23 read as SN 500 FN 1, inside a data MSDU")
+    parts = link.fragments(0, [40, 41])
+    case.send(parts[0], note="fragment 0 of SN 500")
+    case.send(block_ack(8, b"\x41\x1f"),
+              note="compressed BlockAck, bytes 22 and 23 0x41 0x1f")
+    case.send(parts[1], note="fragment 1 completes SN 500")
+
+    case.note("control frames shorter than 24 bytes")
+    request = (6 << 12 | 2 << 1).to_bytes(2, "little") + (link.sn << 4).to_bytes(2, "little")
+    case.send(frames.control(frames.SUBTYPE_BLOCK_ACK_REQUEST, AP, station.address, request,
+                             flags=frames.MORE_FRAGMENTS),
+              note="BlockAckReq of 20 bytes with More Fragments set")
+    case.send(frames.control(frames.SUBTYPE_ACK, station.address), note="Ack of 10 bytes")
+    case.send(link.frame(1, 30), note="SN 501 at the head")
+    case.final_reads()
+
+
+def case_room(case):
+    case.setup()
+    # One key serves all five stations, to keep the ring traffic short
+    key = case.payload(16)
+    stations = [case.station(suites.CCMP128, 1, key=key, write_key=index == 0)
+                for index in range(5)]
+    links = [Link(case, station, tid=1, sn=100, pn=1000) for station in stations[:4]]
+    late = Link(case, stations[4], tid=2, sn=7, pn=1)
+
+    # The partial MSDUs fill the buffer on purpose. They leave only when the
+    # frame that needs room arrives after a drain, so nothing here depends on
+    # how fast the output reads.
+    case.held_limit = rra_model.CHUNKS
+    case.idle(16)
+    parts = [link.fragments(0, [1800, 1800, 200]) for link in links]
+    for fn in range(2):
+        for number, part in enumerate(parts, 1):
+            case.send(part[fn], note=f"station {number} fragment {fn}, 29 chunks")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    case.send(late.frame(0, 1800),
+              note="station 5, 29 chunks with 24 free: only station 1 is discarded")
+    case.drain()
+    case.read(rra_model.REG_FREE_CHUNKS)
+    for number in range(2, 5):
+        case.send(parts[number - 1][2], note=f"station {number} fragment 2 completes its MSDU")
+    case.final_reads()
+
+
+def case_amsdu_latency(case):
+    case.setup()
+    first = case.station(suites.CCMP256, 1)
+    second = case.station(suites.NONE, 0)
+    amsdus = Link(case, first, tid=6, sn=1297, pn=0x600)
+    clear = Link(case, second, tid=0, sn=30, pn=0)
+    stranger = Station(case.address(), 0, suites.CCMP128, 0, case.payload(16))
+    case.idle(16)
+    mac = case.address
+
+    # Each A-MSDU is released with the output idle, and the frame right
+    # behind it is written while the A-MSDU's first bank 0 read is due
+    followers = [
+        (clear.frame(0, 5), False, "clear, 5 bytes"),
+        (clear.frame(1, 1), False, "clear, 1 byte"),
+        (clear.frame(2, 16), False, "clear, 16 bytes"),
+        (clear.frame(3, 1, suite=suites.CCMP128, key=case.payload(16)), False,
+         "NO_KEY, 9-byte body"),
+        (clear.frame(3, 5), True, "clear, 5 bytes, FCS error"),
+        (Link(case, stranger, tid=0, sn=9, pn=7).frame(0, 5), False, "NO_STATION"),
+    ]
+    for offset, (follower, fcs_error, text) in enumerate(followers):
+        body = frames.amsdu([(mac(), mac(), case.payload(44))])
+        case.send(amsdus.frame(offset, 0, amsdu=1, body=body), note="A-MSDU, one 44-byte MSDU")
+        case.send(follower, fcs_error=fcs_error, note=f"{text}, on the next beat")
+        case.drain()
+
+    case.note("an A-MSDU in two fragments, the first with 13 bytes of the body")
+    fragmented = Link(case, first, tid=2, sn=60, pn=100)
+    body = frames.amsdu([(mac(), mac(), case.payload(40)), (mac(), mac(), case.payload(30))])
+    case.send(fragmented.frame(0, 0, pn=100, amsdu=1, more_frag=1, body=body[:13]),
+              note="fragment 0, PN 100")
+    case.send(fragmented.frame(0, 0, fn=1, pn=101, amsdu=1, body=body[13:]),
+              note="fragment 1, PN 101")
+    case.final_reads()
+
+
 CASES = [
     ("basic", "four protected frames of two stations in order", case_basic),
     ("workload", "sustained 1,500-byte frames on 8 sessions, 128-bit then 256-bit keys",
@@ -1256,6 +1368,11 @@ CASES = [
      case_joiner),
     ("joiner_lone", "a fragment without a partial MSDU leaves the other partial MSDUs",
      case_joiner_lone),
+    ("control", "control frames pass through whatever their bytes 22 and 23 and More Fragments",
+     case_control),
+    ("room", "one lack of room discards only the oldest partial MSDU", case_room),
+    ("amsdu_latency", "A-MSDUs released just ahead of a frame write, and a fragmented A-MSDU",
+     case_amsdu_latency),
 ]
 
 

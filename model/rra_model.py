@@ -89,6 +89,7 @@ class Frame:
     body: bytes = b""
     chunks: int = 1
     reassembled: int = 0
+    control: int = 0
 
 
 @dataclass
@@ -365,11 +366,14 @@ class Rra:
         hit = self._lookup(address)
         entry = hit[1] if hit is not None else None
 
-        frame = Frame(status=CLEAR, sn=sequence >> 4, fn=sequence & 0xF,
+        # A control frame has no sequence control, so it is never a fragment
+        control = frame_type == 1
+        frame = Frame(status=CLEAR, sn=sequence >> 4, fn=0 if control else sequence & 0xF,
                       tid=qos_control & 0xF if qos else 0, qos=int(qos),
-                      group=group, more_frag=(fc1 >> 2) & 1,
+                      group=group, more_frag=0 if control else (fc1 >> 2) & 1,
                       amsdu=(qos_control >> 7) & 1 if qos else 0,
-                      direction=direction, protected=int(bool(protected)))
+                      direction=direction, protected=int(bool(protected)),
+                      control=int(control))
         if hit is not None:
             frame.station_valid = 1
             frame.station = hit[0]
@@ -591,11 +595,13 @@ class Rra:
                      forced=release.forced, flushed=release.flushed,
                      reassembled=frame.reassembled)
         if release.discard:
-            self._packet(status_word(frame, frame.status, 0, amsdu=frame.amsdu, **flags), b"")
+            self._packet(status_word(frame, frame.status, 0, amsdu=frame.amsdu, **flags), b"",
+                         sn_unchecked=frame.control)
             return
         if not frame.amsdu or frame.status not in (DECRYPTED, CLEAR):
             self._packet(status_word(frame, frame.status, len(frame.body),
-                                     amsdu=frame.amsdu, **flags), frame.body)
+                                     amsdu=frame.amsdu, **flags), frame.body,
+                         sn_unchecked=frame.control)
             return
         body = frame.body
         offset = 0
@@ -616,7 +622,9 @@ class Rra:
             offset += -offset % 4
             subframe += 1
 
-    def _packet(self, word, data):
+    # The interface gives no sequence number for a control frame, so its
+    # status beat is marked and the testbench leaves sn unchecked there
+    def _packet(self, word, data, sn_unchecked=False):
         status = (word >> 14) & 0xF
         self._count(COUNTER_STATUS + status)
         self._count(COUNTER_OUT)
@@ -624,7 +632,7 @@ class Rra:
                              (21, COUNTER_FLUSHED)):
             if (word >> bit) & 1:
                 self._count(counter)
-        beats = [hexio.OutputBeat(word, 0xFF, len(data) == 0, True)]
+        beats = [hexio.OutputBeat(word, 0xFF, len(data) == 0, True, bool(sn_unchecked))]
         for start in range(0, len(data), 8):
             piece = data[start:start + 8]
             beats.append(hexio.OutputBeat(int.from_bytes(piece, "little"),

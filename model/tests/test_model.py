@@ -292,6 +292,41 @@ def test_partial_discarded_for_room(model):
     assert model.held_chunks == 0
 
 
+def test_room_discards_only_what_it_needs(model):
+    # Three partial MSDUs of 48 chunks leave 112 free, so a frame of 130
+    # chunks needs the oldest one alone, and the other two are joined later
+    for tid in range(3):
+        send(model, clear(10 + tid, tid=tid, size=1500, fn=0, more_frag=1))
+        send(model, clear(10 + tid, tid=tid, size=1500, fn=1, more_frag=1))
+    assert model.ring_read(rra_model.REG_FREE_CHUNKS) == 256 - 144
+    send(model, clear(60, tid=5, size=130 * 64))
+    for tid in range(3):
+        send(model, clear(10 + tid, tid=tid, size=10, fn=2))
+    assert released(model) == [(10, "FRAGMENT_ERROR"), (60, "CLEAR"), (10, "FRAGMENT_ERROR"),
+                               (11, "CLEAR"), (12, "CLEAR")]
+    assert model.held_chunks == 0
+
+
+def test_control_frame_is_never_a_fragment(model):
+    # A compressed BlockAck whose bitmap bytes 22 and 23 would read as FN 1,
+    # and a BlockAck with More Fragments set, between two fragments of TID 0
+    bitmap = bytes([0xFF, 0x00, 0x11, 0x90, 0, 0, 0, 0])
+    block_ack = frames.control(frames.SUBTYPE_BLOCK_ACK, AP, PEER, bytes(4) + bitmap)
+    flagged = frames.control(frames.SUBTYPE_BLOCK_ACK, AP, PEER, bytes(12),
+                             flags=frames.MORE_FRAGMENTS)
+    send(model, clear(5, size=10, fn=0, more_frag=1))
+    for data in (block_ack, flagged):
+        model.mpdu(len(data), data)
+    send(model, clear(5, size=11, fn=1))
+    result = packets(model)
+    assert [(rra_model.STATUS_NAMES[packet["status"]], packet["length"], packet["reordered"],
+             packet["reassembled"], packet["station_valid"]) for packet in result] == [
+        ("CLEAR", 4, 0, 0, 1), ("CLEAR", 4, 0, 0, 1), ("CLEAR", 21, 1, 1, 1)]
+    assert result[0]["data"] == bitmap[4:]
+    assert [beat.sn_unchecked for beat in model.beats if beat.user] == [True, True, False]
+    assert model.held_chunks == 0
+
+
 def test_held_places_run_out(model):
     send(model, clear(0, size=10))
     send(model, clear(100, tid=1, size=10))
