@@ -584,7 +584,7 @@ The reassembler section (:doc:`units/reassembly`) works an example.
      - TID, 0 for frames without QoS control
    * - [54:43]
      - sn
-     - sequence number
+     - sequence number, 0 for control frames
    * - [63:55]
      - reserved
      - 0

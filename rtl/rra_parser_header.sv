@@ -75,6 +75,7 @@ module rra_parser_header (
   end
 
   // Frame control and header layout
+  logic control_frame;
   logic to_ds;
   logic from_ds;
   logic order;
@@ -84,6 +85,7 @@ module rra_parser_header (
 
   assign frame_control = {bytes[1], bytes[0]};
   assign data_frame = (frame_control[3:2] == 2'b10);
+  assign control_frame = (frame_control[3:2] == 2'b01);
   assign to_ds = frame_control[8];
   assign from_ds = frame_control[9];
   assign protected_frame = frame_control[14];
@@ -107,9 +109,12 @@ module rra_parser_header (
   assign group = bytes[4][0];
 
   // Sequence control
-  assign fragment = bytes[22][3:0];
-  assign sequence_number = {bytes[23], bytes[22][7:4]};
-  assign more_fragments = frame_control[10];
+  // A control frame has none, and its bytes 22 and 23 carry other fields (a
+  // Block Ack bitmap, for example). Its fragment number, sequence number and
+  // More Fragments are taken as 0 to keep it out of the fragment joiner.
+  assign fragment = control_frame ? 4'd0 : bytes[22][3:0];
+  assign sequence_number = control_frame ? 12'd0 : {bytes[23], bytes[22][7:4]};
+  assign more_fragments = ~control_frame & frame_control[10];
 
   // QoS control, after address 4 when present
   logic [7:0] qos_control;
