@@ -462,11 +462,11 @@ the fakeram views).
 
 A plain MSDU's status beat needs no bank read. The first status beat of an
 A-MSDU carries the first subframe's length, so it waits for the bank 0 read
-of the head chunk, one cycle more when a write holds that bank. Each unit
-section states the exact cycle of its stage, and the testbench asserts the
-bound for a hole-filler verified at each clk_core phase. When the output is
-busy with an earlier frame, the bound does not apply, and the released frames
-still leave in order (DR12).
+of the head chunk, one cycle more when a write to that bank or to the chunk
+links holds the read. Each unit section states the exact cycle of its stage,
+and the testbench asserts the bound for a hole-filler verified at each
+clk_core phase. When the output is busy with an earlier frame, the bound does
+not apply, and the released frames still leave in order (DR12).
 
 
 Clocks

@@ -370,18 +370,21 @@ module gmundena_rra
   );
 
   // Release latency
-  // The bound from the cipher's verify strobe to the first output word is
-  // 11 clk_d2 cycles with the output idle and out_tready high: up to 1.5 for
-  // the crossing, 1 for the stored record, 4 in the reorder tracker and 4
-  // from the release record to the status beat. The last and first parts
-  // are held here, the reorder tracker holds its own.
+  // The stored record follows the END transfer by one clk_d2 cycle, and the
+  // reorder tracker holds its own part. A release record taken with the
+  // output idle shows its status beat within 4 cycles, or 5 when a buffer
+  // write holds its first chunk read for a cycle. Reassembled records are
+  // left out, because a first fragment shorter than a subframe header sends
+  // the reassembler on to the next chunk before the status beat.
   logic end_taken;
   logic release_taken;
   logic output_idle;
+  logic timed_release;
 
   assign end_taken = cipher_valid & cipher_ready & (cipher_block.kind == BLOCK_END);
   assign release_taken = release_valid & release_ready;
   assign output_idle = ~frame_valid & ~out_tvalid & out_tready;
+  assign timed_release = release_taken & output_idle & ~released.reassembled;
 
   end_to_stored : assert property (@(posedge clk_d2) disable iff (reset_d2)
     $past(end_taken && !stored_valid, 2) |-> (stored_valid || $past(stored_valid)));
@@ -390,7 +393,13 @@ module gmundena_rra
 
   assign status_shown = (out_tvalid & out_tuser) | ~out_tready;
 
+  // The first chunk read is requested in the cycle after the record is taken
   release_to_status : assert property (@(posedge clk_d2) disable iff (reset_d2)
-    $past(release_taken && output_idle, 4) |-> (status_shown || $past(status_shown) || $past(status_shown, 2) || $past(status_shown, 3)));
+    $past(timed_release, 4) && $past(read_request_ready, 3) |->
+      (status_shown || $past(status_shown) || $past(status_shown, 2) || $past(status_shown, 3)));
+
+  release_to_status_held : assert property (@(posedge clk_d2) disable iff (reset_d2)
+    $past(timed_release, 5) && !$past(read_request_ready, 4) |->
+      (status_shown || $past(status_shown) || $past(status_shown, 2) || $past(status_shown, 3) || $past(status_shown, 4)));
 
 endmodule

@@ -183,7 +183,8 @@ Record                               Cycles  Path
 plain MSDU or discard                2       record accepted, beat register, output register
 A-MSDU                               4       request, bank 0 read, Length taken from the
                                              arriving word, beat register, output register
-A-MSDU, bank 0 taken by a write      5       the bank 0 read waits one cycle
+A-MSDU, first read held by a write   5       the first read waits one cycle for a write
+                                             to bank 0 or the chunk links
 ===================================  ======  ==============================================
 
 For the A-MSDU the first Length field is taken straight from the bank word as
@@ -192,6 +193,10 @@ saves the cycle that the write into the funnel would cost. The release latency
 of the whole block (END transfer to first output word) is therefore at most
 1 + 4 + 2 = 7 cycles for a plain MSDU and 1 + 4 + 5 = 10 cycles for an A-MSDU,
 with 4 cycles allowed in the reorder tracker, against the limit of 11.
+
+The table does not hold for a reassembled A-MSDU whose first fragment carries
+fewer than 14 body bytes, because its first Length field only arrives with the
+next chunk.
 
 Reset
 -----
