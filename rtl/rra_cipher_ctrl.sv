@@ -946,9 +946,10 @@ module rra_cipher_ctrl
   end
 
   // block_valid and block load only at the end of phase 1 or 3, which are
-  // clk_d2 edges, so they hold for a whole clk_d2 cycle. The buffer's
-  // block_ready is sampled in the same cycles. The constraints declare a
-  // two-cycle multicycle path on these registers and on block_ready.
+  // clk_d2 edges, so they hold for a whole clk_d2 cycle and the constraints
+  // give them a two-cycle multicycle path. The buffer's block_ready is used
+  // only in phase 1 or 3. It has no exception and is timed at one clk_core
+  // cycle from its clk_d2 register.
   assign crossing = phase[0] & (~block_valid | block_ready);
   assign send = crossing & out_ready;
   assign head_pop = send & (out_state == OUT_BODY);
