@@ -942,7 +942,11 @@ Requests that meet
        arrives for a session being flushed waits until the flush has released
        every held frame, and then starts a new session with its own sequence
        number as the head. Its packet follows every packet of the flush. A
-       forced release that finds the window already emptied by an earlier
+       frame that reaches its session before the flush starts counts as an
+       arrival and restarts the idle time. Which of the two happens to a
+       frame that arrives close to the timeout is free, but a frame never
+       leaves with ``flushed`` set sooner than T after its last input beat.
+       A forced release that finds the window already emptied by an earlier
        update changes nothing.
    * - release order across sessions
      - Frames released at once leave in arrival order among themselves, and

@@ -454,7 +454,7 @@ These still survive, none with a proof:
        at most 15, and the drain of the last releases the same run. The
        frame that needs room holds back every later frame, so no arrival
        falls between the skips, and the output is the same.
-   * - ``rra_reorder.sv:464``, the write-back forward stuck at 0 (control,
+   * - ``rra_reorder.sv:469``, the write-back forward stuck at 0 (control,
        seed 23)
      - It needs two updates of one session in consecutive cycles, a forced
        skip or timeout flush followed by an arrival that waited in the match

@@ -118,6 +118,7 @@ module rra_reorder
   logic flush_timeout;
   logic [SESSION_BITS-1:0] flush_index;
   logic flush_accept;
+  logic timeout_due;
   logic drain_valid;
   logic [SESSION_BITS-1:0] drain_index;
   logic drain_forced;
@@ -177,6 +178,7 @@ module rra_reorder
     .flush_timeout(flush_timeout),
     .flush_index(flush_index),
     .flush_accept(flush_accept),
+    .timeout_due(timeout_due),
     .key_index(key_index),
     .key_station(key_station),
     .key_direction(key_direction),
@@ -324,7 +326,10 @@ module rra_reorder
   // head only for the few cycles until its drain
   assign issue_drain = port_issue && drain_valid;
   assign issue_flush = port_issue && !drain_valid && flush_valid;
-  assign issue_arrival = port_issue && !drain_valid && !flush_valid && match_valid && match_session && !arrival_update &&
+  // No arrival issues while the sweep finds a session due. Its retiring bit
+  // is set only at the next edge, so the arrival would enter the session
+  // right ahead of the flush and leave with it.
+  assign issue_arrival = port_issue && !drain_valid && !flush_valid && !timeout_due && match_valid && match_session && !arrival_update &&
                          (!match_blocked || record_free_available);
   assign flush_accept = issue_flush;
 

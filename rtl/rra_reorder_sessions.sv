@@ -52,6 +52,7 @@ module rra_reorder_sessions
   output logic flush_timeout,
   output logic [SESSION_BITS-1:0] flush_index,
   input logic flush_accept,
+  output logic timeout_due,
 
   // Key of a session, for release records
   input logic [SESSION_BITS-1:0] key_index,
@@ -162,7 +163,6 @@ module rra_reorder_sessions
 
   // Sweep
   logic [SESSION_BITS-1:0] sweep;
-  logic timeout_due;
   logic force_due;
 
   assign timeout_due = valid[sweep] && !retiring[sweep] && config_timeout != 16'd0 && age[sweep] == 3'd5;

@@ -168,6 +168,13 @@ The sweep visits one session a cycle. A flush enters the update pipeline as
 an operation and sets the session's retiring bit when it is requested. An
 arrival that matches a retiring session waits in the match stage, and the
 session is freed only when the flush's walk has released its last frame.
+The retiring bit is set only at the edge that raises the request, so no
+arrival issues in the cycle in which the sweep finds a session due
+(``timeout_due``). An arrival for that session would otherwise enter it and
+leave with the flush issued right behind it, although it had just restarted
+the idle time. The hold applies to arrivals for every session. It costs them
+at most one cycle per flush and needs no compare of the matched session with
+the sweep pointer, which would lengthen the path from the session match.
 
 Forced release
 ~~~~~~~~~~~~~~
@@ -407,7 +414,7 @@ current sources, with 4 threads.
      - 2,720,149 states, 80 s
      - word 1 port sharing (the release engine has its own port), held-frame
        records and so the refused arrival, duplicates, error frames, the
-       generation bit
+       generation bit, idle ages (any valid session can time out at any time)
 
 The message model lets the sender jump its SN by 6 to reach wrap and
 beyond-window arrivals. The pipeline model is clocked, so deadlock is checked
@@ -497,9 +504,9 @@ R2, sweep against arrival (DR8). TIMEOUT = 1. Send SN 10, lose SN 11, send
 SN 12 (held). Then send SN 13 at a series of times around the flush of the
 session, one run per clk_d2 offset across 130 cycles. Expected in every run:
 SN 12 leaves with ``flushed`` set. SN 13 either leaves with ``flushed`` set
-(it reached the old session before the flush) or leaves at once as the first
-frame of a new session. Nothing else leaves, and after the drain FREE_CHUNKS
-is 256.
+(it reached the old session before the flush and restarted its idle time) or
+leaves at once as the first frame of a new session. Nothing else leaves, and
+after the drain FREE_CHUNKS is 256.
 
 R3, update behind update. With ``space_needed`` held high, hold SN 12 of a
 session behind a missing SN 11, and send SN 11 so that it reaches the match
