@@ -18,8 +18,8 @@ by address 2 for group-addressed frames), the 16-bucket hash and the
 64-entry, four-way table with its two words per entry, the status precedence,
 the padding and truncation of a packet whose descriptor disagrees with
 ``in_tlast``, and the body of NO_STATION and NO_KEY frames. A control frame
-has no sequence control (IEEE Std 802.11-2020, 9.3.1), so it is never taken
-for a fragment. A group-addressed
+has no sequence control (IEEE Std 802.11-2020, 9.3.1). Its sn is 0, and it
+is never taken for a fragment. A group-addressed
 frame takes its key from word 1 of its transmitter's entry, at the group key
 base plus the key ID, modulo 64. The nonce and AAD are built from the received
 header, with the MLD addresses put in for a multi-link entry as the
@@ -87,9 +87,7 @@ bits that the case leaves unchecked (0 compares all 16). Only the rekey case
 uses them, for STATION_STATUS[5:0] after a refused rewrite, which the case
 leaves unchecked although :doc:`interface` gives it as way 0 of the staged
 address's bucket and the model returns that value. Each line of ``NAME.expect.hex`` is one output
-beat in the order the block must produce it. Bit 64 of a status beat leaves
-its sn field unchecked. The model sets it for every control frame, whose
-sequence number :doc:`interface` does not give.
+beat in the order the block must produce it.
 
 Test cases
 ----------

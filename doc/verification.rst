@@ -93,8 +93,8 @@ failure.
        deleted way by way). Then compressed and basic BlockAcks whose bytes
        22 and 23 or More Fragments bit would mark a fragment pass as CLEAR
        with their body, also one between two fragments of a data MSDU, and
-       short control frames give FORMAT_ERROR. The sn of a control frame is
-       not compared, because :doc:`interface` does not give it.
+       short control frames give FORMAT_ERROR. Every control frame carries
+       sn 0 in its status word.
    * - ap_downlink
      - AP downlink to two clients on one TID, each with its own key and
        sequence numbers, plus uplink

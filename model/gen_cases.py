@@ -242,10 +242,8 @@ class Case:
         lines = [f"// {GENERATED}", f"// {self.name}: {self.title}"]
         position = 0
         for packet, (word, count) in enumerate(self.model.packet):
-            unchecked = self.model.beats[position].sn_unchecked
             lines.append(f"// frame {self.labels[packet]}: "
-                         f"{rra_model.describe_status_word(word)}"
-                         + (", sn unchecked" if unchecked else ""))
+                         f"{rra_model.describe_status_word(word)}")
             for beat in self.model.beats[position:position + count]:
                 lines.append(hexio.entry(beat.encode()))
             position += count

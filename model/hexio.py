@@ -59,11 +59,10 @@ class OutputBeat:
     keep: int
     last: bool
     user: bool
-    sn_unchecked: bool = False
 
     def encode(self):
         return (OUTPUT_BEAT << 76 | int(self.user) << 75 | int(self.last) << 74
-                | (self.keep & 0xFF) << 66 | int(self.sn_unchecked) << 64
+                | (self.keep & 0xFF) << 66
                 | (self.data & ((1 << 64) - 1)))
 
     @classmethod
@@ -71,7 +70,7 @@ class OutputBeat:
         if value >> 76 != OUTPUT_BEAT:
             raise ValueError(f"unknown expect command {value >> 76}")
         return cls(value & ((1 << 64) - 1), (value >> 66) & 0xFF,
-                   bool((value >> 74) & 1), bool((value >> 75) & 1), bool((value >> 64) & 1))
+                   bool((value >> 74) & 1), bool((value >> 75) & 1))
 
 
 def entry(value):

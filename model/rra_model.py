@@ -89,7 +89,6 @@ class Frame:
     body: bytes = b""
     chunks: int = 1
     reassembled: int = 0
-    control: int = 0
 
 
 @dataclass
@@ -366,14 +365,16 @@ class Rra:
         hit = self._lookup(address)
         entry = hit[1] if hit is not None else None
 
-        # A control frame has no sequence control, so it is never a fragment
+        # A control frame has no sequence control. Its sn is 0, and it is
+        # never a fragment.
         control = frame_type == 1
-        frame = Frame(status=CLEAR, sn=sequence >> 4, fn=0 if control else sequence & 0xF,
+        if control:
+            sequence = 0
+        frame = Frame(status=CLEAR, sn=sequence >> 4, fn=sequence & 0xF,
                       tid=qos_control & 0xF if qos else 0, qos=int(qos),
                       group=group, more_frag=0 if control else (fc1 >> 2) & 1,
                       amsdu=(qos_control >> 7) & 1 if qos else 0,
-                      direction=direction, protected=int(bool(protected)),
-                      control=int(control))
+                      direction=direction, protected=int(bool(protected)))
         if hit is not None:
             frame.station_valid = 1
             frame.station = hit[0]
@@ -595,13 +596,11 @@ class Rra:
                      forced=release.forced, flushed=release.flushed,
                      reassembled=frame.reassembled)
         if release.discard:
-            self._packet(status_word(frame, frame.status, 0, amsdu=frame.amsdu, **flags), b"",
-                         sn_unchecked=frame.control)
+            self._packet(status_word(frame, frame.status, 0, amsdu=frame.amsdu, **flags), b"")
             return
         if not frame.amsdu or frame.status not in (DECRYPTED, CLEAR):
             self._packet(status_word(frame, frame.status, len(frame.body),
-                                     amsdu=frame.amsdu, **flags), frame.body,
-                         sn_unchecked=frame.control)
+                                     amsdu=frame.amsdu, **flags), frame.body)
             return
         body = frame.body
         offset = 0
@@ -622,9 +621,7 @@ class Rra:
             offset += -offset % 4
             subframe += 1
 
-    # The interface gives no sequence number for a control frame, so its
-    # status beat is marked and the testbench leaves sn unchecked there
-    def _packet(self, word, data, sn_unchecked=False):
+    def _packet(self, word, data):
         status = (word >> 14) & 0xF
         self._count(COUNTER_STATUS + status)
         self._count(COUNTER_OUT)
@@ -632,7 +629,7 @@ class Rra:
                              (21, COUNTER_FLUSHED)):
             if (word >> bit) & 1:
                 self._count(counter)
-        beats = [hexio.OutputBeat(word, 0xFF, len(data) == 0, True, bool(sn_unchecked))]
+        beats = [hexio.OutputBeat(word, 0xFF, len(data) == 0, True)]
         for start in range(0, len(data), 8):
             piece = data[start:start + 8]
             beats.append(hexio.OutputBeat(int.from_bytes(piece, "little"),

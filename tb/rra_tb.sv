@@ -516,8 +516,6 @@ module rra_tb;
       end else begin
         entry = expect_mem[expect_index];
         expected = '{user: entry[75], last: entry[74], keep: entry[73:66], data: entry[63:0]};
-        // Bit 64 marks a status word whose sn the case leaves unchecked
-        if (entry[64]) expected.data[54:43] = beat.data[54:43];
         if (!beats_match(expected, beat)) begin
           fail($sformatf("output beat %0d: expected %s, seen %s", expect_index, beat_text(expected), beat_text(beat)));
         end

@@ -319,11 +319,11 @@ def test_control_frame_is_never_a_fragment(model):
         model.mpdu(len(data), data)
     send(model, clear(5, size=11, fn=1))
     result = packets(model)
-    assert [(rra_model.STATUS_NAMES[packet["status"]], packet["length"], packet["reordered"],
-             packet["reassembled"], packet["station_valid"]) for packet in result] == [
-        ("CLEAR", 4, 0, 0, 1), ("CLEAR", 4, 0, 0, 1), ("CLEAR", 21, 1, 1, 1)]
+    assert [(rra_model.STATUS_NAMES[packet["status"]], packet["sn"], packet["length"],
+             packet["reordered"], packet["reassembled"], packet["station_valid"])
+            for packet in result] == [
+        ("CLEAR", 0, 4, 0, 0, 1), ("CLEAR", 0, 4, 0, 0, 1), ("CLEAR", 5, 21, 1, 1, 1)]
     assert result[0]["data"] == bitmap[4:]
-    assert [beat.sn_unchecked for beat in model.beats if beat.user] == [True, True, False]
     assert model.held_chunks == 0
 
 
