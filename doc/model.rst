@@ -260,12 +260,15 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
        left), then a 29-chunk frame that must discard only the oldest, and
        the last fragments of the other three
    * - amsdu_latency
-     - 14
-     - 14
-     - 83
+     - 28
+     - 24
+     - 145
      - six A-MSDUs of one subframe, each followed on the next input beat by
        a clear, NO_KEY, FCS_ERROR or NO_STATION frame, then an A-MSDU in two
-       fragments whose first holds 13 bytes of the body
+       fragments whose first holds 13 bytes of the body. Then three
+       hole-filling A-MSDUs, each followed on the next input beat by
+       fragment 1 of another station's partial MSDU, with a body of 1, 8
+       (More Fragments set, completed later) or 16 bytes
 
 What it leaves out
 ------------------

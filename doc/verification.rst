@@ -70,8 +70,11 @@ failure.
        released with the output idle while the frame right behind them is
        written (clear frames of 1, 5 and 16 bytes, NO_KEY, FCS_ERROR and
        NO_STATION), and an A-MSDU arrives in two fragments split inside its
-       first subframe header. The release-latency assertion of the RTL must
-       hold for all seven.
+       first subframe header. Then three A-MSDUs each fill a hole in their
+       session, each directly followed by fragment 1 (a body of 1, 8 or 16
+       bytes, the 8-byte one with More Fragments set) of a partial MSDU that
+       another station opened before. The release-latency assertion of the
+       RTL must hold for all ten.
    * - fragments,joiner,held,joiner_lone,room
      - fragment joining, fragment errors, copies, A-MSDU splitting and
        malformed A-MSDUs. The joiner evicts the oldest partial MSDU in every

@@ -1334,6 +1334,25 @@ def case_amsdu_latency(case):
               note="fragment 0, PN 100")
     case.send(fragmented.frame(0, 0, fn=1, pn=101, amsdu=1, body=body[13:]),
               note="fragment 1, PN 101")
+    case.drain()
+
+    # Each A-MSDU fills a hole, and a fragment 1 of a partial MSDU opened
+    # earlier is written right behind it
+    holes = Link(case, first, tid=5, sn=3000, pn=0x900)
+    partials = Link(case, second, tid=3, sn=700, pn=0)
+    case.send(holes.frame(0, 20), note="opens the session")
+    for number, (size, more) in enumerate(((1, 0), (8, 1), (16, 0))):
+        offset = 1 + 2 * number
+        case.send(partials.frame(number, 30, more_frag=1), note="fragment 0 opens a partial MSDU")
+        case.send(holes.frame(offset + 1, 20), note="held behind the hole")
+        case.drain()
+        body = frames.amsdu([(mac(), mac(), case.payload(44))])
+        case.send(holes.frame(offset, 0, amsdu=1, body=body), note="A-MSDU fills the hole")
+        case.send(partials.frame(number, size, fn=1, more_frag=more),
+                  note=f"fragment 1, {size}-byte body, More Fragments {more}, on the next beat")
+        case.drain()
+        if more:
+            case.send(partials.frame(number, 10, fn=2), note="fragment 2 completes it")
     case.final_reads()
 
 
@@ -1369,8 +1388,8 @@ CASES = [
     ("control", "control frames pass through whatever their bytes 22 and 23 and More Fragments",
      case_control),
     ("room", "one lack of room discards only the oldest partial MSDU", case_room),
-    ("amsdu_latency", "A-MSDUs released just ahead of a frame write, and a fragmented A-MSDU",
-     case_amsdu_latency),
+    ("amsdu_latency", "A-MSDUs released just ahead of a frame or fragment write, and a "
+                      "fragmented A-MSDU", case_amsdu_latency),
 ]
 
 
