@@ -70,8 +70,11 @@ failure.
        released with the output idle while the frame right behind them is
        written (clear frames of 1, 5 and 16 bytes, NO_KEY, FCS_ERROR and
        NO_STATION), and an A-MSDU arrives in two fragments split inside its
-       first subframe header. The release-latency assertion of the RTL must
-       hold for all seven.
+       first subframe header. Then three A-MSDUs each fill a hole in their
+       session, each directly followed by fragment 1 (a body of 1, 8 or 16
+       bytes, the 8-byte one with More Fragments set) of a partial MSDU that
+       another station opened before. The release-latency assertion of the
+       RTL must hold for all ten.
    * - fragments,joiner,held,joiner_lone,room
      - fragment joining, fragment errors, copies, A-MSDU splitting and
        malformed A-MSDUs. The joiner evicts the oldest partial MSDU in every
@@ -93,8 +96,8 @@ failure.
        deleted way by way). Then compressed and basic BlockAcks whose bytes
        22 and 23 or More Fragments bit would mark a fragment pass as CLEAR
        with their body, also one between two fragments of a data MSDU, and
-       short control frames give FORMAT_ERROR. The sn of a control frame is
-       not compared, because :doc:`interface` does not give it.
+       short control frames give FORMAT_ERROR. Every control frame carries
+       sn 0 in its status word.
    * - ap_downlink
      - AP downlink to two clients on one TID, each with its own key and
        sequence numbers, plus uplink
