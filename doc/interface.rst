@@ -488,11 +488,15 @@ The session stays valid with its new head, its last PN and the frames held
 behind the gap. Only a timeout flush frees a session. The tracker forces
 the next release only once every frame that the previous one released has
 left the output and its chunks are free, so that a frame that fits after one
-forced release does not cause a second. While it waits, no partial MSDU is
-discarded for room either; a discarded partial MSDU sets no wait of its own. For example, with head 10 and SN 11, 12 and 14
-held, a forced release sends 11 and 12, and leaves the head at 13 with 14
-held, so a later SN 13 releases 13 and 14, and a replayed SN 12 is discarded
-as OLD.
+forced release does not cause a second. A partial MSDU discarded for room
+starts the same wait, and while the wait lasts neither a forced release nor
+a discard for room starts. Running out of places discards no partial MSDU,
+since a partial MSDU takes no place. For example, with head 10 and SN 11, 12
+and 14 held, a forced release sends 11 and 12, and leaves the head at 13
+with 14 held, so a later SN 13 releases 13 and 14, and a replayed SN 12 is
+discarded as OLD. With four partial MSDUs of 58 chunks each and 24 chunks
+free, a frame of 29 chunks discards the oldest partial MSDU alone, and the
+other three can still be completed.
 This repeats until the frame fits. A frame to be held leaves its window
 unchanged while it waits for a place, and it is then handled against the
 window as the forced releases have left it. When no session is free for a new

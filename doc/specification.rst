@@ -399,10 +399,11 @@ session in the same cycle as an arrival matched it (DR8 in
 the "unordered" flag and counted.
 
 A forced release is an operation of the same pipeline too, but it leaves its
-session valid. Once it issues, no further forced release starts, neither
-from the sweep nor as an eviction from the fragment joiner, until three
-consecutive quiet cycles have passed, with no update, write-back, drain, walk
-or release record in flight, the reassembler idle and the output port empty.
+session valid. Once it issues, or the fragment joiner evicts a partial MSDU
+for room, no further forced release starts, neither from the sweep nor as an
+eviction, until three consecutive quiet cycles have passed, with no update,
+write-back, drain, walk or release record in flight, the reassembler idle
+and the output port empty.
 The reassembler and the output port each give an ``idle`` output for this
 (DR20 in :doc:`design_review`).
 

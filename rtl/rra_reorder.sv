@@ -49,8 +49,8 @@ module rra_reorder
   stored_t joiner_record;
   logic joiner_reassembled;
   logic joiner_discard;
-  logic force_needed;
-  logic force_allowed;
+  logic evict_allowed;
+  logic evicted;
 
   assign stored_fragment = (stored.frame.fn != 4'd0 || stored.frame.more_frag) &&
                            (stored.frame.status == STATUS_DECRYPTED || stored.frame.status == STATUS_CLEAR);
@@ -58,7 +58,7 @@ module rra_reorder
   rra_reorder_fragments u_fragments (
     .clk(clk),
     .reset(reset),
-    .force_needed(force_allowed),
+    .force_needed(evict_allowed),
     .in_valid(stored_valid && stored_fragment && !reset),
     .in_ready(joiner_in_ready),
     .in(stored),
@@ -70,7 +70,8 @@ module rra_reorder
     .link_valid(link_valid),
     .link_ready(link_ready),
     .link_tail(link_tail),
-    .link_head(link_head)
+    .link_head(link_head),
+    .evicted(evicted)
   );
 
   // Match stage register
@@ -129,6 +130,7 @@ module rra_reorder
   logic key_direction;
   logic [3:0] key_tid;
   logic key_latest_generation;
+  logic force_allowed;
 
   // Update stage register, write-back register
   logic update_valid;
@@ -244,6 +246,7 @@ module rra_reorder
   // waits for a record, and forces release like a full buffer.
   logic arrival_refused;
   logic match_blocked;
+  logic force_needed;
 
   assign arrival_update = update_valid && update_kind == KIND_ARRIVE;
 
@@ -262,6 +265,18 @@ module rra_reorder
       force_needed <= 1'b0;
     end else begin
       force_needed <= space_needed || (match_blocked && !record_free_available);
+    end
+  end
+
+  // A partial MSDU holds chunks but no held-frame record, so the joiner
+  // evicts for room only
+  logic room_needed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room_needed <= 1'b0;
+    end else begin
+      room_needed <= space_needed;
     end
   end
 
@@ -524,31 +539,39 @@ module rra_reorder
     end
   end
 
-  // A forced release waits until every frame that the one before it released
-  // has left the output and its chunks are free again, so that a frame that
-  // fits after one forced release does not cause a second. Quiet means no
-  // update, drain, walk or release record in flight and the reassembler and
-  // output empty; three quiet cycles cover the free count, the buffer's
-  // space_needed and force_needed registers.
+  // A forced release or an eviction by the joiner waits until every frame
+  // that the one before it released has left the output and its chunks are
+  // free again, so that a frame that fits after one of them does not cause
+  // another. Quiet means no update, drain, walk or release record in flight
+  // and the reassembler and output empty. Three quiet cycles cover the free
+  // count, the buffer's space_needed and the force_needed and room_needed
+  // registers.
   logic force_wait;
+  logic force_start;
   logic quiet;
   logic [1:0] quiet_cycles;
 
   assign quiet = !update_valid && !writeback_valid && !drain_valid && release_idle && !release_pending &&
                  !release_valid && output_idle;
-  assign force_allowed = force_needed && !force_wait;
+
+  // The sweep requests nothing in the cycle of an eviction, and the joiner
+  // holds off while a forced request is pending. That request issues a few
+  // cycles later and would otherwise issue under the eviction's wait.
+  assign force_allowed = force_needed && !force_wait && !evicted;
+  assign evict_allowed = room_needed && !force_wait && !(flush_valid && !flush_timeout);
+  assign force_start = (issue_flush && !flush_timeout) || evicted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       force_wait <= 1'b0;
       quiet_cycles <= 2'd0;
     end else begin
-      if (issue_flush && !flush_timeout) begin
+      if (force_start) begin
         force_wait <= 1'b1;
       end else if (quiet_cycles == 2'd3) begin
         force_wait <= 1'b0;
       end
-      if (!quiet || !force_wait || (issue_flush && !flush_timeout)) begin
+      if (!quiet || !force_wait || force_start) begin
         quiet_cycles <= 2'd0;
       end else if (quiet_cycles != 2'd3) begin
         quiet_cycles <= quiet_cycles + 2'd1;
@@ -556,7 +579,7 @@ module rra_reorder
     end
   end
 
-  // No forced release starts while the last one's frames are in flight
+  // No forced release issues under the wait
   assert property (@(posedge clk) disable iff (reset) issue_flush && !flush_timeout |-> !force_wait);
 
   assign held_valid = writeback_valid && !writeback_timeout;

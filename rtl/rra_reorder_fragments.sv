@@ -16,6 +16,7 @@ module rra_reorder_fragments
   input logic clk,
   input logic reset,
   input logic force_needed,
+  output logic evicted,
 
   input logic in_valid,
   output logic in_ready,
@@ -151,6 +152,7 @@ module rra_reorder_fragments
   logic evict;
 
   assign evict = !in_valid && force_needed && oldest_valid;
+  assign evicted = evict && out_ready;
 
   // Progress through the actions
   logic old_done;
@@ -203,7 +205,7 @@ module rra_reorder_fragments
       old_done <= 1'b0;
       link_done <= 1'b0;
     end else begin
-      if (evict && out_ready) begin
+      if (evicted) begin
         valid[oldest] <= 1'b0;
       end
       if (step_old && out_ready) begin

@@ -149,9 +149,11 @@ an FN 0 fragment for a new key evicts the entry opened first. While space is
 needed and no fragment waits, the joiner evicts entries in the same order,
 one at a time, because a partial MSDU holds chunks that no forced release
 can reach. Every eviction leaves as a FRAGMENT_ERROR discard with
-``reassembled`` set. Take three stations that each lose the last fragment of
-an MSDU: their entries stay until the buffer asks for room, and then all
-three leave, oldest first.
+``reassembled`` set, and waits like a forced release (see Forced release).
+Take three stations that each lose the last fragment of an MSDU: their
+entries stay until the buffer asks for room, and then the oldest leaves. The
+second leaves only if the frame still does not fit once the chunks of the
+first are back on the free list.
 
 Timeout flush
 ~~~~~~~~~~~~~
@@ -183,16 +185,23 @@ release are two updates, the skip and a drain, as for a move past the
 window. A forced operation that finds the window already emptied by an
 earlier update changes nothing.
 
-Once a forced release of a session issues, no other forced release starts
-until the frames it released have left the block. The issue sets
-``force_wait`` (an eviction by the joiner does not), and
-both the sweep and the joiner's eviction see ``force_needed`` only while
-``force_wait`` is low. ``force_wait`` clears after three consecutive quiet
-cycles (``quiet_cycles``). A cycle is quiet when no update, write-back,
-drain, walk or release record is in flight and ``output_idle`` is high,
-which the top level drives from the ``idle`` outputs of the reassembler and
-the output port. The three cycles cover the free count and the
-``space_needed`` and ``force_needed`` registers, so the next decision sees
+Once a forced release of a session issues, or the joiner evicts an entry,
+no other forced release or eviction starts until the frames it released have
+left the block. Both set ``force_wait``. The sweep sees ``force_needed`` only
+while ``force_wait`` is low, and the joiner sees ``room_needed`` (a register
+of ``space_needed`` alone) under the same condition, because a partial MSDU
+holds no held-frame record and evicting it cannot help a refused arrival.
+Two more terms keep the two to one wait. The sweep requests nothing in the
+cycle of an eviction, and the joiner evicts nothing while a forced request
+waits for its issue, since that request would otherwise issue under the
+eviction's wait. An eviction counts only when the match stage takes it, so
+one that a full match stage holds back does not hold up the sweep.
+``force_wait`` clears after three consecutive quiet cycles
+(``quiet_cycles``). A cycle is quiet when no update, write-back, drain, walk
+or release record is in flight and ``output_idle`` is high, which the top
+level drives from the ``idle`` outputs of the reassembler and the output
+port. The three cycles cover the free count and the ``space_needed``,
+``force_needed`` and ``room_needed`` registers, so the next decision sees
 the returned chunks. Take head 10 with SN 11, 12 and 14 held. The forced
 release sends 11 and 12. Without the wait, ``space_needed`` would still be
 asserted while their chunks are on their way back, and a second forced
