@@ -579,9 +579,13 @@ generation bit forced to 1, the testbench fails on seed 1.
 
 The reference model takes each arrival in its update cycle
 (``arrival_update`` with ``arrival_refused`` low), since an arrival refused
-for want of a record passes the pipeline twice. Seeds 1 to 40 passed, 8 of
+for want of a record passes the pipeline twice. It makes the PN check of a
+frame only when the check stage passes it on (``walk_taken``), against the
+generation of the latest arrival issued before that cycle. A walk can still
+be running when the next arrival issues, and its later frames are then
+checked against that arrival's generation. Seeds 1 to 40 passed, 8 of
 them with a refusal, on the RTL before the key generation and the wait
-between forced releases, and seeds 1 to 5 pass on the current RTL. With the PN compare weakened from "not greater" to
+between forced releases, and seeds 1 to 40 pass on the current RTL. With the PN compare weakened from "not greater" to
 "less", without the retiring wait, or without the forwarding, the testbench
 fails on every seed tried (the forwarding fault also with assertions off).
 

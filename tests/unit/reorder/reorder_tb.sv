@@ -61,6 +61,8 @@ module reorder_tb;
     int chunk;
     logic flushed;
     logic forced;
+    longint pn;
+    logic generation;
   } expect_t;
 
   bit started [KEYS];
@@ -74,6 +76,7 @@ module reorder_tb;
   expect_t expected [KEYS + 1][4096];
   int expected_write [KEYS + 1];
   int expected_read [KEYS + 1];
+  int expected_check [KEYS];
   int errors = 0;
   int released_count = 0;
   int forced_count = 0;
@@ -96,9 +99,7 @@ module reorder_tb;
     expected_write[k]++;
   endfunction
 
-  // A frame of another key generation than the last PN is checked as if
-  // the session had no last PN when its generation is that of the latest
-  // arrival, and is a replay when it is not
+  // PN checked later by check_frame
   function automatic void release_frame(int k, int sn, longint pn, int chunk, bit clear, bit generation, bit flushed,
                                         bit forced = 0);
     expect_t e;
@@ -106,20 +107,33 @@ module reorder_tb;
     e.sn = sn;
     e.chunk = chunk;
     e.flushed = flushed;
-    if (!clear && last_valid[k] && (generation == last_generation[k] ? pn <= last_pn[k]
-                                                                     : generation != latest_generation[k])) begin
+    e.discard = 0;
+    e.status = clear ? STATUS_CLEAR : STATUS_DECRYPTED;
+    e.pn = pn;
+    e.generation = generation;
+    push(k, e);
+  endfunction
+
+  // PN check of the next release of a key. A frame of another key generation
+  // than the last PN is checked as if the session had no last PN when its
+  // generation is that of the latest arrival, and is a replay when it is not.
+  function automatic void check_frame(int k);
+    expect_t e;
+    e = expected[k][expected_check[k] % 4096];
+    expected_check[k]++;
+    if (e.discard || e.status != STATUS_DECRYPTED) begin
+      return;
+    end
+    if (last_valid[k] && (e.generation == last_generation[k] ? e.pn <= last_pn[k]
+                                                             : e.generation != latest_generation[k])) begin
       e.discard = 1;
       e.status = STATUS_REPLAY;
     end else begin
-      e.discard = 0;
-      e.status = clear ? STATUS_CLEAR : STATUS_DECRYPTED;
-      if (!clear) begin
-        last_pn[k] = pn;
-        last_valid[k] = 1;
-        last_generation[k] = generation;
-      end
+      last_pn[k] = e.pn;
+      last_valid[k] = 1;
+      last_generation[k] = e.generation;
     end
-    push(k, e);
+    expected[k][(expected_check[k] - 1) % 4096] = e;
   endfunction
 
   function automatic void release_head(int k, bit flushed, bit forced = 0);
@@ -157,7 +171,6 @@ module reorder_tb;
       head[k] = sn;
       last_valid[k] = 0;
     end
-    latest_generation[k] = generation;
     delta = (sn - head[k] + 4096) % 4096;
     if (delta == 0 && held[k][sn % 32].valid) begin
       // a frame held at the head waits for its drain
@@ -333,6 +346,20 @@ module reorder_tb;
     end
   end
 
+  // The latest arrival counts from its issue, and a frame meets it in the
+  // check stage, which can be a whole walk after the update that released it.
+  // A frame checked in the cycle of an issue still sees the arrival before,
+  // since the session flop changes at the next edge.
+  always @(negedge clk) begin
+    #3;
+    if (!reset && u_dut.walk_taken) begin
+      check_frame(session_key[u_dut.key_index]);
+    end
+    if (!reset && u_dut.issue_arrival) begin
+      latest_generation[key_of(u_dut.match_record)] = u_dut.match_record.frame.key_generation;
+    end
+  end
+
   // Checker: a transfer seen before the rising edge. The last status of
   // each (key, SN) is kept for the directed checks.
   int seen_status [int];
@@ -485,6 +512,9 @@ module reorder_tb;
     for (int k = 0; k <= KEYS; k++) begin
       expected_write[k] = 0;
       expected_read[k] = 0;
+    end
+    for (int k = 0; k < KEYS; k++) begin
+      expected_check[k] = 0;
     end
     repeat (5) @(posedge clk);
     reset <= 1'b0;
