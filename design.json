@@ -25,6 +25,7 @@
     "rtl/rra_reassembly.sv",
     "rtl/rra_reassembly_funnel.sv",
     "rtl/rra_regs.sv",
+    "rtl/rra_release_queue.sv",
     "rtl/rra_reorder.sv",
     "rtl/rra_reorder_fragments.sv",
     "rtl/rra_reorder_records.sv",

@@ -196,6 +196,7 @@ module gmundena_rra
   logic [CHUNK_BITS-1:0] read_next;
   logic [6:0] read_bytes;
   logic read_end;
+  logic [15:0] read_tag;
 
   rra_buffer u_buffer (
     .clk(clk_d2),
@@ -224,6 +225,7 @@ module gmundena_rra
     .read_next(read_next),
     .read_bytes(read_bytes),
     .read_end(read_end),
+    .read_tag(read_tag),
     .free_chunks(free_chunks)
   );
 
@@ -233,6 +235,17 @@ module gmundena_rra
 
   logic reassembly_idle;
   logic output_empty;
+  logic queue_empty;
+
+  logic spare_valid;
+  logic spare_write;
+  logic spare_ready;
+  logic [5:0] spare_slot_address;
+  logic [6:0] spare_session_address;
+  logic [255:0] spare_slot_data;
+  logic [63:0] spare_session_data;
+  logic [255:0] slot_read_data;
+  logic [63:0] session_read_data;
 
   rra_reorder u_reorder (
     .clk(clk_d2),
@@ -244,14 +257,52 @@ module gmundena_rra
     .stored_ready(stored_ready),
     .stored(stored),
     .space_needed(space_needed),
-    .output_idle(reassembly_idle && output_empty),
+    .output_idle(queue_empty && reassembly_idle && output_empty),
     .link_valid(link_valid),
     .link_ready(link_ready),
     .link_tail(link_tail),
     .link_head(link_head),
     .release_valid(release_valid),
     .release_ready(release_ready),
-    .released(released)
+    .released(released),
+    .spare_valid(spare_valid),
+    .spare_write(spare_write),
+    .spare_slot_address(spare_slot_address),
+    .spare_session_address(spare_session_address),
+    .spare_slot_data(spare_slot_data),
+    .spare_session_data(spare_session_data),
+    .spare_ready(spare_ready),
+    .slot_read_data(slot_read_data),
+    .session_read_data(session_read_data)
+  );
+
+  // Release queue, in the spare rows of the tracker's macros
+  logic record_valid;
+  logic record_ready;
+  release_t record;
+  logic record_queued;
+
+  rra_release_queue u_queue (
+    .clk(clk_d2),
+    .reset(reset_d2),
+    .scan_en(scan_en),
+    .in_valid(release_valid),
+    .in_ready(release_ready),
+    .in(released),
+    .out_valid(record_valid),
+    .out_ready(record_ready),
+    .out(record),
+    .out_queued(record_queued),
+    .spare_valid(spare_valid),
+    .spare_write(spare_write),
+    .spare_slot_address(spare_slot_address),
+    .spare_session_address(spare_session_address),
+    .spare_slot_data(spare_slot_data),
+    .spare_session_data(spare_session_data),
+    .spare_ready(spare_ready),
+    .slot_read_data(slot_read_data),
+    .session_read_data(session_read_data),
+    .empty(queue_empty)
   );
 
   logic frame_valid;
@@ -264,9 +315,10 @@ module gmundena_rra
   rra_reassembly u_reassembly (
     .clk(clk_d2),
     .reset(reset_d2),
-    .release_valid(release_valid),
-    .release_ready(release_ready),
-    .released(released),
+    .release_valid(record_valid),
+    .release_ready(record_ready),
+    .released(record),
+    .release_queued(record_queued),
     .read_request_valid(read_request_valid),
     .read_request_ready(read_request_ready),
     .read_request_chunk(read_request_chunk),
@@ -279,6 +331,7 @@ module gmundena_rra
     .read_next(read_next),
     .read_bytes(read_bytes),
     .read_end(read_end),
+    .read_tag(read_tag),
     .frame_valid(frame_valid),
     .frame_ready(frame_ready),
     .frame_data(frame_data),
@@ -374,13 +427,14 @@ module gmundena_rra
   // 11 clk_d2 cycles with the output idle and out_tready high: up to 1.5 for
   // the crossing, 1 for the stored record, 4 in the reorder tracker and 4
   // from the release record to the status beat. The last and first parts
-  // are held here, the reorder tracker holds its own.
+  // are held here, the reorder tracker holds its own. A record from the
+  // release queue had frames ahead of it, so the bound does not apply.
   logic end_taken;
   logic release_taken;
   logic output_idle;
 
   assign end_taken = cipher_valid & cipher_ready & (cipher_block.kind == BLOCK_END);
-  assign release_taken = release_valid & release_ready;
+  assign release_taken = record_valid & record_ready & ~record_queued;
   assign output_idle = ~frame_valid & ~out_tvalid & out_tready;
 
   end_to_stored : assert property (@(posedge clk_d2) disable iff (reset_d2)

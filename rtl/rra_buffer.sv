@@ -46,6 +46,7 @@ module rra_buffer
   output logic [CHUNK_BITS-1:0] read_next,
   output logic [6:0] read_bytes,
   output logic read_end,
+  output logic [15:0] read_tag,
 
   output logic [CHUNK_BITS:0] free_chunks
 );
@@ -221,8 +222,11 @@ module rra_buffer
 
   assign links_write_side = crossing || take_end;
 
+  // Every entry carries the MPDU's SN and TID, so that a release record
+  // that waits in the release queue need not keep them
   always_comb begin
     write_entry = 32'd0;
+    write_entry[31:16] = {frame.tid, frame.sn};
     if (take_end) begin
       write_entry[15] = 1'b1;
       write_entry[14:8] = last_bytes;
@@ -241,6 +245,7 @@ module rra_buffer
 
   link_state_t link_state;
   logic [6:0] link_bytes;
+  logic [15:0] link_tag;
   logic link_read;
   logic link_write;
   logic [31:0] link_entry;
@@ -251,6 +256,7 @@ module rra_buffer
 
   always_comb begin
     link_entry = 32'd0;
+    link_entry[31:16] = link_tag;
     link_entry[14:8] = link_bytes;
     link_entry[7:0] = link_head;
   end
@@ -282,6 +288,7 @@ module rra_buffer
   always_ff @(posedge clk) begin
     if (link_state == LINK_LOOKUP) begin
       link_bytes <= links_data[14:8];
+      link_tag <= links_data[31:16];
     end
   end
 
@@ -327,6 +334,7 @@ module rra_buffer
     .read_next(read_next),
     .read_bytes(read_bytes),
     .read_end(read_end),
+    .read_tag(read_tag),
     .release_chunk(release_chunk),
     .released(released)
   );

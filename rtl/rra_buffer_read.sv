@@ -38,14 +38,16 @@ module rra_buffer_read
   output logic [CHUNK_BITS-1:0] read_next,
   output logic [6:0] read_bytes,
   output logic read_end,
+  output logic [15:0] read_tag,
 
   // Chunk back to the free list
   output logic release_chunk,
   output logic [CHUNK_BITS-1:0] released
 );
 
-  // Beat record: data, first, last, link entry
-  localparam int BEAT_BITS = 128 + 2 + 16;
+  // Beat record: data, first, last, link entry. The SN and TID half of the
+  // entry is valid on the first beat only.
+  localparam int BEAT_BITS = 128 + 2 + 32;
 
   logic active;
   logic [CHUNK_BITS-1:0] current_chunk;
@@ -140,7 +142,7 @@ module rra_buffer_read
   logic [BEAT_BITS-1:0] beat;
 
   assign return_last = return_beat == 2'(total - 3'd1);
-  assign beat = {bank_data[return_beat], return_first, return_last, entry};
+  assign beat = {bank_data[return_beat], return_first, return_last, links_data[31:16], entry};
 
   assign release_chunk = return_valid && return_last;
   assign released = return_chunk;
@@ -157,8 +159,9 @@ module rra_buffer_read
   assign queue_write = return_valid && !(queue_count == 2'd0 && read_ready);
 
   assign read_data = head[BEAT_BITS-1 -: 128];
-  assign read_first = head[17];
-  assign read_last = head[16];
+  assign read_first = head[33];
+  assign read_last = head[32];
+  assign read_tag = head[31:16];
   assign read_end = head[15];
   assign read_bytes = head[14:8];
   assign read_next = head[7:0];

@@ -7,7 +7,9 @@
 // frame sends its status beat at once and then its bytes. An A-MSDU sends a
 // status beat and the bytes of each subframe in turn, skipping the padding,
 // and a discarded or finished record walks the rest of its chain without
-// data, so that every chunk returns to the free list.
+// data, so that every chunk returns to the free list. A record from the
+// release queue has no SN and TID, and its status beat waits for them in
+// the head chunk's link entry.
 
 module rra_reassembly
   import rra_pkg::*;
@@ -19,6 +21,7 @@ module rra_reassembly
   input logic release_valid,
   output logic release_ready,
   input release_t released,
+  input logic release_queued = 1'b0,
 
   // Chunk reads from the buffer manager
   output logic read_request_valid,
@@ -33,6 +36,7 @@ module rra_reassembly
   input logic [CHUNK_BITS-1:0] read_next,
   input logic [6:0] read_bytes,
   input logic read_end,
+  input logic [15:0] read_tag = '0,
 
   // Beats to the output port
   output logic frame_valid,
@@ -52,7 +56,8 @@ module rra_reassembly
     HEADER,
     SUBFRAME,
     PAD,
-    DRAIN
+    DRAIN,
+    TAG
   } state_t;
 
   state_t state;
@@ -147,7 +152,7 @@ module rra_reassembly
   logic [6:0] beat_chunk_bytes;
   logic [4:0] beat_bytes;
 
-  assign read_ready = state == IDLE || state == DRAIN || funnel_count <= 6'd16;
+  assign read_ready = state == IDLE || state == DRAIN || (state == TAG ? out_free : funnel_count <= 6'd16);
   assign beat_take = read_valid && read_ready;
   assign read_request_data = state != DRAIN;
   assign beat_chunk_bytes = read_first ? read_bytes : chunk_left;
@@ -226,6 +231,17 @@ module rra_reassembly
   assign subframe_length = 17'd14 + 17'(header_length);
   assign malformed = subframe_length > 17'(body_left);
 
+  // Status word of a queued record, with the SN and TID of its head chunk
+  status_word_t tagged_status;
+  logic tag_split;
+  logic tag_last;
+
+  always_comb begin
+    tagged_status = base;
+    tagged_status.sn = read_tag[11:0];
+    tagged_status.tid = read_tag[15:12];
+  end
+
   // Subframe status words
   status_word_t subframe_status;
   status_word_t format_error_status;
@@ -252,7 +268,9 @@ module rra_reassembly
       IDLE: begin
         if (accept) begin
           emit_data = new_status;
-          if (new_split) begin
+          if (release_queued) begin
+            state_next = TAG;
+          end else if (new_split) begin
             state_next = HEADER;
           end else begin
             emit = 1'b1;
@@ -277,6 +295,18 @@ module rra_reassembly
             end else begin
               state_next = PAD;
             end
+          end
+        end
+      end
+      TAG: begin
+        emit_data = tagged_status;
+        if (beat_take && read_first) begin
+          if (tag_split) begin
+            state_next = HEADER;
+          end else begin
+            emit = 1'b1;
+            emit_last = tag_last;
+            state_next = emit_last ? DRAIN : PLAIN;
           end
         end
       end
@@ -321,7 +351,8 @@ module rra_reassembly
   always_ff @(posedge clk) begin
     if (accept) begin
       base <= new_status;
-      base.length <= 14'd0;
+      tag_split <= new_split;
+      tag_last <= released.discard || new_frame.body_len == 14'd0;
       body_len <= new_frame.body_len;
       body_left <= new_frame.body_len;
       left <= new_frame.body_len;
@@ -337,6 +368,10 @@ module rra_reassembly
     if (state == HEADER && state_next == SUBFRAME) begin
       left <= subframe_length[13:0];
       subframe <= subframe + 6'd1;
+    end
+    if (state == TAG && beat_take) begin
+      base.sn <= read_tag[11:0];
+      base.tid <= read_tag[15:12];
     end
   end
 

@@ -30,7 +30,19 @@ module rra_reorder
 
   output logic release_valid,
   input logic release_ready,
-  output release_t released
+  output release_t released,
+
+  // Spare macro rows, lent to the release queue. The inputs default to
+  // idle for an instance without the queue.
+  input logic spare_valid = 1'b0,
+  input logic spare_write = 1'b0,
+  input logic [5:0] spare_slot_address = '0,
+  input logic [6:0] spare_session_address = '0,
+  input logic [255:0] spare_slot_data = '0,
+  input logic [63:0] spare_session_data = '0,
+  output logic spare_ready,
+  output logic [255:0] slot_read_data,
+  output logic [63:0] session_read_data
 );
 
   localparam int RECORDS = 32;
@@ -299,10 +311,13 @@ module rra_reorder
   logic [32*RECORD_BITS-1:0] new_slots;
 
   // Port of the session and slot macros, in priority order: write-back,
-  // release engine, word 1 read for the update in progress, new update.
+  // the write half of a spare-row write, release engine, word 1 read for the
+  // update in progress, spare-row access, new update.
   logic port_writeback;
+  logic spare_rmw;
   logic port_walk;
   logic port_early_pn;
+  logic port_spare;
   logic port_issue;
   logic jobs_have_room;
   logic issue_flush;
@@ -310,16 +325,34 @@ module rra_reorder
   logic [SESSION_BITS-1:0] issue_session;
 
   assign port_writeback = writeback_valid;
-  assign port_walk = !port_writeback && (pn_read_request || pn_write_request);
+  assign port_walk = !port_writeback && !spare_rmw && (pn_read_request || pn_write_request);
   assign pn_grant = port_walk;
 
   // Word 1 is read in the update cycle when the release engine is idle, so a
   // hole-filler's PN check needs no extra read cycle.
-  assign port_early_pn = !port_writeback && !port_walk && update_valid && update_kind == KIND_ARRIVE &&
+  assign port_early_pn = !port_writeback && !spare_rmw && !port_walk && update_valid && update_kind == KIND_ARRIVE &&
                          !update_fresh && release_idle;
 
+  // The macros have no write mask, so a spare-row write reads its rows and
+  // writes them back with one lane replaced in the next cycle. It starts only
+  // when no update is in its stage, so no write-back can meet its write half.
+  assign port_spare = spare_valid && !port_writeback && !spare_rmw && !port_walk && !port_early_pn &&
+                      !(spare_write && update_valid);
+  assign spare_ready = port_spare;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_rmw <= 1'b0;
+    end else begin
+      spare_rmw <= port_spare && spare_write;
+    end
+  end
+
+  assign slot_read_data = slots_read;
+  assign session_read_data = session_read;
+
   assign jobs_have_room = !release_pending && (release_idle || !update_valid);
-  assign port_issue = !port_writeback && !port_walk && !port_early_pn && jobs_have_room;
+  assign port_issue = !port_writeback && !spare_rmw && !port_walk && !port_early_pn && !port_spare && jobs_have_room;
   // A drain goes first, so that a window is left with a held frame at its
   // head only for the few cycles until its drain
   assign issue_drain = port_issue && drain_valid;
@@ -382,13 +415,25 @@ module rra_reorder
   logic [6:0] session_address;
   logic [63:0] session_write_data;
 
-  assign session_enable = port_writeback || port_walk || port_early_pn || issue_drain || issue_flush || issue_arrival;
-  assign session_write = port_writeback || (port_walk && pn_write_request);
-  assign session_write_data = port_writeback ? writeback_word : pn_write_data;
+  assign session_enable = port_writeback || spare_rmw || port_walk || port_early_pn || port_spare || issue_drain ||
+                          issue_flush || issue_arrival;
+  assign session_write = port_writeback || spare_rmw || (port_walk && pn_write_request);
+
+  always_comb begin
+    if (port_writeback) begin
+      session_write_data = writeback_word;
+    end else if (spare_rmw) begin
+      session_write_data = spare_session_data;
+    end else begin
+      session_write_data = pn_write_data;
+    end
+  end
 
   always_comb begin
     if (port_writeback) begin
       session_address = {1'b0, writeback_session};
+    end else if (spare_rmw || port_spare) begin
+      session_address = spare_session_address;
     end else if (port_walk) begin
       session_address = {1'b1, pn_session};
     end else if (port_early_pn) begin
@@ -407,12 +452,24 @@ module rra_reorder
     .read_data(session_read)
   );
 
+  logic [5:0] slot_address;
+
+  always_comb begin
+    if (port_writeback) begin
+      slot_address = 6'(writeback_session);
+    end else if (spare_rmw || port_spare) begin
+      slot_address = spare_slot_address;
+    end else begin
+      slot_address = 6'(issue_session);
+    end
+  end
+
   rra_sram_64x256 u_slots (
     .clk(clk),
-    .enable(port_writeback || issue_drain || issue_flush || issue_arrival),
-    .write(port_writeback),
-    .address(port_writeback ? writeback_session : issue_session),
-    .write_data(slots_write),
+    .enable(port_writeback || spare_rmw || port_spare || issue_drain || issue_flush || issue_arrival),
+    .write(port_writeback || spare_rmw),
+    .address(slot_address),
+    .write_data(spare_rmw ? spare_slot_data : slots_write),
     .read_data(slots_read)
   );
 
@@ -621,5 +678,8 @@ module rra_reorder
 
   // A retiring session takes no arrival
   assert property (@(posedge clk) disable iff (reset) issue_arrival && session_hit |-> !session_retiring);
+
+  // The write half of a spare-row write never meets a write-back
+  assert property (@(posedge clk) disable iff (reset) spare_rmw |-> !writeback_valid);
 
 endmodule

@@ -7,11 +7,11 @@ import sys
 
 # name: (source, line, text, replacement)
 MUTANTS = {
-    "buffer_read_data_1": ("rtl/rra_buffer_read.sv", 77, "!current_data", "!1'b1"),
-    "reorder_reset_1": ("rtl/rra_reorder.sv", 62, "stored_fragment && !reset", "stored_fragment && 1'b1"),
-    "reorder_reset_0": ("rtl/rra_reorder.sv", 62, "stored_fragment && !reset", "stored_fragment && 1'b0"),
-    "reassembly_idle_0": ("rtl/rra_reassembly.sv", 150, "state == IDLE || state == DRAIN", "1'b0 || state == DRAIN"),
-    "reassembly_idle_1": ("rtl/rra_reassembly.sv", 150, "state == IDLE || state == DRAIN", "1'b1 || state == DRAIN"),
+    "buffer_read_data_1": ("rtl/rra_buffer_read.sv", 79, "!current_data", "!1'b1"),
+    "reorder_reset_1": ("rtl/rra_reorder.sv", 74, "stored_fragment && !reset", "stored_fragment && 1'b1"),
+    "reorder_reset_0": ("rtl/rra_reorder.sv", 74, "stored_fragment && !reset", "stored_fragment && 1'b0"),
+    "reassembly_idle_0": ("rtl/rra_reassembly.sv", 155, "state == IDLE || state == DRAIN", "1'b0 || state == DRAIN"),
+    "reassembly_idle_1": ("rtl/rra_reassembly.sv", 155, "state == IDLE || state == DRAIN", "1'b1 || state == DRAIN"),
 }
 
 parser = argparse.ArgumentParser()
