@@ -372,3 +372,39 @@ case, and run on the RTL before any fix.
        suites, both key IDs, a group frame of an unknown transmitter). On
        the earlier RTL, with the new register writes taken out of the
        stimulus, the first group frame came out NO_STATION.
+
+The fault below was found on the RTL after the plan was fixed, from a case
+played at the block's ports. Its fix changed the records path between the
+reorder tracker and the reassembler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR23
+     - One session sends 40 protected MPDUs with 100-byte bodies while the
+       DMA holds ``out_tready`` low. Release records had room only in the
+       output and skid registers, the reassembler's beat register, the
+       tracker's release register, the release engine's two walk entries
+       and the match stage. After 7 or 8 MPDUs the tracker stopped taking
+       stored records, and the cipher and the input stopped for good with
+       FREE_CHUNKS at 245. With 600-byte and 1,500-byte bodies the input
+       stopped after 6 MPDUs, at 197 and 113, where the buffer was to ride
+       out the stall.
+     - high
+     - A release queue of 256 entries between the tracker and the
+       reassembler keeps waiting records in release order, 48 bits each, in
+       the upper halves of the slot and session macros, which the 32
+       sessions leave free. Every link entry carries its MPDU's SN and TID,
+       which the reassembler takes from the head chunk of a queued record.
+       The queue shares the tracker's macro port after the write-back, the
+       release engine and the early word 1 read.
+     - ``test=backpressure`` (``out_tready`` held low from reset while one
+       session sends 40 MPDUs with 100-byte bodies: all are taken and leave
+       in order. With 600-byte and 1,500-byte bodies the input stops only
+       when the next MPDU does not fit)

@@ -15,6 +15,7 @@ one link of our Wi-Fi 7 protocol analyzer, built in ASAP7 at 960 MHz.
    units/cipher
    units/buffer
    units/reorder
+   units/queue
    units/reassembly
    units/output
    units/ring

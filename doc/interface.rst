@@ -966,4 +966,10 @@ Requests that meet
    * - input against output
      - The input never waits on the output except through the frame buffer.
        When ``out_tready`` stays low, the buffer fills, the input stops, and
-       no frame is lost.
+       no frame is lost. Released frames wait in the buffer, so the input
+       stops only when the next MPDU needs more chunks than are free. For
+       example, with ``out_tready`` low from reset, 40 MPDUs of one session
+       with 100-byte bodies (80 chunks) are all taken and leave in order once
+       ``out_tready`` rises. With 1,500-byte bodies, 10 MPDUs are stored
+       (240 chunks), the 11th waits for room, and the input stops partway
+       through it.

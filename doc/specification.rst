@@ -60,6 +60,11 @@ Units
      - sessions, block-ack windows, PN replay check on release, timeout and
        forced flush
      - 10,000
+   * - :doc:`release queue <units/queue>`
+     - ``rra_release_queue``
+     - clk_d2
+     - released frames waiting for the reassembler
+     - 1,000
    * - :doc:`reassembler <units/reassembly>`
      - ``rra_reassembly``
      - clk_d2
@@ -93,8 +98,10 @@ and the part of the two session macros in use, and it may lie between 32 and
 128. The first complete synthesis gave 82,115 cells at 64 sessions, far above
 the estimate of 50,000 instances, so ``SESSIONS`` is 32, the value that comes
 nearest (runs/r01_trial_synthesis.rst). The session macros keep their sizes
-(128x64 and 64x256), since the kit has no smaller views, and half of each is
-unused. Throughput does not depend on it.
+(128x64 and 64x256), since the kit has no smaller views, and the release
+queue takes the upper half of each. ``SESSIONS`` therefore can't grow past 32
+without another home for the queue, and ``rra_release_queue`` stops the
+elaboration if it does. Throughput does not depend on it.
 
 Planned size
 ~~~~~~~~~~~~
@@ -164,7 +171,9 @@ the payload in 64-byte chunks. When a frame ends, the buffer hands the reorder
 tracker a stored record with the frame's chunk list. The tracker finds or
 allocates the session (station, direction, TID), holds out-of-order MPDUs in a
 32-entry window, checks the PN of each frame as it is released and flushes a
-session when it times out. The reassembler follows the chunk list of each
+session when it times out. Released frames that the reassembler can't take
+at once wait in the release queue, in release order, while their chunks stay
+in the frame buffer. The reassembler follows the chunk list of each
 released MSDU, rejoins its fragments and splits an A-MSDU into its subframes.
 The output stage puts a status word ahead of each frame and streams 8 bytes a
 clk_d2 cycle.
@@ -185,6 +194,13 @@ held frame, but finding it needs an age compare across all sessions, and the
 message model checks every choice of session, so the order affects only
 which session loses its holes first. The output drains the released frames,
 so the input never waits on a hole that only a later frame could fill.
+
+When the DMA holds ``out_tready`` low, released frames collect in the release
+queue and the input goes on until the buffer is full. Every released frame
+keeps at least one chunk until the reassembler walks it, so the queue has 256
+entries and fills no sooner than the buffer. The input therefore stops only
+when the next MPDU's chunks do not fit, as :doc:`interface` (Requests that
+meet) requires.
 
 
 Throughput
@@ -296,11 +312,13 @@ the cycle after an enabled access only, and a write cycle returns the old word.
    * - ``u_reorder/u_slots``
      - fakeram7_64x256
      - clk_d2
-     - held-frame slots, one word for each session
+     - held-frame slots, one word for each session (rows 0 to 31), and
+       32 bits of each release queue entry (rows 32 to 63)
    * - ``u_reorder/u_sessions``
      - fakeram7_128x64
      - clk_d2
-     - two words for each session
+     - two words for each session (rows 0 to 63), and 16 bits of each
+       release queue entry (rows 64 to 127)
    * - ``u_cipher/u_keys``
      - fakeram7_64x256
      - clk_core
@@ -322,7 +340,8 @@ The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
      - 16 payload bytes, bytes 16w to 16w+15 of the chunk.
    * - Chunk link
      - [7:0] next chunk, [14:8] valid bytes in this chunk (0 to 64),
-       [15] last chunk of its MPDU, [31:16] zero.
+       [15] last chunk of its MPDU, [27:16] SN and [31:28] TID of the MPDU
+       that holds the chunk.
    * - Held-frame slot (address *s*)
      - 32 entries of 8 bits, one for each slot *p* (SN mod 32) at bits
        [8p+7:8p], each holding the index of a held-frame record in [4:0].
@@ -333,6 +352,13 @@ The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
    * - Session word 1 (address ``SESSIONS`` + *s*)
      - [47:0] last released PN, [48] last PN valid, [49] key generation of
        the last PN, [63:50] zero.
+   * - Release queue entry *e*, slot part (address 32 + *e*/8)
+     - Bits [32k+31:32k] with k = *e* mod 8: [7:0] head chunk, [21:8] body
+       length, [25:22] status, [26] discard, [27] reordered, [28] forced,
+       [29] unordered, [30] flushed, [31] reassembled.
+   * - Release queue entry *e*, session part (address 64 + *e*/4)
+     - Bits [16k+15:16k] with k = *e* mod 4: [0] A-MSDU, [1] direction,
+       [2] station valid, [8:3] station, [15:9] zero.
    * - Key
      - 256-bit key, key byte 0 in bits [7:0]. A 128-bit suite uses bits
        [127:0].
@@ -346,7 +372,10 @@ The word layouts are these. Byte *k* of a word sits at bits [8k+7:8k].
 
 An 8-bit slot entry has no room for what a release record needs, so it
 holds an index into 32 held-frame records in flops (head and tail chunk,
-body length, PN and flags), described in :doc:`units/reorder`. The SRAM contents are undefined at
+body length, PN and flags), described in :doc:`units/reorder`. A release
+queue entry has no SN and TID, because the link entry of its head chunk
+holds them, and no PN, which is checked before the frame is released
+(:doc:`units/queue`). The SRAM contents are undefined at
 power-up, so every table whose entries can be invalid keeps its valid bits in flops: 64
 station valid bits in the parser and 64 key valid bits in the cipher. The
 chunk free list is a 256-bit bitmap in flops, which gives a free chunk every
@@ -370,7 +399,7 @@ cycle *t*, updates them in *t* + 1 and writes both back in *t* + 2. The update
 stage advances the window in one clk_d2 cycle, which is the fixed
 window-advance latency. The two macros are single-port and share one port
 schedule, in which the write-back comes first, then the release engine's word
-1 access, then a new operation's read. A second operation may read in *t* + 1,
+1 access, then the release queue, then a new operation's read. A second operation may read in *t* + 1,
 and when it is on the same session its update takes the pending write-back
 instead of the stale macro word, so one session can take an update every
 second cycle. Every MPDU costs at least 17 words on the parser-to-cipher
@@ -466,7 +495,9 @@ of the head chunk, one cycle more when a write holds that bank. Each unit
 section states the exact cycle of its stage, and the testbench asserts the
 bound for a hole-filler verified at each clk_core phase. When the output is
 busy with an earlier frame, the bound does not apply, and the released frames
-still leave in order (DR12).
+still leave in order (DR12). The release queue is then in use, and a queued
+frame's status beat waits for the SN and TID in its head chunk's link entry,
+which adds about two cycles to each frame that comes through the queue.
 
 
 Clocks

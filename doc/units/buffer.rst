@@ -80,6 +80,10 @@ Ports
      - out
      - 8, 7, 1
      - the chunk's link entry (next, bytes, last)
+   * - ``read_tag``
+     - out
+     - 16
+     - SN and TID from the chunk's link entry, on the first beat only
    * - ``free_chunks``
      - out
      - 9
@@ -101,8 +105,14 @@ Bits     Field     Meaning
 7:0      next      next chunk of the list, 0 in the last chunk of an MPDU
 14:8     bytes     valid bytes in this chunk, 64 except in the last chunk
 15       last      last chunk of its MPDU, cleared when a fragment is appended
-31:16    reserved  written as 0
+27:16    sn        SN of the MPDU that holds the chunk
+31:28    tid       TID of that MPDU
 =======  ========  ==============================================================
+
+The SN and TID are the same in every chunk of an MPDU, and the fragments of an
+MSDU share them, so the head chunk of any release record names its SN and
+TID. The release queue relies on this to store records without them
+(:doc:`queue`).
 
 An MPDU body of *L* bytes takes max(1, ceil(*L*/64)) chunks. The last chunk
 holds ((*L* - 1) mod 64) + 1 bytes, and an empty body keeps one chunk with a
@@ -143,7 +153,8 @@ Read side
 ---------
 
 A read request names a chunk. The bank 0 word and the link entry are read in
-the cycle the request is accepted and return in the next cycle. The byte count
+the cycle the request is accepted and return in the next cycle. The first beat
+also carries the SN and TID half of the entry (``read_tag``). The byte count
 of the entry sets the number of data beats, max(1, ceil(bytes/16)) for a data
 request and a single beat for a request with ``read_request_data`` at 0. The
 remaining banks follow in order, one a cycle. Every beat carries the chunk's
@@ -161,7 +172,7 @@ Fragment links
 
 A link request appends one list to another. The entry of ``link_tail`` is read,
 and one cycle later it is written back with ``link_head`` as next, the same
-byte count and the last bit cleared. ``link_ready`` is high in the cycle of
+byte count, SN and TID, and the last bit cleared. ``link_ready`` is high in the cycle of
 that write, so a request takes three cycles when the link SRAM is free.
 
 Where requests meet

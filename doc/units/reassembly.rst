@@ -24,7 +24,11 @@ Ports
    * - ``release_valid``, ``released``
      - in
      - 1, 135
-     - release record (``release_t``)
+     - release record (``release_t``), from the release queue
+   * - ``release_queued``
+     - in
+     - 1
+     - the record waited in the release queue and has no SN and TID
    * - ``release_ready``
      - out
      - 1
@@ -41,9 +45,9 @@ Ports
      - in
      - 1
      - 
-   * - ``read_valid``, ``read_data``, ``read_first``, ``read_last``, ``read_next``, ``read_bytes``, ``read_end``
+   * - ``read_valid``, ``read_data``, ``read_first``, ``read_last``, ``read_next``, ``read_bytes``, ``read_end``, ``read_tag``
      - in
-     - 1, 128, 1, 1, 8, 7, 1
+     - 1, 128, 1, 1, 8, 7, 1, 16
      - beats from the buffer manager
    * - ``read_ready``
      - out
@@ -78,7 +82,11 @@ which is the status beat when the length is 0.
 The status word is built from the release record. The fields sn, tid, station,
 station_valid and direction come from the frame record, and reordered, forced,
 unordered, flushed and reassembled from the release record. The other fields
-depend on the kind of packet.
+depend on the kind of packet. A record that waited in the release queue has no
+SN and TID. The unit then issues the head chunk's read as usual, holds the
+status beat until the chunk's first beat arrives, and takes the SN and TID from
+its link entry (``read_tag``), which holds those of the MPDU that the chunk
+belongs to (:doc:`buffer`).
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +192,15 @@ plain MSDU or discard                2       record accepted, beat register, out
 A-MSDU                               4       request, bank 0 read, Length taken from the
                                              arriving word, beat register, output register
 A-MSDU, bank 0 taken by a write      5       the bank 0 read waits one cycle
+plain MSDU or discard, queued        4 or 5  request, bank 0 and link read (a cycle more when
+                                             a write takes either), beat register, output
+                                             register
 ===================================  ======  ==============================================
+
+A queued A-MSDU takes the first beat into the funnel first and finds its
+first Length there one cycle later, so it takes about 5 cycles. Queued
+records only reach the unit while earlier frames are still on their way out,
+so the release latency bound never covers them.
 
 For the A-MSDU the first Length field is taken straight from the bank word as
 it arrives, when the funnel is empty and the word holds at least 14 bytes. This

@@ -226,6 +226,9 @@ Storage
    * - ``u_slots``, address s
      - 256 bits
      - slot p (SN mod 32) in bits [8p+7:8p]: held-frame record index in [4:0], rest 0
+   * - ``u_slots`` addresses 32 to 63, ``u_sessions`` addresses 64 to 127
+     - 256 x 48 bits
+     - release queue entries, lent to :doc:`queue`
    * - held-frame records
      - 32 x 82 bits, flops
      - [7:0] head chunk, [15:8] tail chunk, [29:16] body length, [30] A-MSDU,
@@ -258,9 +261,18 @@ Both macros are single-port and are used together. In every cycle the port
 goes to the first of:
 
 1. the write-back of the update made in the previous cycle (word 0 and slot entry),
-2. the release engine's read or write of word 1,
-3. an early word 1 read for the arrival in the update stage, when the release engine is idle,
-4. a new operation's read (drain first, then a flush request, then the match stage).
+2. the write half of a release queue store, one cycle after its read half,
+3. the release engine's read or write of word 1,
+4. an early word 1 read for the arrival in the update stage, when the release engine is idle,
+5. a release queue fetch, or the read half of a store when no update is in its stage,
+6. a new operation's read (drain first, then a flush request, then the match stage).
+
+The release queue (``spare_*`` ports) reads and writes both macros in the
+same cycle, at rows above the sessions' own. A store never starts with an
+update in its stage, so its write half cannot meet a write-back, and an
+assertion checks it. The queue asks for the port only while records wait or
+the reassembler is busy, so it never delays a hole-filler with the output
+idle.
 
 An operation reads in cycle t, updates in t + 1 and writes back in t + 2. A
 second operation can read in t + 1, while the first updates. Its read misses
