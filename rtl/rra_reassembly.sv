@@ -240,6 +240,7 @@ module rra_reassembly
     tagged_status = base;
     tagged_status.sn = read_tag[11:0];
     tagged_status.tid = read_tag[15:12];
+    tagged_status.length = tag_last ? 14'd0 : body_len;
   end
 
   // Subframe status words
@@ -351,6 +352,7 @@ module rra_reassembly
   always_ff @(posedge clk) begin
     if (accept) begin
       base <= new_status;
+      base.length <= 14'd0;
       tag_split <= new_split;
       tag_last <= released.discard || new_frame.body_len == 14'd0;
       body_len <= new_frame.body_len;
