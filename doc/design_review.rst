@@ -407,4 +407,5 @@ reorder tracker and the reassembler.
      - ``test=backpressure`` (``out_tready`` held low from reset while one
        session sends 40 MPDUs with 100-byte bodies: all are taken and leave
        in order. With 600-byte and 1,500-byte bodies the input stops only
-       when the next MPDU does not fit)
+       when the next MPDU does not fit), ``make model`` for the queue's use
+       of the macro port (fault "store during an update")

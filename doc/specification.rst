@@ -64,7 +64,7 @@ Units
      - ``rra_release_queue``
      - clk_d2
      - released frames waiting for the reassembler
-     - 1,000
+     - 1,200
    * - :doc:`reassembler <units/reassembly>`
      - ``rra_reassembly``
      - clk_d2
@@ -116,6 +116,14 @@ chaining, counter, tag and MIC registers), and the reorder tracker keeps
 its 32 held-frame records and the session table in flops. After synthesis
 the layout adds about 7,000 instances: 3,241 clock-tree cells and about
 4,850 hold, scan-enable and shift-hold buffers.
+
+The release queue came later and added 2,185 cells in the flow's synthesis
+(78,838 before, 81,023 after), of which the queue itself is about 1,200. The
+rest is the tracker's multiplexers on the macro pins, the reassembler's
+status beat for queued records and the SN and TID in the read engine's beat
+queue. It adds no macro. We expect about 2,500 more instances on the final
+database with the buffers that layout adds, still far under the ceiling
+below, but no layout run has measured it yet.
 
 The planned size is therefore about 80,000 cells after synthesis and about
 86,000 instances on the final database, with the cipher near 40% of the
@@ -441,8 +449,9 @@ faults). The message model covers arrival, duplicate, beyond-window and
 error frames, release, timeout flush, forced release, the held-frame records
 that the sessions share, and the PN check with the key generation bit, with
 a buffer small enough to fill. The pipeline model covers the update pipeline
-cycle by cycle with the session, slot and chunk tables and exactly the
-forwarding described above. Fragments and the A-MSDU split are left out of
+cycle by cycle with the session, slot and chunk tables, exactly the
+forwarding described above and the release queue's accesses to the macro
+port, which were added with the queue's RTL. Fragments and the A-MSDU split are left out of
 both. The models showed that a frame beyond the window needs a held-frame
 record like a frame held in it, that the PN check may restart only for the
 generation of the session's latest arrival, and that a frame must never be

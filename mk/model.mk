@@ -18,7 +18,8 @@ MODEL_FAULTS := reorder_messages:FAULT_NO_PN_CHECK \
                 reorder_messages:FAULT_NO_GENERATION \
                 reorder_messages:FAULT_GENERATION_ANY_CHANGE \
                 reorder_pipeline:FAULT_NO_RETIRING_WAIT \
-                reorder_pipeline:FAULT_NO_FORWARDING
+                reorder_pipeline:FAULT_NO_FORWARDING \
+                reorder_pipeline:FAULT_STORE_DURING_UPDATE
 
 model: $(patsubst model/murphi/%.m,$(MODEL_DIR)/%.pass,$(MODEL_SOURCES))
 

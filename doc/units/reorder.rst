@@ -408,20 +408,26 @@ current sources, with 4 threads.
      - 2 transmitters (4 and 2 frames), 2 sessions, window 4, SN modulo 16,
        3 chunks, 2 records, 2 frames in flight, one copy or bad FCS, one key
        change
-     - 5,596,633 states, 112 s
+     - 5,596,633 states, 147 s
      - cycle timing (every step is atomic), unordered release, the wait
        between forced releases
    * - ``reorder_pipeline.m``
      - the update pipeline cycle by cycle, with forwarding, drains, timeout
-       and forced operations, the retiring wait and unordered release
+       and forced operations, the retiring wait, unordered release and the
+       release queue's accesses to the macro port
      - 3 transmitters (4 frames from one, 1 from each other), 2 sessions,
        window 2, SN modulo 8, 3 chunks
-     - 2,720,149 states, 80 s
+     - 3,132,179 states, 162 s
      - word 1 port sharing (the release engine has its own port), held-frame
        records and so the refused arrival, duplicates, error frames, the
        generation bit
 
-The message model lets the sender jump its SN by 6 to reach wrap and
+Both models give release records a queue with one place for each chunk,
+since every record in flight owns a chunk. The pipeline model lets the
+release queue take the port in any cycle in which the RTL may grant it while
+records wait, so it checks every timing of the queue's accesses against the
+update pipeline, but not the queue's own order of stores and fetches, which
+is a plain FIFO. The message model lets the sender jump its SN by 6 to reach wrap and
 beyond-window arrivals. The pipeline model is clocked, so deadlock is checked
 as a liveness property (every state can reach a drained state). With two
 frames from a second transmitter its liveness proof ran past five minutes,
@@ -458,10 +464,13 @@ only when each gives a counterexample:
    * - no forwarding
      - pipeline
      - update of a new session reads its stale word 0
+   * - store during an update
+     - pipeline
+     - the write half of a release queue store meets a write-back
 
 On the current sources, ``make model`` passed both models with the state
 counts above, and ``make model-fault`` gave a counterexample for each of the
-seven faults, from 3 steps (error frame updates the window) to 13 (no
+eight faults, from 4 steps (error frame updates the window) to 15 (no
 retiring wait).
 
 Findings and decisions
@@ -492,6 +501,13 @@ Findings and decisions
 * One bit cannot tell the current key from the one before the last, so a
   frame must never be held across two key changes. The model changes the key
   once, and :doc:`../interface` makes this a rule for software.
+* The models always had room for a release record for every chunk, but the
+  RTL had room for only a few, so a stalled output stopped the input long
+  before the buffer was full (DR23). The release queue gives the RTL the
+  room that the models assumed.
+* A release queue store reads its rows and writes them back a cycle later,
+  so it may start only when no update is in its stage, or its write half
+  meets that update's write-back.
 
 Test cases from the counterexamples
 -----------------------------------

@@ -9,6 +9,12 @@
 -- operation, so a window can briefly hold a frame at its head. The release
 -- engine keeps word 1 (last PN) on its own port here, and the channel makes
 -- no duplicates, which the message model covers.
+--
+-- Release records wait in the release queue, which keeps them in spare rows
+-- of the same macros. While records wait, the queue may take the port ahead
+-- of the match stage: a fetch reads, and a store reads in a cycle with no
+-- update in its stage and writes back right after any write-back. Which
+-- cycles it takes is left free.
 
 const
   TRANSMITTERS: 3;
@@ -24,6 +30,7 @@ const
   -- fault switches for make model-fault
   FAULT_NO_RETIRING_WAIT: false;
   FAULT_NO_FORWARDING: false;
+  FAULT_STORE_DURING_UPDATE: false;
 
 type
   transmitter_t: 0..TRANSMITTERS-1;
@@ -40,6 +47,7 @@ type
   walk_t: 0..WINDOW+1;
 
   kind_t: enum { ARRIVE, TIMEOUT, FORCE, DRAIN };
+  access_t: enum { NO_ACCESS, FETCH, STORE };
   outcome_t: enum { DELIVER, REPLAY, OLD, DUPLICATE };
 
   frame_t: record
@@ -120,6 +128,7 @@ var
 
   queue: array [queue_t] of release_t;
   queue_count: queue_count_t;
+  store_write_half: boolean;   -- a queue store writes its rows this cycle
 
   -- checker
   delivered_any: array [transmitter_t] of boolean;
@@ -312,9 +321,13 @@ begin
   end;
 end;
 
--- One clk_d2 cycle: walk, write-back, update, read, in that order.
+-- One clk_d2 cycle: walk, write-back, update, read, in that order. The
+-- queue's access is chosen at the start of the cycle.
+ruleset access: access_t do
 rule "clock"
-  true
+  access = NO_ACCESS |
+  (queue_count > 0 & !writeback.valid & !store_write_half &
+   (access = FETCH | FAULT_STORE_DURING_UPDATE | !read_stage.valid))
 ==>
 var w: word_t; j: job_t; o: op_t; s: session_t; found: boolean; pn: pn_t;
     matched: boolean; outcome: outcome_t; drain: boolean;
@@ -370,8 +383,14 @@ begin
     end;
   end;
 
-  -- a pending write-back takes the port, so no read this cycle
-  port_busy := writeback.valid;
+  -- a pending write-back or a queue access takes the port, so no read this
+  -- cycle
+  assert !(store_write_half & writeback.valid) "queue store meets a write-back";
+  port_busy := writeback.valid | store_write_half | access != NO_ACCESS;
+  if match_stage.valid & !writeback.valid & port_busy then
+    cover "queue access delays a read" true;
+  end;
+  store_write_half := access = STORE;
 
   if read_stage.valid then
     if !FAULT_NO_FORWARDING & writeback.valid & writeback.session = read_stage.session then
@@ -458,6 +477,7 @@ begin
     end;
   end;
 end;
+endruleset;
 
 -- environment
 
@@ -605,6 +625,7 @@ begin
     undefine queue[q];
   end;
   queue_count := 0;
+  store_write_half := false;
 end;
 
 -- ownership: free, in an operation in flight, held by a valid session, in a
@@ -655,5 +676,5 @@ invariant "chunk owned exactly once"
 -- deadlock: from every state the traffic can drain
 liveness "drains"
   forall t: transmitter_t do sent[t] = frames_of(t) end &
-  !channel_busy() & queue_count = 0 & !match_stage.valid & !read_stage.valid &
+  !channel_busy() & queue_count = 0 & !store_write_half & !match_stage.valid & !read_stage.valid &
   !job.valid & forall s: session_t do !session_held(s) & !drain_pending[s] end;
