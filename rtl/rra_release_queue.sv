@@ -1,13 +1,12 @@
 // Release queue: released frames wait here, in release order, while the
 // reassembler is busy.
 //
-// A release record passes straight to the reassembler when the queue is
-// empty and the reassembler is ready. Otherwise it is packed into 48 bits and
-// stored in the spare rows of the reorder tracker's macros, 32 bits in the
-// slot macro (8 to a row) and 16 bits in the session macro (4 to a row), and
-// read back in order. Every waiting record holds at least one chunk, so 256
-// entries are always enough. The SN and TID are not stored, because the link
-// entry of the head chunk carries them to the reassembler.
+// A release record passes straight to the reassembler when nothing waits and
+// the reassembler is ready. Otherwise it is packed into 48 bits, stored in the
+// spare rows of the reorder tracker's slot macro (32 bits, 8 to a row) and
+// session macro (16 bits, 4 to a row), and read back in order. Every waiting
+// record holds a chunk, so 256 entries always suffice, and the SN and TID stay
+// behind in the head chunk's link entry.
 
 module rra_release_queue
   import rra_pkg::*;
