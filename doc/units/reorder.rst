@@ -297,7 +297,9 @@ accepts the stored record: the match and read, the update (with the early
 word 1 read), the pick stage and the check stage each take one cycle. The
 unit testbench measures exactly 4. A fragment adds its joiner steps, a busy
 release engine adds the rest of its walk and 2 cycles for the word 1 read,
-and a pending write-back delays the read by a cycle. The match stage takes
+and a pending write-back delays the read by a cycle. A release queue store
+or fetch can delay it by one or two cycles more, but only while the output
+is busy. The match stage takes
 a new record only when it is empty and holds a reorderable record through
 its update, so stored records are accepted at most every third cycle.
 
