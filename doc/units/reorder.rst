@@ -243,6 +243,9 @@ Storage
    * - ``u_slots``, address s
      - 256 bits
      - slot p (SN mod 32) in bits [8p+7:8p]: held-frame record index in [4:0], rest 0
+   * - ``u_slots`` addresses 32 to 63, ``u_sessions`` addresses 64 to 127
+     - 256 x 48 bits
+     - release queue entries, lent to :doc:`queue`
    * - held-frame records
      - 32 x 82 bits, flops
      - [7:0] head chunk, [15:8] tail chunk, [29:16] body length, [30] A-MSDU,
@@ -275,9 +278,18 @@ Both macros are single-port and are used together. In every cycle the port
 goes to the first of:
 
 1. the write-back of the update made in the previous cycle (word 0 and slot entry),
-2. the release engine's read or write of word 1,
-3. an early word 1 read for the arrival in the update stage, when the release engine is idle,
-4. a new operation's read (drain first, then a flush request, then the match stage).
+2. the write half of a release queue store, one cycle after its read half,
+3. the release engine's read or write of word 1,
+4. an early word 1 read for the arrival in the update stage, when the release engine is idle,
+5. a release queue fetch, or the read half of a store when no update is in its stage,
+6. a new operation's read (drain first, then a flush request, then the match stage).
+
+The release queue (``spare_*`` ports) reads and writes both macros in the
+same cycle, at rows above the sessions' own. A store never starts with an
+update in its stage, so its write half cannot meet a write-back, and an
+assertion checks it. The queue asks for the port only while records wait or
+the reassembler is busy, so it never delays a hole-filler with the output
+idle.
 
 An operation reads in cycle t, updates in t + 1 and writes back in t + 2. A
 second operation can read in t + 1, while the first updates. Its read misses
@@ -302,7 +314,9 @@ accepts the stored record: the match and read, the update (with the early
 word 1 read), the pick stage and the check stage each take one cycle. The
 unit testbench measures exactly 4. A fragment adds its joiner steps, a busy
 release engine adds the rest of its walk and 2 cycles for the word 1 read,
-and a pending write-back delays the read by a cycle. The match stage takes
+and a pending write-back delays the read by a cycle. A release queue store
+or fetch can delay it by one or two cycles more, but only while the output
+is busy. The match stage takes
 a new record only when it is empty and holds a reorderable record through
 its update, so stored records are accepted at most every third cycle.
 
@@ -413,20 +427,26 @@ current sources, with 4 threads.
      - 2 transmitters (4 and 2 frames), 2 sessions, window 4, SN modulo 16,
        3 chunks, 2 records, 2 frames in flight, one copy or bad FCS, one key
        change
-     - 5,596,633 states, 112 s
+     - 5,596,633 states, 147 s
      - cycle timing (every step is atomic), unordered release, the wait
        between forced releases
    * - ``reorder_pipeline.m``
      - the update pipeline cycle by cycle, with forwarding, drains, timeout
-       and forced operations, the retiring wait and unordered release
+       and forced operations, the retiring wait, unordered release and the
+       release queue's accesses to the macro port
      - 3 transmitters (4 frames from one, 1 from each other), 2 sessions,
        window 2, SN modulo 8, 3 chunks
-     - 2,720,149 states, 80 s
+     - 3,132,179 states, 162 s
      - word 1 port sharing (the release engine has its own port), held-frame
        records and so the refused arrival, duplicates, error frames, the
        generation bit, idle ages (any valid session can time out at any time)
 
-The message model lets the sender jump its SN by 6 to reach wrap and
+Both models give release records a queue with one place for each chunk,
+since every record in flight owns a chunk. The pipeline model lets the
+release queue take the port in any cycle in which the RTL may grant it while
+records wait, so it checks every timing of the queue's accesses against the
+update pipeline, but not the queue's own order of stores and fetches, which
+is a plain FIFO. The message model lets the sender jump its SN by 6 to reach wrap and
 beyond-window arrivals. The pipeline model is clocked, so deadlock is checked
 as a liveness property (every state can reach a drained state). With two
 frames from a second transmitter its liveness proof ran past five minutes,
@@ -463,10 +483,13 @@ only when each gives a counterexample:
    * - no forwarding
      - pipeline
      - update of a new session reads its stale word 0
+   * - store during an update
+     - pipeline
+     - the write half of a release queue store meets a write-back
 
 On the current sources, ``make model`` passed both models with the state
 counts above, and ``make model-fault`` gave a counterexample for each of the
-seven faults, from 3 steps (error frame updates the window) to 13 (no
+eight faults, from 4 steps (error frame updates the window) to 15 (no
 retiring wait).
 
 Findings and decisions
@@ -497,6 +520,13 @@ Findings and decisions
 * One bit cannot tell the current key from the one before the last, so a
   frame must never be held across two key changes. The model changes the key
   once, and :doc:`../interface` makes this a rule for software.
+* The models always had room for a release record for every chunk, but the
+  RTL had room for only a few, so a stalled output stopped the input long
+  before the buffer was full (DR23). The release queue gives the RTL the
+  room that the models assumed.
+* A release queue store reads its rows and writes them back a cycle later,
+  so it may start only when no update is in its stage, or its write half
+  meets that update's write-back.
 
 Test cases from the counterexamples
 -----------------------------------
