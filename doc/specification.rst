@@ -446,6 +446,9 @@ the fakeram views).
    * - END transfer to the stored record (buffer)
      - 1
      - 1
+   * - stored record accepted (reorder tracker)
+     - 1
+     - 1
    * - session match, word 0 read, update and release record (reorder
        tracker, allowed)
      - 4
@@ -454,19 +457,21 @@ the fakeram views).
      - 2
      - 4 to 5
    * - total
-     - 7
-     - 9 to 10
+     - 8
+     - 10 to 11
    * - margin against 11
-     - 4
-     - 1 to 2
+     - 3
+     - 0 to 1
 
 A plain MSDU's status beat needs no bank read. The first status beat of an
 A-MSDU carries the first subframe's length, so it waits for the bank 0 read
-of the head chunk, one cycle more when a write to that bank or to the chunk
-links holds the read. Each unit section states the exact cycle of its stage,
-and the testbench asserts the bound for a hole-filler verified at each
-clk_core phase. When the output is busy with an earlier frame, the bound does
-not apply, and the released frames still leave in order (DR12).
+of the head chunk, one cycle more when a block write to that bank holds the
+read. Link writes never hold that read, and the write side never takes
+bank 0 in two consecutive cycles, so it waits one cycle at most. Each unit
+section states the exact cycle of its stage, and the testbench asserts the
+bound for a hole-filler verified at each clk_core phase. When the output is
+busy with an earlier frame, the bound does not apply, and the released
+frames still leave in order (DR12).
 
 
 Clocks

@@ -372,19 +372,23 @@ module gmundena_rra
   // Release latency
   // The stored record follows the END transfer by one clk_d2 cycle, and the
   // reorder tracker holds its own part. A release record taken with the
-  // output idle shows its status beat within 4 cycles, or 5 when a buffer
-  // write holds its first chunk read for a cycle. Reassembled records are
-  // left out, because a first fragment shorter than a subframe header sends
-  // the reassembler on to the next chunk before the status beat.
+  // output idle shows its status beat within 2 cycles when it needs no bank
+  // read (a plain MSDU or a discard), and an A-MSDU within 4, or 5 when a
+  // block write to bank 0 holds its first chunk read for a cycle. Reassembled
+  // records are left out, because a first fragment shorter than a subframe
+  // header sends the reassembler on to the next chunk before the status beat.
   logic end_taken;
   logic release_taken;
   logic output_idle;
   logic timed_release;
+  logic timed_plain;
 
   assign end_taken = cipher_valid & cipher_ready & (cipher_block.kind == BLOCK_END);
   assign release_taken = release_valid & release_ready;
   assign output_idle = ~frame_valid & ~out_tvalid & out_tready;
   assign timed_release = release_taken & output_idle & ~released.reassembled;
+  assign timed_plain = timed_release & (released.discard | ~released.stored.frame.amsdu |
+                       (released.stored.frame.status != STATUS_DECRYPTED & released.stored.frame.status != STATUS_CLEAR));
 
   end_to_stored : assert property (@(posedge clk_d2) disable iff (reset_d2)
     $past(end_taken && !stored_valid, 2) |-> (stored_valid || $past(stored_valid)));
@@ -392,6 +396,9 @@ module gmundena_rra
   logic status_shown;
 
   assign status_shown = (out_tvalid & out_tuser) | ~out_tready;
+
+  release_to_status_plain : assert property (@(posedge clk_d2) disable iff (reset_d2)
+    $past(timed_plain, 2) |-> (status_shown || $past(status_shown)));
 
   // The first chunk read is requested in the cycle after the record is taken
   release_to_status : assert property (@(posedge clk_d2) disable iff (reset_d2)

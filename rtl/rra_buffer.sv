@@ -5,9 +5,10 @@
 // the frame's chunks against the free count and waits, with space_needed
 // asserted, until they fit. Chunks are taken from the free bitmap as the
 // frame crosses each 64-byte boundary, and their link entries are written as
-// they fill. The write side has priority on every SRAM, because it never uses
-// one bank or the link SRAM in two consecutive cycles, so a read waits at most
-// one cycle for it.
+// they fill. The write side has priority on the banks and never uses one bank
+// in two consecutive cycles, so a read waits at most one cycle for it. On the
+// link SRAM the first read of a chunk goes first, and a link write that meets
+// it waits.
 
 module rra_buffer
   import rra_pkg::*;
@@ -232,6 +233,34 @@ module rra_buffer
     end
   end
 
+  // A write-side entry that meets the first read of a chunk is held and
+  // written in the next cycle. The write side writes an entry at most every
+  // second cycle, so a held entry never meets a new one.
+  logic links_read;
+  logic entry_held;
+  logic [CHUNK_BITS-1:0] held_chunk;
+  logic [15:0] held_entry;
+  logic links_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_held <= 1'b0;
+    end else begin
+      entry_held <= links_write_side && links_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (links_write_side && links_read) begin
+      held_chunk <= chunk;
+      held_entry <= write_entry[15:0];
+    end
+  end
+
+  assign links_taken = entry_held || links_read || links_write_side;
+
+  held_entry_alone : assert property (@(posedge clk) disable iff (reset) entry_held |-> !links_write_side);
+
   // Fragment link: read the tail entry, then rewrite it
   typedef enum logic [1:0] {
     LINK_IDLE,
@@ -245,8 +274,8 @@ module rra_buffer
   logic link_write;
   logic [31:0] link_entry;
 
-  assign link_read = link_state == LINK_IDLE && link_valid && !links_write_side;
-  assign link_write = link_state == LINK_REWRITE && !links_write_side;
+  assign link_read = link_state == LINK_IDLE && link_valid && !links_taken;
+  assign link_write = link_state == LINK_REWRITE && !links_taken;
   assign link_ready = link_write;
 
   always_comb begin
@@ -289,7 +318,6 @@ module rra_buffer
   logic [3:0] bank_busy;
   logic links_busy;
   logic [3:0] bank_read;
-  logic links_read;
   logic [CHUNK_BITS-1:0] read_address;
   logic [3:0][127:0] bank_data;
   logic release_chunk;
@@ -302,7 +330,7 @@ module rra_buffer
     end
   end
 
-  assign links_busy = links_write_side || link_state != LINK_IDLE || link_valid;
+  assign links_busy = entry_held;
 
   rra_buffer_read u_read (
     .clk(clk),
@@ -391,7 +419,8 @@ module rra_buffer
     .read_data(bank_data[3])
   );
 
-  // Chunk links, in priority order: write side, fragment link, read lookup
+  // Chunk links, in priority order: held entry, read lookup, write side,
+  // fragment link
   logic links_enable;
   logic links_write;
   logic [CHUNK_BITS-1:0] links_address;
@@ -402,7 +431,11 @@ module rra_buffer
     links_write = 1'b0;
     links_address = read_address;
     links_write_data = write_entry;
-    if (links_write_side) begin
+    if (entry_held) begin
+      links_write = 1'b1;
+      links_address = held_chunk;
+      links_write_data = {16'd0, held_entry};
+    end else if (links_write_side && !links_read) begin
       links_write = 1'b1;
       links_address = chunk;
     end else if (link_read) begin

@@ -167,35 +167,45 @@ that write, so a request takes three cycles when the link SRAM is free.
 Where requests meet
 -------------------
 
-Every SRAM is single-ported, and the write side has priority on all of them.
+Every SRAM is single-ported. The write side has priority on the banks, and a
+new read request has it on the link SRAM.
 
 ======================  =========================================================
 Resource                Rule
 ======================  =========================================================
 bank *w*                A write of the captured block wins. A read for the same
                         bank waits one cycle and then goes ahead.
-link SRAM               Order of priority: a write-side entry write, then a
-                        fragment link (read or write step), then the link read of
-                        a new read request.
+link SRAM               Order of priority: a held write-side entry, then the link
+                        read of a new read request, then a write-side entry
+                        write, then a fragment link (read or write step). A
+                        write-side entry that meets the link read is held and
+                        written in the next cycle.
 free bitmap             An allocation and a release in one cycle both take effect
                         and the count is unchanged. They can never name the same
                         chunk, since only free chunks are allocated and only
                         allocated chunks are released.
 ======================  =========================================================
 
-Neither side can starve. The write side never waits. It uses a given bank at
-most once in any two cycles, because consecutive blocks of an MPDU go to
-consecutive banks and a START and an END separate two MPDUs. A read that has
-waited one cycle for a bank therefore always gets it in the next. The write
-side writes a link entry at most every second cycle, because an entry is
-written only for a block that fills word 3 with more to follow, or for an END.
-A fragment link holds back new read requests for three cycles each time it is
-asked, and it is asked at most once for each stored record.
+Neither side can starve. The write side never waits for a bank. It uses a
+given bank at most once in any two cycles, because consecutive blocks of an
+MPDU go to consecutive banks and a START and an END separate two MPDUs. A read
+that has waited one cycle for a bank therefore always gets it in the next, and
+a new read request, which needs bank 0 and the link SRAM together, waits at
+most one cycle for them. The write side writes a link entry at most every second cycle,
+because an entry is written only for a block that fills word 3 with more to
+follow, or for an END. A held entry therefore never meets a new one. It never
+delays a read request either, because the reassembler asks for the next chunk
+only after the first beat of the last one has returned.
 
-A fragment link and a read of the same chunk never overlap in practice, because
-the reorder tracker links a fragment before it releases the MSDU. If they did,
-the read would wait until the link was written, since read requests are held
-back while a link request is pending.
+A fragment link takes the link SRAM in the cycles that read requests and
+write-side entries leave free, so each of its steps can wait a few cycles.
+It is asked at most once for each stored record, and the reorder tracker
+holds that record while it waits.
+
+No read meets a pending write of its own entry. The reorder tracker sends a
+joined record on only after ``link_ready``, so the walk finds the rewritten
+entry, and a chunk is read only after its stored record has been taken, which
+is after its held entry has been written.
 
 Latencies
 ---------

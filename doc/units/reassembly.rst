@@ -183,16 +183,18 @@ Record                               Cycles  Path
 plain MSDU or discard                2       record accepted, beat register, output register
 A-MSDU                               4       request, bank 0 read, Length taken from the
                                              arriving word, beat register, output register
-A-MSDU, first read held by a write   5       the first read waits one cycle for a write
-                                             to bank 0 or the chunk links
+A-MSDU, first read held by a write   5       the first read waits one cycle for a block
+                                             write to bank 0
 ===================================  ======  ==============================================
 
 For the A-MSDU the first Length field is taken straight from the bank word as
 it arrives, when the funnel is empty and the word holds at least 14 bytes. This
-saves the cycle that the write into the funnel would cost. The release latency
-of the whole block (END transfer to first output word) is therefore at most
-1 + 4 + 2 = 7 cycles for a plain MSDU and 1 + 4 + 5 = 10 cycles for an A-MSDU,
-with 4 cycles allowed in the reorder tracker, against the limit of 11.
+saves the cycle that the write into the funnel would cost. The first read also
+needs the chunk's link entry, but link writes never hold it (:doc:`buffer`),
+and the write side never takes bank 0 in two consecutive cycles, so the read
+waits one cycle at most. The release budget
+of the whole block, from the END transfer, is in the Fixed latencies section
+of :doc:`../specification`.
 
 The table does not hold for a reassembled A-MSDU whose first fragment carries
 fewer than 14 body bytes, because its first Length field only arrives with the
