@@ -115,8 +115,8 @@ proc refresh {} {
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins
-# Each SRAM goes on the leaf of its own clock's register tree whose buffer
-# stands nearest its clock pin.
+# Each SRAM is clocked beside the leaf of its own clock's register tree whose
+# buffer stands nearest its clock pin.
 dict for {name net_name} $::sram_clocks {
   set inst [$::tree_block findInst $name]
   set pin [$inst findITerm clk]
@@ -134,9 +134,22 @@ dict for {name net_name} $::sram_clocks {
   if {$best eq "NULL"} {
     error "no register leaf of $net_name for SRAM $name"
   }
-  $pin connect $best
-  puts [format "clock_tree: SRAM %s on %s, %.1f um from its buffer" $name [$best getName] \
-    [expr {$best_distance / double([$::tree_block getDbUnitsPerMicron])}]]
+
+  # A buffer of its own at the pin, fed like that leaf's buffer. On the leaf
+  # itself the SRAM's pin and wire made the leaf and the SRAM 15 to 35 ps
+  # later than the rest of clk_d2 (run r19).
+  set leaf_buffer [[driver_of $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $::tree_block [$leaf_buffer getMaster] "clock_sram_[incr ::tree_count]"]
+  set output [odb::dbNet_create $::tree_block "[$buffer getName]_out"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_tree: SRAM %s on a buffer of its own beside %s, %.1f um from that leaf's buffer" \
+    $name [$best getName] [expr {$best_distance / double([$::tree_block getDbUnitsPerMicron])}]]
 }
 
 # Divider branch
@@ -217,6 +230,45 @@ foreach clock {clk_d2 clk_d4} {
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $gate_loads
 
 refresh
+
+# Early registers of the divided clocks
+# The tree builder gives a clock gate with a few dozen registers a shallower
+# tree than the thousands of ungated registers of its clock. On clk_d2 the
+# reorder tracker's gated entries came out at 423 to 455 ps and the ungated
+# registers at 461 to 497 ps (run r19), 80 ps in all. The registers of each
+# tree net whose latest one arrives more than 50 ps ahead of its clock's
+# latest sink move behind one delay buffer, about 24 ps later. Buffers and
+# gates on the same net stay where they are. clk_core is left alone, since
+# its crossing registers sit late on purpose.
+set lift_window 50.0
+foreach clock {clk_d2 clk_d4} {
+  set net_sinks {}
+  set net_latest {}
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set name [[$iterm getNet] getName]
+    set latest [expr {max($latest, $arrival)}]
+    dict lappend net_sinks $name $iterm
+    if {![dict exists $net_latest $name] || [dict get $net_latest $name] < $arrival} {
+      dict set net_latest $name $arrival
+    }
+  }
+  set lifted 0
+  set moved 0
+  dict for {name arrival} $net_latest {
+    if {$arrival >= $latest - $lift_window} continue
+    set net [$::tree_block findNet $name]
+    insert_delay $net [dict get $net_sinks $name] [center [[driver_of $net] getBBox]]
+    incr lifted
+    incr moved [llength [dict get $net_sinks $name]]
+  }
+  puts [format "clock_tree: %s %d sinks on %d nets behind a delay buffer, latest sink %.1f ps" \
+    $clock $moved $lifted $latest]
+}
+refresh
+
 set sinks {}
 foreach clock {clk_core clk_d2 clk_d4} {
   dict set sinks $clock [register_pins $clock $divider_names]

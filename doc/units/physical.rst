@@ -253,10 +253,24 @@ With LVT buffers clk_core's registers sat at about 410 ps, too late for the
 350 ps target. ``flow/cts_prepare.tcl`` and ``flow/clock_tree.tcl`` then do
 what the tree builder can't:
 
-* The SRAM clock pins are taken off before the tree is built and hung on the
-  nearest leaf of their own clock's register tree after it, so that an SRAM is
-  clocked with the flops that talk to it. Left alone, the tree builder puts
-  the SRAMs on a macro tree of their own, well ahead of the registers.
+* The SRAM clock pins are taken off before the tree is built and hung beside
+  the nearest leaf of their own clock's register tree after it, so that an
+  SRAM is clocked with the flops that talk to it. Left alone, the tree builder
+  puts the SRAMs on a macro tree of their own, well ahead of the registers.
+  Each SRAM gets a buffer of its own at its pin, fed from the net that feeds
+  that leaf's buffer. Hung on the leaf itself, the SRAM's pin and wire made
+  the leaf and the SRAM 15 to 35 ps later than the rest of clk_d2 (run r19).
+* The tree builder gives a clock gate with a few dozen registers a shallower
+  tree than the thousands of ungated registers of its clock. On clk_d2 the
+  reorder tracker's gated entries came out at 423 to 455 ps on estimates and
+  the ungated registers at 461 to 497 ps, 80 ps in all, and the extracted
+  skew of run r18 was 82.5 ps. The registers of every clk_d2 and clk_d4 tree
+  net whose latest register arrives more than 50 ps ahead of its clock's
+  latest sink are moved behind one BUFx4 delay buffer, about 24 ps later,
+  before the insertion delays are tuned. In run r19 that took 2,093 clk_d2
+  registers on 224 nets and brought clk_d2 from 79.6 to 54.2 ps on
+  estimates. clk_core is left alone, since its crossing registers sit late
+  on purpose.
 * The two divider gates and the two divider counter flops are taken off
   clk_core before the tree is built and hung on a dedicated early branch, one
   BUFx12 from the pin. On clk_core's net they would count as sinks with the
