@@ -10,16 +10,16 @@ clk_core at 960 MHz with a ``div_sync`` pulse in every reset, ring_clk at
 runs play a case from ``tests/cases`` (:doc:`model`). The bench sends its
 stimulus, compares every output beat with the expected file in order, checks
 the compared ring reads, and ends with a drain and a read of FREE_CHUNKS and
-all counters. The other runs build their own clear frames, because their
-outcome depends on timing, and check each session's packets in sequence
-order with the flags that timing allows. Every run also checks the port
-timing against the divided clocks, that no port takes a transfer during
-reset, the framing of each output packet against its status word, and that
-``out_tvalid`` and the beat hold until accepted. A forced release may start
-only after the last packet of the one before it has left the output, so the
-bench fails when the status beat of a new forced release (another session, or
-an SN that does not continue the run) shows less than two clk_d2 cycles after
-that last beat was transferred.
+all counters. The other runs build their own frames, clear or sealed with
+CCMP-128, because their outcome depends on timing, and check each session's
+packets in sequence order with the flags that timing allows. Every run also
+checks the port timing against the divided clocks, that no port takes a
+transfer during reset, the framing of each output packet against its status
+word, and that ``out_tvalid`` and the beat hold until accepted. A forced
+release may start only after the last packet of the one before it has left
+the output, so the bench fails when the status beat of a new forced release
+(another session, or an SN that does not continue the run) shows less than
+two clk_d2 cycles after that last beat was transferred.
 
 A run that names several cases, joined by commas, plays them in turn with a
 reset between them. ``make bench`` builds the Verilator model and runs the
@@ -99,7 +99,12 @@ failure.
    * - div_sync
      - ``div_sync`` pulses at every phase in mid-traffic change nothing
    * - backpressure
-     - random ``out_tready`` and input gaps on the basic and reorder cases
+     - random ``out_tready`` and input gaps on the basic and reorder cases.
+       Then ``out_tready`` is held low from reset while in-order CCMP-128
+       MPDUs come in. The input must take all 40 of 100 bytes (FREE_CHUNKS
+       176, or 177 once the first chunk is read ahead), and then exactly 10
+       of 11 of 1,500 bytes (FREE_CHUNKS 16 or 17), and everything leaves in
+       order when the output opens.
    * - forced
      - a buffer filled behind a hole, forced runs, no deadlock and every
        chunk back. The last beat of every forced packet is held at the pins
@@ -112,6 +117,13 @@ failure.
        the timeout. Then a session times out while ``out_tready`` is held
        low, a new session is allocated during its flush walk, and the
        session allocated in its place after the walk keeps its held frame.
+       Then two sessions holding CCMP-128 frames get one every 322 clk_d2
+       cycles, so that an arrival meets the first cycle of its session's
+       flush, and every frame must leave once, in SN order, and with
+       ``flushed`` only a timeout after its last beat. A sweep of SN 203 from
+       220 to 256 clk_d2 cycles behind a held SN 202, with SN 205 and 204
+       right behind, and of a lone SN 203 about T after SN 200, must give
+       one of the two outcomes that :doc:`interface` allows.
 
 The station entries of fcs_head, forced_keep, mld, rekey and group have
 addresses whose byte XOR is below 16, so that they fall in the same entry

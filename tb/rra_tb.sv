@@ -28,6 +28,7 @@ module rra_tb;
   localparam logic [15:0] REG_FREE_CHUNKS = 16'h0003;
   localparam logic [15:0] REG_AP_MLD_ADDRESS = 16'h0004;
   localparam logic [15:0] REG_KEY_DATA = 16'h0010;
+  localparam logic [15:0] REG_KEY_COMMAND = 16'h0020;
   localparam logic [15:0] REG_KEY_STATUS = 16'h0021;
   localparam logic [15:0] REG_STATION_DATA = 16'h0030;
   localparam logic [15:0] REG_STATION_COMMAND = 16'h0034;
@@ -52,6 +53,13 @@ module rra_tb;
   localparam logic [47:0] STATION_A = 48'h11_00_00_7e_10_02;
   localparam logic [47:0] STATION_B = 48'h23_00_00_7e_10_02;
   localparam logic [47:0] STATION_C = 48'h35_00_00_7e_10_02;
+  localparam logic [47:0] STATION_D = 48'h47_00_00_7e_10_02;
+
+  // CCMP-128 key of the bench's sealed frames, and its station entry bits
+  // [63:48] (suite 1 in [56:54], key index in [53:48])
+  localparam logic [127:0] BENCH_KEY = 128'h3c4f_d2a1_9e07_66b8_5a13_c0ee_2d94_71f6;
+  localparam int BENCH_KEY_INDEX = 9;
+  localparam logic [15:0] CCMP_ENTRY = 16'h0040 | 16'(BENCH_KEY_INDEX);
 
   // Run options
   string test_name = "workload";
@@ -368,6 +376,7 @@ module rra_tb;
 
   check_mode_t check_mode = CHECK_CASE;
   bit random_ready = 1'b0;
+  bit output_held = 1'b0;
   int ready_percent = 100;
   int stall_left = 0;
   bit stalled = 1'b0;
@@ -445,7 +454,9 @@ module rra_tb;
       end
     end
     if (e.mpdu >= 0) mpdu_out_cycle[e.mpdu] = packet_cycle;
-    if (e.flush_units > 0 && e.mpdu >= 0) begin
+    e.seen = 1'b1;
+    e.seen_status = seen[0].data;
+    if (e.flush_units > 0 && e.mpdu >= 0 && seen[0].data[BIT_FLUSHED]) begin
       if (packet_cycle - mpdu_last_cycle[e.mpdu] < e.flush_units * 512) begin
         fail($sformatf("%s: flushed %0d clk_core cycles after its last input beat, before the timeout of %0d",
                        e.name, packet_cycle - mpdu_last_cycle[e.mpdu], e.flush_units * 512));
@@ -586,7 +597,9 @@ module rra_tb;
       forced_hold_done = 1'b1;
     end
 
-    if (stall_left > 0) begin
+    if (output_held) begin
+      out_tready = 1'b0;
+    end else if (stall_left > 0) begin
       out_tready = 1'b0;
       stall_left--;
     end else if (!random_ready) begin
@@ -822,12 +835,12 @@ module rra_tb;
     end
   endtask
 
-  task automatic add_station(input logic [47:0] mac, output int index);
+  task automatic add_station(input logic [47:0] mac, output int index, input logic [15:0] entry_high = 16'h0000);
     logic [15:0] status;
     ring_write(REG_STATION_DATA + 16'd0, mac[15:0]);
     ring_write(REG_STATION_DATA + 16'd1, mac[31:16]);
     ring_write(REG_STATION_DATA + 16'd2, mac[47:32]);
-    ring_write(REG_STATION_DATA + 16'd3, 16'h0000);
+    ring_write(REG_STATION_DATA + 16'd3, entry_high);
     ring_write(REG_STATION_COMMAND, 16'h4000);
     for (int i = 0; i < 20; i++) begin
       ring_read(REG_STATION_STATUS, status);
@@ -837,6 +850,17 @@ module rra_tb;
     if (status[9]) fail($sformatf("station add refused, status %04x", status));
     index = int'(status[5:0]);
     if (index / 4 != station_bucket(mac)) fail($sformatf("station entry %0d is not in bucket %0d", index, station_bucket(mac)));
+  endtask
+
+  task automatic install_key(int index, logic [127:0] key);
+    logic [15:0] status;
+    for (int k = 0; k < 8; k++) ring_write(REG_KEY_DATA + 16'(k), key[16*k +: 16]);
+    ring_write(REG_KEY_COMMAND, 16'h8000 | 16'(index));
+    for (int i = 0; i < 20; i++) begin
+      ring_read(REG_KEY_STATUS, status);
+      if (!status[0]) return;
+    end
+    fail("key command stays busy");
   endtask
 
   // Drain: the frames stored counter must reach the MPDUs accepted, so that
@@ -1001,6 +1025,18 @@ module rra_tb;
     f.sn = sn % 4096;
     f.body_len = body_len;
     f.seed = seed;
+    f.ccmp = 1'b0;
+    f.key = '0;
+    f.pn = '0;
+    return f;
+  endfunction
+
+  function automatic frame_spec_t sealed_frame(logic [47:0] station_mac, int tid, int sn, int body_len, longint pn);
+    frame_spec_t f;
+    f = clear_frame(station_mac, tid, sn, body_len);
+    f.ccmp = 1'b1;
+    f.key = BENCH_KEY;
+    f.pn = 48'(pn);
     return f;
   endfunction
 
@@ -1012,7 +1048,7 @@ module rra_tb;
     e = new();
     s = '{default: 0};
     s.length = f.body_len;
-    s.status = STATUS_CLEAR;
+    s.status = f.ccmp ? STATUS_DECRYPTED : STATUS_CLEAR;
     s.reordered = station_valid && f.qos;
     s.direction = f.downlink;
     s.station_valid = station_valid;
@@ -1049,7 +1085,10 @@ module rra_tb;
     return e;
   endfunction
 
-  task automatic send_frame(frame_spec_t f, expected_packet e, input int epoch);
+  // With last_at set, the last beat is held back so that it is accepted at
+  // the first clk_d4 edge from clk_core cycle last_at on, when the input is
+  // ready then.
+  task automatic send_frame(frame_spec_t f, expected_packet e, input int epoch, input int unsigned last_at = 0);
     in_beat_t beats[$];
     if (epoch != input_epoch) return;
     mpdu_beats(f, beats);
@@ -1058,7 +1097,13 @@ module rra_tb;
       if (check_mode == CHECK_SESSION) session_queue[e.key].push_back(e);
       else ordered_queue.push_back(e);
     end
-    foreach (beats[i]) push_beat(beats[i], epoch);
+    foreach (beats[i]) begin
+      if (i == beats.size() - 1 && last_at > 0) begin
+        wait_input_empty();
+        wait_core_cycle(last_at - 4);
+      end
+      push_beat(beats[i], epoch);
+    end
   endtask
 
   // In-order traffic on two TIDs of one station
@@ -1347,6 +1392,186 @@ module rra_tb;
     check_counters(1'b1);
   endtask
 
+  // Arrivals against the start of a timeout flush
+  // The flush of an idle session starts in the one clk_d2 cycle in which the
+  // sweep first reaches it after its fifth idle tick (TIMEOUT 1). We aim at
+  // that cycle with two sessions on adjacent session indices, each given a
+  // held frame every 322 clk_d2 cycles. The period is 2 more than a multiple
+  // of the 64-cycle tick, so each round moves the arrival 2 cycles on
+  // against the tick while the sweep stays put, and the second session, 130
+  // cycles behind, is 1 cycle on from the first against both. One of the
+  // two then meets the flush within 32 rounds from any starting phase.
+  localparam int SCAN_PERIOD = 322;
+  localparam int SCAN_SPACING = 130;
+  localparam int SCAN_FIRST = 230;
+  localparam int SCAN_ROUNDS = 32;
+
+  task automatic send_held(expected_packet e, frame_spec_t f, int unsigned last_at);
+    int at;
+    e.status_mask[BIT_FLUSHED] = 1'b0;
+    e.flush_units = 1;
+    e.mpdu = mpdu_pushed;
+    at = session_queue[e.key].size();
+    while (at > 0 && session_queue[e.key][at - 1].sn > f.sn) at--;
+    session_queue[e.key].insert(at, e);
+    send_frame(f, null, input_epoch, last_at);
+    while (!mpdu_last_cycle.exists(e.mpdu)) @(posedge clk_core);
+  endtask
+
+  task automatic wait_seen(expected_packet packets[$], int limit);
+    int unsigned start;
+    start = core_cycle;
+    foreach (packets[i]) begin
+      while (!packets[i].seen && core_cycle - start < limit) @(posedge clk_core);
+      if (!packets[i].seen) fail($sformatf("%s never came out", packets[i].name));
+    end
+  endtask
+
+  // Every frame keeps its place in SN order. A frame may carry flushed
+  // only when it left a timeout after its own last beat, and otherwise a
+  // session's flags are free.
+  task automatic meet_scan(int station);
+    int tids[2] = '{14, 15};
+    int last_sent[2];
+    int hole[2];
+    int held[2];
+    int unsigned reference[2];
+    expected_packet sent[2][$];
+    expected_packet all[$];
+    frame_spec_t f;
+    expected_packet e;
+    int sn;
+    int delay;
+    bit empty;
+
+    // Both sessions open with SN 200 and hold SN 202 behind the hole at 201
+    foreach (tids[l]) begin
+      f = sealed_frame(STATION_D, tids[l], 200, 10, 200);
+      e = delivered(f, station, 1'b1);
+      sent[l].push_back(e);
+      send_frame(f, e, input_epoch);
+    end
+    foreach (tids[l]) begin
+      f = sealed_frame(STATION_D, tids[l], 202, 10, 202);
+      e = delivered(f, station, 1'b1);
+      sent[l].push_back(e);
+      send_held(e, f, 0);
+      last_sent[l] = 202;
+      hole[l] = 201;
+      held[l] = 1;
+    end
+    reference[1] = mpdu_last_cycle[mpdu_pushed - 1];
+    reference[0] = reference[1] - 2 * SCAN_SPACING;
+
+    for (int round = 0; round < SCAN_ROUNDS && !failed; round++) begin
+      foreach (tids[l]) begin
+        // A session that has let every frame go holds nothing, so it gets
+        // the next SN but one to hold again, after the shorter delay. A run
+        // of twelve held frames is let go by its hole. The first session
+        // picks the delay for both, so that they stay in step.
+        empty = 1'b1;
+        foreach (sent[l][i]) empty &= sent[l][i].seen;
+        if (l == 0) delay = (round == 0 || empty) ? SCAN_FIRST : SCAN_PERIOD;
+        if (empty) begin
+          sn = last_sent[l] + 2;
+          hole[l] = sn - 1;
+          last_sent[l] = sn;
+          held[l] = 1;
+        end else if (held[l] >= 12) begin
+          sn = hole[l];
+          held[l] = 0;
+        end else begin
+          sn = last_sent[l] + 1;
+          last_sent[l] = sn;
+          held[l]++;
+        end
+        f = sealed_frame(STATION_D, tids[l], sn, 10, sn);
+        e = delivered(f, station, 1'b1);
+        sent[l].push_back(e);
+        send_held(e, f, reference[l] + 2 * delay);
+        reference[l] = mpdu_last_cycle[e.mpdu];
+      end
+    end
+    foreach (tids[l]) foreach (sent[l][i]) all.push_back(sent[l][i]);
+    wait_seen(all, 3000);
+  endtask
+
+  // A sweep of SN 203 against SN 202 on fresh sessions. In each step one
+  // session holds SN 202 behind the hole at 201 and gets SN 203 the given
+  // number of clk_d2 cycles after SN 202's last beat, with SN 205 and 204
+  // right behind. Input beats move on clk_d4 edges, so the steps are 2
+  // cycles apart. Another session holds nothing and gets its SN 203 80
+  // cycles before that, about T after its SN 200. SN 203 to 205 are flushed
+  // all together with SN 202, or none is.
+  task automatic meet_sweep(int station, int first, int last);
+    expected_packet trailing[$];
+    expected_packet lone[$];
+    expected_packet all[$];
+    expected_packet packets[4];
+    frame_spec_t held_frames[4];
+    frame_spec_t f;
+    expected_packet e;
+    int tid;
+    int unsigned reference;
+    int flushed;
+    int arrivals;
+    longint pn;
+
+    for (int delay = first; delay <= last && !failed; delay += 2) begin
+      tid = delay % 14;
+      pn = 64'(delay) * 4096;
+      for (int k = 0; k < 4; k++) begin
+        held_frames[k] = sealed_frame(STATION_D, tid, 202 + k, 10, pn + 202 + k);
+        packets[k] = delivered(held_frames[k], station, 1'b1);
+        packets[k].flush_units = 1;
+        if (k > 0) packets[k].status_mask[BIT_FLUSHED] = 1'b0;
+        trailing.push_back(packets[k]);
+        all.push_back(packets[k]);
+      end
+      packets[0].beats[0].data[BIT_FLUSHED] = 1'b1;
+
+      // Lone SN 200, then SN 200 and 202 of the held session
+      f = sealed_frame(STATION_D, tid + 1, 200, 10, pn + 200);
+      send_frame(f, delivered(f, station, 1'b1), input_epoch);
+      f = sealed_frame(STATION_D, tid, 200, 10, pn + 200);
+      send_frame(f, delivered(f, station, 1'b1), input_epoch);
+      foreach (packets[k]) session_queue[packets[k].key].push_back(packets[k]);
+      packets[0].mpdu = mpdu_pushed;
+      send_frame(held_frames[0], null, input_epoch);
+      while (!mpdu_last_cycle.exists(packets[0].mpdu)) @(posedge clk_core);
+      reference = mpdu_last_cycle[packets[0].mpdu];
+
+      // SN 203 of both, then SN 205 and 204
+      f = sealed_frame(STATION_D, tid + 1, 203, 10, pn + 203);
+      e = delivered(f, station, 1'b1);
+      lone.push_back(e);
+      all.push_back(e);
+      send_held(e, f, reference + 2 * (delay - 80));
+      packets[1].mpdu = mpdu_pushed;
+      send_frame(held_frames[1], null, input_epoch, reference + 2 * delay);
+      packets[3].mpdu = mpdu_pushed;
+      send_frame(held_frames[3], null, input_epoch);
+      packets[2].mpdu = mpdu_pushed;
+      send_frame(held_frames[2], null, input_epoch);
+      while (!mpdu_last_cycle.exists(packets[2].mpdu)) @(posedge clk_core);
+    end
+    wait_seen(all, 3000);
+
+    arrivals = 0;
+    for (int i = 0; i < trailing.size(); i += 4) begin
+      flushed = 0;
+      for (int k = 1; k < 4; k++) flushed += trailing[i + k].seen_status[BIT_FLUSHED];
+      if (flushed == 3) arrivals++;
+      if (flushed != 0 && flushed != 3) begin
+        fail($sformatf("SN 203 %0d clk_d2 cycles behind SN 202: %0d of SN 203 to 205 carry flushed, all or none expected",
+                       first + i / 2, flushed));
+      end
+    end
+    flushed = 0;
+    foreach (lone[i]) flushed += lone[i].seen_status[BIT_FLUSHED];
+    $display("bench: sweep of %0d steps, SN 203 an arrival in %0d held and %0d lone sessions", lone.size(), arrivals, flushed);
+  endtask
+
   task automatic run_timeout();
     int station[3];
     logic [47:0] macs[3];
@@ -1357,6 +1582,7 @@ module rra_tb;
     int sn;
     int delays[3] = '{-48, 0, 48};
     int unsigned upper;
+    int keyed;
     check_mode = CHECK_SESSION;
     macs = '{STATION_A, STATION_B, STATION_C};
     for (int i = 0; i < 3; i++) add_station(macs[i], station[i]);
@@ -1482,9 +1708,110 @@ module rra_tb;
     expected_count += 22 + 4 + 44 + 4;
     wait_status_count(expected_count, 16 * 1024);
     drain();
+
+    // Arrivals that meet the start of a timeout flush, on a CCMP-128 station.
+    // Every session left from above is flushed before the scan starts.
+    install_key(BENCH_KEY_INDEX, BENCH_KEY);
+    add_station(STATION_D, keyed, CCMP_ENTRY);
+    ring_write(REG_TIMEOUT, 16'h0001);
+    core_edges(2000);
+    meet_scan(keyed);
+    meet_sweep(keyed, 220, 256);
+    drain();
     for (int k = 0; k < 4096; k++) begin
       if (session_queue[k].size() != 0) fail($sformatf("%s never came out", session_queue[k][0].name));
     end
+    check_counters(1'b1);
+  endtask
+
+  // The output held low while the frame buffer fills
+  // In-order frames of one CCMP-128 session are sent with out_tready low.
+  // The input must take every MPDU whose chunks fit, up to the given count,
+  // and stop at the next one. In between it may pause only briefly, and the
+  // pause that counts as a stop is far inside the watchdog's limit. Then the
+  // output opens and every frame must leave in order.
+  localparam int STOP_CYCLES = 2000;
+
+  task automatic fill_held_output(int station, int count, int body_len, int first_sn, int taken, int free_left);
+    frame_spec_t frames[$];
+    int base;
+    int stored;
+    int unsigned quiet_start;
+    int beats_before;
+    logic [15:0] value;
+
+    base = mpdu_accepted - mpdu_base;
+    for (int k = 0; k < count; k++) begin
+      frames.push_back(sealed_frame(STATION_D, 0, first_sn + k, body_len, first_sn + k + 1));
+      ordered_queue.push_back(delivered(frames[k], station, 1'b1));
+    end
+    fork
+      foreach (frames[k]) send_frame(frames[k], null, input_epoch);
+    join_none
+
+    // Taken up to the limit, then no further MPDU for STOP_CYCLES
+    beats_before = beats_in;
+    quiet_start = core_cycle;
+    while ((taken < count && core_cycle - quiet_start < STOP_CYCLES) || mpdu_accepted - mpdu_base - base < taken) begin
+      @(posedge clk_core);
+      if (beats_in != beats_before) begin
+        beats_before = beats_in;
+        quiet_start = core_cycle;
+      end
+      if (core_cycle - quiet_start >= STOP_CYCLES && mpdu_accepted - mpdu_base - base < taken) begin
+        ring_read(REG_FREE_CHUNKS, value);
+        fail($sformatf("output held: input stopped after %0d of %0d MPDUs of %0d bytes, FREE_CHUNKS %0d",
+                       mpdu_accepted - mpdu_base - base, count, body_len, value));
+        return;
+      end
+      if (mpdu_accepted - mpdu_base - base > taken) begin
+        fail($sformatf("output held: MPDU %0d taken, although its chunks do not fit", taken + 1));
+        return;
+      end
+    end
+    $display("bench: output held, input took %0d MPDUs of %0d bytes", taken, body_len);
+
+    // Every MPDU taken is stored, and its chunks are taken
+    stored = mpdu_accepted - mpdu_base;
+    for (int polls = 0; ; polls++) begin
+      ring_read(REG_COUNTERS + COUNTER_STORED, value);
+      if (value == 16'(stored)) break;
+      if (polls == 50) begin
+        fail($sformatf("output held: frames stored counter stays at %0d with %0d MPDUs taken", value, stored));
+        return;
+      end
+    end
+
+    // The reassembler may already have read the first chunk of the frame
+    // that waits at the output, which is then free again. Its funnel, beat
+    // register and return queue hold less than two chunks, so no other
+    // chunk can be.
+    ring_read(REG_FREE_CHUNKS, value);
+    $display("bench: output held, FREE_CHUNKS %0d", value);
+    if (value != 16'(free_left) && value != 16'(free_left + 1)) begin
+      fail($sformatf("output held: FREE_CHUNKS reads %0d, %0d or %0d expected", value, free_left, free_left + 1));
+    end
+
+    // Everything leaves once the output opens
+    output_held = 1'b0;
+    quiet_start = core_cycle;
+    while (ordered_queue.size() != 0 && core_cycle - quiet_start < 20000) @(posedge clk_core);
+    if (ordered_queue.size() != 0) fail($sformatf("%0d frames never came out after the output opened", ordered_queue.size()));
+  endtask
+
+  task automatic run_output_stall();
+    int station;
+    random_ready = 1'b0;
+    input_gaps = 1'b0;
+    output_held = 1'b1;
+    restart();
+    check_mode = CHECK_ORDERED;
+    install_key(BENCH_KEY_INDEX, BENCH_KEY);
+    add_station(STATION_D, station, CCMP_ENTRY);
+    fill_held_output(station, 40, 100, 0, 40, 176);
+    output_held = 1'b1;
+    fill_held_output(station, 11, 1500, 40, 10, 16);
+    drain();
     check_counters(1'b1);
   endtask
 
@@ -1719,6 +2046,7 @@ module rra_tb;
         play_case(case_name);
         restart();
         play_case("reorder");
+        run_output_stall();
       end
       // A run may name several cases, joined by commas, played in turn
       // with a reset between them
