@@ -182,6 +182,15 @@ ideal until the tree is built.
      - 0
      - 0 after the router (30,352 after iteration 0), 2 h 27 min at 14 threads
      - 1,668 fanout buffers at placement; no pin over the slew limit on the routed database; SLVT 8.6% at global route; tree 379.9 / 462.5 / 440.4 ps on estimates, 359.5 / 419.2 / 400.6 ps final extracted, clk_d2 skew 82.5 ps (over 80)
+   * - r19 tree stage alone on r18's placement
+     - 839aa30 (synthesis to placement as r18), tree stage variants of bb6a017
+     - the tree before repair (4_1_tree.odb), three variants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - clk_d2 span with the SRAMs counted 79.6 ps stock, 54.2 ps with the SRAMs on buffers of their own and the early registers lifted (estimates)
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -190,4 +199,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r10_whole_flow`, :doc:`r11_clean_signoff`,
 :doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
 :doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`,
-:doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`.
+:doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
+:doc:`r19_tree_skew`.
