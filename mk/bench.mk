@@ -11,10 +11,12 @@ BENCH_RUNS := workload reorder,forced_keep,forced_gaps security,mld,rekey,group,
               fragments,joiner,held,joiner_lone,room errors,fcs_head,tables,control ap_downlink ring \
               resets div_sync backpressure forced timeout
 
+# Verilator reports an elaboration-time $fatal as a warning, so it is made
+# an error again to stop the build on a bad SESSIONS.
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j 4 --top-module rra_tb --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj -o Vrra_tb \
+	  -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style -Mdir $(BENCH_DIR)/obj -o Vrra_tb \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 

@@ -42,7 +42,7 @@ module rra_release_queue
 
   // The queue takes the rows above the sessions' own
   if (SESSIONS > 32) begin : g_rows
-    $error("rra_release_queue needs the upper half of the slot and session macros, so SESSIONS must be at most 32");
+    $fatal(1, "rra_release_queue needs the upper half of the slot and session macros, so SESSIONS must be at most 32");
   end
 
   // Entry: slot lane in [31:0], session lane in [47:32]
