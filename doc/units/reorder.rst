@@ -314,9 +314,12 @@ accepts the stored record: the match and read, the update (with the early
 word 1 read), the pick stage and the check stage each take one cycle. The
 unit testbench measures exactly 4. A fragment adds its joiner steps, a busy
 release engine adds the rest of its walk and 2 cycles for the word 1 read,
-and a pending write-back delays the read by a cycle. A release queue store
-or fetch can delay it by one or two cycles more, but only while the output
-is busy. The match stage takes
+and a pending write-back delays the read by a cycle. While records wait in
+the release queue, its stores and fetches also go ahead of the read. A store
+takes the port for two cycles and a fetch for one, and a walk into a busy
+reassembler releases a record every second cycle, so the read can wait until
+the walk has stored its last frame. A walk of 32 frames keeps the port busy
+for over 70 cycles in a row. The match stage takes
 a new record only when it is empty and holds a reorderable record through
 its update, so stored records are accepted at most every third cycle.
 
