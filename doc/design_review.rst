@@ -373,9 +373,9 @@ case, and run on the RTL before any fix.
        the earlier RTL, with the new register writes taken out of the
        stimulus, the first group frame came out NO_STATION.
 
-The fault below was found on the RTL after the plan was fixed, from a case
-played at the block's ports. Its fix changed the records path between the
-reorder tracker and the reassembler.
+The faults below were found on the RTL after the plan was fixed, from cases
+played at the block's ports. The fix of DR23 changed the records path between
+the reorder tracker and the reassembler.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +409,26 @@ reorder tracker and the reassembler.
        in order. With 600-byte and 1,500-byte bodies the input stops only
        when the next MPDU does not fit), ``make model`` for the queue's use
        of the macro port (fault "store during an update")
+   * - DR24
+     - TIMEOUT 0, clear frames. TID 1 sends SN 50 (delivered) and SN 52,
+       held behind the hole at 51. With ``out_tready`` held low, TID 0 sends
+       14 MPDUs of 1,500 bytes. The input stops after 12 with FREE_CHUNKS at
+       15 and the rest of the buffer taken by frames in the release queue.
+       The next reservation did not fit, so the tracker force-released SN 52,
+       and the retransmitted SN 51 left as OLD without its body. In a second
+       case fragment 0 of TID 0 SN 5 opens a partial MSDU, ``out_tready``
+       stays low for 30,000 clk_core cycles while TID 1 sends 12 MPDUs of
+       1,500 bytes, and fragment 1 follows. The partial MSDU was discarded
+       for room, and both fragments left as FRAGMENT_ERROR. Neither action
+       could free a chunk while the output was stalled.
+     - medium
+     - ``space_needed`` counts toward a forced release and toward a discard
+       for room only in a quiet cycle: no update, write-back, drain, walk or
+       release record in flight in the tracker, the release queue empty, and
+       the reassembler and the output port idle. An arrival refused for want
+       of a held-frame record still forces without it, because a walk frees the
+       records as it reads them.
+     - ``test=backpressure`` (both cases: after the stall SN 51 and SN 52
+       leave in order without ``forced``, and the two fragments leave as one
+       200-byte MSDU), ``make model`` (the message model forces for room only
+       with no release record in flight)

@@ -491,14 +491,14 @@ FRAGMENT_ERROR record, and the breaking fragment is discarded as another.
 A new fragment 0 for a (station, direction, TID) that already has a partial
 MSDU discards the old one first, unless it is a copy of the last fragment
 taken, as above. With all 4 taken, a fragment 0 for another (station, direction,
-TID) discards the partial MSDU whose fragment 0 was taken first. While the
-frame buffer needs room, partial MSDUs are discarded one at a time in the
-same order, oldest first, since their chunks can't be force-released. Every
-discarded partial MSDU gives one FRAGMENT_ERROR record with ``reassembled``
-set. The last fragment makes the MSDU complete, and it then counts as one
-arrival at its sequence number, with the body lengths added, the key
-generation of its first fragment, the PN of its last fragment and
-``reassembled`` set.
+TID) discards the partial MSDU whose fragment 0 was taken first. When the
+frame buffer needs room, under the same condition as a forced release (see
+below), partial MSDUs are discarded one at a time in the same order, oldest
+first, since their chunks can't be force-released. Every discarded partial
+MSDU gives one FRAGMENT_ERROR record with ``reassembled`` set. The last
+fragment makes the MSDU complete, and it then counts as one arrival at its
+sequence number, with the body lengths added, the key generation of its
+first fragment, the PN of its last fragment and ``reassembled`` set.
 
 A session is flushed when no frame has arrived on it for between T and
 1.25 T plus 64 clk_d2 cycles, where T is TIMEOUT x 256 clk_d2 cycles. Its held
@@ -514,13 +514,16 @@ example, when one session holds SN 1 to 31 behind a lost SN 0 and another
 session holds one frame, the retransmitted SN 0 releases SN 0 to 31 in order
 without ``forced``.
 
-When a new frame's chunks do not fit in the frame buffer, or a frame to be
-held finds all 32 places taken, the tracker force-releases one session at a
-time in its sweep order: the session's head moves to its first held frame,
-and the run from there up to the next gap is released with ``forced`` set.
-The session stays valid with its new head, its last PN and the frames held
-behind the gap. Only a timeout flush frees a session. The tracker forces
-the next release only once every frame that the previous one released has
+When a new frame's chunks do not fit in the frame buffer and every frame
+released so far has left the output, or a frame to be held finds all 32
+places taken, the tracker force-releases one session at a time in its sweep
+order: the session's head moves to its first held frame, and the run from
+there up to the next gap is released with ``forced`` set. The session stays
+valid with its new head, its last PN and the frames held behind the gap.
+Only a timeout flush frees a session. Released frames that still wait for
+the output give their chunks back as they leave, so a stalled output alone
+never forces a release or discards a partial MSDU. The tracker forces the
+next release only once every frame that the previous one released has
 left the output and its chunks are free, so that a frame that fits after one
 forced release does not cause a second. A partial MSDU discarded for room
 starts the same wait, and while the wait lasts neither a forced release nor
@@ -1011,7 +1014,8 @@ Requests that meet
      - The input never waits on the output except through the frame buffer.
        When ``out_tready`` stays low, the buffer fills, the input stops, and
        no frame is lost. Released frames wait in the buffer, so the input
-       stops only when the next MPDU needs more chunks than are free. For
+       stops only when the next MPDU needs more chunks than are free, and it
+       waits for them without a forced release (see Reordering). For
        example, with ``out_tready`` low from reset, 40 MPDUs of one session
        with 100-byte bodies (80 chunks) are all taken and leave in order once
        ``out_tready`` rises. With 1,500-byte bodies, 10 MPDUs are stored

@@ -189,8 +189,9 @@ clk_d2 cycle.
 The buffer holds only about ten 1,500-byte frames (256 chunks, 24 chunks a
 frame), far fewer than the windows could hold (32 frames in each of 64
 sessions, though the tracker holds at most 32 frames in all). A frame reserves its chunks from the descriptor length when it
-starts. When the reservation does not fit, the reorder tracker force-releases
-held frames one session at a time, in the order of its session sweep. It
+starts. When the reservation does not fit and every released frame has left
+the output port, the reorder tracker force-releases held frames one session
+at a time, in the order of its session sweep. It
 moves the session's head to its first held frame and releases the run from
 there up to the next gap, with a "forced" status and a counter, and repeats
 until the reservation fits. The session keeps its new head, its last PN and
@@ -208,7 +209,11 @@ queue and the input goes on until the buffer is full. Every released frame
 keeps at least one chunk until the reassembler walks it, so the queue has 256
 entries and fills no sooner than the buffer. The input therefore stops only
 when the next MPDU's chunks do not fit, as :doc:`interface` (Requests that
-meet) requires.
+meet) requires. A forced release would free none of the waiting frames'
+chunks and would only queue its own frames behind them. This is why the
+tracker waits for the output to drain before it forces, and the fragment
+joiner likewise before it discards a partial MSDU for room (DR24 in
+:doc:`design_review`).
 
 
 Throughput
@@ -439,8 +444,8 @@ A forced release is an operation of the same pipeline too, but it leaves its
 session valid. Once it issues, or the fragment joiner evicts a partial MSDU
 for room, no further forced release starts, neither from the sweep nor as an
 eviction, until three consecutive quiet cycles have passed, with no update,
-write-back, drain, walk or release record in flight, the reassembler idle
-and the output port empty.
+write-back, drain, walk or release record in flight, the release queue
+empty, the reassembler idle and the output port empty.
 The reassembler and the output port each give an ``idle`` output for this
 (DR20 in :doc:`design_review`).
 

@@ -261,6 +261,7 @@ module rra_reorder
   logic arrival_refused;
   logic match_blocked;
   logic force_needed;
+  logic quiet;
 
   assign arrival_update = update_valid && update_kind == KIND_ARRIVE;
 
@@ -274,11 +275,14 @@ module rra_reorder
     end
   end
 
+  // A full buffer counts only while nothing released is on its way out.
+  // Those frames return their chunks once the output moves, and a forced
+  // frame would only wait behind them.
   always_ff @(posedge clk) begin
     if (reset) begin
       force_needed <= 1'b0;
     end else begin
-      force_needed <= space_needed || (match_blocked && !record_free_available);
+      force_needed <= (space_needed && quiet) || (match_blocked && !record_free_available);
     end
   end
 
@@ -290,7 +294,7 @@ module rra_reorder
     if (reset) begin
       room_needed <= 1'b0;
     end else begin
-      room_needed <= space_needed;
+      room_needed <= space_needed && quiet;
     end
   end
 
@@ -610,7 +614,6 @@ module rra_reorder
   // registers.
   logic force_wait;
   logic force_start;
-  logic quiet;
   logic [1:0] quiet_cycles;
 
   assign quiet = !update_valid && !writeback_valid && !drain_valid && release_idle && !release_pending &&

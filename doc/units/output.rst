@@ -81,7 +81,8 @@ meanwhile. The register bank counts frames out and statuses from it.
 
 ``idle`` is high while ``out_tvalid`` is low and the skid register is
 empty. The reorder tracker waits for it, together with the reassembler's
-``idle``, before it starts another forced release (:doc:`reorder`).
+``idle``, before it forces a release for room or starts another forced
+release (:doc:`reorder`).
 
 Port timing
 -----------

@@ -132,8 +132,11 @@ the release latency bound of :doc:`../specification` (Fixed latencies) never
 counts these cycles.
 
 The queue's ``empty`` output joins the ``idle`` outputs of the reassembler and
-the output port in the tracker's ``output_idle``, so a forced release waits
-until the frames of the one before it have also left the queue.
+the output port in the tracker's ``output_idle``. A full buffer forces a
+release or evicts a partial MSDU only while ``output_idle`` is high, because
+the frames that wait here give their chunks back once the output moves, and
+a forced release waits until the frames of the one before it have also left
+the queue.
 
 Reset
 -----

@@ -168,10 +168,10 @@ accepted once the walk has ended. Every chunk of every record is therefore
 read exactly once and returned to the free list.
 
 ``idle`` is high when the unit waits for a record and its beat register is
-empty. The reorder tracker combines it with the output port's ``idle`` and
-starts no forced release after another until both have been high for three
-cycles, so the chunks of the frames that the last one released are free
-again by then.
+empty. The reorder tracker combines it with the output port's ``idle``. It
+forces a release for room only while both are high, and starts no forced
+release after another until both have been high for three cycles, so the
+chunks of the frames that the last one released are free again by then.
 
 The reorder tracker must give a body_len equal to the sum of the byte counts
 along the list. If the list holds more bytes, the surplus is dropped. If it

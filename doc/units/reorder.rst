@@ -182,38 +182,54 @@ the sweep pointer, which would lengthen the path from the session match.
 Forced release
 ~~~~~~~~~~~~~~
 
-While ``space_needed`` is asserted, or while an arrival that its update
-refused for want of a held-frame record waits in the match stage, the sweep
-requests a forced operation for the next session (in sweep order) that holds
-frames. The operation skips the head to the first held frame and releases
-the run from there up to the next gap, with ``forced`` set. The session
-stays valid with its new head, its last PN and the frames held behind the
-gap, because only a timeout flush retires a session. The skip and the
-release are two updates, the skip and a drain, as for a move past the
-window. A forced operation that finds the window already emptied by an
-earlier update changes nothing.
+While ``space_needed`` is asserted in a quiet cycle, or while an arrival that
+its update refused for want of a held-frame record waits in the match stage,
+the sweep requests a forced operation for the next session (in sweep order)
+that holds frames. A cycle is quiet when no update, write-back, drain, walk or
+release record is in flight and ``output_idle`` is high, which the top level
+drives from the release queue's ``empty`` and the ``idle`` outputs of the
+reassembler and the output port. The operation skips the head to the first
+held frame and releases the run from there up to the next gap, with
+``forced`` set. The session stays valid with its new head, its last PN and
+the frames held behind the gap, because only a timeout flush retires a
+session. The skip and the release are two updates, the skip and a drain, as
+for a move past the window. A forced operation that finds the window already
+emptied by an earlier update changes nothing.
+
+The quiet condition keeps a stalled output from forcing a release for room.
+Released frames then wait in the release queue, the buffer fills with their
+chunks, and the chunks come back only when the output moves again. A forced
+release would free none of them and would only queue its frames behind them.
+For example, TID 1 has SN 50 delivered and SN 52 held behind a hole, and TID 0
+sends 1,500-byte frames while ``out_tready`` is low. The input stops after 12
+MPDUs with 15 chunks free, the rest taken by frames that wait in the queue.
+Nothing is forced, and SN 52 still waits for SN 51 when the output resumes.
+When held frames alone fill the buffer, the cycles after the output has
+drained are quiet, so the forced release still comes. By then
+``space_needed`` counts the chunks of the last frame out, because the
+reassembler turns idle at least two cycles after it frees its last chunk. A
+refused arrival forces without the condition, because a walk frees its
+held-frame records as it reads them, even with the output stalled.
 
 Once a forced release of a session issues, or the joiner evicts an entry,
 no other forced release or eviction starts until the frames it released have
 left the block. Both set ``force_wait``. The sweep sees ``force_needed`` only
 while ``force_wait`` is low, and the joiner sees ``room_needed`` (a register
-of ``space_needed`` alone) under the same condition, because a partial MSDU
-holds no held-frame record and evicting it cannot help a refused arrival.
+of ``space_needed`` in a quiet cycle only) under the same condition, because
+a partial MSDU holds no held-frame record and evicting it cannot help a
+refused arrival.
 Two more terms keep the two to one wait. The sweep requests nothing in the
 cycle of an eviction, and the joiner evicts nothing while a forced request
 waits for its issue, since that request would otherwise issue under the
 eviction's wait. An eviction counts only when the match stage takes it, so
 one that a full match stage holds back does not hold up the sweep.
 ``force_wait`` clears after three consecutive quiet cycles
-(``quiet_cycles``). A cycle is quiet when no update, write-back, drain, walk
-or release record is in flight and ``output_idle`` is high, which the top
-level drives from the ``idle`` outputs of the reassembler and the output
-port. The three cycles cover the free count and the ``space_needed``,
-``force_needed`` and ``room_needed`` registers, so the next decision sees
-the returned chunks. Take head 10 with SN 11, 12 and 14 held. The forced
-release sends 11 and 12. Without the wait, ``space_needed`` would still be
-asserted while their chunks are on their way back, and a second forced
-release would push 14 out as well.
+(``quiet_cycles``). The three cycles cover the free count and the
+``space_needed``, ``force_needed`` and ``room_needed`` registers, so the next
+decision sees the returned chunks. Take head 10 with SN 11, 12 and 14 held.
+The forced release sends 11 and 12. Without the wait, ``space_needed`` would
+still be asserted while their chunks are on their way back, and a second
+forced release would push 14 out as well.
 
 The plan asks for the session with the oldest held frame. Finding it needs an
 age compare across 32 sessions, so sweep order is used instead. The message
@@ -430,7 +446,7 @@ current sources, with 4 threads.
      - 2 transmitters (4 and 2 frames), 2 sessions, window 4, SN modulo 16,
        3 chunks, 2 records, 2 frames in flight, one copy or bad FCS, one key
        change
-     - 5,596,633 states, 147 s
+     - 5,406,863 states, 95 s
      - cycle timing (every step is atomic), unordered release, the wait
        between forced releases
    * - ``reorder_pipeline.m``
@@ -439,9 +455,10 @@ current sources, with 4 threads.
        release queue's accesses to the macro port
      - 3 transmitters (4 frames from one, 1 from each other), 2 sessions,
        window 2, SN modulo 8, 3 chunks
-     - 3,132,179 states, 162 s
+     - 3,132,179 states, 115 s
      - word 1 port sharing (the release engine has its own port), held-frame
-       records and so the refused arrival, duplicates, error frames, the
+       records and so the refused arrival (a forced operation may start in
+       any cycle, as a refused arrival's can), duplicates, error frames, the
        generation bit, idle ages (any valid session can time out at any time)
 
 Both models give release records a queue with one place for each chunk,
@@ -530,6 +547,10 @@ Findings and decisions
 * A release queue store reads its rows and writes them back a cycle later,
   so it may start only when no update is in its stage, or its write half
   meets that update's write-back.
+* A full buffer may force a release or discard a partial MSDU only while no
+  release record is in flight, because those records give their chunks back
+  once the output moves (DR24). The message model forces for room only with
+  its release queue empty and still never stops the input for good.
 
 Test cases from the counterexamples
 -----------------------------------

@@ -566,13 +566,14 @@ ruleset s: session_t do
     clear_session(s);
   end;
 
-  -- space_needed, or a frame waits for a record
+  -- space_needed with no release record in flight, or a frame waits for a
+  -- record
   rule "forced release"
     session[s].valid & session_held(s) &
-    ((channel_busy() & !free_chunk_exists()) | frame_waits())
+    ((channel_busy() & !free_chunk_exists() & queue_count = 0) | frame_waits())
   ==>
   begin
-    cover "forced release for a chunk" channel_busy() & !free_chunk_exists();
+    cover "forced release for a chunk" channel_busy() & !free_chunk_exists() & queue_count = 0;
     cover "forced release for a record" frame_waits();
     cover "forced release for another session's record"
       frame_waits() & chunk_data[waiting.chunk].transmitter != session[s].owner;

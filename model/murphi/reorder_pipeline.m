@@ -556,6 +556,8 @@ ruleset s: session_t do
     match_stage.fresh := false;
   end;
 
+  -- Room alone forces only with nothing in flight, but a refused arrival,
+  -- which is left out here, forces in any cycle, so this rule may too.
   rule "forced release"
     channel_busy() & !free_chunk_exists() & !match_stage.valid &
     session_held(s) & !session_retiring[s]
