@@ -120,7 +120,11 @@ failure.
        MPDUs come in. The input must take all 40 of 100 bytes (FREE_CHUNKS
        176, or 177 once the first chunk is read ahead), and then exactly 10
        of 11 of 1,500 bytes (FREE_CHUNKS 16 or 17), and everything leaves in
-       order when the output opens.
+       order when the output opens. Then SN 52 of another TID, held behind
+       a hole at 51, must stay held through a stall in which 10 of 11 clear
+       MPDUs of 1,500 bytes are taken (FREE_CHUNKS 14 or 15), and leave
+       after SN 51 without ``forced``. A partial MSDU must outlast the same
+       stall, and its second fragment then completes one 200-byte MSDU.
    * - forced
      - a buffer filled behind a hole, forced runs, no deadlock and every
        chunk back. The last beat of every forced packet is held at the pins
@@ -164,6 +168,14 @@ the RTL both with and without the 64-entry table. SN 14 left with
 tracker forced the next run while ``space_needed`` stayed asserted, and that
 lasted until the output had read the chunks of 11 and 12. :doc:`interface`
 now requires the wait, and the RTL implements it.
+
+With ``out_tready`` held low the buffer runs short only because the output
+is stalled. A forced release or a discard for room then frees nothing,
+because its record waits in the release queue behind the others. On an RTL
+that still forces and discards for room during such a stall, backpressure
+fails in its hole part, where SN 52 leaves with ``forced`` ahead of SN 51.
+With the hole part left out, it fails in the partial MSDU part, where the
+partial MSDU leaves as FRAGMENT_ERROR in place of the joined MSDU.
 
 The joiner_lone case sends fragment 0 of an MSDU on TID 0, then fragment 1
 on TID 1, which has no partial MSDU, then fragment 1 on TID 0. Under

@@ -1023,6 +1023,9 @@ module rra_tb;
     f.qos = 1'b1;
     f.tid = tid;
     f.sn = sn % 4096;
+    f.fragment = 0;
+    f.more_fragments = 1'b0;
+    f.msdu_offset = 0;
     f.body_len = body_len;
     f.seed = seed;
     f.ccmp = 1'b0;
@@ -1725,15 +1728,17 @@ module rra_tb;
   endtask
 
   // The output held low while the frame buffer fills
-  // In-order frames of one CCMP-128 session are sent with out_tready low.
-  // The input must take every MPDU whose chunks fit, up to the given count,
-  // and stop at the next one. In between it may pause only briefly, and the
-  // pause that counts as a stop is far inside the watchdog's limit. Then the
-  // output opens and every frame must leave in order.
+  // In-order frames of one session, the first as given and the others with
+  // SN and PN counting on, are sent with out_tready low. The input must take
+  // every MPDU whose chunks fit, up to the given count, and stop at the next
+  // one. In between it may pause only briefly, and the pause that counts as
+  // a stop is far inside the watchdog's limit. Then the output opens and
+  // every frame must leave in order.
   localparam int STOP_CYCLES = 2000;
 
-  task automatic fill_held_output(int station, int count, int body_len, int first_sn, int taken, int free_left);
+  task automatic fill_held_output(int station, frame_spec_t first, int count, int taken, int free_left);
     frame_spec_t frames[$];
+    expected_packet packets[$];
     int base;
     int stored;
     int unsigned quiet_start;
@@ -1742,11 +1747,13 @@ module rra_tb;
 
     base = mpdu_accepted - mpdu_base;
     for (int k = 0; k < count; k++) begin
-      frames.push_back(sealed_frame(STATION_D, 0, first_sn + k, body_len, first_sn + k + 1));
-      ordered_queue.push_back(delivered(frames[k], station, 1'b1));
+      frames.push_back(first);
+      frames[k].sn = (first.sn + k) % 4096;
+      frames[k].pn += 48'(k);
+      packets.push_back(delivered(frames[k], station, 1'b1));
     end
     fork
-      foreach (frames[k]) send_frame(frames[k], null, input_epoch);
+      foreach (frames[k]) send_frame(frames[k], packets[k], input_epoch);
     join_none
 
     // Taken up to the limit, then no further MPDU for STOP_CYCLES
@@ -1761,7 +1768,7 @@ module rra_tb;
       if (core_cycle - quiet_start >= STOP_CYCLES && mpdu_accepted - mpdu_base - base < taken) begin
         ring_read(REG_FREE_CHUNKS, value);
         fail($sformatf("output held: input stopped after %0d of %0d MPDUs of %0d bytes, FREE_CHUNKS %0d",
-                       mpdu_accepted - mpdu_base - base, count, body_len, value));
+                       mpdu_accepted - mpdu_base - base, count, first.body_len, value));
         return;
       end
       if (mpdu_accepted - mpdu_base - base > taken) begin
@@ -1769,7 +1776,7 @@ module rra_tb;
         return;
       end
     end
-    $display("bench: output held, input took %0d MPDUs of %0d bytes", taken, body_len);
+    $display("bench: output held, input took %0d MPDUs of %0d bytes", taken, first.body_len);
 
     // Every MPDU taken is stored, and its chunks are taken
     stored = mpdu_accepted - mpdu_base;
@@ -1794,23 +1801,78 @@ module rra_tb;
 
     // Everything leaves once the output opens
     output_held = 1'b0;
-    quiet_start = core_cycle;
-    while (ordered_queue.size() != 0 && core_cycle - quiet_start < 20000) @(posedge clk_core);
-    if (ordered_queue.size() != 0) fail($sformatf("%0d frames never came out after the output opened", ordered_queue.size()));
+    wait_seen(packets, 20000);
+  endtask
+
+  // A hole outlasts the stall. SN 52 of TID 1 is held behind the hole at 51
+  // while TID 0 fills the buffer. Forcing SN 52 out would free no chunk
+  // while the output is held, so it must wait for SN 51.
+  task automatic stall_with_hole(int station);
+    frame_spec_t f;
+    frame_spec_t hole;
+    expected_packet first;
+    expected_packet late[$];
+
+    ring_write(REG_TIMEOUT, 16'h0000);
+    f = sealed_frame(STATION_D, 1, 50, 100, 50);
+    first = delivered(f, station, 1'b1);
+    send_frame(f, first, input_epoch);
+    hole = sealed_frame(STATION_D, 1, 51, 100, 51);
+    late.push_back(delivered(hole, station, 1'b1));
+    f = sealed_frame(STATION_D, 1, 52, 100, 52);
+    late.push_back(delivered(f, station, 1'b1));
+    foreach (late[i]) session_queue[late[i].key].push_back(late[i]);
+    send_frame(f, null, input_epoch);
+    wait_input_empty();
+    while (!first.seen) @(posedge clk_core);
+
+    output_held = 1'b1;
+    fill_held_output(station, clear_frame(STATION_D, 0, 51, 1500), 11, 10, 14);
+    send_frame(hole, null, input_epoch);
+    wait_seen(late, 20000);
+  endtask
+
+  // A partial MSDU outlasts the stall in the same way. Fragment 0 of TID 0
+  // SN 5 waits while TID 1 fills the buffer, and fragment 1 completes it
+  // after the output opens.
+  task automatic stall_with_partial(int station);
+    frame_spec_t first;
+    frame_spec_t last;
+    expected_packet joined;
+
+    first = sealed_frame(STATION_C, 0, 5, 100, 300);
+    first.more_fragments = 1'b1;
+    last = sealed_frame(STATION_C, 0, 5, 100, 301);
+    last.fragment = 1;
+    last.msdu_offset = 100;
+    joined = delivered(sealed_frame(STATION_C, 0, 5, 200, 301), station, 1'b1);
+    joined.beats[0].data[BIT_REASSEMBLED] = 1'b1;
+    session_queue[joined.key].push_back(joined);
+
+    output_held = 1'b1;
+    send_frame(first, null, input_epoch);
+    wait_input_empty();
+    fill_held_output(station, clear_frame(STATION_C, 1, 0, 1500), 11, 10, 14);
+    send_frame(last, null, input_epoch);
+    wait_seen('{joined}, 20000);
   endtask
 
   task automatic run_output_stall();
     int station;
+    int other;
     random_ready = 1'b0;
     input_gaps = 1'b0;
     output_held = 1'b1;
     restart();
-    check_mode = CHECK_ORDERED;
+    check_mode = CHECK_SESSION;
     install_key(BENCH_KEY_INDEX, BENCH_KEY);
     add_station(STATION_D, station, CCMP_ENTRY);
-    fill_held_output(station, 40, 100, 0, 40, 176);
+    add_station(STATION_C, other, CCMP_ENTRY);
+    fill_held_output(station, sealed_frame(STATION_D, 0, 0, 100, 1), 40, 40, 176);
     output_held = 1'b1;
-    fill_held_output(station, 11, 1500, 40, 10, 16);
+    fill_held_output(station, sealed_frame(STATION_D, 0, 40, 1500, 41), 11, 10, 16);
+    stall_with_hole(station);
+    stall_with_partial(other);
     drain();
     check_counters(1'b1);
   endtask

@@ -53,6 +53,7 @@ package rra_tb_pkg;
   localparam int BIT_FORCED = 19;
   localparam int BIT_UNORDERED = 20;
   localparam int BIT_FLUSHED = 21;
+  localparam int BIT_REASSEMBLED = 22;
 
   function automatic logic [63:0] pack_status(status_t s);
     logic [63:0] word;
@@ -116,6 +117,9 @@ package rra_tb_pkg;
     bit qos;
     int tid;
     int sn;
+    int fragment;
+    bit more_fragments;
+    int msdu_offset;
     int body_len;
     int seed;
     bit ccmp;
@@ -234,8 +238,10 @@ package rra_tb_pkg;
     for (int k = 0; k < 8; k++) sealed.push_back(mac[8*k +: 8] ^ stream[8*k +: 8]);
   endfunction
 
+  // A fragment carries its MSDU's bytes from msdu_offset on
   function automatic logic [7:0] body_byte(frame_spec_t f, int index);
     int value;
+    index += f.msdu_offset;
     value = f.seed * 29 + f.sn * 7 + f.tid * 101 + index * 13 + (index >> 7);
     return value[7:0];
   endfunction
@@ -263,13 +269,13 @@ package rra_tb_pkg;
     address3 = f.ap_mac ^ 48'h0000_0000_0100;
 
     bytes.push_back(f.qos ? 8'h88 : 8'h08);
-    bytes.push_back({1'b0, f.ccmp, 4'h0, f.downlink, !f.downlink});
+    bytes.push_back({1'b0, f.ccmp, 3'h0, f.more_fragments, f.downlink, !f.downlink});
     bytes.push_back(8'h00);
     bytes.push_back(8'h00);
     for (int i = 0; i < 6; i++) bytes.push_back(address1[8*i +: 8]);
     for (int i = 0; i < 6; i++) bytes.push_back(address2[8*i +: 8]);
     for (int i = 0; i < 6; i++) bytes.push_back(address3[8*i +: 8]);
-    bytes.push_back({f.sn[3:0], 4'h0});
+    bytes.push_back({f.sn[3:0], f.fragment[3:0]});
     bytes.push_back(f.sn[11:4]);
     if (f.qos) begin
       bytes.push_back({4'h0, f.tid[3:0]});
@@ -285,7 +291,7 @@ package rra_tb_pkg;
     // AAD is the header without its duration and with the SN cleared, as
     // nothing else needs masking in these frames.
     foreach (bytes[i]) if (i != 2 && i != 3) aad.push_back(bytes[i]);
-    aad[20] = 8'h00;
+    aad[20] = {4'h0, f.fragment[3:0]};
     aad[21] = 8'h00;
     nonce = {f.pn[7:0], f.pn[15:8], f.pn[23:16], f.pn[31:24], f.pn[39:32], f.pn[47:40], address2,
              f.qos ? {4'h0, f.tid[3:0]} : 8'h00};
