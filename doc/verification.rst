@@ -234,7 +234,7 @@ other two to change no output:
      - It differs only while ``reset_d2`` is high. The joiner can then take
        a fragment, load the match stage and raise ``link_valid`` in the
        first reset cycle, when the buffer manager is in reset with it and
-       may read a link entry and hold off a read request. We split the claim
+       may read a link entry in one copy alone. We split the claim
        at the ports of the three clk_d2 units that see this, all on
        ``reset_d2``. ``reorder_mutant`` holds the real and the mutated
        tracker on the same inputs: every port must agree in every cycle,
@@ -350,7 +350,8 @@ a fragment waiting.
      - 347 s. pdr stopped at 2,400 s, ``scorr -c`` at 900 s. With the
        assertions, pdr stopped at 660 s and ``scorr -c`` ended at 722 s.
    * - ``buffer_link``, task link
-     - buffer managers agree with the link requests of the two trackers
+     - buffer managers agree at every port in every cycle, reset included,
+       with the link requests of the two trackers
      - PASS with k-induction at depth 2. Undecided with pdr, and with
        ``scorr -c`` (142 of 1,935 registers merged) then ``dprove``.
      - 37 s. pdr stopped at 2,400 s, ``dprove`` gave up at 159 s.
@@ -373,10 +374,11 @@ a fragment waiting.
      - the match record can be shared between the copies too (false)
      - FAIL with k-induction (base case)
      - 28 s
-   * - ``buffer_link``, task ready_in_reset
-     - ``read_request_ready`` agrees during reset too (false)
-     - FAIL with k-induction (base case), and with pdr
-     - 9 s, 38 s
+   * - ``buffer_link``, task link_read_alike
+     - the chunk link SRAM's enables agree during reset too (false: a link
+       request in reset starts a lookup in one copy alone)
+     - FAIL with k-induction (base case)
+     - 9 s
    * - ``reassembly_reset``, task ready_free
      - reassemblers agree with a free read request ready (false)
      - FAIL with pdr, and with ``scorr -c`` then ``dprove`` (``make formal-mutants-bad``)

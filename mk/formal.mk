@@ -43,7 +43,7 @@ formal-sources:
 	cp tests/formal/reassembly_miter.sv tests/formal/fragments_miter.sv $(FORMAL_DIR)/src/
 	cp rtl/rra_sram_128x64.sv rtl/rra_sram_64x256.sv rtl/rra_sram_256x128.sv rtl/rra_sram_256x32.sv rtl/rra_clock_gate.sv \
 	   rtl/rra_reorder_window.sv rtl/rra_reorder_sessions.sv rtl/rra_reorder_release.sv \
-	   rtl/rra_buffer_free.sv rtl/rra_buffer_read.sv rtl/rra_buffer.sv $(FORMAL_DIR)/src/
+	   rtl/rra_buffer_free.sv rtl/rra_buffer_read.sv $(FORMAL_DIR)/src/
 	cp tests/formal/formal_cells.sv tests/formal/sram_pair.sv tests/formal/reorder_miter.sv tests/formal/buffer_miter.sv \
 	   tests/formal/reassembly_reset_miter.sv $(FORMAL_DIR)/src/
 	cp $(FORMAL_SBY) $(FORMAL_DIR)/
@@ -51,6 +51,7 @@ formal-sources:
 	python3 tests/formal/mutate.py --source rtl/rra_reassembly.sv --append tests/formal/reassembly_idle_bad.svh $(FORMAL_DIR)/src/reassembly_probed_bad.sv
 	python3 tests/formal/mutate.py --mutant reassembly_idle_0 --rename rra_reassembly_mutant $(FORMAL_DIR)/src/reassembly_idle_0.sv
 	python3 tests/formal/mutate.py --mutant reassembly_idle_1 --rename rra_reassembly_mutant $(FORMAL_DIR)/src/reassembly_idle_1.sv
+	python3 tests/formal/mutate.py --source rtl/rra_buffer.sv --no-properties $(FORMAL_DIR)/src/rra_buffer.sv
 	python3 tests/formal/mutate.py --source rtl/rra_reorder.sv --no-properties $(FORMAL_DIR)/src/rra_reorder.sv
 	python3 tests/formal/mutate.py --source rtl/rra_reorder_records.sv --no-properties $(FORMAL_DIR)/src/rra_reorder_records.sv
 	python3 tests/formal/mutate.py --mutant reorder_reset_1 --no-properties --rename rra_reorder_mutant $(FORMAL_DIR)/src/reorder_reset_1.sv
@@ -62,7 +63,7 @@ formal-sources:
 	python3 tests/formal/share.py $(addprefix --keep ,$(filter-out match_record,$(REORDER_KEEP))) \
 	  $(FORMAL_DIR)/src/reorder_reset_1.mapped.il $(FORMAL_DIR)/src/reorder_match_shared.il
 	$(call formal_flatten,buffer_link,$(BUFFER_FORMAL),buffer_miter)
-	$(call formal_flatten,buffer_ready_in_reset,-D READY_IN_RESET $(BUFFER_FORMAL),buffer_miter)
+	$(call formal_flatten,buffer_link_read_alike,-D LINK_READ_ALIKE $(BUFFER_FORMAL),buffer_miter)
 
 # $(1) sby file, $(2) task, $(3) the status that sby must end with. Any
 # other status fails the target, an undecided or crashed proof too.
@@ -111,7 +112,7 @@ formal-mutants-bad: formal-sources
 	$(call formal_run,fragments_mutant.sby,reset_0,FAIL)
 	$(call formal_run,reorder_mutant.sby,reset_0,FAIL)
 	$(call formal_run,reorder_mutant.sby,match_shared,FAIL)
-	$(call formal_run,buffer_link.sby,ready_in_reset,FAIL)
+	$(call formal_run,buffer_link.sby,link_read_alike,FAIL)
 	$(call formal_run,reassembly_reset.sby,ready_free,FAIL)
 	$(call formal_scorr,ready_free,FAIL)
 

@@ -1,6 +1,6 @@
 [tasks]
 link
-ready_in_reset bad
+link_read_alike bad
 
 [options]
 mode prove
@@ -11,7 +11,7 @@ smtbmc yices
 
 [script]
 link: read_rtlil buffer_link.il
-ready_in_reset: read_rtlil buffer_ready_in_reset.il
+link_read_alike: read_rtlil buffer_link_read_alike.il
 cutpoint -blackbox
 memory_map
 techmap
@@ -21,4 +21,4 @@ setundef -zero -init
 
 [files]
 link: src/buffer_link.il
-ready_in_reset: src/buffer_ready_in_reset.il
+link_read_alike: src/buffer_link_read_alike.il

@@ -1,6 +1,8 @@
 // Two buffer managers on the same inputs, apart from the fragment link
 // request, which may differ while reset is high, and the chunk numbers of a
-// link or a read request, which count only with their valid
+// link or a read request, which count only with their valid. A link request
+// in reset starts a lookup in one copy alone, so the chunk link SRAM's
+// enables may differ, but no port does.
 
 module buffer_miter
   import rra_pkg::*;
@@ -38,6 +40,7 @@ module buffer_miter
     logic [CHUNK_BITS-1:0] read_next;
     logic [6:0] read_bytes;
     logic read_end;
+    logic [15:0] read_tag;
     logic [CHUNK_BITS:0] free_chunks;
   } outputs_t;
 
@@ -106,6 +109,7 @@ module buffer_miter
     .read_next(real_out.read_next),
     .read_bytes(real_out.read_bytes),
     .read_end(real_out.read_end),
+    .read_tag(real_out.read_tag),
     .free_chunks(real_out.free_chunks)
   );
 
@@ -136,6 +140,7 @@ module buffer_miter
     .read_next(copy_out.read_next),
     .read_bytes(copy_out.read_bytes),
     .read_end(copy_out.read_end),
+    .read_tag(copy_out.read_tag),
     .free_chunks(copy_out.free_chunks)
   );
 
@@ -200,6 +205,12 @@ module buffer_miter
     assert (u_real.end_status == u_copy.end_status);
     assert (u_real.link_state == u_copy.link_state);
     assert (u_real.link_bytes == u_copy.link_bytes);
+    assert (u_real.link_tag == u_copy.link_tag);
+    assert (u_real.entry_held == u_copy.entry_held);
+    if (u_real.entry_held) begin
+      assert (u_real.held_chunk == u_copy.held_chunk);
+      assert (u_real.held_entry == u_copy.held_entry);
+    end
     assert (u_real.u_free.free_map == u_copy.u_free.free_map);
     assert (u_real.u_free.free_count == u_copy.u_free.free_count);
     assert (u_real.u_read.active == u_copy.u_read.active);
@@ -207,8 +218,18 @@ module buffer_miter
     assert (u_real.u_read.queue_count == u_copy.u_read.queue_count);
     assert (u_real.u_read.queue_head == u_copy.u_read.queue_head);
     assert (u_real.u_read.queue_tail == u_copy.u_read.queue_tail);
-    assert (u_real.u_read.g_entry[0].value == u_copy.u_read.g_entry[0].value);
-    assert (u_real.u_read.g_entry[1].value == u_copy.u_read.g_entry[1].value);
+    // A queued beat (162 bits) holds its link entry's tag in [31:16] only
+    // on the chunk's first beat (bit 33)
+    assert ({u_real.u_read.g_entry[0].value[161:32], u_real.u_read.g_entry[0].value[15:0]} ==
+            {u_copy.u_read.g_entry[0].value[161:32], u_copy.u_read.g_entry[0].value[15:0]});
+    assert ({u_real.u_read.g_entry[1].value[161:32], u_real.u_read.g_entry[1].value[15:0]} ==
+            {u_copy.u_read.g_entry[1].value[161:32], u_copy.u_read.g_entry[1].value[15:0]});
+    if (u_real.u_read.g_entry[0].value[33]) begin
+      assert (u_real.u_read.g_entry[0].value[31:16] == u_copy.u_read.g_entry[0].value[31:16]);
+    end
+    if (u_real.u_read.g_entry[1].value[33]) begin
+      assert (u_real.u_read.g_entry[1].value[31:16] == u_copy.u_read.g_entry[1].value[31:16]);
+    end
     if (!reset_before) begin
       assert (u_real.u_read.return_first == u_copy.u_read.return_first);
     end
@@ -255,8 +276,7 @@ module buffer_miter
   end
 
   // The cipher, the reorder tracker and the register bank see equal ports in
-  // every cycle. The read port may differ in its ready while reset is high,
-  // and its beat counts only with read_valid.
+  // every cycle. A read beat counts only with read_valid.
   always_comb begin
     assert (real_out.block_ready == copy_out.block_ready);
     assert (real_out.stored_valid == copy_out.stored_valid);
@@ -272,13 +292,15 @@ module buffer_miter
       assert (real_out.read_next == copy_out.read_next);
       assert (real_out.read_bytes == copy_out.read_bytes);
       assert (real_out.read_end == copy_out.read_end);
+      // The tag holds only on a chunk's first beat, which is where the
+      // reassembler takes it
+      if (real_out.read_first) begin
+        assert (real_out.read_tag == copy_out.read_tag);
+      end
     end
-`ifdef READY_IN_RESET
     assert (real_out.read_request_ready == copy_out.read_request_ready);
-`else
-    if (!reset) begin
-      assert (real_out.read_request_ready == copy_out.read_request_ready);
-    end
+`ifdef LINK_READ_ALIKE
+    assert (u_real.u_links.enable == u_copy.u_links.enable);
 `endif
   end
 

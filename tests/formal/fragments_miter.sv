@@ -22,6 +22,7 @@ module fragments_miter
     logic link_valid;
     logic [CHUNK_BITS-1:0] link_tail;
     logic [CHUNK_BITS-1:0] link_head;
+    logic evicted;
   } outputs_t;
 
   outputs_t real_out;
@@ -31,6 +32,7 @@ module fragments_miter
     .clk(clk),
     .reset(reset),
     .force_needed(force_needed),
+    .evicted(real_out.evicted),
     .in_valid(fragment_valid && !reset),
     .in_ready(real_out.in_ready),
     .in(in),
@@ -49,6 +51,7 @@ module fragments_miter
     .clk(clk),
     .reset(reset),
     .force_needed(force_needed),
+    .evicted(mutant_out.evicted),
     .in_valid(fragment_valid && `MUTANT_TERM),
     .in_ready(mutant_out.in_ready),
     .in(in),
@@ -73,6 +76,7 @@ module fragments_miter
       assert (real_out.out_reassembled == mutant_out.out_reassembled);
       assert (real_out.out_discard == mutant_out.out_discard);
       assert (real_out.link_valid == mutant_out.link_valid);
+      assert (real_out.evicted == mutant_out.evicted);
       assert (!real_out.link_valid || real_out.link_tail == mutant_out.link_tail);
       assert (real_out.link_head == mutant_out.link_head);
     end

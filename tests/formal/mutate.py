@@ -41,7 +41,7 @@ if line is not None:
 body = "\n".join(lines)
 
 if args.no_properties:
-    body, found = re.subn(r"^[ \t]*assert property\b.*?\);[ \t]*\n", "", body, flags=re.M | re.S)
+    body, found = re.subn(r"^[ \t]*(?:\w+[ \t]*:[ \t]*)?assert property\b.*?\);[ \t]*\n", "", body, flags=re.M | re.S)
     if found == 0:
         sys.exit(f"mutate.py: no concurrent assertion in {source}")
 
