@@ -406,8 +406,8 @@ the reorder tracker and the reassembler.
        release engine and the early word 1 read.
      - ``test=backpressure`` (``out_tready`` held low from reset while one
        session sends 40 MPDUs with 100-byte bodies: all are taken and leave
-       in order. With 600-byte and 1,500-byte bodies the input stops only
-       when the next MPDU does not fit), ``make model`` for the queue's use
+       in order. Of 11 MPDUs with 1,500-byte bodies the input takes 10 and
+       stops only at the 11th, which does not fit), ``make model`` for the queue's use
        of the macro port (fault "store during an update")
    * - DR24
      - TIMEOUT 0, clear frames. TID 1 sends SN 50 (delivered) and SN 52,

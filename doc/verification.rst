@@ -151,7 +151,7 @@ under the earlier 32-bucket hash. That let us run these cases on the RTL
 from before the 64-entry table, where mld, rekey and group must fail and
 fcs_head and forced_keep must not depend on the table.
 
-.. list-table:: Results, RTL with the key generation rule and the wait between forced releases, seed 1
+.. list-table:: Results, RTL with the receive-path mends of run r20 and the release queue, seed 1
    :header-rows: 1
    :widths: 24 14 62
 

@@ -23,33 +23,37 @@ commit 712d34b, with an empty build folder: the machine's `signoff` command
 passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
 and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt).
 
-**The current commit is not signed off.** Since r11, the tree stage tunes
-each clock to its extracted target (runs/r14_tree_rounds.rst), and commit
-9bc6964 fixes the fragment joiner, which dropped joiner entry 0 when a
-fragment matched no partial MSDU (doc/verification.rst, the joiner_lone
-case). The bench, coverage and every mutant draw pass on the fixed RTL
-(runs/r14/rtl_mutants_*.txt).
+**The current commit is not signed off.** Since r11 the RTL has changed
+for six receive-path faults, each shown by a bench case that fails on the
+old RTL and passes on the new (runs/r20_receive_path.rst): control frames
+were taken for fragments, one lack of room discarded several partial
+MSDUs, an arrival at the start of its session's timeout flush was flushed
+with it, an output stall stopped the input after about eight MPDUs, the
+release-latency assertion fired on legal input, and release took 14 clk_d2
+cycles after a short fragment. The output-stall mend adds a release queue
+in the unused rows of the slot and session SRAMs (doc/units/queue.rst,
+design review rows DR23 and DR24). Commit 9bc6964 had already fixed the
+fragment joiner (the joiner_lone case).
 
-Run r16 (12739c7) reached SIGNOFF FAIL on slew alone: one BUFx10 of the
-placement repair with 96 loads read 381 ps against 320 ps
-(runs/r16_routed_slew.rst). Its extracted insertion delays, 354.6, 417.2
-and 411.1 ps, were inside 5% of each target. Run r17 (5e047d3) met the same
-kind of miss on another 74-load buffer and stopped in the ECO's routed
-repair (runs/r17_grt_slew_repair.rst).
+The skew inside each domain now counts every SRAM clock pin as a sink of
+its clock. Counted that way, r11's clk_d2 skew is 80.7 ps, over the 80 ps
+limit (`make clock-latency-r11`), r16's 78.2 ps and r18's 82.5 ps. The
+cause is in the tree (runs/r19_tree_skew.rst): the tree builder gave small
+gated trees of clk_d2 a depth of 11 and the ungated registers 14, and the
+SRAMs hung on a leaf came out late. The tree stage now clocks each SRAM
+from a buffer of its own and moves the early registers behind one delay
+buffer, which took clk_d2 from 79.6 to 54.2 ps on r18's placement
+(estimates).
 
-Run r18 (`make signoff` in a clean clone, flow at 14 threads) limits the
-placement repair's nets to 40 loads, and the global-route repair takes out
-the scan lockup latch in front of the divider counter, whose half-period
-launch left the counter's SI at -28.7 ps (runs/r18_fanout_lockup.rst).
-Global routing then read clk_core +20.0 ps and no overflow; detailed
-routing took 2 h 27 min with 0 violations; the router's database had no
-pin over the slew limit at any corner, and the ECO's swap-only repair (8
-flavour swaps, every wire kept) took setup from -48.3 to +8.4 ps at SS.
-On r18's final database the extracted insertion delays are 359.5, 419.2
-and 400.6 ps, inside 5% of each target, but the skew inside clk_d2 is
-82.5 ps against 80 ps, so the own clock-latency check fails. R18 was stopped
-by the end of the working time in the hand-off step, so it has no sign-off
-verdict.
+Run r20 (RTL_R20_PLACEHOLDER)
+
+Earlier runs: r16 (12739c7) reached SIGNOFF FAIL on slew alone, one
+96-load placement buffer at 381 ps against 320 ps; r17 met the same kind
+of miss. r18 limits the placement repair's nets to 40 loads and takes out
+the scan lockup latch in front of the divider counter; it routed with 0
+violations and no slew miss, and its swap-only ECO took setup from -48.3
+to +8.4 ps, but it was stopped in the hand-off step with no verdict
+(runs/r18_fanout_lockup.rst).
 The flow keeps each stage by the content of its inputs (`make flow`,
 build/stamps), and a whole run with sign-off takes about five and a half
 hours on this machine. The
@@ -105,10 +109,15 @@ Open items stand in `signoff/pending`, each with its figure and reason.
 ### RTL freeze
 
 The RTL was frozen at commit 0f1ba08. From there an RTL change needs a
-reason from a report, a review or a failing test. One change has been made
-since: the fragment joiner dropped joiner entry 0 when a fragment matched
-no partial MSDU, which the joiner_lone case shows (doc/verification.rst).
-At freeze the block measures:
+reason from a report, a review or a failing test. Since then the fragment
+joiner has been fixed (it dropped joiner entry 0 when a fragment matched no
+partial MSDU, the joiner_lone case), and so have the six receive-path
+faults of runs/r20_receive_path.rst, each with a bench case that fails on
+the RTL before its mend. The output-stall mend changes the architecture: a
+release queue of 256 records in the unused rows of the slot and session
+SRAMs, with SN and TID in each chunk link entry, reviewed as DR23 and DR24
+of doc/design_review.rst. It adds about 2,200 cells. At freeze the block
+measures:
 
 | figure | value | source |
 |---|---|---|
