@@ -72,3 +72,73 @@ Faults and mends
        mends above met
      - the held entry keeps all 32 bits
      - ``room`` and ``backpressure``: tid 0 sn 0 on queued frames, then pass
+   * - a long output stall forced a hole skip or discarded a partial MSDU
+     - with the release queue the buffer can fill with released frames,
+       and ``space_needed`` still started forced releases and discards for
+       room, which freed nothing while the output was stalled (found by
+       the review of the queue, DR24)
+     - ``space_needed`` counts toward either only in a quiet cycle, with
+       nothing in flight in the tracker, the queue empty and the
+       reassembler and output idle (rtl/rra_reorder.sv)
+     - ``backpressure``, hole and partial MSDU parts: SN 52 left with
+       ``forced`` ahead of SN 51, and the partial MSDU as FRAGMENT_ERROR,
+       then both leave as the documents say
+
+Every run of the top bench passes on 44e426c with assertions on
+(workload 19.99 and 27.92 clk_core cycles a block), and
+``signoff run --only lock,design,bench,coverage,mutants`` passes on the
+same RTL with 99.51% of lines, 98.65% of branches, 29 of 30 mutants and
+17 of 20 in control logic (runs/r20/rtl_signoff.txt). One survivor is new,
+``link_state`` stuck at LOOKUP after a fragment link rewrite in
+rtl/rra_buffer.sv, and gets a case of its own. The formal mutant proofs
+pass and each bad twin fails (runs/r20/formal_mutants.txt), after the
+buffer miter took in the held link entry and the link tag, and its bad
+twin changed: ``read_request_ready`` now agrees in reset too, so the twin
+claims instead that the link SRAM enables agree there.
+
+Layout
+------
+
+Run r20 was ``make flow`` in a clean clone of bb6a017, which holds every
+mend above but the last, at 14 threads. It was stopped at the end of the
+global-route repair, so that run r21 could start on the final RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18 (839aa30 RTL)
+     - r20
+   * - instances after the placement repair
+     - 83,937
+     - 85,936
+   * - clk_core / clk_d2 / clk_d4 setup at placement
+     - -6.1 / +30.5 / +77.1 ps
+     - -6.2 / +97.1 / +118.8 ps
+   * - setup after the tree
+     - -41.8 / -13.2 / -6.1 ps
+     - -5.8 / -1.7 / +9.1 ps
+   * - setup after the global-route repair
+     - +20.0 / +49.5 / +46.6 ps
+     - +17.6 / +39.2 / +50.0 ps
+   * - SLVT share after the global-route repair
+     - 8.5%
+     - 10.7%
+   * - tree span with SRAMs, estimates, clk_core / clk_d2 / clk_d4
+     - 73.2 / 79.6 / 34.3 ps (r19 stock)
+     - 57.5 / 49.3 / 27.1 ps
+
+On r20's own tree the lift took only 145 clk_d2 registers on 18 nets, and
+the SRAMs sat at 462 to 478 ps against a clk_d2 mean of 462.3 ps. The
+crossing skew clk_core to clk_d2 read 82.2 ps on the tree's estimates,
+where r18's estimate-to-extraction differences (17.2 ps for clk_core,
+43.8 ps for clk_d2) predict about 56 ps extracted. The early sign-off on
+r20's placed database passed 5 of 5, and the floorplan check passed.
+
+Not run
+-------
+
+Run r20 has no routed database, so the extracted skew with the SRAMs
+counted, the crossing skews on the extraction and the sign-off verdict are
+not measured. Hold at global routing and the scan-shift hold repair were
+stopped with the run.

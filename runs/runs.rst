@@ -192,6 +192,16 @@ ideal until the tree is built.
      - not run
      - clk_d2 span with the SRAMs counted 79.6 ps stock, 54.2 ps with the SRAMs on buffers of their own and the early registers lifted (estimates)
 
+   * - r20 receive-path mends, new tree stage
+     - bb6a017
+     - global-route repair, then stopped
+     - -6.2 ps at placement, -5.8 ps after the tree, +17.6 ps after the global-route repair
+     - not read
+     - not read
+     - not read
+     - not run
+     - 85,936 instances after the placement repair; tree span with SRAMs 57.5 / 49.3 / 27.1 ps on estimates; SLVT 10.7%
+
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
@@ -200,4 +210,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
 :doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`,
 :doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
-:doc:`r19_tree_skew`.
+:doc:`r19_tree_skew`, :doc:`r20_receive_path`.

@@ -45,7 +45,13 @@ from a buffer of its own and moves the early registers behind one delay
 buffer, which took clk_d2 from 79.6 to 54.2 ps on r18's placement
 (estimates).
 
-Run r20 (RTL_R20_PLACEHOLDER)
+Run r20 (`make flow` in a clean clone of bb6a017, the mended RTL before
+the last mend) reached the end of the global-route repair with setup
++17.6, +39.2 and +50.0 ps for clk_core, clk_d2 and clk_d4 and no slew
+violation, and its tree read 57.5, 49.3 and 27.1 ps of skew with the SRAMs
+counted, on estimates. It was stopped there so that run r21 could start on
+the final RTL. No build of the current RTL has been routed yet, so its
+extracted skew and its sign-off verdict are not measured.
 
 Earlier runs: r16 (12739c7) reached SIGNOFF FAIL on slew alone, one
 96-load placement buffer at 381 ps against 320 ps; r17 met the same kind
