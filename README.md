@@ -89,8 +89,8 @@ power rest on typical-only fakeram views, so they are estimates.
 | core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
 | SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
 | instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 354.6 / 417.2 / 411.1 ps on the final database (pass), skew 49.7 / 71.3 / 20.2 ps; r11 final 323.3 / 385.0 / 388.9 ps (missed) | r16, 12739c7; r11, 712d34b |
-| skew in each domain | 80 ps | 66.1 / 72.8 / 21.9 ps after the tree; 62.3 / 72.8 / 22.0 ps final | r11, 712d34b |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 359.5 / 419.2 / 400.6 ps on the final database (pass); r16 final 354.6 / 417.2 / 411.1 ps (pass); r11 final 323.3 / 385.0 / 388.9 ps (missed) | r18, 8513ac7; r16, 12739c7; r11, 712d34b |
+| skew in each domain | 80 ps, registers and SRAM clock pins | final: 62.3 / 80.7 / 33.6 ps (r11, clk_d2 missed), 49.7 / 78.2 / 30.9 ps (r16), 64.8 / 82.5 / 32.8 ps (r18, clk_d2 missed); new tree stage on estimates 57.5 / 49.3 / 27.1 ps, not yet extracted | r11, 712d34b; r16, 12739c7; r18, 8513ac7; r20, bb6a017 |
 | skew at crossing registers | 80 ps | at most 69.9 ps final (r16, 12739c7); at most 51.8 ps final (r11, 712d34b) | r16; r11 |
 | global route overflow | none | none | r11, 712d34b |
 | detailed routing | no violation | 0 after 6 iterations (5,254 s) | r11, 712d34b |
@@ -101,9 +101,9 @@ power rest on typical-only fakeram views, so they are estimates.
 | crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r11, 712d34b |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
-| bench, gate-level bench | every run passes | bench 16 of 16, gatesim 24 of 24 items | r11, 712d34b |
-| mutants | 85% of 30, 70% of 20 | pass with the default draw (29 of 30, 18 of 20) and with seeds 11, 23 and 37 (28, 30 and 29 of 30) on the fixed joiner RTL | 9bc6964, runs/r14/rtl_mutants_*.txt |
-| coverage | 90% of lines and branches | pass | r11, 712d34b |
+| bench, gate-level bench | every run passes | bench 16 of 16 with assertions on the current RTL; gatesim 24 of 24 items on r11 | 44e426c; r11, 712d34b |
+| mutants | 85% of 30, 70% of 20 | 29 of 30 and 17 of 20 on the current RTL (runs/r20/rtl_signoff.txt); seeds 11, 23 and 37 gave 28, 30 and 29 of 30 on 9bc6964 | 44e426c; 9bc6964 |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.65% of branches on the current RTL | 44e426c |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
 The own checks (`make own-checks`) ran on r11's final database; the
