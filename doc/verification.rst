@@ -742,9 +742,33 @@ branch. The run can only be stricter than the RTL, never looser.
 copy of the RTL, which leaves scan_out undriven, and must see scan_out
 reported as unknown.
 
-At present the run fails on the RTL: out_tlast, out_tuser and out_tkeep stay
-unknown after reset while out_tvalid is low. The reassembler's frame_keep,
-frame_last and frame_status registers are loaded only with a frame and have no
-reset, and the output register copies them in every cycle that out_tready is
-high. The run does not cover a reset of one domain alone or a reset in
+The run passes on the RTL of 44e426c, with every control output known
+after reset. It does not cover a reset of one domain alone or a reset in
 mid-traffic, which the testbench covers.
+
+Known gaps
+----------
+
+These weaknesses are known and not covered by a check:
+
+* A rekey that meets reordering is timing dependent. An old-key frame that
+  fills the hole in front of held new-key frames makes them REPLAY, unless
+  the next new-key arrival issues within the few cycles of the release
+  walk, and then they are delivered. :doc:`interface` does not state the
+  outcome. The reorder unit bench changes key 3's generation on about 4% of
+  its frames, sometimes on consecutive sequence numbers, more often than
+  the interface's rule of one key change per session timeout allows, so it
+  checks those outcomes only against the design's own rule.
+* The ring run checks the error bit of an access to an unknown address but
+  not that such a read returns 0.
+* FRAMES_STORED counts when the buffer hands the stored record on, so a read
+  during traffic can trail the input by a frame. The interface does not say
+  when it counts.
+* The pipeline model in model/murphi has no idle ages, so it cannot show a
+  sweep meeting an arrival in the cycle the arrival issues, and neither
+  model holds fragments or the wait after a discard for room.
+* In the timeout run a frame that a hole-filler releases but that wrongly
+  carries ``flushed`` passes, because the flag is left free where the
+  interface allows either outcome, and only the timing rule applies.
+* The sign-off command's own bench build does not stop on the release
+  queue's size guard for more than 32 sessions (its design check does).
