@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=reorder,forced_keep,forced_gaps",
       "+test=security,mld,rekey,group,headers,amsdu_latency",
-      "+test=fragments,joiner,held,joiner_lone,room",
+      "+test=fragments,joiner,held,joiner_lone,room,link_rewrite",
       "+test=errors,fcs_head,tables,control",
       "+test=ap_downlink",
       "+test=ring",

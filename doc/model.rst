@@ -269,6 +269,15 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
        hole-filling A-MSDUs, each followed on the next input beat by
        fragment 1 of another station's partial MSDU, with a body of 1, 8
        (More Fragments set, completed later) or 16 bytes
+   * - link_rewrite
+     - 30
+     - 14
+     - 805
+     - three partial MSDUs of two stations whose tail chunks hold 13 and 50
+       bytes in turn, completed one after another, one of them in three
+       fragments. Then five held frames of 1,100 to 1,168 bytes are released
+       and read out while four MSDUs of four fragments (bodies of 1 to 16
+       bytes) are joined, so that some link rewrites meet a chunk lookup
 
 What it leaves out
 ------------------

@@ -75,7 +75,7 @@ failure.
        bytes, the 8-byte one with More Fragments set) of a partial MSDU that
        another station opened before. The release-latency assertion of the
        RTL must hold for all ten.
-   * - fragments,joiner,held,joiner_lone,room
+   * - fragments,joiner,held,joiner_lone,room,link_rewrite
      - fragment joining, fragment errors, copies, A-MSDU splitting and
        malformed A-MSDUs. The joiner evicts the oldest partial MSDU in every
        order of its four entries. Every held-frame record is taken in four
@@ -83,7 +83,10 @@ failure.
        at the head releases the 32 without ``forced``. Then four partial
        MSDUs of 58 chunks leave 24 free, and a 29-chunk frame discards only
        the oldest of them (FREE_CHUNKS 24, then 82), so the other three are
-       joined.
+       joined. Then fragment links go in turn to tail chunks of 13 and 50
+       bytes, and 12 more are made, most of them while a released run of
+       5,670 bytes is read out, so that chunk lookups take the link SRAM in
+       some of their rewrite cycles.
    * - errors,fcs_head,tables,control
      - a full bucket, unknown stations, missing keys, clear and management
        frames, FCS, length and format errors, group frames. Then an FCS, MIC
@@ -209,7 +212,9 @@ joiner cases and the new reset and timeout parts, it gave 99.26% and 98.23%
 with the same mutant counts. Three mutants survive the default draw. The sign-off command judges them with the top-level
 benches and its own short proof alone, so it still counts all three, but
 we have since caught one with the datapath unit testbench and proved the
-other two to change no output:
+other two to change no output. A fourth, in the fragment link of the buffer
+manager, survived until the link_rewrite case joined the fragments run, and
+that case catches it:
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +250,16 @@ other two to change no output:
        reassemblers read ports that differ while reset is high. All three
        end with PASS in ``make formal-mutants``, and their bad twins fail in
        ``make formal-mutants-bad``.
+   * - ``rra_buffer.sv:310``, ``link_state[0]`` stuck at 1 where the
+       fragment link's rewrite step holds its state
+     - caught by link_rewrite
+     - A rewrite that has to wait for the link SRAM then moves to the
+       unused state 3, which never writes and never raises ``link_ready``,
+       so the joiner and then the input stop. The runs before link_rewrite
+       never had a rewrite meet a chunk lookup, a write-side entry or a held
+       entry. On a copy of the RTL with this change, link_rewrite stops at
+       the third link of its second part, whose rewrite meets a lookup, and
+       the bench's watchdog fails the run.
    * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
      - proved equivalent

@@ -8,8 +8,8 @@ BENCH_SOURCES := tb/rra_tb_pkg.sv tb/rra_tb.sv
 BENCH_MODELS := $(sort $(wildcard tb/macros/*.v tb/cells/*.v))
 # The same runs as design.json. A run may join several cases with commas.
 BENCH_RUNS := workload reorder,forced_keep,forced_gaps security,mld,rekey,group,headers,amsdu_latency \
-              fragments,joiner,held,joiner_lone,room errors,fcs_head,tables,control ap_downlink ring \
-              resets div_sync backpressure forced timeout
+              fragments,joiner,held,joiner_lone,room,link_rewrite errors,fcs_head,tables,control \
+              ap_downlink ring resets div_sync backpressure forced timeout
 
 # Verilator reports an elaboration-time $fatal as a warning, so it is made
 # an error again to stop the build on a bad SESSIONS.

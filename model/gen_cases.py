@@ -1356,6 +1356,46 @@ def case_amsdu_latency(case):
     case.final_reads()
 
 
+def case_link_rewrite(case):
+    case.setup()
+    clear = case.station(suites.NONE, 0)
+    sealed = case.station(suites.CCMP128, 1)
+    case.idle(16)
+
+    case.note("fragment links to tail chunks of 13 and 50 bytes in turn")
+    a = Link(case, clear, tid=0, sn=10, pn=0)
+    b = Link(case, sealed, tid=4, sn=600, pn=0x300)
+    c = Link(case, clear, tid=6, sn=2000, pn=0)
+    parts_a = a.fragments(0, [77, 30])
+    parts_b = b.fragments(0, [50, 90])
+    parts_c = c.fragments(0, [13, 114, 21])
+    case.send(parts_a[0], note="fragment 0, tail of 13 bytes")
+    case.send(parts_b[0], note="fragment 0, tail of 50 bytes")
+    case.send(parts_c[0], note="fragment 0 of 3, tail of 13 bytes")
+    case.send(parts_a[1], note="fragment 1 completes 10")
+    case.send(parts_b[1], note="fragment 1 completes 600")
+    case.send(parts_c[1], note="fragment 1 of 3, tail of 50 bytes")
+    case.send(parts_c[2], note="fragment 2 completes 2000")
+    case.drain()
+
+    # The fragments arrive while the released run is read out, so that the
+    # chunk lookups of the reads take the link SRAM in some rewrite cycles
+    case.note("fragment links during a long read of released frames")
+    held = Link(case, clear, tid=1, sn=300, pn=0)
+    case.send(held.frame(0, 40), note="session start")
+    for offset, size in enumerate((1100, 1117, 1134, 1151, 1168), start=2):
+        case.send(held.frame(offset, size), note="held behind 301")
+    case.send(held.frame(1, 40), note="releases 301 to 306")
+    d = Link(case, clear, tid=2, sn=50, pn=0)
+    e = Link(case, sealed, tid=5, sn=700, pn=0x900)
+    for number in range(4):
+        link = (d, e)[number % 2]
+        sizes = [4 * number + step + 1 for step in range(4)]
+        for index, part in enumerate(link.fragments(number // 2, sizes)):
+            case.send(part, note=f"fragment {index} of 4, {sizes[index]}-byte body")
+    case.final_reads()
+
+
 CASES = [
     ("basic", "four protected frames of two stations in order", case_basic),
     ("workload", "sustained 1,500-byte frames on 8 sessions, 128-bit then 256-bit keys",
@@ -1390,6 +1430,8 @@ CASES = [
     ("room", "one lack of room discards only the oldest partial MSDU", case_room),
     ("amsdu_latency", "A-MSDUs released just ahead of a frame or fragment write, and a "
                       "fragmented A-MSDU", case_amsdu_latency),
+    ("link_rewrite", "fragment links to tails of other byte counts, and during chunk reads",
+     case_link_rewrite),
 ]
 
 
