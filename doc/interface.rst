@@ -967,9 +967,11 @@ Requests that meet
        after its frame is stored and is freed only after its last read beat,
        so a read never sees a chunk being written.
    * - chunk links
-     - The write side comes first, then a fragment link rewrite, then a read
-       lookup. A fragment link is rewritten before the MSDU that needs it is
-       released, so the reassembler always reads the finished chain.
+     - A write-side entry held from the cycle before comes first, then the
+       lookup of a new read, then the write side, then a fragment link step.
+       A write-side entry that meets a lookup waits one cycle. A fragment
+       link is rewritten before the MSDU that needs it is released, so the
+       reassembler always reads the finished chain.
    * - free list
      - A chunk taken and a chunk freed in one cycle both count, and
        FREE_CHUNKS never misses either.

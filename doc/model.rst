@@ -242,8 +242,7 @@ It ends with a drain and compares FREE_CHUNKS and all 18 counters.
      - 2
      - 9
      - a fragment without a partial MSDU between the two fragments of
-       another TID's MSDU, which must still be joined (not in a bench run,
-       see :doc:`verification`)
+       another TID's MSDU, which must still be joined
    * - control
      - 10
      - 9

@@ -204,14 +204,14 @@ fails there on the station index in the status word or on the new registers.
 Coverage and mutants
 --------------------
 
-``signoff run --only bench,coverage,mutants`` with the runs above gave
-99.48% of lines (2,284 of 2,296) and 98.60% of branches (1,334 of 1,353),
-with no coverage pragma, and caught 29 of 30 mutants over all modules and 18
-of 20 in control logic. Before the tables, headers, forced_gaps, held and
-joiner cases and the new reset and timeout parts, it gave 99.26% and 98.23%
-with the same mutant counts. Three mutants survive the default draw. The sign-off command judges them with the top-level
-benches and its own short proof alone, so it still counts all three, but
-we have since caught one with the datapath unit testbench and proved the
+``signoff run --only bench,coverage,mutants`` with the runs above, on the
+RTL of 63b9063 and before the link_rewrite case, gave 99.51% of lines and
+98.65% of branches, with no coverage pragma, and caught 29 of 30 mutants
+over all modules and 17 of 20 in control logic (runs/r20/rtl_signoff.txt).
+Three of the survivors are the ones below that earlier draws also left.
+The sign-off command judges them with the top-level benches and its own
+short proof alone, so it still counts all three, but we have since caught
+one with the datapath unit testbench and proved the
 other two to change no output. A fourth, in the fragment link of the buffer
 manager, survived until the link_rewrite case joined the fragments run, and
 that case catches it:
@@ -223,7 +223,7 @@ that case catches it:
    * - Mutant
      - Status
      - Evidence
-   * - ``rra_buffer_read.sv:121``, ``current_data`` stuck at 1
+   * - ``rra_buffer_read.sv:123``, ``current_data`` stuck at 1
      - caught by a unit test
      - A chain walked without data then reads every bank of each chunk,
        where the buffer manager must return a single beat for a request
@@ -260,7 +260,7 @@ that case catches it:
        entry. On a copy of the RTL with this change, link_rewrite stops at
        the third link of its second part, whose rewrite meets a lookup, and
        the bench's watchdog fails the run.
-   * - ``rra_reassembly.sv:150``, ``state == IDLE`` stuck at 0 in
+   * - ``rra_reassembly.sv:155``, ``state == IDLE`` stuck at 0 in
        ``read_ready``
      - proved equivalent
      - The funnel is cleared in IDLE and DRAIN, and IDLE follows only DRAIN
