@@ -445,6 +445,23 @@ runs/r14/rtl_mutants_*.txt), with the same survivors.
      - 18 of 20
      - 18 of 20
 
+On the RTL with the receive-path mends and the link_rewrite case, the
+default draw caught 29 of 30 and 18 of 20, seed 11 28 of 30 and 20 of 20,
+and seeds 23 and 37 29 of 30 and 18 of 20 each
+(runs/r20/rtl_signoff_final.txt). The draws moved where the RTL moved. These
+survivors of the seeded draws have no better test yet:
+
+* seed 11: the clock of a cipher header word's gate inverted
+  (rra_clock_gate.sv:10), and ``arrival_old`` bit 0 stuck at 0 in
+  rra_reorder_window.sv:129
+* seed 23: bit 22 of ``retiring[touch_index] <= 1'b0`` stuck at 1
+  (rra_reorder_sessions.sv:202), ``forwarded`` stuck at 0 in
+  rra_reorder.sv:545, and the early PN port condition stuck at 0 in
+  rra_reorder.sv:354
+* seed 37: bit 15 of ``~window`` stuck at 0 in rra_reorder_window.sv:41,
+  the age reset condition inverted in rra_reorder_sessions.sv:230, and
+  ``~blocked`` stuck at 1 in rra_regs.sv:163
+
 .. list-table:: Survivors of the earlier draws and the test that catches them
    :header-rows: 1
    :widths: 46 54
