@@ -146,7 +146,9 @@ failure.
        ``flushed`` only a timeout after its last beat. A sweep of SN 203 from
        220 to 256 clk_d2 cycles behind a held SN 202, with SN 205 and 204
        right behind, and of a lone SN 203 about T after SN 200, must give
-       one of the two outcomes that :doc:`interface` allows.
+       one of the two outcomes that :doc:`interface` allows. Last, session 30
+       holds frames for twelve arrivals 145 to 178 clk_d2 cycles apart with
+       TIMEOUT 1, and none may leave before its hole or with ``flushed``.
 
 The station entries of fcs_head, forced_keep, mld, rekey and group have
 addresses whose byte XOR is below 16, so that they fall in the same entry
@@ -459,8 +461,7 @@ survivors of the seeded draws have no better test yet:
   rra_reorder.sv:545, and the early PN port condition stuck at 0 in
   rra_reorder.sv:354
 * seed 37: bit 15 of ``~window`` stuck at 0 in rra_reorder_window.sv:41,
-  the age reset condition inverted in rra_reorder_sessions.sv:230, and
-  ``~blocked`` stuck at 1 in rra_regs.sv:163
+  and ``~blocked`` stuck at 1 in rra_regs.sv:163
 
 .. list-table:: Survivors of the earlier draws and the test that catches them
    :header-rows: 1
@@ -500,6 +501,10 @@ survivors of the seeded draws have no better test yet:
    * - ``rra_cipher_ctrl.sv:246``, the decrypt flag of cipher slot 1
        (seed 37)
      - tables, unkeyed frames back to back with clear frames
+   * - ``rra_reorder_sessions.sv:230``, the idle age of session 30
+       counting in every cycle but a tick (seed 37)
+     - timeout, session 30 kept busy (SN 102 leaves flushed ahead of
+       SN 101)
 
 These still survive, none with a proof:
 
@@ -528,19 +533,24 @@ These still survive, none with a proof:
        at most 15, and the drain of the last releases the same run. The
        frame that needs room holds back every later frame, so no arrival
        falls between the skips, and the output is the same.
-   * - ``rra_reorder.sv:469``, the write-back forward stuck at 0 (control,
+   * - ``rra_reorder.sv:545``, the write-back forward of word 0 stuck at 0
+       (control, seed 23)
+     - It needs two updates of one session in consecutive cycles, a drain,
+       forced skip or timeout flush followed by an arrival that waited in
+       the match stage. No run aims at that cycle.
+   * - ``rra_reorder.sv:354``, the early word 1 read stuck at 0 (control,
        seed 23)
-     - It needs two updates of one session in consecutive cycles, a forced
-       skip or timeout flush followed by an arrival that waited in the match
-       stage. No run aims at that cycle.
-   * - ``rra_reorder_sessions.sv:230``, the idle age of session 30 counting
-       in every cycle but a tick (control, seed 37)
-     - The age then runs through 0 to 7 in step with the 32-cycle sweep, and
-       the phase at which the sweep reads it moves by one at each tick, so
-       the flush comes between 0 and about two timeouts after the last
-       arrival. In the timeout run it came after the timeout. The bench
-       checks the lower bound only, because flushes that meet at one tick
-       wait for each other.
+     - The release engine then reads word 1 itself, two cycles later, and
+       every release keeps its content and order. Only the release latency
+       grows, and its bound is counted from the verify strobe, which the
+       top-level bench can't see at the pins.
+   * - ``rra_reorder_sessions.sv:202``, the ``retiring`` clear of session 22
+       on every allocation (seed 23)
+     - An allocation during session 22's flush walk makes a walk that
+       waits behind it, so no arrival issues again before the walk frees
+       session 22. The sweep can then flush the free session once more,
+       which releases nothing. That second walk would free a session that
+       an arrival took right behind its flush, and no run aims at that.
    * - ``rra_regs.sv:163``, ``~blocked`` stuck at 1 (control, seed 37)
      - A write is held only while a key or station command is busy, which
        lasts at most about 20 clk_d2 cycles (a lookup of 6 clk_d4 cycles

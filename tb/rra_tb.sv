@@ -1721,6 +1721,35 @@ module rra_tb;
     meet_scan(keyed);
     meet_sweep(keyed, 220, 256);
     drain();
+
+    // The last session index kept busy
+    // Thirty sessions are opened with the flush off, so the 31st takes
+    // session 30. It then holds frames for a dozen arrivals, each less than
+    // T after the one before at a spacing that moves on against the sweep
+    // and the tick, and must never be flushed before its hole arrives.
+    ring_write(REG_TIMEOUT, 16'h0001);
+    core_edges(2000);
+    ring_write(REG_TIMEOUT, 16'h0000);
+    for (int k = 0; k < 30; k++) begin
+      f = clear_frame(macs[k / 16], k % 16, 1200, 0);
+      send_frame(f, delivered(f, station[k / 16], 1'b1), input_epoch);
+    end
+    f = clear_frame(macs[1], 14, 100, 0);
+    send_frame(f, delivered(f, station[1], 1'b1), input_epoch);
+    for (int next = 101; next <= 113; next++) begin
+      f = clear_frame(macs[1], 14, next, 4);
+      e = delivered(f, station[1], 1'b1);
+      session_queue[e.key].push_back(e);
+    end
+    ring_write(REG_TIMEOUT, 16'h0001);
+    start = core_cycle;
+    for (int next = 102; next <= 113; next++) begin
+      start += 290 + 6 * (next - 102);
+      send_frame(clear_frame(macs[1], 14, next, 4), null, input_epoch, start);
+    end
+    send_frame(clear_frame(macs[1], 14, 101, 4), null, input_epoch);
+    drain();
+
     for (int k = 0; k < 4096; k++) begin
       if (session_queue[k].size() != 0) fail($sformatf("%s never came out", session_queue[k][0].name));
     end
