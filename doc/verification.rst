@@ -451,9 +451,9 @@ and seeds 23 and 37 29 of 30 and 18 of 20 each
 (runs/r20/rtl_signoff_final.txt). The draws moved where the RTL moved. These
 survivors of the seeded draws have no better test yet:
 
-* seed 11: the clock of a cipher header word's gate inverted
-  (rra_clock_gate.sv:10), and ``arrival_old`` bit 0 stuck at 0 in
-  rra_reorder_window.sv:129
+* seed 11: the clock of the gate of the cipher's output queue entry 0
+  inverted (rra_clock_gate.sv:10), and bit 0 of a beyond-window arrival's
+  release mask stuck at 0 (rra_reorder_window.sv:129)
 * seed 23: bit 22 of ``retiring[touch_index] <= 1'b0`` stuck at 1
   (rra_reorder_sessions.sv:202), ``forwarded`` stuck at 0 in
   rra_reorder.sv:545, and the early PN port condition stuck at 0 in
@@ -509,19 +509,34 @@ These still survive, none with a proof:
 
    * - Mutant
      - Why no run catches it
-   * - ``rra_clock_gate.sv:10``, the clock of the gate of header word 0 in
-       cipher slot 0 inverted (seed 11)
-     - The word loads at the falling clk_core edge before the rising edge at
-       which it would load, with the same enable and data, so it differs
-       only in that half cycle. The parser offers word 0 of a slot only
-       while the slot is free, so no register samples the old descriptor at
-       that edge. We read this from the RTL, and it is not proved.
+   * - ``rra_clock_gate.sv:10``, the clock of the gate of entry 0 of the
+       cipher's output queue inverted (seed 11)
+     - The sign-off command names the clock net after header word 0 of
+       cipher slot 0, but the netlist inverts it only at the gate of
+       ``g_entry[0]`` in ``rra_cipher_ctrl``. Entry 0 then loads at the
+       falling clk_core edge in the middle of its write cycle, with the
+       enable and data that it would load at the next rising edge, so it
+       differs only in that half cycle. Its one reader is the crossing
+       register, which loads an entry only once ``entry_ready`` has been set
+       at that rising edge, and an entry is written once between its
+       allocation and its pop. A zero-delay simulation therefore can't show
+       the change. In silicon it is a half-cycle path from the CTR engine's
+       plaintext into entry 0, which only static timing of the mutated
+       netlist would flag. We read this from the RTL, and it is not proved.
    * - ``rra_reorder_window.sv:129``, bit 0 of the release mask of a
        beyond-window arrival stuck at 0 (seed 11)
      - Bit 0 is set only while a frame waits at the head for its drain. A
        drain goes ahead of an arrival, so an arrival meets that window only
-       when it issues in the cycle right after a forced skip with the release
-       engine idle. No run aims at that cycle.
+       when it waits in the match stage while a forced skip of its session
+       issues, and then issues in the next cycle with the release engine
+       idle. A refused arrival can't be that arrival, because it issues only
+       once the drain's walk has freed a record. A buffer short of room
+       stores no arrival until the forced frames have left, so the arrival
+       must have been stored already and reach the match stage in one of two
+       cycles. The top-level bench could only sweep it across that cycle,
+       with a full buffer for every try, which takes far longer than a run
+       may. The reorder unit testbench does not catch it either (seeds 1 to
+       12 pass on the mutated copy).
    * - ``rra_reorder_window.sv:41``, bit 15 of ``~window`` stuck at 0 in the
        gap count (seed 37)
      - A skip over 16 or more slots is done as two or three forced skips of
@@ -542,12 +557,19 @@ These still survive, none with a proof:
        checks the lower bound only, because flushes that meet at one tick
        wait for each other.
    * - ``rra_regs.sv:163``, ``~blocked`` stuck at 1 (control, seed 37)
-     - A write is held only while a key or station command is busy, which
-       lasts at most about 20 clk_d2 cycles (a lookup of 6 clk_d4 cycles
-       and the handshakes). With one transaction on the ring at a time,
-       accesses that the bank performs start 14 ring_clk cycles apart at the
-       least in the ring run (about 65 clk_d2 cycles), so at 100 MHz no
-       access meets a busy command.
+     - A write is held only while a key or station command is busy. A
+       station command waits at most 7 clk_d4 cycles for a lookup, so it is
+       busy for at most about 13 clk_d4 cycles (54 ns) after the write that
+       starts it, and a key command for a few clk_d2 cycles. Under the
+       one-transaction rule of :doc:`interface` the next access reaches the
+       bank at least about 11 ring_clk cycles (110 ns) later, even when the
+       master sends it in the cycle after the packet returns, because the
+       node takes two cycles to see the acknowledge, three to send the
+       packet on and four to take the next one. In the ring run accesses are
+       at least 14 ring_clk cycles apart. No access within the interface's
+       rules meets a busy command, so the mutant changes no port. A faster
+       ring_clk or a second packet in flight would show it. We read this
+       from the RTL, and it is not proved.
 
 Report scripts
 --------------
