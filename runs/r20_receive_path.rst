@@ -88,9 +88,12 @@ Every run of the top bench passes on 44e426c with assertions on
 (workload 19.99 and 27.92 clk_core cycles a block), and
 ``signoff run --only lock,design,bench,coverage,mutants`` passes on the
 same RTL with 99.51% of lines, 98.65% of branches, 29 of 30 mutants and
-17 of 20 in control logic (runs/r20/rtl_signoff.txt). One survivor is new,
-``link_state`` stuck at LOOKUP after a fragment link rewrite in
-rtl/rra_buffer.sv, and gets a case of its own. The formal mutant proofs
+17 of 20 in control logic (runs/r20/rtl_signoff.txt). One survivor was new,
+the rewrite state of the buffer's fragment link held in an unused state
+when its write must wait, and the link_rewrite case catches it. With that
+case the default draw gives 29 of 30 and 18 of 20, and seeds 11, 23 and 37
+give 28, 29 and 29 of 30, each over its bar
+(runs/r20/rtl_signoff_final.txt). The formal mutant proofs
 pass and each bad twin fails (runs/r20/formal_mutants.txt), after the
 buffer miter took in the held link entry and the link tag, and its bad
 twin changed: ``read_request_ready`` now agrees in reset too, so the twin
