@@ -101,9 +101,9 @@ power rest on typical-only fakeram views, so they are estimates.
 | crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r11, 712d34b |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
-| bench, gate-level bench | every run passes | bench 16 of 16 with assertions on the current RTL; gatesim 24 of 24 items on r11 | 44e426c; r11, 712d34b |
-| mutants | 85% of 30, 70% of 20 | 29 of 30 and 17 of 20 on the current RTL (runs/r20/rtl_signoff.txt); seeds 11, 23 and 37 gave 28, 30 and 29 of 30 on 9bc6964 | 44e426c; 9bc6964 |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.65% of branches on the current RTL | 44e426c |
+| bench, gate-level bench | every run passes | bench 16 of 16 with assertions; gatesim 24 of 24 items on r11 | d24499e; r11, 712d34b |
+| mutants | 85% of 30, 70% of 20 | default draw 29 of 30 and 18 of 20; seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | d24499e |
+| coverage | 90% of lines and branches | 99.51% of lines, 98.72% of branches | d24499e |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
 
 The own checks (`make own-checks`) ran on r11's final database; the
