@@ -138,10 +138,23 @@ where r18's estimate-to-extraction differences (17.2 ps for clk_core,
 43.8 ps for clk_d2) predict about 56 ps extracted. The early sign-off on
 r20's placed database passed 5 of 5, and the floorplan check passed.
 
+Run r21 took the final RTL (44e426c) the same way. At placement clk_core
+read -4.1 ps, after the tree -36.4 ps, and after the global-route repair
++18.1, +21.3 and +30.7 ps for clk_core, clk_d2 and clk_d4, with no slew
+violation, no overflow and 9.2% SLVT (runs/r21/stages.txt). The tree read
+65.3, 50.4 and 25.8 ps of skew with the SRAMs counted and 55.4 ps at most
+at the crossings, on estimates (runs/r21/cts_clock_latency.txt). The
+lift took 594 clk_d2 registers on 72 nets. Hold read -29.4 ps at global
+routing with both corners in one session, on the scan input of a read-queue
+register of the buffer manager, which the scan-shift hold repair and the
+ECO treat. Because ``make flow`` routes only on a passing verdict unless
+``FLOW_ROUTE_ANYWAY=1`` is set (``make signoff`` sets it), the first
+attempt stopped there, and the run went on from global routing with it.
+
 Not run
 -------
 
-Run r20 has no routed database, so the extracted skew with the SRAMs
-counted, the crossing skews on the extraction and the sign-off verdict are
-not measured. Hold at global routing and the scan-shift hold repair were
-stopped with the run.
+Neither run has a routed database at the end of this record, so the
+extracted skew with the SRAMs counted, the crossing skews on the extraction
+and the sign-off verdict are not measured. Run r21's detailed routing was
+stopped by the end of the working time.

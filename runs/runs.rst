@@ -201,6 +201,15 @@ ideal until the tree is built.
      - not read
      - not run
      - 85,936 instances after the placement repair; tree span with SRAMs 57.5 / 49.3 / 27.1 ps on estimates; SLVT 10.7%
+   * - r21 final receive-path RTL
+     - 44e426c
+     - global-route repair, then detailed routing, stopped
+     - -4.1 ps at placement, -36.4 ps after the tree, +18.1 ps after the global-route repair
+     - not read
+     - -29.4 ps at global route (both corners in one session, a scan input)
+     - 0
+     - not run
+     - tree span with SRAMs 65.3 / 50.4 / 25.8 ps and crossing skew at most 55.4 ps on estimates; SLVT 9.2%
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,

@@ -50,8 +50,12 @@ the last mend) reached the end of the global-route repair with setup
 +17.6, +39.2 and +50.0 ps for clk_core, clk_d2 and clk_d4 and no slew
 violation, and its tree read 57.5, 49.3 and 27.1 ps of skew with the SRAMs
 counted, on estimates. It was stopped there so that run r21 could start on
-the final RTL. No build of the current RTL has been routed yet, so its
-extracted skew and its sign-off verdict are not measured.
+the final RTL (44e426c). Run r21 reached the end of the global-route repair
+with +18.1, +21.3 and +30.7 ps, no overflow and no slew violation, and a
+tree skew of 65.3, 50.4 and 25.8 ps on estimates; its detailed routing was
+stopped by the end of the working time. No build of the current RTL has
+been routed yet, so its extracted skew and its sign-off verdict are not
+measured.
 
 Earlier runs: r16 (12739c7) reached SIGNOFF FAIL on slew alone, one
 96-load placement buffer at 381 ps against 320 ps; r17 met the same kind
