@@ -150,6 +150,7 @@ register of the buffer manager, which the scan-shift hold repair and the
 ECO treat. Because ``make flow`` routes only on a passing verdict unless
 ``FLOW_ROUTE_ANYWAY=1`` is set (``make signoff`` sets it), the first
 attempt stopped there, and the run went on from global routing with it.
+The scan-shift hold repair then took shift hold from -34.7 to +4.3 ps.
 
 Not run
 -------
