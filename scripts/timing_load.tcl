@@ -44,6 +44,17 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeram7_128x64} 
 
 read_db $timing_odb
 
+# Extracted parasitics before the constraints: the port budgets count from
+# each clock's mean arrival at its registers (at_mean_arrival), which picks
+# its reference register when the SDC is read, as sign-off does once its
+# parasitics are in (flow/mode_sdc.tcl). Placement estimates follow the
+# constraints, which name the clock nets that their wire setting needs.
+set timing_spef [setting TIMING_SPEF "[file rootname $timing_odb].spef"]
+if {[file exists $timing_spef]} {
+  read_spef $timing_spef
+  set timing_parasitics [file tail $timing_spef]
+}
+
 # The port budgets count from the tree once it is built
 set ::clock_tree_built 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -55,11 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 read_sdc $timing_sdc
 set_propagated_clock [all_clocks]
 
-set timing_spef [setting TIMING_SPEF "[file rootname $timing_odb].spef"]
-if {[file exists $timing_spef]} {
-  read_spef $timing_spef
-  set timing_parasitics [file tail $timing_spef]
-} else {
+if {![file exists $timing_spef]} {
   if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
   }
@@ -67,6 +74,7 @@ if {[file exists $timing_spef]} {
   estimate_parasitics -placement
   set timing_parasitics "placement estimate"
 }
+
 puts "timing: [file tail $timing_odb], $timing_corner corner, [file tail $timing_sdc], $timing_parasitics, tree [expr {$::clock_tree_built ? {built} : {not built}}]"
 
 # A test case from tests/cases may spoil the loaded design
