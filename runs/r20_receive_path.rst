@@ -158,4 +158,6 @@ Not run
 Neither run has a routed database at the end of this record, so the
 extracted skew with the SRAMs counted, the crossing skews on the extraction
 and the sign-off verdict are not measured. Run r21's detailed routing was
-stopped by the end of the working time.
+stopped by the end of the working time. Run r22 took r21's build on from
+detailed routing to a final database and the sign-off
+(:doc:`r22_routed_signoff`).

@@ -211,6 +211,16 @@ ideal until the tree is built.
      - not run
      - tree span with SRAMs 65.3 / 50.4 / 25.8 ps and crossing skew at most 55.4 ps on estimates; SLVT 9.2%
 
+   * - r22 receive-path RTL routed and signed off
+     - b24b529 (from detailed routing on r21's stages)
+     - final database, hand-off views, sign-off: FAIL on clock slew at TT only
+     - -0.0 ps routed before the ECO; +7.0 ps after it (func, SS)
+     - 0
+     - -1.5 ps routed before the ECO (FF); +1.0 ps after it
+     - 0
+     - 0 after the router (32,908 after iteration 0), 2 h 55 min at 14 threads; sign-off drc pass
+     - 89,232 instances; SLVT 9.8%; insertion 355.9 / 412.6 / 409.5 ps and skew with SRAMs 56.7 / 46.5 / 22.2 ps extracted; 16 clock pins at TT up to 63.7 ps against 60 ps on one leaf
+
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
 :doc:`r05_mutants`, :doc:`r06_clock_tree`,
@@ -219,4 +229,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r12_insertion_delay`, :doc:`r13_tree_gap`,
 :doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`,
 :doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
-:doc:`r19_tree_skew`, :doc:`r20_receive_path`.
+:doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
+:doc:`r22_routed_signoff`.
