@@ -10,109 +10,111 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![routed layout, run r11](runs/r11/routed.png)
+![routed layout, run r22](runs/r22/routed.png)
 
-The picture is the final database of run r11: SRAMs hatched, cells coloured
-by unit, clock-tree, repair and scan-enable buffers and unnamed logic in
-grey, fill, decap and tap cells left out.
+The picture is the final database of run r22, the current RTL: SRAMs
+hatched, cells coloured by unit, clock-tree, repair and scan-enable
+buffers and unnamed logic in grey, fill, decap and tap cells left out.
 
 ## Status
 
 **Last SIGNOFF PASS: run r11**, `make signoff` from a clean checkout of
 commit 712d34b, with an empty build folder: the machine's `signoff` command
 passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
-and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt).
+and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt). That RTL is
+older than the current one.
 
-**The current commit is not signed off.** Since r11 the RTL has changed
-for six receive-path faults, each shown by a bench case that fails on the
-old RTL and passes on the new (runs/r20_receive_path.rst): control frames
-were taken for fragments, one lack of room discarded several partial
-MSDUs, an arrival at the start of its session's timeout flush was flushed
-with it, an output stall stopped the input after about eight MPDUs, the
-release-latency assertion fired on legal input, and release took 14 clk_d2
-cycles after a short fragment. The output-stall mend adds a release queue
-in the unused rows of the slot and session SRAMs (doc/units/queue.rst,
-design review rows DR23 and DR24). Commit 9bc6964 had already fixed the
-fragment joiner (the joiner_lone case).
+**The current RTL is laid out but not signed off.** Run r22 (`make
+signoff` in a clean clone of b24b529, runs/r22_routed_signoff.rst) took
+the current RTL, constraints and flow to a final database, hand-off views
+and the whole sign-off: SIGNOFF FAIL, with every check passed but
+`clocks`, where 16 of 14,383 clock pins read up to 63.7 ps at TT against
+60 ps. All 16 hang on one leaf of the tree, a BUFx12 driving 19 registers
+of the buffer manager's read queue spread over 51.5 by 19.4 um; no stage
+of the flow times TT, and the mend needs a new run. It stands in
+signoff/pending. Every own check passed but timing at FF, which read
+-2.8 ps where sign-off read +1.0 ps on the same path, because the script
+picked its port reference before the parasitics were in; commit b98a8e2
+mends the order, and the script then reads +1.0 ps on r22's database.
 
-The skew inside each domain now counts every SRAM clock pin as a sink of
-its clock. Counted that way, r11's clk_d2 skew is 80.7 ps, over the 80 ps
-limit (`make clock-latency-r11`), r16's 78.2 ps and r18's 82.5 ps. The
-cause is in the tree (runs/r19_tree_skew.rst): the tree builder gave small
-gated trees of clk_d2 a depth of 11 and the ungated registers 14, and the
-SRAMs hung on a leaf came out late. The tree stage now clocks each SRAM
+Since r11 the RTL has changed for six receive-path faults, each shown by a
+bench case that fails on the old RTL and passes on the new
+(runs/r20_receive_path.rst): control frames were taken for fragments, one
+lack of room discarded several partial MSDUs, an arrival at the start of
+its session's timeout flush was flushed with it, an output stall stopped
+the input after about eight MPDUs, the release-latency assertion fired on
+legal input, and release took 14 clk_d2 cycles after a short fragment. The
+output-stall mend adds a release queue in the unused rows of the slot and
+session SRAMs (doc/units/queue.rst, design review rows DR23 and DR24).
+Commit 9bc6964 had already fixed the fragment joiner (the joiner_lone
+case).
+
+The skew inside each domain counts every SRAM clock pin as a sink of its
+clock. Counted that way, r11's clk_d2 skew was 80.7 ps
+(`make clock-latency-r11`), r16's 78.2 ps and r18's 82.5 ps, over or near
+the 80 ps limit, because the tree builder gave small gated trees of clk_d2
+a depth of 11 against 14 for the ungated registers and hung the SRAMs on
+late leaves (runs/r19_tree_skew.rst). The tree stage now clocks each SRAM
 from a buffer of its own and moves the early registers behind one delay
-buffer, which took clk_d2 from 79.6 to 54.2 ps on r18's placement
-(estimates).
+buffer; on r22's final database the skews are 56.7, 46.5 and 22.2 ps for
+clk_core, clk_d2 and clk_d4, extracted, with every insertion delay within
+5% of its target.
 
-Run r20 (`make flow` in a clean clone of bb6a017, the mended RTL before
-the last mend) reached the end of the global-route repair with setup
-+17.6, +39.2 and +50.0 ps for clk_core, clk_d2 and clk_d4 and no slew
-violation, and its tree read 57.5, 49.3 and 27.1 ps of skew with the SRAMs
-counted, on estimates. It was stopped there so that run r21 could start on
-the final RTL (44e426c). Run r21 reached the end of the global-route repair
-with +18.1, +21.3 and +30.7 ps, no overflow and no slew violation, and a
-tree skew of 65.3, 50.4 and 25.8 ps on estimates; its detailed routing was
-stopped by the end of the working time. No build of the current RTL has
-been routed yet, so its extracted skew and its sign-off verdict are not
-measured.
-
-Earlier runs: r16 (12739c7) reached SIGNOFF FAIL on slew alone, one
-96-load placement buffer at 381 ps against 320 ps; r17 met the same kind
-of miss. r18 limits the placement repair's nets to 40 loads and takes out
-the scan lockup latch in front of the divider counter; it routed with 0
-violations and no slew miss, and its swap-only ECO took setup from -48.3
-to +8.4 ps, but it was stopped in the hand-off step with no verdict
-(runs/r18_fanout_lockup.rst).
 The flow keeps each stage by the content of its inputs (`make flow`,
-build/stamps), and a whole run with sign-off takes about five and a half
-hours on this machine. The
-outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against
-the specification's 41,600), and the planned size is corrected to about
-86,000 instances after trial synthesis (doc/specification.rst, Planned size).
+build/stamps). A whole run with sign-off takes about six and a half hours on
+this machine at 14 threads: about 1 h 15 min to global routing (r21), and
+5 h 6 min from detailed routing to the verdict (r22), of which detailed
+routing took 2 h 55 min and the sign-off command 1 h 15 min.
+The outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2
+against the specification's 41,600), and the planned size is corrected to
+about 86,000 instances after trial synthesis (doc/specification.rst,
+Planned size).
 
 Also open: the ECO's routed path (delay cells or buffers, then routing)
-has never run to completion. The
-design is flat, so flat timing across a hierarchy does not apply. Timing and
-power rest on typical-only fakeram views, so they are estimates.
+has never run to completion; r11 and r22 needed swaps only. The design is
+flat, so flat timing across a hierarchy does not apply. Timing and power
+rest on typical-only fakeram views, so they are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r11, 712d34b |
-| setup, every mode and corner, extracted | no negative slack | worst +5.25 ps (func, SS); routed before the ECO -2.1 ps | r11, 712d34b |
-| hold, every mode and corner, extracted | no negative slack | worst +0.54 ps; routed before the ECO -1.9 ps (scan_shift, FF) | r11, 712d34b |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | electrical pass (13 of 13) | r11, 712d34b |
-| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r11, 712d34b |
-| static IR drop | at most 3% | ir pass | r11, 712d34b |
-| power at the workload | reported | 44.4 mW (estimate: typical-only SRAM views, no glitch power) | r11, 712d34b |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `clocks` failed on clock slew at TT (63.7 ps against 60 ps, 16 pins on one leaf); last PASS r11 on older RTL, 28 checks | r22, b24b529; r11, 712d34b |
+| setup, every mode and corner, extracted | no negative slack | worst +7.02 ps (func, SS); routed before the ECO -0.0 ps | r22, b24b529 |
+| hold, every mode and corner, extracted | no negative slack | worst +0.99 ps; routed before the ECO -1.5 ps (func and scan_shift, FF) | r22, b24b529 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT missed, 16 pins up to 63.7 ps (signoff/pending) | r22, b24b529 |
+| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r22, b24b529 |
+| static IR drop | at most 3% | ir pass | r22, b24b529 |
+| power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r22, b24b529 |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
-| clk_core setup at placement | WNS no worse than -52 ps | +19.7 ps | r11, 712d34b |
-| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +195.3 / +167.0 ps | r11, 712d34b |
-| utilization at placement | 54% | 54.4% | r11, 712d34b |
+| clk_core setup at placement | WNS no worse than -52 ps | -4.1 ps | r21, 44e426c (r22's placement) |
+| clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +46.7 / +131.8 ps | r21, 44e426c |
+| utilization at placement | 54% | 55.3% | r22, b24b529 |
 | die area | at most 41,600 um2 | 41,597 um2 (256.77 x 162.00 um) | r11, 712d34b |
-| core aspect ratio | 1.6:1 | 1.601:1 | r11, 712d34b |
-| SLVT share | at most 35% | 11.1% on the final database | r11, 712d34b |
-| instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 85,814 without taps and fill | r11, 712d34b |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 359.5 / 419.2 / 400.6 ps on the final database (pass); r16 final 354.6 / 417.2 / 411.1 ps (pass); r11 final 323.3 / 385.0 / 388.9 ps (missed) | r18, 8513ac7; r16, 12739c7; r11, 712d34b |
-| skew in each domain | 80 ps, registers and SRAM clock pins | final: 62.3 / 80.7 / 33.6 ps (r11, clk_d2 missed), 49.7 / 78.2 / 30.9 ps (r16), 64.8 / 82.5 / 32.8 ps (r18, clk_d2 missed); new tree stage on estimates 57.5 / 49.3 / 27.1 ps, not yet extracted | r11, 712d34b; r16, 12739c7; r18, 8513ac7; r20, bb6a017 |
-| skew at crossing registers | 80 ps | at most 69.9 ps final (r16, 12739c7); at most 51.8 ps final (r11, 712d34b) | r16; r11 |
-| global route overflow | none | none | r11, 712d34b |
-| detailed routing | no violation | 0 after 6 iterations (5,254 s) | r11, 712d34b |
-| ECO | scripted stage | 18 cells swapped between flavours, every wire kept | r11, 712d34b |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,760 or 1,761 registers; chain 8 holds the 116 ring_clk registers | r11, 712d34b |
-| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r11, 712d34b |
-| four-state reset run | no control output unknown | pass | r11, 712d34b |
-| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +5.9 ps) | r11, 712d34b |
+| core aspect ratio | 1.6:1 | 1.601:1 | r22, b24b529 |
+| SLVT share | at most 35% | 9.8% on the final database | r22, b24b529 |
+| instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 89,232 without taps and fill (r11: 85,814; the release queue adds about 2,200 cells) | r22, b24b529 |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 355.9 / 412.6 / 409.5 ps on the final database (pass); r18 final 359.5 / 419.2 / 400.6 ps; r11 final 323.3 / 385.0 / 388.9 ps (missed) | r22, b24b529; r18, 8513ac7; r11, 712d34b |
+| skew in each domain | 80 ps, registers and SRAM clock pins | final: 56.7 / 46.5 / 22.2 ps (r22, pass); earlier finals 62.3 / 80.7 / 33.6 ps (r11, clk_d2 missed), 49.7 / 78.2 / 30.9 ps (r16), 64.8 / 82.5 / 32.8 ps (r18, clk_d2 missed) | r22, b24b529; r11, 712d34b; r16, 12739c7; r18, 8513ac7 |
+| skew at crossing registers | 80 ps | at most 37.3 ps final (clk_d4 to clk_core) | r22, b24b529 |
+| global route overflow | none | none | r21, 44e426c (r22's global route) |
+| detailed routing | no violation | 0 after 9 iterations (2 h 55 min at 14 threads) | r22, b24b529 |
+| ECO | scripted stage | 9 cells swapped between flavours (5 hold, 1 setup, 3 slew drivers), every wire kept | r22, b24b529 |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,782 or 1,783 registers; chain 8 holds the 116 ring_clk registers | r22, b24b529 |
+| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r22, b24b529 |
+| four-state reset run | no control output unknown | pass | r22, b24b529 |
+| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +12.3 ps) | r22, b24b529 |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
-| bench, gate-level bench | every run passes | bench 16 of 16 with assertions; gatesim 24 of 24 items on r11 | d24499e; r11, 712d34b |
+| bench, gate-level bench | every run passes | bench 16 of 16 with assertions; gatesim 24 of 24 items on the final netlist | r22, b24b529 |
 | mutants | 85% of 30, 70% of 20 | default draw 29 of 30 and 18 of 20; seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | d24499e |
 | coverage | 90% of lines and branches | 99.51% of lines, 98.72% of branches | d24499e |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r11's final database; every port but scan_en and test_mode has Liberty arcs | r11, c38d718 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r22's final database, a session a corner, and both models agree with flat timing at every port (`make model-check`); not committed, since r22 is not signed off | r22, b24b529 |
 
-The own checks (`make own-checks`) ran on r11's final database; the
-instance count then judged against about 50,000 and the insertion delay
-against 10%, the limits of that commit.
+The own checks (`make own-checks`) ran on r22's final database at
+b24b529; timing at FF failed there on the order in which the script read
+its inputs (-2.8 ps against sign-off's +1.0 ps), and read +1.0 ps with the
+order of b98a8e2 (runs/r22/own_timing_fast_b98a8e2.txt). The r11 figures
+were judged by the limits of 712d34b: the instance count against about
+50,000 and the insertion delay against 10%.
 
 Open items stand in `signoff/pending`, each with its figure and reason.
 
