@@ -88,7 +88,7 @@ rest on typical-only fakeram views, so they are estimates.
 | clk_core setup at placement | WNS no worse than -52 ps | -4.1 ps | r21, 44e426c (r22's placement) |
 | clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +46.7 / +131.8 ps | r21, 44e426c |
 | utilization at placement | 54% | 55.3% | r22, b24b529 |
-| die area | at most 41,600 um2 | 41,597 um2 (256.77 x 162.00 um) | r11, 712d34b |
+| die area | at most 41,600 um2 | 41,597 um2 (256.77 x 162.00 um) | r22, b24b529 |
 | core aspect ratio | 1.6:1 | 1.601:1 | r22, b24b529 |
 | SLVT share | at most 35% | 9.8% on the final database | r22, b24b529 |
 | instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 89,232 without taps and fill (r11: 85,814; the release queue adds about 2,200 cells) | r22, b24b529 |
@@ -102,8 +102,8 @@ rest on typical-only fakeram views, so they are estimates.
 | scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r22, b24b529 |
 | four-state reset run | no control output unknown | pass | r22, b24b529 |
 | crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +12.3 ps) | r22, b24b529 |
-| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r11 |
-| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r11 |
+| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r22, b24b529 |
+| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r22, b24b529 |
 | bench, gate-level bench | every run passes | bench 16 of 16 with assertions; gatesim 24 of 24 items on the final netlist | r22, b24b529 |
 | mutants | 85% of 30, 70% of 20 | default draw 29 of 30 and 18 of 20; seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | d24499e |
 | coverage | 90% of lines and branches | 99.51% of lines, 98.72% of branches | d24499e |
