@@ -260,7 +260,7 @@ module rra_reorder
   // waits for a record, and forces release like a full buffer.
   logic arrival_refused;
   logic match_blocked;
-  logic force_needed;
+  logic records_needed;
   logic quiet;
 
   assign arrival_update = update_valid && update_kind == KIND_ARRIVE;
@@ -275,19 +275,18 @@ module rra_reorder
     end
   end
 
-  // A full buffer counts only while nothing released is on its way out.
-  // Those frames return their chunks once the output moves, and a forced
-  // frame would only wait behind them.
   always_ff @(posedge clk) begin
     if (reset) begin
-      force_needed <= 1'b0;
+      records_needed <= 1'b0;
     end else begin
-      force_needed <= (space_needed && quiet) || (match_blocked && !record_free_available);
+      records_needed <= match_blocked && !record_free_available;
     end
   end
 
-  // A partial MSDU holds chunks but no held-frame record, so the joiner
-  // evicts for room only
+  // A full buffer counts only while nothing released is on its way out.
+  // Those frames return their chunks once the output moves, and a forced
+  // frame would only wait behind them. A partial MSDU holds chunks but no
+  // held-frame record, so the joiner evicts for room only.
   logic room_needed;
 
   always_ff @(posedge clk) begin
@@ -605,31 +604,39 @@ module rra_reorder
     end
   end
 
-  // A forced release or an eviction by the joiner waits until every frame
-  // that the one before it released has left the output and its chunks are
-  // free again, so that a frame that fits after one of them does not cause
-  // another. Quiet means no update, drain, walk or release record in flight
-  // and the reassembler and output empty. Three quiet cycles cover the free
-  // count, the buffer's space_needed and the force_needed and room_needed
-  // registers.
+  // A forced release for room, or an eviction by the joiner, waits until
+  // every frame released by the one before it has left the output and its
+  // chunks are free again, so that a frame that fits after one of them does
+  // not cause another. A forced release for a held-frame record waits only
+  // until the tracker has walked the one before it, because the walk frees
+  // the records. The tracker is quiet with no update, drain, walk or release
+  // record in flight, and quiet adds an empty reassembler and output. Three
+  // cycles of either cover the free counts, the buffer's space_needed and
+  // the records_needed and room_needed registers.
   logic force_wait;
+  logic records_wait;
   logic force_start;
+  logic tracker_quiet;
   logic [1:0] quiet_cycles;
+  logic [1:0] tracker_cycles;
 
-  assign quiet = !update_valid && !writeback_valid && !drain_valid && release_idle && !release_pending &&
-                 !release_valid && output_idle;
+  assign tracker_quiet = !update_valid && !writeback_valid && !drain_valid && release_idle && !release_pending &&
+                         !release_valid;
+  assign quiet = tracker_quiet && output_idle;
 
   // The sweep requests nothing in the cycle of an eviction, and the joiner
   // holds off while a forced request is pending. That request issues a few
   // cycles later and would otherwise issue under the eviction's wait.
-  assign force_allowed = force_needed && !force_wait && !evicted;
+  assign force_allowed = ((room_needed && !force_wait) || (records_needed && !records_wait)) && !evicted;
   assign evict_allowed = room_needed && !force_wait && !(flush_valid && !flush_timeout);
   assign force_start = (issue_flush && !flush_timeout) || evicted;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       force_wait <= 1'b0;
+      records_wait <= 1'b0;
       quiet_cycles <= 2'd0;
+      tracker_cycles <= 2'd0;
     end else begin
       if (force_start) begin
         force_wait <= 1'b1;
@@ -641,11 +648,24 @@ module rra_reorder
       end else if (quiet_cycles != 2'd3) begin
         quiet_cycles <= quiet_cycles + 2'd1;
       end
+
+      if (force_start) begin
+        records_wait <= 1'b1;
+      end else if (tracker_cycles == 2'd3) begin
+        records_wait <= 1'b0;
+      end
+      if (!tracker_quiet || !records_wait || force_start) begin
+        tracker_cycles <= 2'd0;
+      end else if (tracker_cycles != 2'd3) begin
+        tracker_cycles <= tracker_cycles + 2'd1;
+      end
     end
   end
 
-  // No forced release issues under the wait
-  assert property (@(posedge clk) disable iff (reset) issue_flush && !flush_timeout |-> !force_wait);
+  // No forced release issues under the tracker's wait, and no eviction
+  // under the output's
+  assert property (@(posedge clk) disable iff (reset) issue_flush && !flush_timeout |-> !records_wait);
+  assert property (@(posedge clk) disable iff (reset) evicted |-> !force_wait);
 
   assign held_valid = writeback_valid && !writeback_timeout;
   assign held_any = writeback_word[43:12] != 32'd0;
