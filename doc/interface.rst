@@ -522,12 +522,18 @@ there up to the next gap is released with ``forced`` set. The session stays
 valid with its new head, its last PN and the frames held behind the gap.
 Only a timeout flush frees a session. Released frames that still wait for
 the output give their chunks back as they leave, so a stalled output alone
-never forces a release or discards a partial MSDU. The tracker forces the
-next release only once every frame that the previous one released has
-left the output and its chunks are free, so that a frame that fits after one
-forced release does not cause a second. A partial MSDU discarded for room
-starts the same wait, and while the wait lasts neither a forced release nor
-a discard for room starts. Running out of places discards no partial MSDU,
+never forces a release or discards a partial MSDU. After a forced release,
+the tracker forces the next release for room only once every frame that the
+previous one released has left the output and its chunks are free, so that a
+frame that fits after one forced release does not cause a second. A partial
+MSDU discarded for room starts the same wait, and while the wait lasts
+neither a forced release for room nor a discard for room starts. A release
+forced for a place waits only until the tracker has released the run of the
+previous forced release, because that frees its places even while the output
+is stalled. For example, with ``out_tready`` low from reset, five sessions
+of one station that each hold 12 frames behind a lost SN (65 MPDUs of one
+chunk in all) are all taken, with a forced release each time a frame to be
+held finds every place taken. Running out of places discards no partial MSDU,
 since a partial MSDU takes no place. For example, with head 10 and SN 11, 12
 and 14 held, a forced release sends 11 and 12, and leaves the head at 13
 with 14 held, so a later SN 13 releases 13 and 14, and a replayed SN 12 is
@@ -1017,7 +1023,9 @@ Requests that meet
        When ``out_tready`` stays low, the buffer fills, the input stops, and
        no frame is lost. Released frames wait in the buffer, so the input
        stops only when the next MPDU needs more chunks than are free, and it
-       waits for them without a forced release (see Reordering). For
+       waits for them without a forced release. A frame to be held that
+       finds every place taken still gets its forced release (see
+       Reordering). For
        example, with ``out_tready`` low from reset, 40 MPDUs of one session
        with 100-byte bodies (80 chunks) are all taken and leave in order once
        ``out_tready`` rises. With 1,500-byte bodies, 10 MPDUs are stored

@@ -197,8 +197,12 @@ there up to the next gap, with a "forced" status and a counter, and repeats
 until the reservation fits. The session keeps its new head, its last PN and
 the frames held behind the gap, since only a timeout retires a session.
 After each forced release the tracker waits until the frames it released
-have left the output port and their chunks are free, so that one lack of
-room does not force out more than it needs. The plan asked for the session with the oldest
+have left the output port and their chunks are free before it forces again
+for room, so that one lack of room does not force out more than it needs. A
+frame to be held that finds all 32 held-frame records taken needs a record,
+not room, and the walk of a forced release frees its records at once, so the
+next release forced for a record waits only until the tracker has walked the
+previous one. The plan asked for the session with the oldest
 held frame, but finding it needs an age compare across all sessions, and the
 message model checks every choice of session, so the order affects only
 which session loses its holes first. The output drains the released frames,
@@ -211,9 +215,10 @@ entries and fills no sooner than the buffer. The input therefore stops only
 when the next MPDU's chunks do not fit, as :doc:`interface` (Requests that
 meet) requires. A forced release would free none of the waiting frames'
 chunks and would only queue its own frames behind them. This is why the
-tracker waits for the output to drain before it forces, and the fragment
-joiner likewise before it discards a partial MSDU for room (DR24 in
-:doc:`design_review`).
+tracker waits for the output to drain before it forces for room, and the
+fragment joiner likewise before it discards a partial MSDU for room (DR24 in
+:doc:`design_review`). A release forced for a held-frame record does not
+wait for the output, since its walk frees the record.
 
 
 Throughput
@@ -442,10 +447,12 @@ the "unordered" flag and counted.
 
 A forced release is an operation of the same pipeline too, but it leaves its
 session valid. Once it issues, or the fragment joiner evicts a partial MSDU
-for room, no further forced release starts, neither from the sweep nor as an
-eviction, until three consecutive quiet cycles have passed, with no update,
-write-back, drain, walk or release record in flight, the release queue
-empty, the reassembler idle and the output port empty.
+for room, no further forced release for room starts, neither from the sweep
+nor as an eviction, until three consecutive quiet cycles have passed, with no
+update, write-back, drain, walk or release record in flight, the release
+queue empty, the reassembler idle and the output port empty. A forced release
+for a held-frame record waits for three consecutive cycles of the first part
+alone, with nothing in flight in the tracker.
 The reassembler and the output port each give an ``idle`` output for this
 (DR20 in :doc:`design_review`).
 

@@ -212,21 +212,28 @@ refused arrival forces without the condition, because a walk frees its
 held-frame records as it reads them, even with the output stalled.
 
 Once a forced release of a session issues, or the joiner evicts an entry,
-no other forced release or eviction starts until the frames it released have
-left the block. Both set ``force_wait``. The sweep sees ``force_needed`` only
-while ``force_wait`` is low, and the joiner sees ``room_needed`` (a register
-of ``space_needed`` in a quiet cycle only) under the same condition, because
-a partial MSDU holds no held-frame record and evicting it cannot help a
-refused arrival.
+no forced release for room or eviction starts until the frames it released
+have left the block, and no forced release for a record starts until the
+tracker has walked it. Both set ``force_wait`` and ``records_wait``. The
+sweep's request is ``room_needed`` (a register of ``space_needed`` in a quiet
+cycle only) while ``force_wait`` is low, or ``records_needed`` (a register of
+a refused arrival with no free record) while ``records_wait`` is low. The
+joiner sees ``room_needed`` under ``force_wait`` alone, because a partial MSDU
+holds no held-frame record and evicting it cannot help a refused arrival.
 Two more terms keep the two to one wait. The sweep requests nothing in the
 cycle of an eviction, and the joiner evicts nothing while a forced request
 waits for its issue, since that request would otherwise issue under the
 eviction's wait. An eviction counts only when the match stage takes it, so
 one that a full match stage holds back does not hold up the sweep.
 ``force_wait`` clears after three consecutive quiet cycles
-(``quiet_cycles``). The three cycles cover the free count and the
-``space_needed``, ``force_needed`` and ``room_needed`` registers, so the next
-decision sees the returned chunks. Take head 10 with SN 11, 12 and 14 held.
+(``quiet_cycles``). ``records_wait`` clears after three consecutive cycles
+with the tracker quiet (``tracker_cycles``), that is with no update,
+write-back, drain, walk or release record in flight, whatever the reassembler
+and output do. The three cycles cover the free counts and the
+``space_needed``, ``records_needed`` and ``room_needed`` registers, so the
+next decision sees the returned chunks and records. With ``out_tready`` low,
+``force_wait`` stays set after the first forced release, and every later
+release forced for a record runs under ``records_wait`` alone. Take head 10 with SN 11, 12 and 14 held.
 The forced release sends 11 and 12. Without the wait, ``space_needed`` would
 still be asserted while their chunks are on their way back, and a second
 forced release would push 14 out as well.
