@@ -191,7 +191,19 @@ if {$step eq "move"} {
     # The routed result of flow/eco_route.py: fill and supplies, written as
     # 5_4_eco_clock.odb, then timed
     filler_placement $::env(FILL_CELLS)
+    # global_connect skips do-not-touch cells, among them flow/eco.tcl's
+    # delay cells, so the mark is lifted while the supplies are tied
+    set protected {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isDoNotTouch]} {
+        lappend protected $inst
+        $inst setDoNotTouch 0
+      }
+    }
     global_connect
+    foreach inst $protected {
+      $inst setDoNotTouch 1
+    }
     if {![design_is_routed]} {
       error "eco_clock: the design has unrouted nets"
     }

@@ -150,7 +150,7 @@ proc eco_routed_odb {} {
 # a change to either must come with its new sum here, which reruns the
 # stage.
 set ::eco_clock_sums {
-  flow/eco_clock.tcl 1c8654251d3476e2297eb0ca278954569b85e5774e3db7012ca5ee08c1175292
+  flow/eco_clock.tcl ef7b830d997af877545b41f8018d5993d097136e3d7e9b7e9b6e1a339f9cd502
   flow/eco_route.py 2440fd3f61997001a3236981f244f5c819ebc8f1553cdd38bab9a0229c847918
 }
 proc eco_clock_sums_check {} {
