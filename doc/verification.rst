@@ -19,7 +19,9 @@ word, and that ``out_tvalid`` and the beat hold until accepted. A forced
 release may start only after the last packet of the one before it has left
 the output, so the bench fails when the status beat of a new forced release
 (another session, or an SN that does not continue the run) shows less than
-two clk_d2 cycles after that last beat was transferred.
+two clk_d2 cycles after that last beat was transferred. The held-places part
+of backpressure leaves this check out, because its releases are forced for
+want of a held-frame place and do not wait for the output.
 
 A run that names several cases, joined by commas, plays them in turn with a
 reset between them. ``make bench`` builds the Verilator model with
@@ -128,6 +130,16 @@ failure.
        MPDUs of 1,500 bytes are taken (FREE_CHUNKS 14 or 15), and leave
        after SN 51 without ``forced``. A partial MSDU must outlast the same
        stall, and its second fragment then completes one 200-byte MSDU.
+       Last come the held places, once with TIMEOUT at its reset value and
+       once with 0. With ``out_tready`` low from reset, one station sends
+       SN 100t, then 100t+2 to 100t+13, with 40-byte bodies on TIDs 0 to 4.
+       The 60 frames behind the holes want the 32 places, so the input must
+       take all 65 MPDUs during the stall (FREE_CHUNKS 191, or 192). Each
+       session's forced frames must run from 100t+2, and a replay of the
+       arrivals must match every forced release to a frame that met all
+       places taken, with none left over. SN 100t+1, sent after the output
+       has drained, is OLD behind a forced head and otherwise releases the
+       twelve without ``forced``.
    * - forced
      - a buffer filled behind a hole, forced runs, no deadlock and every
        chunk back. The last beat of every forced packet is held at the pins
@@ -166,6 +178,15 @@ fcs_head and forced_keep must not depend on the table.
    * - all twelve
      - pass
      - workload 19.99 and 27.92 clk_core cycles a block
+
+On the current RTL, backpressure fails in its held-places part. The 33rd
+frame to be held forces one release, but the next frame that finds no place
+waits for the output, so the input stops after the 52 MPDUs of TIDs 0 to 3:
+
+.. code-block:: text
+
+   BENCH FAIL run backpressure: held places, TIMEOUT 256: input stopped after
+   52 of 65 MPDUs with out_tready low, FREE_CHUNKS 207
 
 Before the tracker waited between forced releases, forced_keep failed, on
 the RTL both with and without the 64-entry table. SN 14 left with

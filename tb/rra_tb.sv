@@ -407,6 +407,7 @@ module rra_tb;
   int forced_left_sn = 0;
   int forced_hold = 0;
   bit forced_hold_done = 1'b0;
+  bit forced_spacing = 1'b1;
   int unordered_count = 0;
   int flushed_count = 0;
   logic [63:0] status_log[$];
@@ -577,7 +578,7 @@ module rra_tb;
       if (!out_tvalid_seen) fail("out_tvalid fell before its beat was accepted");
       else if (out_seen !== stalled_beat) fail($sformatf("output beat changed before it was accepted: %s, then %s", beat_text(stalled_beat), beat_text(out_seen)));
     end
-    if (rst_n && !stalled && out_tvalid_seen && !out_in_packet && out_seen.user) check_forced_start(out_seen);
+    if (forced_spacing && rst_n && !stalled && out_tvalid_seen && !out_in_packet && out_seen.user) check_forced_start(out_seen);
     stalled = 1'b0;
     if (out_tvalid_seen && out_tready) begin
       output_beat(out_seen);
@@ -1765,11 +1766,22 @@ module rra_tb;
   // every frame must leave in order.
   localparam int STOP_CYCLES = 2000;
 
+  task automatic wait_stored();
+    logic [15:0] value;
+    for (int polls = 0; ; polls++) begin
+      ring_read(REG_COUNTERS + COUNTER_STORED, value);
+      if (value == 16'(mpdu_accepted - mpdu_base)) break;
+      if (polls == 50) begin
+        fail($sformatf("output held: frames stored counter stays at %0d with %0d MPDUs taken", value, mpdu_accepted - mpdu_base));
+        return;
+      end
+    end
+  endtask
+
   task automatic fill_held_output(int station, frame_spec_t first, int count, int taken, int free_left);
     frame_spec_t frames[$];
     expected_packet packets[$];
     int base;
-    int stored;
     int unsigned quiet_start;
     int beats_before;
     logic [15:0] value;
@@ -1808,15 +1820,7 @@ module rra_tb;
     $display("bench: output held, input took %0d MPDUs of %0d bytes", taken, first.body_len);
 
     // Every MPDU taken is stored, and its chunks are taken
-    stored = mpdu_accepted - mpdu_base;
-    for (int polls = 0; ; polls++) begin
-      ring_read(REG_COUNTERS + COUNTER_STORED, value);
-      if (value == 16'(stored)) break;
-      if (polls == 50) begin
-        fail($sformatf("output held: frames stored counter stays at %0d with %0d MPDUs taken", value, stored));
-        return;
-      end
-    end
+    wait_stored();
 
     // The reassembler may already have read the first chunk of the frame
     // that waits at the output, which is then free again. Its funnel, beat
@@ -1886,6 +1890,174 @@ module rra_tb;
     wait_seen('{joined}, 20000);
   endtask
 
+  // Every held-frame place taken while the output is held. On TID t the
+  // station sends SN 100t, then 100t+2 to 100t+13 behind the hole at
+  // 100t+1, so 60 frames want the 32 places. A frame that finds them all
+  // taken must force a session out even with the output stalled, because
+  // the walk gives the places back at once. The input then takes all 65
+  // MPDUs, one chunk each.
+  localparam int PLACES = 32;
+  localparam int PLACE_TIDS = 5;
+  localparam int PLACE_HELD = 12;
+  localparam int PLACE_STOP_CYCLES = 30000;
+
+  task automatic fill_held_places(logic [15:0] timeout);
+    int station;
+    frame_spec_t f;
+    frame_spec_t frames[$];
+    expected_packet e;
+    expected_packet packets[$];
+    expected_packet held[$];
+    expected_packet fillers[$];
+    int left[PLACE_TIDS];
+    int forced[PLACE_TIDS];
+    int places[PLACE_TIDS];
+    bit gone[PLACE_TIDS];
+    int used;
+    int releases;
+    int victim;
+    int beats_before;
+    int unsigned quiet_start;
+    logic [15:0] value;
+    string summary;
+
+    output_held = 1'b1;
+    restart();
+    check_mode = CHECK_SESSION;
+    ring_write(REG_TIMEOUT, timeout);
+
+    // Only a forced release for room waits for the output, so the forced
+    // runs of this case may leave back to back.
+    forced_spacing = 1'b0;
+    install_key(BENCH_KEY_INDEX, BENCH_KEY);
+    add_station(STATION_D, station, CCMP_ENTRY);
+
+    // SN 100t and the twelve behind its hole, PN one above the SN
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      for (int k = 0; k <= PLACE_HELD + 1; k++) begin
+        if (k == 1) continue;
+        f = sealed_frame(STATION_D, t, 100 * t + k, 40, 100 * t + k + 1);
+        e = delivered(f, station, 1'b1);
+        if (k > 0) begin
+          e.status_mask[BIT_FORCED] = 1'b0;
+          held.push_back(e);
+        end
+        frames.push_back(f);
+        packets.push_back(e);
+      end
+    end
+    fork
+      foreach (frames[k]) send_frame(frames[k], packets[k], input_epoch);
+    join_none
+
+    // Every MPDU in with out_tready low
+    beats_before = beats_in;
+    quiet_start = core_cycle;
+    while (mpdu_accepted - mpdu_base < frames.size()) begin
+      @(posedge clk_core);
+      if (beats_in != beats_before) begin
+        beats_before = beats_in;
+        quiet_start = core_cycle;
+      end
+      if (core_cycle - quiet_start >= PLACE_STOP_CYCLES) begin
+        ring_read(REG_FREE_CHUNKS, value);
+        fail($sformatf("held places, TIMEOUT %0d: input stopped after %0d of %0d MPDUs with out_tready low, FREE_CHUNKS %0d",
+                       timeout, mpdu_accepted - mpdu_base, frames.size(), value));
+        return;
+      end
+    end
+    // One chunk may already be read ahead, as in fill_held_output
+    wait_stored();
+    ring_read(REG_FREE_CHUNKS, value);
+    $display("bench: held places, TIMEOUT %0d: input took %0d MPDUs with out_tready low, FREE_CHUNKS %0d",
+             timeout, frames.size(), value);
+    if (value != 16'(256 - frames.size()) && value != 16'(257 - frames.size())) begin
+      fail($sformatf("held places: FREE_CHUNKS reads %0d, %0d or %0d expected", value, 256 - frames.size(), 257 - frames.size()));
+    end
+
+    // A forced session has left whole, any other waits for its hole
+    output_held = 1'b0;
+    wait_output_idle(64);
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      left[t] = 0;
+      for (int k = 0; k < PLACE_HELD; k++) left[t] += held[t * PLACE_HELD + k].seen;
+      if (left[t] != 0 && left[t] != PLACE_HELD) begin
+        fail($sformatf("held places: %0d of the %0d frames of tid %0d left before their hole", left[t], PLACE_HELD, t));
+        return;
+      end
+    end
+
+    // SN 100t+1 is OLD behind a forced head, else it releases the twelve
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      f = sealed_frame(STATION_D, t, 100 * t + 1, 40, 100 * t + 2);
+      if (left[t] == PLACE_HELD) begin
+        e = discarded(f, station, STATUS_OLD);
+        session_queue[e.key].push_back(e);
+      end else begin
+        e = delivered(f, station, 1'b1);
+        session_queue[e.key].push_front(e);
+      end
+      fillers.push_back(e);
+      send_frame(f, null, input_epoch);
+    end
+    wait_seen(fillers, 20000);
+    wait_seen(packets, 20000);
+
+    // Forced frames run from 100t+2, and the rest of the session is not forced
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      forced[t] = 0;
+      for (int k = 0; k < PLACE_HELD; k++) begin
+        e = held[t * PLACE_HELD + k];
+        if (e.seen_status[BIT_FORCED] && forced[t] < k) fail($sformatf("held places: %s forced after an unforced one", e.name));
+        if (e.seen_status[BIT_FORCED]) forced[t]++;
+      end
+    end
+
+    // Replay the arrivals against the places. Each frame to be held that
+    // finds them all taken needs one forced release, of a session with the
+    // frames it held then, and no other release may be forced. The ports do
+    // not show when a full session was forced, so any such need may take it.
+    used = 0;
+    releases = 0;
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      places[t] = 0;
+      gone[t] = 1'b0;
+    end
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      for (int k = 0; k < PLACE_HELD && !gone[t]; k++) begin
+        if (used == PLACES) begin
+          victim = -1;
+          if (places[t] > 0 && forced[t] == places[t]) victim = t;
+          for (int s = 0; s < t && victim < 0; s++) begin
+            if (!gone[s] && places[s] > 0 && forced[s] == places[s]) victim = s;
+          end
+          if (victim < 0) begin
+            fail($sformatf("held places: no forced release matches %s, which found all %0d places taken", held[t * PLACE_HELD + k].name, PLACES));
+            return;
+          end
+          gone[victim] = 1'b1;
+          used -= places[victim];
+          places[victim] = 0;
+          releases++;
+          if (victim == t) break;
+        end
+        places[t]++;
+        used++;
+      end
+    end
+    summary = "";
+    for (int t = 0; t < PLACE_TIDS; t++) begin
+      if (forced[t] > 0 && !gone[t]) fail($sformatf("held places: tid %0d forced although a place was free", t));
+      if (gone[t] != (left[t] == PLACE_HELD)) fail($sformatf("held places: tid %0d left %0d frames before its hole", t, left[t]));
+      summary = {summary, $sformatf(" %0d", forced[t])};
+    end
+    $display("bench: held places, TIMEOUT %0d: %0d forced releases, forced frames by tid:%s", timeout, releases, summary);
+
+    drain();
+    check_counters(1'b1);
+    forced_spacing = 1'b1;
+  endtask
+
   task automatic run_output_stall();
     int station;
     int other;
@@ -1904,6 +2076,8 @@ module rra_tb;
     stall_with_partial(other);
     drain();
     check_counters(1'b1);
+    fill_held_places(TIMEOUT_DEFAULT);
+    fill_held_places(16'h0000);
   endtask
 
   // Concurrent ring traffic while a case plays
