@@ -168,7 +168,7 @@ under the earlier 32-bucket hash. That let us run these cases on the RTL
 from before the 64-entry table, where mld, rekey and group must fail and
 fcs_head and forced_keep must not depend on the table.
 
-.. list-table:: Results, RTL with the receive-path mends of run r20 and the release queue, seed 1
+.. list-table:: Results, RTL with the receive-path mends of run r20, the release queue and the separate wait for a held-frame place, seed 1
    :header-rows: 1
    :widths: 24 14 62
 
@@ -177,16 +177,9 @@ fcs_head and forced_keep must not depend on the table.
      - Note
    * - all twelve
      - pass
-     - workload 19.99 and 27.92 clk_core cycles a block
-
-On the current RTL, backpressure fails in its held-places part. The 33rd
-frame to be held forces one release, but the next frame that finds no place
-waits for the output, so the input stops after the 52 MPDUs of TIDs 0 to 3:
-
-.. code-block:: text
-
-   BENCH FAIL run backpressure: held places, TIMEOUT 256: input stopped after
-   52 of 65 MPDUs with out_tready low, FREE_CHUNKS 207
+     - workload 19.99 and 27.92 clk_core cycles a block. In backpressure's
+       held-places part each pass takes all 65 MPDUs with ``out_tready``
+       low (FREE_CHUNKS 192) with 3 forced releases of 12 frames each
 
 Before the tracker waited between forced releases, forced_keep failed, on
 the RTL both with and without the 64-entry table. SN 14 left with
