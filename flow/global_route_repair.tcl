@@ -97,7 +97,12 @@ repair_design_helper
 test_inputs_hold
 puts "global_route_repair: [global_route_slew_pins] slew violations after it"
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+# The incremental router ended congested (GRT-0116) after the repairs of run
+# r25, where a full route of the same placement before them had no overflow.
+# So the increment may end congested, for the record, and the design is then
+# routed again in full, which must end clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt -verbose
 estimate_parasitics -global_routing
 
 source flow/global_route_check.tcl

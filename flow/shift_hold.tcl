@@ -28,7 +28,9 @@ if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -max_buff
   puts "shift_hold: hold repair stopped: $message"
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
+# Ended and routed again in full, as in flow/global_route_repair.tcl
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_rerouted.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "shift_hold: scan shift hold %.1f ps after repair" [worst_hold]]
 
