@@ -427,8 +427,11 @@ the reorder tracker and the reassembler.
        release record in flight in the tracker, the release queue empty, and
        the reassembler and the output port idle. An arrival refused for want
        of a held-frame record still forces without it, because a walk frees the
-       records as it reads them.
+       records as it reads them, and it waits only for the tracker's walk of
+       the forced release before it, not for the output.
      - ``test=backpressure`` (both cases: after the stall SN 51 and SN 52
        leave in order without ``forced``, and the two fragments leave as one
-       200-byte MSDU), ``make model`` (the message model forces for room only
-       with no release record in flight)
+       200-byte MSDU; and the held places, where 65 MPDUs with 60 frames to
+       hold are all taken with ``out_tready`` low, with a forced release for
+       each frame that finds all 32 places taken), ``make model`` (the
+       message model forces for room only with no release record in flight)

@@ -229,6 +229,15 @@ ideal until the tree is built.
      - 0
      - the clock step's route: 0 after two iterations (2 nets); the repair's route: 0 in its first round (4 nets)
      - clock pins at TT: 63.7 ps worst (18 over 55 ps) before the move, 45.2 ps worst after it
+   * - r24 sign-off of r23's ECO'd database
+     - bb58ae5 (every stage through GDS kept from r23)
+     - hand-off views, sign-off and own checks: SIGNOFF FAIL, 25 checks passed; grid and ir failed on the two delay cells' supply pins (mended in fe716aa), clocks only on the pending TT row, whose check now passes
+     - +7.0 ps (func, SS), sign-off
+     - 0
+     - +1.0 ps (func, FF), sign-off
+     - 0
+     - sign-off drc pass
+     - clock slew at TT 45.175 ps (sign-off); every own check passes
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -239,4 +248,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r14_tree_rounds` (with r15), :doc:`r16_routed_slew`,
 :doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
 :doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
-:doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`.
+:doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
+:doc:`r24_signoff_supplies`.
