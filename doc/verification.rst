@@ -230,7 +230,8 @@ short proof alone, so it still counts all three, but we have since caught
 one with the datapath unit testbench and proved the
 other two to change no output. A fourth, in the fragment link of the buffer
 manager, survived until the link_rewrite case joined the fragments run, and
-that case catches it:
+that case catches it. The default draw on the current RTL leaves a fifth, in
+the tracker's request for a held-frame place, which no test catches yet:
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +285,28 @@ that case catches it:
        invariant is proved on the real module from the first reset on, and
        the real and mutated modules are also proved to give equal outputs
        in every cycle.
+   * - ``rra_reorder.sv:282``, ``!record_free_available`` stuck at 1 in
+       ``records_needed``
+     - no test, not proved
+     - The request then stays up after a place has come back, until the
+       refused arrival's next update. It can force a release only when
+       ``records_wait`` is clear and the sweep meets a session with held
+       frames in those cycles. After a forced release the refused arrival is
+       taken again during or right after the forced walk, before the tracker
+       has been quiet for three cycles, and ``records_wait`` is still set
+       then. When a timeout flush gives the place back, the arrival did find
+       every place taken, so the ports allow a forced release either way.
+       That leaves an arrival refused just behind a walk that has not yet
+       given back the places it released. Behind a full buffer the tracker
+       gets zero-length MPDUs 8 clk_d2 cycles apart, while a hole-filler's
+       walk releases its first held record 4 cycles after its update. The
+       closest case is a move past the window. SN 43 takes the last place on
+       a session that holds only SN 12 behind head 11, and its drain releases
+       the record of SN 12 7 cycles after the move. SN 13 of another session,
+       the next MPDU, has its update in the first cycle in which that record
+       is free again, one cycle too late to be refused. We found no port
+       conflict that takes this cycle back, and every run passes on a copy of
+       the RTL with this change.
 
 ``make formal-mutants`` (``mk/formal.mk``) runs the proofs with SymbiYosys
 and fails unless each ends with PASS. Every engine used proves without a
