@@ -12,9 +12,10 @@ daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 
 ![routed layout, run r22](runs/r22/routed.png)
 
-The picture is the final database of run r22, the current RTL: SRAMs
-hatched, cells coloured by unit, clock-tree, repair and scan-enable
-buffers and unnamed logic in grey, fill, decap and tap cells left out.
+The picture is the final database of run r22, the RTL before the
+held-place mend below: SRAMs hatched, cells coloured by unit, clock-tree,
+repair and scan-enable buffers and unnamed logic in grey, fill, decap and
+tap cells left out.
 
 ## Status
 
@@ -24,36 +25,33 @@ passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
 and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt). That RTL is
 older than the current one.
 
-**The current RTL is laid out but not signed off.** Run r22 (`make
-signoff` in a clean clone of b24b529, runs/r22_routed_signoff.rst) took
-the current RTL, constraints and flow to a final database, hand-off views
-and the whole sign-off: SIGNOFF FAIL, with every check passed but
-`clocks`, where 16 of 14,383 clock pins read up to 63.7 ps at TT against
-60 ps. All 16 hang on one leaf of the tree, a BUFx12 driving 19 registers
-of the buffer manager's read queue spread over 51.5 by 19.4 um; no stage
-of the flow times TT, and the mend needs a new run. It stands in
-signoff/pending. Every own check passed but timing at FF, which read
--2.8 ps where sign-off read +1.0 ps on the same path, because the script
-picked its port reference before the parasitics were in; commit b98a8e2
-mends the order, and the script then reads +1.0 ps on r22's database.
+**The current RTL is not signed off, and its layout is in progress.** The
+reorder tracker made every forced release wait until the frames of the one
+before it had left the output. With `out_tready` low, a frame to be held
+that found all 32 held-frame places taken therefore forced one release and
+then stopped the input, where the input may wait on the output only through
+the frame buffer. A release forced for a place now waits only for the
+tracker's walk of the one before it (commit 7d4ceb8; the held-places part
+of the backpressure run fails before the mend and passes after it;
+runs/r25_held_places.rst). Run r25, `make signoff` in a clean clone with an
+empty build folder, took this RTL through synthesis, placement, the clock
+tree and global routing, and was in detailed routing when this status was
+written. Sign-off of the current RTL still needs that route, the ECO stage
+and the sign-off command.
 
-**The clock-slew miss has a mend in the flow, not yet signed off.** The
-leaf's buffer stood 47 um from its registers, where the tree builder had
-left it. The ECO stage now times every clock pin at TT and moves such a
-buffer to its registers' centre, with its two nets routed again and every
-other wire kept (`flow/eco_clock.tcl`, `flow/eco_route.py`). On r22's
-routed database (run r23, runs/r23_clock_slew_eco.rst) the worst clock pin
-at TT went from 63.7 to 45.2 ps, with no pin over 55 ps. The move clocks
-19 registers earlier, and the hold repair then needs two delay cells,
-the first delay cells that the ECO stage has placed and routed. Getting
-that routed repair to work took the run's attempts, each stopped at a
-fault of the new ECO code. The last attempt, at efb92ca, completed the ECO
-stage: the flow's judges pass in both modes at SS and FF (setup +7.0 ps,
-hold +1.0 ps worst) and the clock pins read 45.2 ps at TT. The final
-database and GDS followed; the run was stopped while it wrote the hand-off
-views, before the sign-off command began.
-No sign-off of the mended design exists, so the row stays in
-signoff/pending.
+**The ECO flow was signed off on the RTL before that mend, with two
+misses.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
+the sign-off command and the own checks on r23's ECO'd database of
+bb58ae5. The clock slew at TT, r22's one miss, now passes at 45.175 ps
+against 60 ps, after the ECO stage moved the leaf buffer that the tree
+builder had left 47 um from its 19 registers (runs/r23_clock_slew_eco.rst),
+so its row in signoff/pending is gone. The verdict was SIGNOFF FAIL all the
+same, because `grid` and `ir` found the two delay cells of the ECO hold
+repair with their supply pins on no net: the cells are marked
+do-not-touch, and `global_connect` skips such cells. Commit fe716aa lifts
+the marks around `global_connect` in the ECO's finish step; no sign-off
+has yet judged a database written with it.
+Every other check and every own check passed.
 
 Since r11 the RTL has changed for six receive-path faults, each shown by a
 bench case that fails on the old RTL and passes on the new
@@ -88,24 +86,38 @@ against the specification's 41,600), and the planned size is corrected to
 about 86,000 instances after trial synthesis (doc/specification.rst,
 Planned size).
 
-Also open: the ECO's routed repair (delay cells, or buffers for slew)
-placed and routed its first delay cells in run r23; r11 and r22 needed
-swaps only. Its route uses
-the access points stored in the database, and in r23 a buffer that the
-slew repair had added kept a short on M2 that no round of routing mended,
-so a routed repair that needs buffers for slew may still fail there. The design is
-flat, so flat timing across a hierarchy does not apply. Timing and power
-rest on typical-only fakeram views, so they are estimates.
+Also open:
+
+- The ECO's routed repair (delay cells, or buffers for slew) placed and
+  routed its first delay cells in run r23; r11 and r22 needed swaps only.
+  Its route uses the access points stored in the database, and in r23 a
+  buffer that the slew repair had added kept a short on M2 that no round of
+  routing mended, so a routed repair that needs buffers for slew may still
+  fail there.
+- The default mutant draw on the current RTL leaves a new survivor in the
+  tracker's request for a held-frame place (rtl/rra_reorder.sv:282,
+  `!record_free_available` stuck at 1). No bench case catches it and it is
+  not proved; doc/verification.rst gives the reason. The draw still passes
+  its bars.
+- In r25 the incremental global route after the global-route repair ended
+  congested (GRT-0116), where the full route before the repair had none.
+  The repair and the scan-shift hold step now route the design again in
+  full after the increment (commit 27e40a6).
+- `.ci/run` was not run on this machine for the current commits.
+
+The design is flat, so flat timing across a hierarchy does not apply.
+Timing and power rest on typical-only fakeram views, so they are
+estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed, `clocks` failed on clock slew at TT (63.7 ps against 60 ps, 16 pins on one leaf); last PASS r11 on older RTL, 28 checks | r22, b24b529; r11, 712d34b |
-| setup, every mode and corner, extracted | no negative slack | worst +7.02 ps (func, SS); routed before the ECO -0.0 ps | r22, b24b529 |
-| hold, every mode and corner, extracted | no negative slack | worst +0.99 ps; routed before the ECO -1.5 ps (func and scan_shift, FF) | r22, b24b529 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT missed, 16 pins up to 63.7 ps (signoff/pending); 45.2 ps worst after the ECO stage's clock step, by the step's own timing (not sign-off) | r22, b24b529; r23, efb92ca |
-| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r22, b24b529 |
-| static IR drop | at most 3% | ir pass | r22, b24b529 |
-| power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r22, b24b529 |
+| sign-off | SIGNOFF PASS | current RTL: not yet signed off (run r25 in progress). RTL before the held-place mend: SIGNOFF FAIL, 25 checks passed, `grid` and `ir` failed on two ECO delay cells' supply pins (mended in fe716aa), `clocks` only on its pending row (r24); r22 failed on clock slew at TT; last PASS r11 on older RTL, 28 checks | r24, bb58ae5; r22, b24b529; r11, 712d34b |
+| setup, every mode and corner, extracted | no negative slack | worst +7.02 ps (func, SS); routed before the ECO -0.0 ps | r24, bb58ae5 (r23's ECO on r22's route) |
+| hold, every mode and corner, extracted | no negative slack | worst +0.99 ps; routed before the ECO -13.8 ps (func and scan_shift, FF, after the clock step's move) | r24, bb58ae5 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT 45.175 ps worst (pass), after the ECO stage's clock step; r22 missed it with 16 pins up to 63.7 ps | r24, bb58ae5; r22, b24b529 |
+| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r24, bb58ae5 |
+| static IR drop | at most 3% | not judged in r24 (two cells' supply pins on no net, mended in fe716aa); pass in r22 | r24, bb58ae5; r22, b24b529 |
+| power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r24, bb58ae5 |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
 | clk_core setup at placement | WNS no worse than -52 ps | -4.1 ps | r21, 44e426c (r22's placement) |
 | clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +46.7 / +131.8 ps | r21, 44e426c |
@@ -126,10 +138,10 @@ rest on typical-only fakeram views, so they are estimates.
 | crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +12.3 ps) | r22, b24b529 |
 | throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r22, b24b529 |
 | throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r22, b24b529 |
-| bench, gate-level bench | every run passes | bench 16 of 16 with assertions; gatesim 24 of 24 items on the final netlist | r22, b24b529 |
-| mutants | 85% of 30, 70% of 20 | default draw 29 of 30 and 18 of 20; seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | d24499e |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.72% of branches | d24499e |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r22's final database, a session a corner, and both models agree with flat timing at every port (`make model-check`); not committed, since r22 is not signed off | r22, b24b529 |
+| bench, gate-level bench | every run passes | current RTL: bench 16 of 16 items with assertions, the held-places part included (a0a968d); gatesim 24 of 24 items on r24's final netlist (RTL before the held-place mend) | a0a968d; r24, bb58ae5 |
+| mutants | 85% of 30, 70% of 20 | current RTL, default draw: 29 of 30 and 17 of 20 (runs/r25/rtl_signoff.txt; the new survivor is listed in doc/verification.rst); before the held-place mend 29 of 30 and 18 of 20, seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | a0a968d; d24499e |
+| coverage | 90% of lines and branches | 99.59% of lines, 98.80% of branches | a0a968d |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r24's final database, a session a corner, and both models agree with flat timing at every port (`make model-check`); not committed, since nothing after r11 is signed off | r24, bb58ae5 |
 
 The own checks (`make own-checks`) ran on r22's final database at
 b24b529; timing at FF failed there on the order in which the script read
@@ -147,7 +159,8 @@ reason from a report, a review or a failing test. Since then the fragment
 joiner has been fixed (it dropped joiner entry 0 when a fragment matched no
 partial MSDU, the joiner_lone case), and so have the six receive-path
 faults of runs/r20_receive_path.rst, each with a bench case that fails on
-the RTL before its mend. The output-stall mend changes the architecture: a
+the RTL before its mend, and the wait after a release forced for a
+held-frame place (runs/r25_held_places.rst). The output-stall mend changes the architecture: a
 release queue of 256 records in the unused rows of the slot and session
 SRAMs, with SN and TID in each chunk link entry, reviewed as DR23 and DR24
 of doc/design_review.rst. It adds about 2,200 cells. At freeze the block
