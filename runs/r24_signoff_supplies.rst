@@ -62,5 +62,28 @@ timing models against flat timing.
      - SIGNOFF FAIL (clocks)
      - SIGNOFF FAIL (grid, ir, and the pending row)
 
-Not run in r24: the release bars (``--release``), and a sign-off of the
-database that fe716aa's finish step writes.
+The mend on the database
+------------------------
+
+Run r24b is a clone of bb58ae5 with fe716aa alone on top (the current RTL
+would have started the flow again from synthesis), on a copy of r23's build
+folder, with ``make flow`` pinned to core 14. The ECO stage ran again,
+because its key covers flow/eco_hold.tcl, which holds the SHA-256 of
+flow/eco_clock.tcl, and so did the final and GDS stages. The ECO made the
+same moves, swaps and delay cells as in r23, routed its four nets with 0
+violations in the first round, and its judges read the same figures: setup
++7.0 ps (func, SS), hold +1.0 ps (func, FF), +1.2, +1.4 and +10.3 ps in
+the other three, and 45.2 ps at TT. Sign-off's two failed groups, run alone
+on r24b's final database (``r24/supplies_r24b.txt``), then passed:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 185 s
+   PASS  ir           2 of 2 items passed, 1402 s
+
+The static drop reads 0.544% on VDD (3.81 mV) and 0.53% on VSS, against
+3%.
+
+Not run: a whole sign-off of r24b's database (only ``grid`` and ``ir``
+were run on it, with ``--only``, so it is SIGNOFF PARTIAL and signs off
+nothing), and the release bars (``--release``).

@@ -238,6 +238,15 @@ ideal until the tree is built.
      - 0
      - sign-off drc pass
      - clock slew at TT 45.175 ps (sign-off); every own check passes
+   * - r24b the delay cells' supplies tied
+     - bb58ae5 with fe716aa (from the ECO stage on r23's build folder, core 14)
+     - ECO, final and GDS; then sign-off's grid and ir alone (``--only``): both pass
+     - +7.0 ps (func, SS), ECO judge
+     - 0
+     - +1.0 ps (func, FF), ECO judge
+     - 0
+     - the ECO's route: 0 in its first round (4 nets)
+     - IR drop 0.544% (VDD), 0.53% (VSS)
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,

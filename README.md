@@ -49,8 +49,10 @@ so its row in signoff/pending is gone. The verdict was SIGNOFF FAIL all the
 same, because `grid` and `ir` found the two delay cells of the ECO hold
 repair with their supply pins on no net: the cells are marked
 do-not-touch, and `global_connect` skips such cells. Commit fe716aa lifts
-the marks around `global_connect` in the ECO's finish step; no sign-off
-has yet judged a database written with it.
+the marks around `global_connect` in the ECO's finish step. With it, the
+ECO stage run again on r23's route (r24b) gave the same judges, and
+`grid` and `ir` alone then passed on its final database (0.54% drop).
+No whole sign-off has judged a database written with it.
 Every other check and every own check passed.
 
 Since r11 the RTL has changed for six receive-path faults, each shown by a
@@ -116,7 +118,7 @@ estimates.
 | hold, every mode and corner, extracted | no negative slack | worst +0.99 ps; routed before the ECO -13.8 ps (func and scan_shift, FF, after the clock step's move) | r24, bb58ae5 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT 45.175 ps worst (pass), after the ECO stage's clock step; r22 missed it with 16 pins up to 63.7 ps | r24, bb58ae5; r22, b24b529 |
 | DRC, LVS | the kit's deck; pins on their nets | pass, pass | r24, bb58ae5 |
-| static IR drop | at most 3% | not judged in r24 (two cells' supply pins on no net, mended in fe716aa); pass in r22 | r24, bb58ae5; r22, b24b529 |
+| static IR drop | at most 3% | 0.544% VDD, 0.53% VSS (`--only grid,ir` on r24b's database); not judged in r24 (two cells' supply pins on no net, mended in fe716aa) | r24b, bb58ae5 with fe716aa; r24, bb58ae5 |
 | power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r24, bb58ae5 |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
 | clk_core setup at placement | WNS no worse than -52 ps | -4.1 ps | r21, 44e426c (r22's placement) |
