@@ -56,3 +56,52 @@ must leave in session order once the output opens.
 All twelve bench runs pass on the mended RTL. ``signoff run --only
 lock,design,bench,coverage,mutants`` passes on it. ``make formal-mutants``
 passes, and every twin of ``make formal-mutants-bad`` fails as it must.
+The case's before and after are in ``r25/backpressure_before_after.txt``.
+The "before" line was run again on the RTL of bb58ae5 with the bench of
+34c4c9b, built into a scratch folder with the flags of mk/bench.mk.
+
+The default mutant draw on the mended RTL catches 29 of 30 and 17 of 20,
+above its bars, but it leaves a new survivor in ``records_needed``
+(``!record_free_available`` stuck at 1). No bench case catches it, and it
+is not proved. doc/verification.rst gives the reason: the only opening is
+one clk_d2 cycle that no input we built could reach.
+
+The layout
+----------
+
+Run r25 is ``make signoff`` in a clean clone of 7d4ceb8 with an empty build
+folder, on cores 0 to 13 at 14 threads. Later commits that change no input
+of a finished stage were pulled into the clone as the run went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_core WNS (flow's own timing)
+     - note
+   * - placement
+     - +0.3 ps
+     - SLVT share 6.6%
+   * - clock tree
+     - -18.4 ps
+     - SLVT share 8.9%
+   * - global routing, after repair
+     - +12.4 ps
+     - SLVT share 9.6%; verdict "fail: hold -43.7 ps", the flow's SDC with
+       the scan enable free; scan-shift hold -32.2 ps, +0.9 ps after
+       repair
+
+The first attempt stopped in global routing. The full route of the
+placement had no overflow, but after the repairs (763 setup endpoints, 871
+cells resized, 57 buffers, 13 clones, 314 hold buffers) the incremental
+route ended with
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Commit 27e40a6 lets the increment end congested, and routes the design
+again in full with 30 congestion iterations, after the repair and after the
+scan-shift hold step. The full route that followed the repair reported no
+overflow (5,008,975 tracks of resource, 22.06% used). r21's placement of
+the RTL before the mend passed the same increment.
