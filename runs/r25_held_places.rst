@@ -105,3 +105,19 @@ again in full with 30 congestion iterations, after the repair and after the
 scan-shift hold step. The full route that followed the repair reported no
 overflow (5,008,975 tracks of resource, 22.06% used). r21's placement of
 the RTL before the mend passed the same increment.
+
+Detailed routing ended with 0 violations after six iterations (33,291
+after the first), in 2 h 44 min at 14 threads, with 641,265 um of wire
+(``r25/route.txt``). Its database is kept by key (droute b2916bc346c4).
+
+The ECO stage began. Its clock step read the routed database at TT with
+45 of 14,395 clock pins over its 55 ps target, the worst 73.7 ps at
+``u_buffer.captured_data[13]$_DFF_P_/CLK``, and planned to move six
+buffers to their sinks' centres, by 26 to 59 um: two tree leaves of the
+buffer manager's capture and frame clocks, and four of the tree stage's
+delay buffers (``clock_delay_15``, ``_34``, ``_35`` and ``_38``). The run
+was stopped there, in the clock step's route, so the ECO stage, the final
+database, GDS and sign-off of this RTL have not run yet.
+
+Not run: the ECO stage to its end, sign-off of the current RTL, its own
+checks and hand-off views.

@@ -247,6 +247,15 @@ ideal until the tree is built.
      - 0
      - the ECO's route: 0 in its first round (4 nets)
      - IR drop 0.544% (VDD), 0.53% (VSS)
+   * - r25 held-place mend, new layout
+     - 7d4ceb8 to 27e40a6 (synthesis to detailed routing, empty build folder)
+     - detailed routing complete; stopped in the ECO stage's clock step
+     - +12.4 ps at global routing, after repair
+     - not read
+     - -43.7 ps at global routing (flow's SDC, scan enable free); scan shift +0.9 ps after its repair
+     - 0 (full route after the repair; the increment had stopped with GRT-0116 in the first attempt)
+     - 0 after 6 iterations (33,291 after iteration 0), 2 h 44 min at 14 threads
+     - SLVT 9.6% at global routing; clock pins at TT 73.7 ps worst on the routed database, 45 over 55 ps, before the ECO
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -258,4 +267,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
 :doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
-:doc:`r24_signoff_supplies`.
+:doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`.

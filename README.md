@@ -35,9 +35,12 @@ tracker's walk of the one before it (commit 7d4ceb8; the held-places part
 of the backpressure run fails before the mend and passes after it;
 runs/r25_held_places.rst). Run r25, `make signoff` in a clean clone with an
 empty build folder, took this RTL through synthesis, placement, the clock
-tree and global routing, and was in detailed routing when this status was
-written. Sign-off of the current RTL still needs that route, the ECO stage
-and the sign-off command.
+tree, global routing and detailed routing (0 violations after six
+iterations, 2 h 44 min), and was stopped in the ECO stage's clock step,
+which had found 45 clock pins over 55 ps at TT (73.7 ps worst) and planned
+six buffer moves. Sign-off of the current RTL still needs the ECO stage,
+the final database and the sign-off command, about 2.5 hours from the kept
+route.
 
 **The ECO flow was signed off on the RTL before that mend, with two
 misses.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
