@@ -42,8 +42,7 @@ six buffer moves. Sign-off of the current RTL still needs the ECO stage,
 the final database and the sign-off command, about 2.5 hours from the kept
 route.
 
-**The ECO flow was signed off on the RTL before that mend, with two
-misses.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
+**Sign-off of the ECO'd design before that mend found one fault.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
 the sign-off command and the own checks on r23's ECO'd database of
 bb58ae5. The clock slew at TT, r22's one miss, now passes at 45.175 ps
 against 60 ps, after the ECO stage moved the leaf buffer that the tree
@@ -51,12 +50,12 @@ builder had left 47 um from its 19 registers (runs/r23_clock_slew_eco.rst),
 so its row in signoff/pending is gone. The verdict was SIGNOFF FAIL all the
 same, because `grid` and `ir` found the two delay cells of the ECO hold
 repair with their supply pins on no net: the cells are marked
-do-not-touch, and `global_connect` skips such cells. Commit fe716aa lifts
-the marks around `global_connect` in the ECO's finish step. With it, the
-ECO stage run again on r23's route (r24b) gave the same judges, and
-`grid` and `ir` alone then passed on its final database (0.54% drop).
-No whole sign-off has judged a database written with it.
-Every other check and every own check passed.
+do-not-touch, and `global_connect` skips such cells. Every other check and
+every own check passed. Commit fe716aa lifts the marks around
+`global_connect` in the ECO's finish step. With it, the ECO stage run
+again on r23's route (r24b) gave the same judges, and `grid` and `ir`
+alone then passed on its final database (0.54% drop). No whole sign-off
+has judged a database written with it.
 
 Since r11 the RTL has changed for six receive-path faults, each shown by a
 bench case that fails on the old RTL and passes on the new
