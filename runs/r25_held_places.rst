@@ -112,12 +112,24 @@ after the first), in 2 h 44 min at 14 threads, with 641,265 um of wire
 
 The ECO stage began. Its clock step read the routed database at TT with
 45 of 14,395 clock pins over its 55 ps target, the worst 73.7 ps at
-``u_buffer.captured_data[13]$_DFF_P_/CLK``, and planned to move six
-buffers to their sinks' centres, by 26 to 59 um: two tree leaves of the
-buffer manager's capture and frame clocks, and four of the tree stage's
-delay buffers (``clock_delay_15``, ``_34``, ``_35`` and ``_38``). The run
-was stopped there, in the clock step's route, so the ECO stage, the final
-database, GDS and sign-off of this RTL have not run yet.
+``u_buffer.captured_data[13]$_DFF_P_/CLK``, and moved six buffers to their
+sinks' centres, by 26 to 59 um: two tree leaves of the buffer manager's
+capture and frame clocks, and four of the tree stage's delay buffers
+(``clock_delay_15``, ``_34``, ``_35`` and ``_38``). The route of their 12
+nets, with every other net held (``r25/eco_clock_route.txt``), left 2
+shorts on M2 after its first round of 12 iterations (44 after the first
+iteration). The second round, with the 159 held nets near the shorts let
+go, stopped at its first iteration on the router's own error, 31 times:
 
-Not run: the ECO stage to its end, sign-off of the current RTL, its own
-checks and hand-off views.
+.. code-block:: text
+
+   [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+
+So the ECO stage failed, and the flow went on to the final stage with the
+router's database, as it does when the ECO fails. That run was stopped
+there. r23's routed repair had let held nets go in the same way without
+this error, so the cause is not known yet; the let-go of held nets is the
+first suspect.
+
+Not run: the ECO stage to its end, the final database, sign-off of the
+current RTL, its own checks and hand-off views.

@@ -249,7 +249,7 @@ ideal until the tree is built.
      - IR drop 0.544% (VDD), 0.53% (VSS)
    * - r25 held-place mend, new layout
      - 7d4ceb8 to 27e40a6 (synthesis to detailed routing, empty build folder)
-     - detailed routing complete; stopped in the ECO stage's clock step
+     - detailed routing complete; the ECO stage failed in its clock step's route (2 M2 shorts, then DRT-0053 in the second round)
      - +12.4 ps at global routing, after repair
      - not read
      - -43.7 ps at global routing (flow's SDC, scan enable free); scan shift +0.9 ps after its repair

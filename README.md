@@ -36,11 +36,13 @@ of the backpressure run fails before the mend and passes after it;
 runs/r25_held_places.rst). Run r25, `make signoff` in a clean clone with an
 empty build folder, took this RTL through synthesis, placement, the clock
 tree, global routing and detailed routing (0 violations after six
-iterations, 2 h 44 min), and was stopped in the ECO stage's clock step,
-which had found 45 clock pins over 55 ps at TT (73.7 ps worst) and planned
-six buffer moves. Sign-off of the current RTL still needs the ECO stage,
-the final database and the sign-off command, about 2.5 hours from the kept
-route.
+iterations, 2 h 44 min). The ECO stage then failed in its clock step.
+That step found 45 clock pins over 55 ps at TT (73.7 ps worst) and moved
+six buffers, but the route of their 12 nets left two shorts on M2, and the
+second round, with the held nets near them let go, stopped on the router's
+error DRT-0053. Sign-off of the current RTL still needs that route mended,
+the ECO stage, the final database and the sign-off command, about
+2.5 hours from the kept route.
 
 **Sign-off of the ECO'd design before that mend found one fault.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
 the sign-off command and the own checks on r23's ECO'd database of
@@ -103,6 +105,8 @@ Also open:
   `!record_free_available` stuck at 1). No bench case catches it and it is
   not proved; doc/verification.rst gives the reason. The draw still passes
   its bars.
+- The ECO route's second round, which lets go of the held nets near a
+  violation, stopped on DRT-0053 in r25 (runs/r25/eco_clock_route.txt).
 - In r25 the incremental global route after the global-route repair ended
   congested (GRT-0116), where the full route before the repair had none.
   The repair and the scan-shift hold step now route the design again in
