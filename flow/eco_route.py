@@ -15,11 +15,18 @@
 # on a special net. Every net is then checked for its wire.
 #
 # A net that the router cannot route past a held wire lets that wire go:
-# after each round of routing, the held nets named in a violation of the
-# router's report, and those with a shape within 1 um of it, are released
-# with their wires removed and their guides back, and routed in the next
-# round (four rounds at most, and none of
-# the report's violations may be left).
+# after a round of routing, the held nets named in a violation of the
+# router's report, and those with a shape within 1 um of it, are let go,
+# and the next round routes them too, with their wires removed and their
+# guides kept (four rounds at most, and none of the report's violations may
+# be left). Each round is a session of its own on the input database: a
+# second detailed_route in one session kept the first one's violation
+# markers, whose nets it no longer knew, and stopped on DRT-0053
+# "updateGCWorker cannot find frNet in DRWorker" (run r25). This script
+# runs the rounds (itself again, with ECO_ROUTE_ROUND set, under
+# OPENROAD_CMD); a round that leaves violations writes the nets to let go
+# and ends with status 3, a clean round writes the database. Each round's
+# report is kept as ECO_ROUTE_DRC with .round<N> appended.
 #
 # A segment's box is its centre line widened to the layer's width, or the
 # non-default rule's where the net has one and the path is not tapered, and
@@ -29,10 +36,14 @@
 # Run with openroad -python; environment: ECO_ROUTE_IN (database),
 # ECO_ROUTE_DEF (its DEF), ECO_ROUTE_NETS (a file with a net name a line),
 # ECO_ROUTE_OUT (database written), ECO_ROUTE_DRC (router's report),
-# NUM_CORES.
+# NUM_CORES, OPENROAD_CMD. Each round's nets go to ECO_ROUTE_DRC with
+# .round<N>.nets appended, and the nets it lets go to .round<N>.letgo.
 
 import os
 import re
+import shlex
+import shutil
+import subprocess
 import sys
 
 import odb
@@ -44,15 +55,76 @@ def fail(message):
     sys.exit(1)
 
 
+LET_GO = 3  # a round's status when it leaves violations and names nets to let go
+ROUNDS = 4
+
+
+def rounds():
+    """Runs the rounds, each in a session of its own."""
+    with open(os.environ["ECO_ROUTE_NETS"]) as file:
+        free = {line.strip() for line in file if line.strip()}
+    if not free:
+        fail("no nets to route")
+    drc = os.environ["ECO_ROUTE_DRC"]
+    command = shlex.split(os.environ["OPENROAD_CMD"]) + ["-no_splash", "-python", os.path.abspath(__file__)]
+    for round_number in range(1, ROUNDS + 1):
+        nets = f"{drc}.round{round_number}.nets"
+        letgo = f"{drc}.round{round_number}.letgo"
+        with open(nets, "w") as file:
+            file.write("".join(f"{name}\n" for name in sorted(free)))
+        for path in (letgo, os.environ["ECO_ROUTE_OUT"]):
+            if os.path.exists(path):
+                os.remove(path)
+        env = dict(os.environ, ECO_ROUTE_ROUND=str(round_number), ECO_ROUTE_FREE=nets,
+                   ECO_ROUTE_LETGO=letgo)
+        print(f"eco_route: round {round_number}: {len(free)} nets to route, a session of its own",
+              flush=True)
+        status = subprocess.run(command, env=env).returncode
+        if os.path.exists(drc):
+            shutil.copyfile(drc, f"{drc}.round{round_number}")
+        if status == 0:
+            if not os.path.exists(os.environ["ECO_ROUTE_OUT"]):
+                fail(f"round {round_number} ended clean but wrote no {os.environ['ECO_ROUTE_OUT']}")
+            print(f"eco_route: done in round {round_number}", flush=True)
+            return
+        if status != LET_GO:
+            fail(f"round {round_number} failed with status {status}")
+        if round_number == ROUNDS:
+            fail(f"round {round_number}, the last, left violations")
+        with open(letgo) as file:
+            names = {line.strip() for line in file if line.strip()}
+        if not names or names <= free:
+            fail(f"round {round_number} left violations and named no new net to let go")
+        free |= names
+    fail("no round ended clean")
+
+
+if "ECO_ROUTE_ROUND" not in os.environ:
+    rounds()
+    sys.exit(0)
+round_number = int(os.environ["ECO_ROUTE_ROUND"])
+last = round_number == ROUNDS
+
+
 tech = Tech()
 design = Design(tech)
 design.readDb(os.environ["ECO_ROUTE_IN"])
 block = design.getBlock()
 dbtech = block.getTech()
 with open(os.environ["ECO_ROUTE_NETS"]) as file:
+    new_nets = {line.strip() for line in file if line.strip()}
+with open(os.environ["ECO_ROUTE_FREE"]) as file:
     to_route = {line.strip() for line in file if line.strip()}
-if not to_route:
-    fail("no nets to route")
+if not new_nets or not new_nets <= to_route:
+    fail("the round's nets do not hold the nets to route")
+# A net let go by an earlier round loses its wire and keeps its guides
+for name in sorted(to_route - new_nets):
+    net = block.findNet(name)
+    if net is None:
+        fail(f"no net {name} to let go")
+    if net.getWire() is None:
+        fail(f"the held net {name} has no wire to let go")
+    odb.dbWire_destroy(net.getWire())
 
 layers = {}
 for layer in dbtech.getLayers():
@@ -171,10 +243,49 @@ def net_boxes(name, body):
     return boxes
 
 
+# Cells whose every signal pin is on a net to route are new or moved cells.
+# They stand where other nets' wires ran in the route, and a held wire over
+# one of their pins can leave the pin no access: run r25's moved clock
+# buffers left two M2 shorts at their pins, which twelve iterations left,
+# and which letting go of the held nets within 1 um of them spread over
+# three more rounds. So a held net with a shape on M1, V1 or M2 within
+# PIN_MARGIN of such a pin is let go from the first round, its wire removed
+# and its guides kept.
+PIN_LAYERS = {"M1", "V1", "M2"}
+PIN_MARGIN = round(0.05 * block.getDbUnitsPerMicron())
+pin_boxes = []
+for inst in block.getInsts():
+    signal = [iterm for iterm in inst.getITerms()
+              if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
+    if signal and all(iterm.getNet().getName() in to_route for iterm in signal):
+        for iterm in signal:
+            box = iterm.getBBox()
+            pin_boxes.append((box.xMin() - PIN_MARGIN, box.yMin() - PIN_MARGIN,
+                              box.xMax() + PIN_MARGIN, box.yMax() + PIN_MARGIN))
+
+
+def over_pins(boxes):
+    """Whether a wiring shape on a pin layer lies within a new or moved
+    cell's pin box"""
+    for box in boxes:
+        if box[0] == "via":
+            bottom, top = via_layers(box[1])
+            if bottom not in PIN_LAYERS and top not in PIN_LAYERS:
+                continue
+            a, b, c, d = box[2], box[3], box[2], box[3]
+        else:
+            if box[0] not in PIN_LAYERS:
+                continue
+            a, b, c, d = box[1:]
+        if any(a <= x2 and c >= x1 and b <= y2 and d >= y1 for x1, y1, x2, y2 in pin_boxes):
+            return True
+    return False
+
+
 held = []
-guides = {}
 extents = {}
 shapes = 0
+at_pins = []
 entries = re.split(r"\n\s*- ", "\n" + nets_text)
 for entry in entries:
     entry = entry.strip()
@@ -195,6 +306,11 @@ for entry in entries:
         continue
     if net.getWire() is None:
         fail(f"{name} has wiring in the DEF but no wire in the database")
+    if over_pins(boxes):
+        odb.dbWire_destroy(net.getWire())
+        to_route.add(net.getName())
+        at_pins.append(net.getName())
+        continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for box in boxes:
         if box[0] == "via":
@@ -206,14 +322,13 @@ for entry in entries:
                               else (box[2], box[3], box[2], box[3]) for box in boxes]
     # The router reads no guide of a special net (DRT-0218 otherwise), and
     # it clears a special net's wire, so the wire is detached for the route
-    # and the guides are kept here, for a net that is let go (below)
-    guides[net.getName()] = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested())
-                             for g in net.getGuides()]
     net.clearGuides()
     wire = net.getWire()
     wire.detach()
     net.setSpecial()
     held.append((net, swire, wire))
+print(f"eco_route: {len(pin_boxes)} pins of new or moved cells; let go for wires over them: "
+      f"{' '.join(sorted(at_pins)) or 'none'}", flush=True)
 print(f"eco_route: {len(held)} routed nets held as {shapes} special shapes; "
       f"{len(to_route)} nets to route: {' '.join(sorted(to_route))}", flush=True)
 
@@ -256,28 +371,22 @@ WINDOW = 1000  # 1 um around a violation
 # A new net may have no way past a held wire, which the router cannot move
 # (run r23: one short on M2, between a new net and a held one, that 27
 # iterations left, and that the next round left too with only those two
-# nets free). After each round, the
-# held nets named in a violation are let go: their wires go, their guides
-# come back, and the next round routes them too. Four rounds at most; a
-# violation left after the last fails the script.
-by_name = {net.getName(): (net, swire, wire) for net, swire, wire in held}
-for round_number in range(1, 5):
-    last = round_number == 4
-    if os.path.exists(drc):
-        os.remove(drc)
-    design.evalTclString(
-        f"detailed_route -output_drc {drc} -droute_end_iter {64 if last else 12} -verbose 1"
-        " -no_pin_access")
-    if not os.path.exists(drc):
-        fail(f"the router wrote no report {drc}")
-    found = violations()
-    print(f"eco_route: round {round_number}: {len(found)} violations", flush=True)
-    if not found:
-        break
+# nets free). The held nets named in a violation, and those with a shape
+# within 1 um of it, are let go for the next round; a violation left after
+# the last fails the script.
+if os.path.exists(drc):
+    os.remove(drc)
+design.evalTclString(
+    f"detailed_route -output_drc {drc} -droute_end_iter {64 if last else 12} -verbose 1"
+    " -no_pin_access")
+if not os.path.exists(drc):
+    fail(f"the router wrote no report {drc}")
+found = violations()
+print(f"eco_route: round {round_number}: {len(found)} violations", flush=True)
+if found:
     if last:
         fail(f"{len(found)} violations left after the last round, {found[0][0]} first")
-    # The held nets that a violation names, and those with a shape within
-    # 1 um of it, which the router must be free to move as well
+    by_name = {net.getName() for net, swire, wire in held}
     names = set()
     for kind, sources, box in found:
         names.update(name for name in sources if name in by_name)
@@ -289,16 +398,10 @@ for round_number in range(1, 5):
                 names.add(name)
     if not names:
         fail(f"{len(found)} violations with no held net near, {found[0][0]} first: {sorted(found[0][1])}")
-    for name in sorted(names):
-        net, swire, wire = by_name.pop(name)
-        odb.dbSWire_destroy(swire)
-        net.clearSpecial()
-        odb.dbWire_destroy(wire)
-        for layer, via_layer, box, congested in guides[name]:
-            odb.dbGuide_create(net, layer, via_layer, box, congested)
-        to_route.add(name)
-    held = list(by_name.values())
+    with open(os.environ["ECO_ROUTE_LETGO"], "w") as file:
+        file.write("".join(f"{name}\n" for name in sorted(names)))
     print(f"eco_route: let go for the next round: {' '.join(sorted(names))}", flush=True)
+    sys.exit(LET_GO)
 
 for net, swire, wire in held:
     odb.dbSWire_destroy(swire)
