@@ -793,8 +793,8 @@ repairs shift-mode hold in a stage of its own on the global-route database
 Sign-off also holds every clock pin to 60 ps of slew at TT, which no repair
 of the flow times: the ECO stage's first step (``flow/eco_clock.tcl``) times
 the routed database at TT and moves a leaf clock buffer that stands far
-from its registers to their centre, with only its two nets routed again
-(``flow/eco_route.py``).
+from its registers to their centre, with only its two nets, and the nets
+whose wires run over its pins, routed again (``flow/eco_route.py``).
 ``scan_en`` reaches every scan flop, and the flow builds a buffer tree on it
 (``flow/test_inputs.tcl``), so the port drives a single buffer.
 
