@@ -151,7 +151,7 @@ proc eco_routed_odb {} {
 # stage.
 set ::eco_clock_sums {
   flow/eco_clock.tcl ef7b830d997af877545b41f8018d5993d097136e3d7e9b7e9b6e1a339f9cd502
-  flow/eco_route.py 88846544a4aa1a55f442d08ff8cf9748964cf3cdf36fa255f0f5baf69ec306c1
+  flow/eco_route.py 4af04e9c54c459234599e2b862c1732ae8cc5a610b031d49da7a751b03dafe5b
 }
 proc eco_clock_sums_check {} {
   foreach {name sum} $::eco_clock_sums {

@@ -11,8 +11,10 @@
 # only the nets that have no wires. Afterwards the copies go and the nets
 # are regular again with their own wires, which are detached from them for
 # the route since the router clears a special net's wire (run r23); their
-# global-route guides are dropped, which the router would otherwise reject
-# on a special net. Every net is then checked for its wire.
+# global-route guides, which the router would otherwise reject on a special
+# net, are set aside for the route and put back after it, so that a later
+# ECO can let the net go (run r26: a net let go without guides was left
+# unrouted). Every net is then checked for its wire.
 #
 # A net that the router cannot route past a held wire lets that wire go:
 # after a round of routing, the held nets named in a violation of the
@@ -283,6 +285,7 @@ def over_pins(boxes):
 
 
 held = []
+guides = {}
 extents = {}
 shapes = 0
 at_pins = []
@@ -321,7 +324,10 @@ for entry in entries:
     extents[net.getName()] = [(box[1], box[2], box[3], box[4]) if box[0] != "via"
                               else (box[2], box[3], box[2], box[3]) for box in boxes]
     # The router reads no guide of a special net (DRT-0218 otherwise), and
-    # it clears a special net's wire, so the wire is detached for the route
+    # it clears a special net's wire, so the guides are set aside and the
+    # wire is detached for the route
+    guides[net.getName()] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                             for guide in net.getGuides()]
     net.clearGuides()
     wire = net.getWire()
     wire.detach()
@@ -338,6 +344,9 @@ for name in to_route:
         fail(f"no net {name} to route")
     if net.getWire() is not None:
         fail(f"{name} still has a wire")
+    # The router leaves a net without guides unrouted, without a word
+    if not list(net.getGuides()):
+        fail(f"{name} has no global-route guides")
 
 design.evalTclString(f"set_thread_count {os.environ['NUM_CORES']}")
 drc = os.environ["ECO_ROUTE_DRC"]
@@ -409,7 +418,9 @@ for net, swire, wire in held:
     if net.getWire() is not None:
         fail(f"the router wired the held net {net.getName()}")
     wire.attach(net)
-print(f"eco_route: {len(held)} nets released", flush=True)
+    for layer, via_layer, box, congested in guides[net.getName()]:
+        odb.dbGuide_create(net, layer, via_layer, box, congested)
+print(f"eco_route: {len(held)} nets released with their guides", flush=True)
 bare = [net.getName() for net, swire, wire in held if net.getWire() is None]
 if bare:
     fail(f"{len(bare)} held nets lost their wires, {bare[0]} first")
