@@ -339,7 +339,8 @@ short. Swaps keep the wires. A moved buffer, delay cells and the rare
 buffer for slew need routing: this OpenROAD's detailed router routes every
 regular net of a database again from its guides, so ``flow/eco_route.py``
 holds every other routed net as fixed special wires, routes the new nets
-alone, and gives the held nets their own wires back. A held net with a
+alone, and gives the held nets their own wires and global-route guides
+back. A held net with a
 shape on M1, V1 or M2 within 50 nm of a pin of a new or moved cell is let
 go and routed with the new nets, since a held wire over such a pin can
 leave it no access (run r25). Where a round leaves violations, the held
