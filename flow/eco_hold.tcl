@@ -151,7 +151,7 @@ proc eco_routed_odb {} {
 # stage.
 set ::eco_clock_sums {
   flow/eco_clock.tcl ef7b830d997af877545b41f8018d5993d097136e3d7e9b7e9b6e1a339f9cd502
-  flow/eco_route.py 4af04e9c54c459234599e2b862c1732ae8cc5a610b031d49da7a751b03dafe5b
+  flow/eco_route.py 0080b3d030f50519048a164ad7bf8cffa151d45330d1697a009008aee6ffe6f3
 }
 proc eco_clock_sums_check {} {
   foreach {name sum} $::eco_clock_sums {

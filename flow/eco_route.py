@@ -16,6 +16,11 @@
 # ECO can let the net go (run r26: a net let go without guides was left
 # unrouted). Every net is then checked for its wire.
 #
+# The router does not check corner-to-corner spacing against the held
+# special wires, so a round that it ends clean is also checked for corners
+# on M2 and M3 (below), and a corner too close gets a keep-out for the
+# rounds after it.
+#
 # A net that the router cannot route past a held wire lets that wire go:
 # after a round of routing, the held nets named in a violation of the
 # router's report, and those with a shape within 1 um of it, are let go,
@@ -67,18 +72,23 @@ def rounds():
         free = {line.strip() for line in file if line.strip()}
     if not free:
         fail("no nets to route")
+    keepouts = set()
     drc = os.environ["ECO_ROUTE_DRC"]
     command = shlex.split(os.environ["OPENROAD_CMD"]) + ["-no_splash", "-python", os.path.abspath(__file__)]
     for round_number in range(1, ROUNDS + 1):
         nets = f"{drc}.round{round_number}.nets"
         letgo = f"{drc}.round{round_number}.letgo"
+        keepout = f"{drc}.round{round_number}.keepout"
+        corners = f"{drc}.round{round_number}.corners"
         with open(nets, "w") as file:
             file.write("".join(f"{name}\n" for name in sorted(free)))
-        for path in (letgo, os.environ["ECO_ROUTE_OUT"]):
+        with open(keepout, "w") as file:
+            file.write("".join(f"{line}\n" for line in sorted(keepouts)))
+        for path in (letgo, corners, os.environ["ECO_ROUTE_OUT"]):
             if os.path.exists(path):
                 os.remove(path)
         env = dict(os.environ, ECO_ROUTE_ROUND=str(round_number), ECO_ROUTE_FREE=nets,
-                   ECO_ROUTE_LETGO=letgo)
+                   ECO_ROUTE_LETGO=letgo, ECO_ROUTE_KEEPOUT=keepout, ECO_ROUTE_CORNERS=corners)
         print(f"eco_route: round {round_number}: {len(free)} nets to route, a session of its own",
               flush=True)
         status = subprocess.run(command, env=env).returncode
@@ -93,11 +103,19 @@ def rounds():
             fail(f"round {round_number} failed with status {status}")
         if round_number == ROUNDS:
             fail(f"round {round_number}, the last, left violations")
-        with open(letgo) as file:
-            names = {line.strip() for line in file if line.strip()}
-        if not names or names <= free:
-            fail(f"round {round_number} left violations and named no new net to let go")
+        names = set()
+        if os.path.exists(letgo):
+            with open(letgo) as file:
+                names = {line.strip() for line in file if line.strip()}
+        boxes = set()
+        if os.path.exists(corners):
+            with open(corners) as file:
+                boxes = {line.strip() for line in file if line.strip()}
+        if not (names - free) and not (boxes - keepouts):
+            fail(f"round {round_number} left violations and named no new net to let go "
+                 "and no new corner to keep out")
         free |= names
+        keepouts |= boxes
     fail("no round ended clean")
 
 
@@ -259,7 +277,7 @@ pin_boxes = []
 for inst in block.getInsts():
     signal = [iterm for iterm in inst.getITerms()
               if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
-    if signal and all(iterm.getNet().getName() in to_route for iterm in signal):
+    if signal and all(iterm.getNet().getName() in new_nets for iterm in signal):
         for iterm in signal:
             box = iterm.getBBox()
             pin_boxes.append((box.xMin() - PIN_MARGIN, box.yMin() - PIN_MARGIN,
@@ -282,6 +300,111 @@ def over_pins(boxes):
         if any(a <= x2 and c >= x1 and b <= y2 and d >= y1 for x1, y1, x2, y2 in pin_boxes):
             return True
     return False
+
+
+# The router checks no corner-to-corner spacing between a routed shape and
+# a held special one: run r26's routes read 0 violations, and sign-off then
+# found 13 corner-spacing misses on M2 and M3, each between a routed net and
+# a held one. The technology LEF's LEF58_CORNERSPACING asks 20 nm between
+# convex corners on M2 and M3 (CORNER_SPACING). After a round with no
+# violation, each routed shape on those layers is compared with the held
+# shapes near it. Two shapes that share no x and no y range, whose facing
+# corners are both convex (no other shape of the same net covers the
+# corner's outside) and lie no more than the spacing apart in x and in y,
+# make a miss. On r26's final database this test named the 13 pairs that
+# sign-off named and one more. Letting the held net of each miss go did not
+# converge (13 misses, then 11 with those nets routed), so the held corner
+# stays, and every later round routes the nets again with a keep-out, an
+# obstruction of the spacing's square outside the held corner toward the
+# routed one; the keep-outs go before the database is written.
+CORNER_SPACING = {"M2": round(0.020 * block.getDbUnitsPerMicron()),
+                  "M3": round(0.020 * block.getDbUnitsPerMicron())}
+BUCKET = block.getDbUnitsPerMicron()
+corner_boxes = {}
+corner_own = {}
+
+
+def corner_index(name, boxes):
+    """Puts a held net's shapes on the corner-spacing layers into buckets"""
+    for box in boxes:
+        if box[0] == "via":
+            x, y = box[2], box[3]
+            parts = [(shape.getTechLayer().getName(), shape.xMin() + x, shape.yMin() + y,
+                      shape.xMax() + x, shape.yMax() + y)
+                     for shape in box[1].getBoxes() if shape.getTechLayer() is not None]
+        else:
+            parts = [box]
+        for part in parts:
+            layer, x1, y1, x2, y2 = part
+            if layer not in CORNER_SPACING:
+                continue
+            corner_own.setdefault(name, []).append(part)
+            for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+                for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+                    corner_boxes.setdefault((layer, bx, by), []).append((name, x1, y1, x2, y2))
+
+
+def routed_shapes(net):
+    """A routed net's wire shapes on the corner-spacing layers"""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                x, y = item.point.x(), item.point.y()
+                parts = [(part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                          part.xMax() + x, part.yMax() + y)
+                         for part in via.getBoxes() if part.getTechLayer() is not None]
+            else:
+                parts = [(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
+                          shape.xMax(), shape.yMax())]
+            found.extend(part for part in parts if part[0] in CORNER_SPACING)
+    return found
+
+
+def covered(shapes, layer, x, y):
+    return any(a < x < c and b < y < d for other, a, b, c, d in shapes if other == layer)
+
+
+def convex(shapes, layer, x, y, sx, sy):
+    """Whether the corner at (x, y) whose outside points to (sx, sy) is
+    convex: no shape of the net covers the three points just outside it"""
+    return not (covered(shapes, layer, x + sx, y + sy) or covered(shapes, layer, x + sx, y - sy)
+                or covered(shapes, layer, x - sx, y + sy))
+
+
+def corner_misses(names):
+    """(routed net, held net, layer, routed corner x, y, held corner x, y)
+    for each pair of corners too close"""
+    misses = set()
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net.getWire() is None:
+            continue
+        own = routed_shapes(net)
+        for layer, x1, y1, x2, y2 in own:
+            space = CORNER_SPACING[layer]
+            for bx in range((x1 - space) // BUCKET, (x2 + space) // BUCKET + 1):
+                for by in range((y1 - space) // BUCKET, (y2 + space) // BUCKET + 1):
+                    for other, a, b, c, d in corner_boxes.get((layer, bx, by), ()):
+                        dx = max(a - x2, x1 - c)
+                        dy = max(b - y2, y1 - d)
+                        if not (0 < dx <= space and 0 < dy <= space):
+                            continue
+                        # The facing corners, and the direction from the
+                        # routed one to the held one
+                        sx, sy = (1 if a >= x2 else -1), (1 if b >= y2 else -1)
+                        cx, cy = (x2 if sx > 0 else x1), (y2 if sy > 0 else y1)
+                        ox, oy = (a if sx > 0 else c), (b if sy > 0 else d)
+                        if (convex(own, layer, cx, cy, sx, sy)
+                                and convex(corner_own[other], layer, ox, oy, -sx, -sy)):
+                            misses.add((name, other, layer, cx, cy, ox, oy))
+    return sorted(misses)
 
 
 held = []
@@ -321,6 +444,7 @@ for entry in entries:
         else:
             odb.dbSBox_create(swire, layers[box[0]], box[1], box[2], box[3], box[4], "NONE")
     shapes += len(boxes)
+    corner_index(net.getName(), boxes)
     extents[net.getName()] = [(box[1], box[2], box[3], box[4]) if box[0] != "via"
                               else (box[2], box[3], box[2], box[3]) for box in boxes]
     # The router reads no guide of a special net (DRT-0218 otherwise), and
@@ -383,6 +507,16 @@ WINDOW = 1000  # 1 um around a violation
 # nets free). The held nets named in a violation, and those with a shape
 # within 1 um of it, are let go for the next round; a violation left after
 # the last fails the script.
+# Corner keep-outs from the rounds before (below)
+keepout_obstructions = []
+with open(os.environ["ECO_ROUTE_KEEPOUT"]) as file:
+    for line in file:
+        if not line.strip():
+            continue
+        layer, x1, y1, x2, y2 = line.split()
+        keepout_obstructions.append(
+            odb.dbObstruction_create(block, layers[layer], int(x1), int(y1), int(x2), int(y2)))
+print(f"eco_route: round {round_number}: {len(keepout_obstructions)} corner keep-outs", flush=True)
 if os.path.exists(drc):
     os.remove(drc)
 design.evalTclString(
@@ -411,6 +545,27 @@ if found:
         file.write("".join(f"{name}\n" for name in sorted(names)))
     print(f"eco_route: let go for the next round: {' '.join(sorted(names))}", flush=True)
     sys.exit(LET_GO)
+
+misses = corner_misses(to_route)
+print(f"eco_route: round {round_number}: {len(misses)} corners of routed nets too close to held "
+      f"ones on {' and '.join(CORNER_SPACING)}", flush=True)
+for name, other, layer, x, y, ox, oy in misses:
+    print(f"eco_route:   {name} and {other} on {layer} near ({x / dbu:.3f}, {y / dbu:.3f})", flush=True)
+if misses:
+    if last:
+        fail(f"{len(misses)} corner-spacing misses left after the last round")
+    # The held corner stays; the next round routes the nets again with a
+    # keep-out of the spacing's square outside it, toward the routed corner
+    with open(os.environ["ECO_ROUTE_CORNERS"], "w") as file:
+        for name, other, layer, x, y, ox, oy in misses:
+            space = CORNER_SPACING[layer]
+            kx = ox - space if x < ox else ox
+            ky = oy - space if y < oy else oy
+            file.write(f"{layer} {kx} {ky} {kx + space} {ky + space}\n")
+    print(f"eco_route: {len(misses)} corner keep-outs for the next round", flush=True)
+    sys.exit(LET_GO)
+for obstruction in keepout_obstructions:
+    odb.dbObstruction_destroy(obstruction)
 
 for net, swire, wire in held:
     odb.dbSWire_destroy(swire)

@@ -344,7 +344,11 @@ back. A held net with a
 shape on M1, V1 or M2 within 50 nm of a pin of a new or moved cell is let
 go and routed with the new nets, since a held wire over such a pin can
 leave it no access (run r25). Where a round leaves violations, the held
-nets within 1 um of each are let go for the next, four rounds at most, each
+nets within 1 um of each are let go for the next; the router checks no
+corner-to-corner spacing against the held wires (run r26), so after a
+clean round the script checks the corners on M2 and M3 itself, and the
+rounds after it route the nets again with a small obstruction outside each
+held corner that was too close. There are four rounds at most, each
 in an OpenROAD session of its own on the input database: a second
 ``detailed_route`` in one session stopped on DRT-0053. ``flow/eco_hold.tcl``
 holds the SHA-256 of ``flow/eco_clock.tcl`` and ``flow/eco_route.py``,
