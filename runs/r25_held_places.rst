@@ -130,6 +130,7 @@ router's database, as it does when the ECO fails. That run was stopped
 there. r23's routed repair had let held nets go in the same way without
 this error, so the cause is not known yet; the let-go of held nets is the
 first suspect.
+:doc:`r26_eco_route` gives the cause, the mend and the run that followed.
 
 Not run: the ECO stage to its end, the final database, sign-off of the
 current RTL, its own checks and hand-off views.

@@ -256,6 +256,15 @@ ideal until the tree is built.
      - 0 (full route after the repair; the increment had stopped with GRT-0116 in the first attempt)
      - 0 after 6 iterations (33,291 after iteration 0), 2 h 44 min at 14 threads
      - SLVT 9.6% at global routing; clock pins at TT 73.7 ps worst on the routed database, 45 over 55 ps, before the ECO
+   * - r26 ECO route mended, sign-off of the held-place RTL
+     - 4ed1ced (ECO to sign-off, on r25's kept route)
+     - sign-off: SIGNOFF FAIL, 26 passed; routing and drc failed on 13 corner-to-corner spacing misses (M2, M3) between ECO-routed and held nets; own checks pass
+     - +5.257 ps (every mode and corner, sign-off)
+     - 0
+     - +0.504 ps (every mode and corner, sign-off)
+     - 0 (r25's)
+     - router 0 on both ECO routes; sign-off 13 corner-spacing (routing), 6 in the deck's 89 windows (drc)
+     - 89,269 instances without taps and fill; SLVT 10.3%; clock slew at TT 53.6 ps after the ECO
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -267,4 +276,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r17_grt_slew_repair`, :doc:`r18_fanout_lockup`,
 :doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
-:doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`.
+:doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`,
+:doc:`r26_eco_route`.

@@ -10,12 +10,12 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![routed layout, run r22](runs/r22/routed.png)
+![routed layout, run r26](runs/r26/routed.png)
 
-The picture is the final database of run r22, the RTL before the
-held-place mend below: SRAMs hatched, cells coloured by unit, clock-tree,
-repair and scan-enable buffers and unnamed logic in grey, fill, decap and
-tap cells left out.
+The picture is the final database of run r26, the current RTL, whose
+sign-off failed on 13 corner-spacing misses (see Status): SRAMs hatched,
+cells coloured by unit, clock-tree, repair and scan-enable buffers and
+unnamed logic in grey, fill, decap and tap cells left out.
 
 ## Status
 
@@ -25,23 +25,33 @@ passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
 and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt). That RTL is
 older than the current one.
 
-**The current RTL is not signed off, and its layout is in progress.** The
-reorder tracker made every forced release wait until the frames of the one
-before it had left the output. With `out_tready` low, a frame to be held
-that found all 32 held-frame places taken therefore forced one release and
-then stopped the input, where the input may wait on the output only through
-the frame buffer. A release forced for a place now waits only for the
-tracker's walk of the one before it (commit 7d4ceb8; the held-places part
-of the backpressure run fails before the mend and passes after it;
-runs/r25_held_places.rst). Run r25, `make signoff` in a clean clone with an
-empty build folder, took this RTL through synthesis, placement, the clock
-tree, global routing and detailed routing (0 violations after six
-iterations, 2 h 44 min). The ECO stage then failed in its clock step.
-That step found 45 clock pins over 55 ps at TT (73.7 ps worst) and moved
-six buffers, but the route of their 12 nets left two shorts on M2, and the
-second round, with the held nets near them let go, stopped on the router's
-error DRT-0053. Sign-off of the current RTL still needs that route mended,
-the ECO stage, the final database and the sign-off command, about
+**The current RTL is laid out, and its sign-off fails on 13 corner-spacing
+misses that the ECO route left.** The reorder tracker made every forced
+release wait until the frames of the one before it had left the output.
+With `out_tready` low, a frame to be held that found all 32 held-frame
+places taken therefore forced one release and then stopped the input, where
+the input may wait on the output only through the frame buffer. A release
+forced for a place now waits only for the tracker's walk of the one before
+it (commit 7d4ceb8; the held-places part of the backpressure run fails
+before the mend and passes after it; runs/r25_held_places.rst). Run r25
+took this RTL through detailed routing (0 violations after six iterations,
+2 h 44 min), and its ECO stage failed in the route of its clock step. Run
+r26 (runs/r26_eco_route.rst) mended that route in three ways: each round
+runs in a session of its own (the second `detailed_route` of a session had
+stopped on DRT-0053); held wires over a new or moved cell's pins are let go
+from the first round (they had left two M2 shorts at the pins of moved
+buffers); and held nets get their guides back (a let-go net without guides
+was left unrouted). r26 then ran `make signoff` at 4ed1ced on r25's kept
+route. The ECO stage passed every judge: clock slew at TT 53.6 ps after six
+buffer moves, setup +5.3 ps at SS after 57 swaps, and two delay cells for
+hold. The verdict was **SIGNOFF FAIL, 26 checks passed**. `routing` and
+`drc` found 13 corner-to-corner spacing misses on M2 and M3, each between a
+net that the ECO routed and a net that it held: the router checks no corner
+spacing against the held nets' special wires. Every other check passed
+(setup +5.257 ps, hold +0.504 ps, IR drop 0.55%), and so did every own
+check. The ECO route now checks those corners itself, and routes again
+with a keep-out outside each held corner that was too close (same record).
+That has not yet run in the ECO stage or under sign-off, which takes about
 2.5 hours from the kept route.
 
 **Sign-off of the ECO'd design before that mend found one fault.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
@@ -94,19 +104,21 @@ Planned size).
 
 Also open:
 
-- The ECO's routed repair (delay cells, or buffers for slew) placed and
-  routed its first delay cells in run r23; r11 and r22 needed swaps only.
-  Its route uses the access points stored in the database, and in r23 a
-  buffer that the slew repair had added kept a short on M2 that no round of
-  routing mended, so a routed repair that needs buffers for slew may still
-  fail there.
+- The ECO's routed repair needed buffers for slew once, in r23, and a short
+  on M2 at such a buffer's pin then stood through every round. Since r26
+  the ECO route lets go of held wires over a new cell's pins from the first
+  round, which cleared the same kind of short at r26's moved buffers; no
+  routed repair with slew buffers has run since.
 - The default mutant draw on the current RTL leaves a new survivor in the
   tracker's request for a held-frame place (rtl/rra_reorder.sv:282,
   `!record_free_available` stuck at 1). No bench case catches it and it is
   not proved; doc/verification.rst gives the reason. The draw still passes
   its bars.
-- The ECO route's second round, which lets go of the held nets near a
-  violation, stopped on DRT-0053 in r25 (runs/r25/eco_clock_route.txt).
+- The ECO route's corner check and keep-outs (runs/r26_eco_route.rst) have
+  run only on a copy of r26's moved database, not in the ECO stage. The
+  check measures corners on each net's rectangles with a convexity test,
+  not on merged polygons, and named one pair more than sign-off on r26's
+  final database.
 - In r25 the incremental global route after the global-route repair ended
   congested (GRT-0116), where the full route before the repair had none.
   The repair and the scan-shift hold step now route the design again in
@@ -119,40 +131,41 @@ estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | current RTL: not yet signed off (run r25 in progress). RTL before the held-place mend: SIGNOFF FAIL, 25 checks passed, `grid` and `ir` failed on two ECO delay cells' supply pins (mended in fe716aa), `clocks` only on its pending row (r24); r22 failed on clock slew at TT; last PASS r11 on older RTL, 28 checks | r24, bb58ae5; r22, b24b529; r11, 712d34b |
-| setup, every mode and corner, extracted | no negative slack | worst +7.02 ps (func, SS); routed before the ECO -0.0 ps | r24, bb58ae5 (r23's ECO on r22's route) |
-| hold, every mode and corner, extracted | no negative slack | worst +0.99 ps; routed before the ECO -13.8 ps (func and scan_shift, FF, after the clock step's move) | r24, bb58ae5 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT 45.175 ps worst (pass), after the ECO stage's clock step; r22 missed it with 16 pins up to 63.7 ps | r24, bb58ae5; r22, b24b529 |
-| DRC, LVS | the kit's deck; pins on their nets | pass, pass | r24, bb58ae5 |
-| static IR drop | at most 3% | 0.544% VDD, 0.53% VSS (`--only grid,ir` on r24b's database); not judged in r24 (two cells' supply pins on no net, mended in fe716aa) | r24b, bb58ae5 with fe716aa; r24, bb58ae5 |
-| power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r24, bb58ae5 |
+| sign-off | SIGNOFF PASS | current RTL: SIGNOFF FAIL, 26 checks passed, `routing` and `drc` failed on 13 corner-to-corner spacing misses on M2 and M3 between ECO-routed and held nets (r26). RTL before the held-place mend: SIGNOFF FAIL on two ECO delay cells' supply pins (r24, mended in fe716aa); last PASS r11 on older RTL, 28 checks | r26, 4ed1ced; r24, bb58ae5; r11, 712d34b |
+| setup, every mode and corner, extracted | no negative slack | worst +5.257 ps; routed before the ECO -55.1 ps (func, SS, after the clock step's moves) | r26, 4ed1ced (ECO on r25's route) |
+| hold, every mode and corner, extracted | no negative slack | worst +0.504 ps; routed before the ECO -13.0 ps (func, FF, after the clock step's moves) | r26, 4ed1ced |
+| slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13), clock slew at TT included; the ECO stage read 73.7 ps worst before its buffer moves and 53.6 ps after | r26, 4ed1ced |
+| DRC, LVS | the kit's deck; pins on their nets | DRC fail: 1 of M2.S.6 and 5 of M3.S.6 (corner-to-corner spacing) in 89 of 442 windows; LVS pass | r26, 4ed1ced |
+| static IR drop | at most 3% | 0.55% VDD, 0.53% VSS | r26, 4ed1ced |
+| power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r26, 4ed1ced |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
 | clk_core setup at placement | WNS no worse than -52 ps | -4.1 ps | r21, 44e426c (r22's placement) |
 | clk_d2 / clk_d4 setup at placement | -104 / -208 ps | +46.7 / +131.8 ps | r21, 44e426c |
-| utilization at placement | 54% | 55.3% | r22, b24b529 |
+| utilization at placement | 54% | 55.4% | r26, 4ed1ced (r25's placement) |
 | die area | at most 41,600 um2 | 41,597 um2 (256.77 x 162.00 um) | r22, b24b529 |
 | core aspect ratio | 1.6:1 | 1.601:1 | r22, b24b529 |
-| SLVT share | at most 35% | 9.8% on the final database | r22, b24b529 |
-| instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 89,232 without taps and fill (r11: 85,814; the release queue adds about 2,200 cells) | r22, b24b529 |
-| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 355.9 / 412.6 / 409.5 ps on the final database (pass); r18 final 359.5 / 419.2 / 400.6 ps; r11 final 323.3 / 385.0 / 388.9 ps (missed) | r22, b24b529; r18, 8513ac7; r11, 712d34b |
-| skew in each domain | 80 ps, registers and SRAM clock pins | final: 56.7 / 46.5 / 22.2 ps (r22, pass); earlier finals 62.3 / 80.7 / 33.6 ps (r11, clk_d2 missed), 49.7 / 78.2 / 30.9 ps (r16), 64.8 / 82.5 / 32.8 ps (r18, clk_d2 missed) | r22, b24b529; r11, 712d34b; r16, 12739c7; r18, 8513ac7 |
-| skew at crossing registers | 80 ps | at most 37.3 ps final (clk_d4 to clk_core) | r22, b24b529 |
-| global route overflow | none | none | r21, 44e426c (r22's global route) |
-| detailed routing | no violation | 0 after 9 iterations (2 h 55 min at 14 threads) | r22, b24b529 |
-| ECO | scripted stage | 9 cells swapped between flavours (5 hold, 1 setup, 3 slew drivers), every wire kept (r22); clock step at TT: 63.7 ps worst before, 45.2 ps after the buffer move, its two nets routed with 0 violations and every other net's wiring unchanged; then 12 swaps and 2 delay cells, 4 nets routed with 0 violations, all judges pass (r23) | r22, b24b529; r23, efb92ca |
-| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,782 or 1,783 registers; chain 8 holds the 116 ring_clk registers | r22, b24b529 |
-| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r22, b24b529 |
-| four-state reset run | no control output unknown | pass | r22, b24b529 |
-| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +12.3 ps) | r22, b24b529 |
-| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r22, b24b529 |
-| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r22, b24b529 |
-| bench, gate-level bench | every run passes | current RTL: bench 16 of 16 items with assertions, the held-places part included (a0a968d); gatesim 24 of 24 items on r24's final netlist (RTL before the held-place mend) | a0a968d; r24, bb58ae5 |
+| SLVT share | at most 35% | 10.3% on the final database | r26, 4ed1ced |
+| instances | about 50,000 estimated; about 86,000 planned after trial synthesis (at most 94,600) | 89,269 without taps and fill (r11: 85,814; the release queue adds about 2,200 cells) | r26, 4ed1ced |
+| insertion delay clk_core / clk_d2 / clk_d4 | 350 / 420 / 420 ps, within 5% extracted | 345.5 / 439.0 / 415.6 ps mean on the final database (pass); r22 355.9 / 412.6 / 409.5 ps; r11 final 323.3 / 385.0 / 388.9 ps (missed) | r26, 4ed1ced; r22, b24b529; r11, 712d34b |
+| skew in each domain | 80 ps, registers and SRAM clock pins | final: 68.6 / 69.9 / 21.0 ps (r26, pass); r22 56.7 / 46.5 / 22.2 ps; r11 62.3 / 80.7 / 33.6 ps (clk_d2 missed) | r26, 4ed1ced; r22, b24b529; r11, 712d34b |
+| skew at crossing registers | 80 ps | at most 79.1 ps final (clk_core to clk_d2) | r26, 4ed1ced |
+| global route overflow | none | none (full route after the repair) | r25, 27e40a6 (r26's global route) |
+| detailed routing | no violation | 0 after 6 iterations (2 h 44 min at 14 threads) | r25, 27e40a6 (r26's route) |
+| ECO | scripted stage | clock step at TT: 73.7 ps worst before, 53.6 ps after six buffer moves, their 12 nets and 32 held nets over the moved pins routed with 0 router violations; then 9 hold swaps, 57 setup swaps, 1 slew swap and 2 delay cells, 7 nets routed with 0 router violations; every judge passes. Sign-off then found 13 corner-spacing misses on the routed nets, which the router does not check against held nets | r26, 4ed1ced |
+| scan chains | 9, chains 0 to 7 within 10% | 8 x 1,783 or 1,784 registers; chain 8 holds the 116 ring_clk registers | r26, 4ed1ced |
+| scan shift, final netlist | every chain shifts | 9 of 9 chains pass | r26, 4ed1ced |
+| four-state reset run | no control output unknown | pass | r26, 4ed1ced |
+| crossing table, SS and FF | every crossing met | pass (worst FF hold clk_d2 to clk_core +20.9 ps) | r26, 4ed1ced |
+| throughput, 128-bit keys | 20 clk_core cycles a block | 19.99 | sign-off goals, r26, 4ed1ced |
+| throughput, 256-bit keys | 28 clk_core cycles a block | 27.92 | sign-off goals, r26, 4ed1ced |
+| bench, gate-level bench | every run passes | bench 16 of 16 items, the held-places part included; gatesim 24 of 24 items on the final netlist | r26, 4ed1ced |
 | mutants | 85% of 30, 70% of 20 | current RTL, default draw: 29 of 30 and 17 of 20 (runs/r25/rtl_signoff.txt; the new survivor is listed in doc/verification.rst); before the held-place mend 29 of 30 and 18 of 20, seeds 11, 23 and 37 28, 29 and 29 of 30 (runs/r20/rtl_signoff_final.txt) | a0a968d; d24499e |
 | coverage | 90% of lines and branches | 99.59% of lines, 98.80% of branches | a0a968d |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r24's final database, a session a corner, and both models agree with flat timing at every port (`make model-check`); not committed, since nothing after r11 is signed off | r24, bb58ae5 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, crossing report | all written from r26's final database, a session a corner, and both models agree with flat timing at every port (`make model-check`); not committed, since nothing after r11 is signed off | r26, 4ed1ced |
 
-The own checks (`make own-checks`) ran on r22's final database at
-b24b529; timing at FF failed there on the order in which the script read
+The own checks (`make own-checks`) ran on r26's final database at 4ed1ced
+and all passed (runs/r26/own_checks.txt, runs/r26/own_reports.txt). On
+r22's final database at b24b529, timing at FF failed on the order in which the script read
 its inputs (-2.8 ps against sign-off's +1.0 ps), and read +1.0 ps with the
 order of b98a8e2 (runs/r22/own_timing_fast_b98a8e2.txt). The r11 figures
 were judged by the limits of 712d34b: the instance count against about
