@@ -156,6 +156,15 @@ every other net's real wires, names one pair, ``net12211`` and
 second row, at the same place, which sign-off's ``routing`` and ``drc`` did
 not name on r26's final database. The database has no obstruction left.
 
-Not run: the ECO stage with the corner check (ecbce82), and sign-off after
-it. Those take about 2.5 hours from the kept route (droute key
-b2916bc346c4).
+Run r27 then started ``make flow`` in a clean clone of 72cacfb on a copy
+of r26's build folder, so that the ECO stage ran again with the corner
+check (``r27/eco_partial.txt``). The clock step's route in the stage gave
+the same rounds as the last row above: 13 misses, then 3, then none, and
+the clock slew at TT read 53.6 ps. The judges and ``flow/eco.tcl`` then
+read as in r26 (setup -55.2 ps before the repair, +5.3 ps after it, the same
+swaps and delay cells). The run was stopped in the route of the delay
+cells' nets, before that route's first round had ended.
+
+Not run: the rest of r27's ECO stage (the delay cells' route and the result
+judges), the final database and GDS, and sign-off with the corner check.
+Those take about 2.5 hours from the kept route (droute key b2916bc346c4).

@@ -265,6 +265,15 @@ ideal until the tree is built.
      - 0 (r25's)
      - router 0 on both ECO routes; sign-off 13 corner-spacing (routing), 6 in the deck's 89 windows (drc)
      - 89,269 instances without taps and fill; SLVT 10.3%; clock slew at TT 53.6 ps after the ECO
+   * - r27 ECO stage with the corner check
+     - 72cacfb (ECO stage on r26's build folder)
+     - stopped in flow/eco.tcl's route; the clock step's route converged with corner keep-outs (13, 3, 0 misses)
+     - +5.3 ps at SS after the ECO repair (ECO's own timing, before its route)
+     - not read
+     - not read
+     - 0 (r25's)
+     - router 0 in each of the clock step's three rounds
+     - clock slew at TT 53.6 ps after the moves
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -277,4 +286,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
 :doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`,
-:doc:`r26_eco_route`.
+:doc:`r26_eco_route` (with r27).

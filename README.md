@@ -51,8 +51,10 @@ spacing against the held nets' special wires. Every other check passed
 (setup +5.257 ps, hold +0.504 ps, IR drop 0.55%), and so did every own
 check. The ECO route now checks those corners itself, and routes again
 with a keep-out outside each held corner that was too close (same record).
-That has not yet run in the ECO stage or under sign-off, which takes about
-2.5 hours from the kept route.
+Run r27 ran the ECO stage with it: the clock step's route converged in
+three rounds (13, 3 and 0 corner misses), and the run was stopped in the
+route of the hold repair's delay cells. No sign-off has judged the corner
+check yet; from the kept route that takes about 2.5 hours.
 
 **Sign-off of the ECO'd design before that mend found one fault.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
 the sign-off command and the own checks on r23's ECO'd database of
@@ -115,7 +117,8 @@ Also open:
   not proved; doc/verification.rst gives the reason. The draw still passes
   its bars.
 - The ECO route's corner check and keep-outs (runs/r26_eco_route.rst) have
-  run only on a copy of r26's moved database, not in the ECO stage. The
+  run on a copy of r26's moved database and in r27's clock step, not yet to
+  the end of an ECO stage or under sign-off. The
   check measures corners on each net's rectangles with a convexity test,
   not on merged polygons, and named one pair more than sign-off on r26's
   final database.
