@@ -12,120 +12,68 @@ daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 
 ![routed layout, run r26](runs/r26/routed.png)
 
-The picture is the final database of run r26, the current RTL, whose
-sign-off failed on 13 corner-spacing misses (see Status): SRAMs hatched,
-cells coloured by unit, clock-tree, repair and scan-enable buffers and
-unnamed logic in grey, fill, decap and tap cells left out.
+The picture is the final database of run r26, the current RTL: SRAMs
+hatched, cells coloured by unit, clock-tree, repair and scan-enable buffers
+and unnamed logic in grey, fill, decap and tap cells left out.
 
 ## Status
 
-**Last SIGNOFF PASS: run r11**, `make signoff` from a clean checkout of
-commit 712d34b, with an empty build folder: the machine's `signoff` command
-passed all 28 checks that apply, in modes `func` and `scan_shift` at SS, TT
-and FF (runs/r11_clean_signoff.rst, runs/r11/signoff.txt). That RTL is
-older than the current one.
+**The current RTL is not signed off.** Its last finished layout is run r26
+(`make signoff` at commit 4ed1ced, runs/r26_eco_route.rst), which gave
+SIGNOFF FAIL with 26 checks passed. `routing` found 13 corner-to-corner
+spacing misses on M2 and M3, and `drc` found 6 of them in the windows that
+it ran. Each pair is a net that the ECO route routed against a net that it
+held as special wires, and the router checks no corner spacing against
+those. Every other check passed, and so did every own check. The four
+misses stand in `signoff/pending`. Since then the ECO route checks those
+corners after each round and routes again with keep-outs at the held
+corners (commit ecbce82). In run r27 the clock step's route converged with
+it in three rounds (13, 3 and 0 misses), and the run was stopped before the
+end of the ECO stage. No run with the corner check has reached sign-off yet.
 
-**The current RTL is laid out, and its sign-off fails on 13 corner-spacing
-misses that the ECO route left.** The reorder tracker made every forced
-release wait until the frames of the one before it had left the output.
-With `out_tready` low, a frame to be held that found all 32 held-frame
-places taken therefore forced one release and then stopped the input, where
-the input may wait on the output only through the frame buffer. A release
-forced for a place now waits only for the tracker's walk of the one before
-it (commit 7d4ceb8; the held-places part of the backpressure run fails
-before the mend and passes after it; runs/r25_held_places.rst). Run r25
-took this RTL through detailed routing (0 violations after six iterations,
-2 h 44 min), and its ECO stage failed in the route of its clock step. Run
-r26 (runs/r26_eco_route.rst) mended that route in three ways: each round
-runs in a session of its own (the second `detailed_route` of a session had
-stopped on DRT-0053); held wires over a new or moved cell's pins are let go
-from the first round (they had left two M2 shorts at the pins of moved
-buffers); and held nets get their guides back (a let-go net without guides
-was left unrouted). r26 then ran `make signoff` at 4ed1ced on r25's kept
-route. The ECO stage passed every judge: clock slew at TT 53.6 ps after six
-buffer moves, setup +5.3 ps at SS after 57 swaps, and two delay cells for
-hold. The verdict was **SIGNOFF FAIL, 26 checks passed**. `routing` and
-`drc` found 13 corner-to-corner spacing misses on M2 and M3, each between a
-net that the ECO routed and a net that it held: the router checks no corner
-spacing against the held nets' special wires. Every other check passed
-(setup +5.257 ps, hold +0.504 ps, IR drop 0.55%), and so did every own
-check. The ECO route now checks those corners itself, and routes again
-with a keep-out outside each held corner that was too close (same record).
-Run r27 ran the ECO stage with it: the clock step's route converged in
-three rounds (13, 3 and 0 corner misses), and the run was stopped in the
-route of the hold repair's delay cells. No sign-off has judged the corner
-check yet; from the kept route that takes about 2.5 hours.
+**The last SIGNOFF PASS is run r11** (`make signoff` at commit 712d34b from
+an empty build folder, all 28 checks that apply, in modes `func` and
+`scan_shift` at SS, TT and FF; runs/r11_clean_signoff.rst). Its RTL has
+six receive-path faults that the current RTL mends, so a hand-off built
+from it loses frames:
 
-**Sign-off of the ECO'd design before that mend found one fault.** Run r24 (runs/r24_signoff_supplies.rst) ran the hand-off views,
-the sign-off command and the own checks on r23's ECO'd database of
-bb58ae5. The clock slew at TT, r22's one miss, now passes at 45.175 ps
-against 60 ps, after the ECO stage moved the leaf buffer that the tree
-builder had left 47 um from its 19 registers (runs/r23_clock_slew_eco.rst),
-so its row in signoff/pending is gone. The verdict was SIGNOFF FAIL all the
-same, because `grid` and `ir` found the two delay cells of the ECO hold
-repair with their supply pins on no net: the cells are marked
-do-not-touch, and `global_connect` skips such cells. Every other check and
-every own check passed. Commit fe716aa lifts the marks around
-`global_connect` in the ECO's finish step. With it, the ECO stage run
-again on r23's route (r24b) gave the same judges, and `grid` and `ir`
-alone then passed on its final database (0.54% drop). No whole sign-off
-has judged a database written with it.
+| fault | mend | bench case, before and after |
+|---|---|---|
+| control frames taken for fragments (FRAGMENT_ERROR for a compressed Block Ack) | 90cc9e7 | `control` (errors run): FRAGMENT_ERROR with length 0, then CLEAR with bytes 24 to 27 |
+| one lack of room discarded several partial MSDUs | 3d07b40, e06d225 | `room` (fragments run): 5 FRAGMENT_ERROR words, then 1 and 3 reassembled MSDUs |
+| an arrival in the cycle of its session's timeout was flushed with it | a6ac48a | `timeout`, sweep and paired scan: a frame flushed 178 clk_core cycles after its last beat, then every step passes |
+| with `out_tready` low the input stopped after 6 to 8 MPDUs | the release queue, 895cd15 to 4fca4e8 | `backpressure`: input stopped after 8 of 40 MPDUs, then all 40 taken |
+| with `out_tready` low, a frame finding all 32 held-frame places taken stopped the input | 7d4ceb8 | held-places part of `backpressure`: input stopped after 52 of 65 MPDUs, then all 65 taken |
+| the release-latency assertion fired on legal input | d622908 | `amsdu_latency` (security run): assertion failure, then none |
 
-Since r11 the RTL has changed for six receive-path faults, each shown by a
-bench case that fails on the old RTL and passes on the new
-(runs/r20_receive_path.rst): control frames were taken for fragments, one
-lack of room discarded several partial MSDUs, an arrival at the start of
-its session's timeout flush was flushed with it, an output stall stopped
-the input after about eight MPDUs, the release-latency assertion fired on
-legal input, and release took 14 clk_d2 cycles after a short fragment. The
-output-stall mend adds a release queue in the unused rows of the slot and
-session SRAMs (doc/units/queue.rst, design review rows DR23 and DR24).
-Commit 9bc6964 had already fixed the fragment joiner (the joiner_lone
-case).
+The cases and runs are in runs/r20_receive_path.rst and
+runs/r25_held_places.rst. The release queue sits in the unused rows of the
+slot and session SRAMs (doc/units/queue.rst, design review rows DR23 and
+DR24).
 
-The skew inside each domain counts every SRAM clock pin as a sink of its
-clock. Counted that way, r11's clk_d2 skew was 80.7 ps
-(`make clock-latency-r11`), r16's 78.2 ps and r18's 82.5 ps, over or near
-the 80 ps limit, because the tree builder gave small gated trees of clk_d2
-a depth of 11 against 14 for the ungated registers and hung the SRAMs on
-late leaves (runs/r19_tree_skew.rst). The tree stage now clocks each SRAM
-from a buffer of its own and moves the early registers behind one delay
-buffer; on r22's final database the skews are 56.7, 46.5 and 22.2 ps for
-clk_core, clk_d2 and clk_d4, extracted, with every insertion delay within
-5% of its target.
-
-The flow keeps each stage by the content of its inputs (`make flow`,
-build/stamps). A whole run with sign-off takes about six and a half hours on
-this machine at 14 threads: about 1 h 15 min to global routing (r21), and
-5 h 6 min from detailed routing to the verdict (r22), of which detailed
-routing took 2 h 55 min and the sign-off command 1 h 15 min.
-The outline is fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2
-against the specification's 41,600), and the planned size is corrected to
-about 86,000 instances after trial synthesis (doc/specification.rst,
-Planned size).
+A whole run with sign-off takes about six and a half hours on this machine
+at 14 threads: about 1 h 15 min to global routing, 2 h 45 min of detailed
+routing, an hour for the ECO stage, and 75 minutes for the hand-off views
+and the sign-off command beside the own checks. The flow keeps each stage
+by the content of its inputs (`make flow`, build/stamps). The outline is
+fixed at RTL freeze (die 256.77 x 162.00 um, 41,597 um2 against the
+specification's 41,600), and the planned size is corrected to about 86,000
+instances after trial synthesis (doc/specification.rst, Planned size).
 
 Also open:
 
-- The ECO's routed repair needed buffers for slew once, in r23, and a short
-  on M2 at such a buffer's pin then stood through every round. Since r26
-  the ECO route lets go of held wires over a new cell's pins from the first
-  round, which cleared the same kind of short at r26's moved buffers; no
-  routed repair with slew buffers has run since.
-- The default mutant draw on the current RTL leaves a new survivor in the
+- The default mutant draw on the current RTL leaves a survivor in the
   tracker's request for a held-frame place (rtl/rra_reorder.sv:282,
   `!record_free_available` stuck at 1). No bench case catches it and it is
-  not proved; doc/verification.rst gives the reason. The draw still passes
+  not proved. doc/verification.rst gives the reason. The draw still passes
   its bars.
-- The ECO route's corner check and keep-outs (runs/r26_eco_route.rst) have
-  run on a copy of r26's moved database and in r27's clock step, not yet to
-  the end of an ECO stage or under sign-off. The
-  check measures corners on each net's rectangles with a convexity test,
-  not on merged polygons, and named one pair more than sign-off on r26's
-  final database.
-- In r25 the incremental global route after the global-route repair ended
-  congested (GRT-0116), where the full route before the repair had none.
-  The repair and the scan-shift hold step now route the design again in
-  full after the increment (commit 27e40a6).
+- The ECO route's corner check measures corners on each net's rectangles
+  with a convexity test, not on merged polygons. On r26's final database
+  it named one pair more than sign-off.
+- No routed repair that adds buffers for slew has run since r23, where a
+  short on M2 at such a buffer's pin stood through every round. The ECO
+  route now lets go of held wires over a new cell's pins from the first
+  round, which cleared the same kind of short at r26's moved buffers.
 - `.ci/run` was not run on this machine for the current commits.
 
 The design is flat, so flat timing across a hierarchy does not apply.
