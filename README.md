@@ -74,7 +74,8 @@ Also open:
   short on M2 at such a buffer's pin stood through every round. The ECO
   route now lets go of held wires over a new cell's pins from the first
   round, which cleared the same kind of short at r26's moved buffers.
-- `.ci/run` was not run on this machine for the current commits.
+- `.ci/run` was not run on this machine. CI passed at commit d2d9d49
+  (3,144 s).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 Timing and power rest on typical-only fakeram views, so they are
