@@ -274,6 +274,15 @@ ideal until the tree is built.
      - 0 (r25's)
      - router 0 in each of the clock step's three rounds
      - clock slew at TT 53.6 ps after the moves
+   * - r28 whole flow from an empty build folder, ECO corner check
+     - d2d9d49
+     - sign-off command stopped before its end (no verdict); ECO, final database, GDS, hand-off views and own checks complete
+     - +5.3 ps (ECO judge, func SS); sign-off ``slack`` pass
+     - not read
+     - +0.5 ps (ECO judges, FF); sign-off ``slack`` pass
+     - 0 (full global route after the repair)
+     - router 0 (33,291 after the first iteration); ECO routes 0 router violations and 0 corner misses (clock step 13, 3, 0); sign-off routing 1 corner-spacing miss on M3, drc pass (89 windows)
+     - 86,790 instances after the placement repair; clock slew at TT 53.6 ps after the ECO; skew 68.6 / 69.9 / 21.0 ps
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -286,4 +295,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r19_tree_skew`, :doc:`r20_receive_path` (with r21),
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
 :doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`,
-:doc:`r26_eco_route` (with r27).
+:doc:`r26_eco_route` (with r27),
+:doc:`r28_signoff_corner_check`.

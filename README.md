@@ -10,26 +10,34 @@ streams the frames with a status word each on a 64-bit AXI4-Stream at
 daisy-chained register ring. It is one flat level, `gmundena_rra`, in ASAP7 at
 960 MHz (SS, 0.63 V, 100 C), with nine SRAMs.
 
-![routed layout, run r26](runs/r26/routed.png)
+![routed layout, run r28](runs/r28/routed.png)
 
-The picture is the final database of run r26, the current RTL: SRAMs
+The picture is the final database of run r28, the current RTL: SRAMs
 hatched, cells coloured by unit, clock-tree, repair and scan-enable buffers
 and unnamed logic in grey, fill, decap and tap cells left out.
 
 ## Status
 
-**The current RTL is not signed off.** Its last finished layout is run r26
-(`make signoff` at commit 4ed1ced, runs/r26_eco_route.rst), which gave
-SIGNOFF FAIL with 26 checks passed. `routing` found 13 corner-to-corner
-spacing misses on M2 and M3, and `drc` found 6 of them in the windows that
-it ran. Each pair is a net that the ECO route routed against a net that it
-held as special wires, and the router checks no corner spacing against
-those. Every other check passed, and so did every own check. The four
-misses stand in `signoff/pending`. Since then the ECO route checks those
-corners after each round and routes again with keep-outs at the held
-corners (commit ecbce82). In run r27 the clock step's route converged with
-it in three rounds (13, 3 and 0 misses), and the run was stopped before the
-end of the ECO stage. No run with the corner check has reached sign-off yet.
+**The current RTL is not signed off.** Run r28 (`make signoff` at commit
+d2d9d49 from an empty build folder, runs/r28_signoff_corner_check.rst) took
+it through the whole flow with the ECO route's corner check. Every ECO
+judge passed (setup +5.3 ps at SS, hold +0.5 ps at FF, clock slew at TT
+53.6 ps), the ECO routes ended with 0 router violations and 0 corner misses,
+and the final database, the GDS and the hand-off views were written. Every
+own check passed. The sign-off command was stopped before its end, so the
+run has no verdict. By then 24 checks had passed, `drc` among them, and
+`routing` had failed on one corner-to-corner spacing miss on M3 between a
+net that the ECO clock step routed and one that it held
+(`_043317_` and `clock_delay_34_out`), which the ECO route's own corner
+check did not see. It stands in `signoff/pending`.
+
+The last finished sign-off of the current RTL is run r26 (commit 4ed1ced,
+runs/r26_eco_route.rst): SIGNOFF FAIL with 26 checks passed, on 13
+corner-to-corner spacing misses on M2 and M3 between nets that the ECO
+route routed and nets that it held. The router checks no corner spacing
+against held special wires, so the ECO route now checks those corners
+after each round and routes again with keep-outs at the held corners
+(commit ecbce82), which took the count from 13 to the one of r28.
 
 **The last SIGNOFF PASS is run r11** (`make signoff` at commit 712d34b from
 an empty build folder, all 28 checks that apply, in modes `func` and
@@ -83,11 +91,11 @@ estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | current RTL: SIGNOFF FAIL, 26 checks passed, `routing` and `drc` failed on 13 corner-to-corner spacing misses on M2 and M3 between ECO-routed and held nets (r26). RTL before the held-place mend: SIGNOFF FAIL on two ECO delay cells' supply pins (r24, mended in fe716aa); last PASS r11 on older RTL, 28 checks | r26, 4ed1ced; r24, bb58ae5; r11, 712d34b |
+| sign-off | SIGNOFF PASS | current RTL: no verdict, the command stopped with 24 checks passed and `routing` failed on 1 corner-to-corner spacing miss on M3 (r28); r26 SIGNOFF FAIL on 13 such misses; last PASS r11 on older RTL, 28 checks | r28, d2d9d49; r26, 4ed1ced; r11, 712d34b |
 | setup, every mode and corner, extracted | no negative slack | worst +5.257 ps; routed before the ECO -55.1 ps (func, SS, after the clock step's moves) | r26, 4ed1ced (ECO on r25's route) |
 | hold, every mode and corner, extracted | no negative slack | worst +0.504 ps; routed before the ECO -13.0 ps (func, FF, after the clock step's moves) | r26, 4ed1ced |
 | slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13), clock slew at TT included; the ECO stage read 73.7 ps worst before its buffer moves and 53.6 ps after | r26, 4ed1ced |
-| DRC, LVS | the kit's deck; pins on their nets | DRC fail: 1 of M2.S.6 and 5 of M3.S.6 (corner-to-corner spacing) in 89 of 442 windows; LVS pass | r26, 4ed1ced |
+| DRC, LVS | the kit's deck; pins on their nets | DRC pass in 89 of 442 windows (r26: 1 of M2.S.6 and 5 of M3.S.6); LVS pass | r28, d2d9d49 |
 | static IR drop | at most 3% | 0.55% VDD, 0.53% VSS | r26, 4ed1ced |
 | power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r26, 4ed1ced |
 | early sign-off, placed database | lock, placement, constrained, sdc, exceptions | 5 of 5 pass | r09, 0f1ba08 |
