@@ -77,7 +77,8 @@ Also open:
   its bars.
 - The ECO route's corner check measures corners on each net's rectangles
   with a convexity test, not on merged polygons. On r26's final database
-  it named one pair more than sign-off.
+  it named one pair more than sign-off, and in r28 it missed the one pair
+  that sign-off's `routing` found.
 - No routed repair that adds buffers for slew has run since r23, where a
   short on M2 at such a buffer's pin stood through every round. The ECO
   route now lets go of held wires over a new cell's pins from the first
