@@ -1122,8 +1122,9 @@ the placed utilization is judged in it.
 The project's own scripts measure what the sign-off command does not:
 utilization, the SLVT share, the skew inside each domain and at the crossing
 registers, insertion delay, the crossing slack table at SS and FF, the
-sink-latency report, the scan shift through every chain and the four-state
-reset simulation.
+sink-latency report, the scan shift through every chain, the four-state
+reset simulation, and the spacing at line ends and corners over the whole
+die, which the kit's deck in sign-off samples by window.
 
 
 Verification

@@ -847,6 +847,73 @@ The run passes on the RTL of 44e426c, with every control output known
 after reset. It does not cover a reset of one domain alone or a reset in
 mid-traffic, which the testbench covers.
 
+Spacing at line ends
+--------------------
+
+``make metal-gaps`` (``scripts/metal_gaps.py``) measures the spacing of M1,
+M2, M3 and M8 over the whole die of the final GDS. Sign-off's ``drc`` runs
+the flow's KLayout deck on a sample of 10 um windows, and that deck's tip
+rules drop a marker that touches an edge of the length that the rule is for,
+so a line end 18 nm from a long side passes it. The script takes every pair
+of facing edges on the merged shapes and holds the gap to the rule that the
+two edge lengths select in the ASAP7 design rule manual (Table 3.12.1 for
+M1 to M3, Table 3.18.1 for M8). Edges that overlap in projection take the
+side and tip rules, and the others the corner-to-corner rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Rule
+     - Edge lengths
+     - Spacing
+   * - Mx.S.1
+     - both over 36 nm
+     - 18 nm
+   * - Mx.S.2
+     - one at most 36 nm, the other over 36 nm
+     - 25 nm
+   * - Mx.S.3
+     - both 24 to 36 nm
+     - 27 nm
+   * - Mx.S.4, Mx.S.5
+     - both under 24 nm, or one under 24 nm and one 24 to 36 nm
+     - 31 nm
+   * - Mx.S.6
+     - corner to corner, no common projection
+     - 20 nm
+   * - M8.S.1, S.2, S.3
+     - both at least 80 nm, one under 80 nm, both under 80 nm
+     - 40, 43, 46 nm
+
+Here Mx is M1, M2 or M3. A gap that also appears in one cell's own layout,
+measured on the cell alone and placed as in the die, is the kit's cell
+layout and is listed apart without a verdict. Every other gap under its
+rule fails the check, and the report gives each broken rule's count,
+smallest gap and first places. M4 to M7 are left out because their
+spacing rules do not depend on edge length. So are M8.S.4 to M8.S.8, which
+set spacing by wire width. A GDS without one of the four layers, or with a
+layer that has no shapes, stops the script with an error.
+
+``make metal-gaps-bad`` writes two layouts with tests/cases/metal_gaps_case.py.
+In one, each of the 21 rules has a pair 1 nm under its spacing (the M1 to
+M3 corner pairs at 18.4 nm on a diagonal and 19 nm level in x), and in the
+other each pair sits exactly at its spacing. The check must fail on the
+first with every rule named and pass on the second. Both also hold a cell
+with an 18 nm tip-to-side gap in its own M1, which must not count.
+``make metal-gaps-stock`` builds the flow's stock ASAP7 block, gcd, with its
+own settings and measures it the same way, to show which gaps the router
+leaves in a stock block.
+
+The ECO route (``flow/eco_route.py``) checks corner spacing between the nets
+it routes and the nets it holds, which the router does not check.
+``make eco-corner-case`` runs tests/cases/eco_corner_case.py, which takes the
+check's functions out of the script and runs them on twelve drawn pairs,
+among them shapes that meet at one line 18 nm apart, which the router's
+checker counts as a corner pair. It also checks that each keep-out is the
+20 nm square from the held corner toward the routed one. Both tests run in
+CI.
+
 Known gaps
 ----------
 

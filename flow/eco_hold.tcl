@@ -151,7 +151,7 @@ proc eco_routed_odb {} {
 # stage.
 set ::eco_clock_sums {
   flow/eco_clock.tcl ef7b830d997af877545b41f8018d5993d097136e3d7e9b7e9b6e1a339f9cd502
-  flow/eco_route.py 0080b3d030f50519048a164ad7bf8cffa151d45330d1697a009008aee6ffe6f3
+  flow/eco_route.py 125ad0ad7f2ba83a9d83cb8d8c85bc4bf9e3b99e21c55e79c324df58a04b3e50
 }
 proc eco_clock_sums_check {} {
   foreach {name sum} $::eco_clock_sums {

@@ -25,7 +25,7 @@
 # after a round of routing, the held nets named in a violation of the
 # router's report, and those with a shape within 1 um of it, are let go,
 # and the next round routes them too, with their wires removed and their
-# guides kept (four rounds at most, and none of the report's violations may
+# guides kept (six rounds at most, and none of the report's violations may
 # be left). Each round is a session of its own on the input database: a
 # second detailed_route in one session kept the first one's violation
 # markers, whose nets it no longer knew, and stopped on DRT-0053
@@ -63,7 +63,7 @@ def fail(message):
 
 
 LET_GO = 3  # a round's status when it leaves violations and names nets to let go
-ROUNDS = 4
+ROUNDS = 6
 
 
 def rounds():
@@ -308,11 +308,12 @@ def over_pins(boxes):
 # a held one. The technology LEF's LEF58_CORNERSPACING asks 20 nm between
 # convex corners on M2 and M3 (CORNER_SPACING). After a round with no
 # violation, each routed shape on those layers is compared with the held
-# shapes near it. Two shapes that share no x and no y range, whose facing
-# corners are both convex (no other shape of the same net covers the
-# corner's outside) and lie no more than the spacing apart in x and in y,
-# make a miss. On r26's final database this test named the 13 pairs that
-# sign-off named and one more. Letting the held net of each miss go did not
+# shapes near it. Two shapes whose x ranges and y ranges do not overlap
+# (they may meet at one line, since the router's checker also counts a
+# shape level with the corner), whose facing corners are both convex (no
+# other shape of the same net covers the corner's outside) and lie no more
+# than the spacing apart in x and in y, make a miss. On r26's final
+# database this test named the 13 pairs that sign-off named and one more. Letting the held net of each miss go did not
 # converge (13 misses, then 11 with those nets routed), so the held corner
 # stays, and every later round routes the nets again with a keep-out, an
 # obstruction of the spacing's square outside the held corner toward the
@@ -379,8 +380,9 @@ def convex(shapes, layer, x, y, sx, sy):
 
 
 def corner_misses(names):
-    """(routed net, held net, layer, routed corner x, y, held corner x, y)
-    for each pair of corners too close"""
+    """(routed net, held net, layer, routed corner x, y, held corner x, y,
+    direction x, y from the routed corner to the held one) for each pair of
+    corners too close"""
     misses = set()
     for name in sorted(names):
         net = block.findNet(name)
@@ -394,7 +396,7 @@ def corner_misses(names):
                     for other, a, b, c, d in corner_boxes.get((layer, bx, by), ()):
                         dx = max(a - x2, x1 - c)
                         dy = max(b - y2, y1 - d)
-                        if not (0 < dx <= space and 0 < dy <= space):
+                        if not (0 <= dx <= space and 0 <= dy <= space) or dx == dy == 0:
                             continue
                         # The facing corners, and the direction from the
                         # routed one to the held one
@@ -403,8 +405,16 @@ def corner_misses(names):
                         ox, oy = (a if sx > 0 else c), (b if sy > 0 else d)
                         if (convex(own, layer, cx, cy, sx, sy)
                                 and convex(corner_own[other], layer, ox, oy, -sx, -sy)):
-                            misses.add((name, other, layer, cx, cy, ox, oy))
+                            misses.add((name, other, layer, cx, cy, ox, oy, sx, sy))
     return sorted(misses)
+
+
+def keepout_box(layer, ox, oy, sx, sy):
+    """The spacing's square outside the held corner, toward the routed one"""
+    space = CORNER_SPACING[layer]
+    kx = ox - space if sx > 0 else ox
+    ky = oy - space if sy > 0 else oy
+    return kx, ky, kx + space, ky + space
 
 
 held = []
@@ -549,7 +559,7 @@ if found:
 misses = corner_misses(to_route)
 print(f"eco_route: round {round_number}: {len(misses)} corners of routed nets too close to held "
       f"ones on {' and '.join(CORNER_SPACING)}", flush=True)
-for name, other, layer, x, y, ox, oy in misses:
+for name, other, layer, x, y, ox, oy, sx, sy in misses:
     print(f"eco_route:   {name} and {other} on {layer} near ({x / dbu:.3f}, {y / dbu:.3f})", flush=True)
 if misses:
     if last:
@@ -557,11 +567,8 @@ if misses:
     # The held corner stays; the next round routes the nets again with a
     # keep-out of the spacing's square outside it, toward the routed corner
     with open(os.environ["ECO_ROUTE_CORNERS"], "w") as file:
-        for name, other, layer, x, y, ox, oy in misses:
-            space = CORNER_SPACING[layer]
-            kx = ox - space if x < ox else ox
-            ky = oy - space if y < oy else oy
-            file.write(f"{layer} {kx} {ky} {kx + space} {ky + space}\n")
+        for name, other, layer, x, y, ox, oy, sx, sy in misses:
+            file.write(f"{layer} {' '.join(str(value) for value in keepout_box(layer, ox, oy, sx, sy))}\n")
     print(f"eco_route: {len(misses)} corner keep-outs for the next round", flush=True)
     sys.exit(LET_GO)
 for obstruction in keepout_obstructions:

@@ -29,7 +29,7 @@ signoff:
 
 own-checks:
 	@rm -f build/own-checks.pass
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck timing-reports model-check
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck timing-reports model-check metal-gaps
 	@touch build/own-checks.pass
 
 # Crossing table, sink latencies, timing at each corner, utilization and
