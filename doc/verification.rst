@@ -889,8 +889,10 @@ side and tip rules, and the others the corner-to-corner rule.
 Here Mx is M1, M2 or M3. A gap that also appears in one cell's own layout,
 measured on the cell alone and placed as in the die, is the kit's cell
 layout and is listed apart without a verdict. Every other gap under its
-rule fails the check, and the report gives each broken rule's count,
-smallest gap and first places. M4 to M7 are left out because their
+rule fails the check. The report gives each broken rule's count, smallest
+gap and first places, and tells the gaps that a routing shape (a wire, a
+via or its pad) takes part in from those that the kit's cells make side by
+side as placed, which the same measurement of the cells alone also finds. M4 to M7 are left out because their
 spacing rules do not depend on edge length. So are M8.S.4 to M8.S.8, which
 set spacing by wire width. A GDS without one of the four layers, or with a
 layer that has no shapes, stops the script with an error.
@@ -899,8 +901,10 @@ layer that has no shapes, stops the script with an error.
 In one, each of the 21 rules has a pair 1 nm under its spacing (the M1 to
 M3 corner pairs at 18.4 nm on a diagonal and 19 nm level in x), and in the
 other each pair sits exactly at its spacing. The check must fail on the
-first with every rule named and pass on the second. Both also hold a cell
-with an 18 nm tip-to-side gap in its own M1, which must not count.
+first with every rule named and pass on the second. The first also holds
+two cells side by side whose M1 shapes are 24 nm apart tip to side, which
+must count as a gap between placed cells, and both hold a cell with an
+18 nm tip-to-side gap in its own M1, which must not count.
 ``make metal-gaps-stock`` builds the flow's stock ASAP7 block, gcd, with its
 own settings and measures it the same way, to show which gaps the router
 leaves in a stock block.

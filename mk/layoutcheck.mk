@@ -10,7 +10,8 @@ metal-gaps:
 	@mkdir -p build/reports
 	python3 scripts/metal_gaps.py $(METAL_GAPS_GDS) build/reports/metal_gaps.txt
 
-# Each rule 1 nm under must fail, by name, and each rule met exactly must pass
+# Each rule 1 nm under must fail, by name, and each rule met exactly must
+# pass; a gap between two placed cells counts, one inside a cell does not
 METAL_GAPS_RULES := $(foreach layer,M1 M2 M3,$(foreach rule,1 2 3 4 5 6,$(layer).S.$(rule))) M8.S.1 M8.S.2 M8.S.3
 metal-gaps-bad:
 	@mkdir -p $(LAYOUT_CHECK_DIR)
@@ -24,6 +25,11 @@ metal-gaps-bad:
 	done
 	@grep -q "^  M3.S.6: 2 gaps under the rule" $(LAYOUT_CHECK_DIR)/gaps_bad.txt || \
 	  { echo "metal-gaps-bad: the two M3 corner pairs were not both found"; exit 1; }
+	@grep -q "^  M1.S.2: 2 gaps under the rule.* 1 with a routing shape, 1 between the kit's cells as placed" \
+	  $(LAYOUT_CHECK_DIR)/gaps_bad.txt || \
+	  { echo "metal-gaps-bad: the gap between two placed cells was not told apart"; exit 1; }
+	@grep -q "^  M1.S.2: 2 gaps inside one cell's own layout" $(LAYOUT_CHECK_DIR)/gaps_good.txt || \
+	  { echo "metal-gaps-bad: the gaps inside one cell were not told apart"; exit 1; }
 	@python3 scripts/metal_gaps.py $(LAYOUT_CHECK_DIR)/gaps_good.gds $(LAYOUT_CHECK_DIR)/gaps_good.txt > /dev/null || \
 	  { echo "metal-gaps-bad: the gaps at their rules failed"; exit 1; }
 	@echo "metal-gaps-bad: every gap under its rule failed by name, and the gaps at their rules passed"

@@ -14,6 +14,7 @@
 #   metal_gaps.py GDS REPORT [LAYER ...]   (default M1 M2 M3 M8)
 
 import math
+import re
 import sys
 
 import klayout.db as db
@@ -22,6 +23,7 @@ import klayout.db as db
 LAYERS = {"M1": (19, 20), "M2": (20, 20), "M3": (30, 20), "M8": (80, None)}
 LONGEST_RULE = {"M1": 31, "M2": 31, "M3": 31, "M8": 46}
 MAX_PLACES = 20
+KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 
 
 def stop(message):
@@ -155,6 +157,17 @@ def main():
                 box = db.Box(*key).transformed(instance.cplx_trans)
                 inside.add((box.left, box.bottom, box.right, box.top))
 
+        # Gaps that the kit's cells make as placed, with no routing shape
+        cells = db.Region()
+        for instance in top.each_inst():
+            if KIT_CELL.search(layout.cell(instance.cell_index).name):
+                cells.insert(db.Region(layout.cell(instance.cell_index).begin_shapes_rec(index))
+                             .transformed(instance.cplx_trans))
+        between = set()
+        if not cells.is_empty():
+            between = {key for places in measure(cells, name, dbu_nm)[0].values()
+                       for gap, key, lengths in places}
+
         lines.append(f"{name}: {polygons} merged shapes, {pairs} facing pairs under "
                      f"{LONGEST_RULE[name]} nm")
         for rule in sorted(found):
@@ -166,13 +179,16 @@ def main():
             if not places:
                 continue
             failed.append(rule)
+            placed = sum(1 for place in places if place[1] in between)
             lines.append(f"  {rule}: {len(places)} gaps under the rule, smallest "
-                         f"{min(place[0] for place in places):.1f} nm")
+                         f"{min(place[0] for place in places):.1f} nm, {len(places) - placed} with "
+                         f"a routing shape, {placed} between the kit's cells as placed")
             for gap, key, lengths in sorted(places)[:MAX_PLACES]:
                 x = (key[0] + key[2]) / 2 * dbu
                 y = (key[1] + key[3]) / 2 * dbu
+                origin = "cells" if key in between else "routing"
                 lines.append(f"    {gap:.1f} nm at ({x:.3f}, {y:.3f}) um, edges {lengths[0]:.0f} and "
-                             f"{lengths[1]:.0f} nm")
+                             f"{lengths[1]:.0f} nm, {origin}")
     if failed:
         lines.append(f"metal_gaps: fail, {len(failed)} rules broken: {' '.join(failed)}")
     else:

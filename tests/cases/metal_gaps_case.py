@@ -3,8 +3,10 @@
 # Writes two GDS files with one pair of shapes for each rule that the
 # check holds: in BAD each gap is 1 nm under its rule (the corner pairs
 # 18.4 and 19 nm against 20), in GOOD each gap equals its rule (the corner
-# pairs 21.2 and 20 nm). Both also place a cell whose own M1 has an 18 nm
-# gap between a tip and a side, which the check reports and does not judge.
+# pairs 21.2 and 20 nm). BAD also has two kit cells side by side with an
+# M1 tip 24 nm from the other's side. Both place a kit cell whose own M1
+# has an 18 nm gap between a tip and a side, which the check reports and
+# does not judge.
 #
 #   $PYTHON_EXE tests/cases/metal_gaps_case.py BAD.gds GOOD.gds
 
@@ -55,12 +57,21 @@ def write(path, under):
     top = layout.create_cell("metal_gaps_case")
     layers = {name: layout.layer(number, 0) for name, number in LAYERS.items()}
 
-    # A cell with a gap in its own layout, placed twice
-    cell = layout.create_cell("KIT_CELL")
+    # A kit cell with a gap in its own layout, placed twice
+    cell = layout.create_cell("GAPCASE_ASAP7_75t_R")
     for box in [(0, 0, 18, 100), (-100, 118, 118, 136)]:
         cell.shapes(layers["M1"]).insert(db.DBox(*(value / 1000 for value in box)))
     for x in (0.0, 2.0):
         top.insert(db.DCellInstArray(cell.cell_index(), db.DTrans(x, 20.0)))
+
+    # Two kit cells side by side, an 18 nm tip of one against the other's
+    # long edge, 1 nm under M1.S.2 in BAD
+    left = layout.create_cell("TIPCASE_ASAP7_75t_R")
+    left.shapes(layers["M1"]).insert(db.DBox(0, 0, 0.1, 0.018))
+    right = layout.create_cell("SIDECASE_ASAP7_75t_R")
+    right.shapes(layers["M1"]).insert(db.DBox(0, -0.05, 0.018, 0.1))
+    top.insert(db.DCellInstArray(left.cell_index(), db.DTrans(4.0, 20.0)))
+    top.insert(db.DCellInstArray(right.cell_index(), db.DTrans(4.1 + (25 - under) / 1000, 20.0)))
 
     for index, (name, boxes) in enumerate(pairs(under)):
         x, y = (index % 10) * 2.0, (index // 10) * 2.0
