@@ -325,8 +325,10 @@ corner_boxes = {}
 corner_own = {}
 
 
-def corner_index(name, boxes):
-    """Puts a held net's shapes on the corner-spacing layers into buckets"""
+def corner_parts(boxes):
+    """A net's boxes from net_boxes on the corner-spacing layers, each via
+    as its boxes"""
+    found = []
     for box in boxes:
         if box[0] == "via":
             x, y = box[2], box[3]
@@ -335,37 +337,53 @@ def corner_index(name, boxes):
                      for shape in box[1].getBoxes() if shape.getTechLayer() is not None]
         else:
             parts = [box]
-        for part in parts:
-            layer, x1, y1, x2, y2 = part
-            if layer not in CORNER_SPACING:
-                continue
-            corner_own.setdefault(name, []).append(part)
-            for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
-                for by in range(y1 // BUCKET, y2 // BUCKET + 1):
-                    corner_boxes.setdefault((layer, bx, by), []).append((name, x1, y1, x2, y2))
+        found.extend(part for part in parts if part[0] in CORNER_SPACING)
+    return found
+
+
+def corner_index(name, boxes):
+    """Puts a held net's shapes on the corner-spacing layers into buckets"""
+    for part in corner_parts(boxes):
+        layer, x1, y1, x2, y2 = part
+        corner_own.setdefault(name, []).append(part)
+        for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+            for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+                corner_boxes.setdefault((layer, bx, by), []).append((name, x1, y1, x2, y2))
+
+
+# The wire path iterator leaves out a wire's patches (DEF RECT), which the
+# router adds for minimum area and step, and run r28's one miss was a
+# patch of a routed net 8 nm from a patch of a held net. So the routed
+# nets' shapes are read, like the held nets', from a DEF, written after
+# the route (read_routed).
+routed_boxes = {}
+
+
+def read_routed(path, names):
+    """{net: shapes on the corner-spacing layers} of the named nets in a DEF"""
+    with open(path) as file:
+        text = file.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        fail(f"{path} has no NETS section")
+    found = {}
+    for entry in re.split(r"\n\s*- ", "\n" + section.group(1)):
+        entry = entry.strip()
+        if not entry:
+            continue
+        name = entry.split()[0]
+        net = block.findNet(name)
+        if net is None:
+            net = block.findNet(name.replace("\\", ""))
+        if net is None or net.getName() not in names:
+            continue
+        found[net.getName()] = corner_parts(net_boxes(name, entry) or [])
+    return found
 
 
 def routed_shapes(net):
     """A routed net's wire shapes on the corner-spacing layers"""
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
-                x, y = item.point.x(), item.point.y()
-                parts = [(part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
-                          part.xMax() + x, part.yMax() + y)
-                         for part in via.getBoxes() if part.getTechLayer() is not None]
-            else:
-                parts = [(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(),
-                          shape.xMax(), shape.yMax())]
-            found.extend(part for part in parts if part[0] in CORNER_SPACING)
-    return found
+    return routed_boxes.get(net.getName(), [])
 
 
 def covered(shapes, layer, x, y):
@@ -556,6 +574,12 @@ if found:
     print(f"eco_route: let go for the next round: {' '.join(sorted(names))}", flush=True)
     sys.exit(LET_GO)
 
+routed_def = f"{drc}.routed.def"
+odb.write_def(block, routed_def)
+routed_boxes = read_routed(routed_def, to_route)
+os.remove(routed_def)
+print(f"eco_route: round {round_number}: routed shapes read from the DEF for {len(routed_boxes)} nets",
+      flush=True)
 misses = corner_misses(to_route)
 print(f"eco_route: round {round_number}: {len(misses)} corners of routed nets too close to held "
       f"ones on {' and '.join(CORNER_SPACING)}", flush=True)
