@@ -910,13 +910,18 @@ own settings and measures it the same way, to show which gaps the router
 leaves in a stock block.
 
 The ECO route (``flow/eco_route.py``) checks corner spacing between the nets
-it routes and the nets it holds, which the router does not check.
-``make eco-corner-case`` runs tests/cases/eco_corner_case.py, which takes the
-check's functions out of the script and runs them on twelve drawn pairs,
-among them shapes that meet at one line 18 nm apart, which the router's
-checker counts as a corner pair. It also checks that each keep-out is the
-20 nm square from the held corner toward the routed one. Both tests run in
-CI.
+it routes and the nets it holds, which the router does not check. Both
+sides' shapes are read from a DEF, so that the patches the router adds for
+minimum area and step are counted, which the database's wire path
+iterator leaves out. ``make eco-corner-case`` runs
+tests/cases/eco_corner_case.py, which takes the check's functions out of
+the script and runs them on twelve drawn pairs, among them shapes that meet
+at one line 18 nm apart, which the router's checker counts as a corner
+pair. It also checks that each keep-out is the 20 nm square from the held
+corner toward the routed one. Both tests run in CI. The patch reading has
+no drawn case; on run r29's clock-routed database it named the one pair,
+two patches 18 nm apart in x and 8 nm in y, that the router's checker
+reports there.
 
 Known gaps
 ----------
