@@ -120,7 +120,9 @@ own corner check read 0 misses, so it did not see this pair. Its cause was
 not found before the run stopped. The check measures the corners of each
 net's rectangles one by one, not of merged polygons, and a corner formed
 where two shapes of one net meet is a possible cause that has not been
-tested.
+tested. Run r29 found the cause: the check read the routed nets' shapes
+without their patches, and the pair is two patches
+(:doc:`r29_eco_route_patches`).
 
 Not run to the end: the sign-off command, whose ``mutants``,
 ``rtl`` and ``goals`` had not reported when the

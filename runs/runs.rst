@@ -283,6 +283,15 @@ ideal until the tree is built.
      - 0 (full global route after the repair)
      - router 0 (33,291 after the first iteration); ECO routes 0 router violations and 0 corner misses (clock step 13, 3, 0); sign-off routing 1 corner-spacing miss on M3, drc pass (89 windows)
      - 86,790 instances after the placement repair; clock slew at TT 53.6 ps after the ECO; skew 68.6 / 69.9 / 21.0 ps
+   * - r29 whole flow from an empty build folder, ECO corner check with the routed nets' patches
+     - 1ad89ed (ECO stage onward; 209fdcd to detailed routing, same keys)
+     - sign-off: SIGNOFF PASS, 28 checks passed; own checks pass but the whole-die spacing at line ends and corners (5 rules of the manual, as in the stock gcd block)
+     - +5.257 ps (every mode and corner, sign-off)
+     - 0
+     - +0.504 ps (every mode and corner, sign-off)
+     - 0 (full global route after the repair)
+     - router 0 (1 h 00 min); ECO routes 0 router violations and 0 corner misses (clock step 13, 4, 0); sign-off routing 0, drc 0 in 89 windows; own spacing check 39,741 gaps under the manual's M1 and M3 tip and corner rules
+     - 89,269 instances without taps and fill; SLVT 10.3%; clock slew at TT 53.6 ps; skew 68.6 / 69.9 / 21.0 ps
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -296,4 +305,4 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
 :doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`,
 :doc:`r26_eco_route` (with r27),
-:doc:`r28_signoff_corner_check`.
+:doc:`r28_signoff_corner_check`, :doc:`r29_eco_route_patches`.
