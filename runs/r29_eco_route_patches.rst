@@ -206,8 +206,8 @@ The sign-off command began at 19:01 on cores 0 to 7 and gave its verdict at
      - none (stopped)
      - SIGNOFF PASS
 
-The recorded figures (``runs/signoff.csv``) are those of r26, whose
-layout differs from r29's only in the wires of the ECO routes.
+The figures that the run recorded (``runs/signoff.csv``) equal r26's to
+the digits kept, the wire length included.
 ``make signoff`` itself failed at its end, since ``own-checks`` failed on
 the spacing check. Not run: ``.ci/run``, and the sign-off command with
 ``--release``.
