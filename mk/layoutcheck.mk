@@ -28,10 +28,10 @@ metal-gaps-bad:
 	@grep -q "^  M1.S.2: 2 gaps under the rule.* 1 with a routing shape, 1 between the kit's cells as placed" \
 	  $(LAYOUT_CHECK_DIR)/gaps_bad.txt || \
 	  { echo "metal-gaps-bad: the gap between two placed cells was not told apart"; exit 1; }
-	@grep -q "^  M1.S.2: 2 gaps inside one cell's own layout" $(LAYOUT_CHECK_DIR)/gaps_good.txt || \
-	  { echo "metal-gaps-bad: the gaps inside one cell were not told apart"; exit 1; }
 	@python3 scripts/metal_gaps.py $(LAYOUT_CHECK_DIR)/gaps_good.gds $(LAYOUT_CHECK_DIR)/gaps_good.txt > /dev/null || \
 	  { echo "metal-gaps-bad: the gaps at their rules failed"; exit 1; }
+	@grep -q "^  M1.S.2: 2 gaps inside one cell's own layout" $(LAYOUT_CHECK_DIR)/gaps_good.txt || \
+	  { echo "metal-gaps-bad: the gaps inside one cell were not told apart"; exit 1; }
 	@echo "metal-gaps-bad: every gap under its rule failed by name, and the gaps at their rules passed"
 
 # The same measurement of the flow's stock ASAP7 block, gcd, built here with
