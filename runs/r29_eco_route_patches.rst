@@ -206,6 +206,12 @@ The sign-off command began at 19:01 on cores 0 to 7 and gave its verdict at
      - none (stopped)
      - SIGNOFF PASS
 
+The command's ``drc`` draws its windows by seed. Run again with
+``--only drc --seed 2`` on the same GDS (``r29/drc_seed2.txt``), it drew
+89 other windows, one of which (``window23``, M2 shapes over x 193.9 to
+211.8 um and y 75.6 to 86.4 um) takes in the place of r28's miss, and
+passed 3 of 3 with 0 markers outside the rules that stock blocks break.
+
 The figures that the run recorded (``runs/signoff.csv``) equal r26's to
 the digits kept, the wire length included.
 ``make signoff`` itself failed at its end, since ``own-checks`` failed on
