@@ -113,7 +113,7 @@ estimates.
 | setup, every mode and corner, extracted | no negative slack | worst +5.257 ps; routed before the ECO -55.1 ps (func, SS, after the clock step's moves) | r29, 1ad89ed |
 | hold, every mode and corner, extracted | no negative slack | worst +0.504 ps; routed before the ECO -13.0 ps (func, FF, after the clock step's moves) | r29, 1ad89ed |
 | slew, capacitance, fanout | Liberty's and the SDC's limits; at most 60 ps at registers' clock pins at TT (sign-off's clock_slew_ps) | electrical pass (13 of 13); clock slew at TT 53.6 ps (the ECO stage read 73.7 ps worst before its buffer moves) | r29, 1ad89ed |
-| DRC, LVS | the kit's deck; pins on their nets | DRC pass in 89 of 442 windows, 0 markers outside the rules that stock blocks break (44,804 in them); LVS pass (7 of 7) | r29, 1ad89ed |
+| DRC, LVS | the kit's deck; pins on their nets | DRC pass in 89 of 442 windows, 0 markers outside the rules that stock blocks break (44,804 in them), and pass in 89 others with `--seed 2`, among them the place of r28's corner miss; LVS pass (7 of 7) | r29, 1ad89ed |
 | spacing at line ends and corners, whole die (own check) | the manual's M1 to M3 and M8 spacing rules | fail: M1.S.2 15,193 gaps (18.0 nm), M1.S.4 9,373, M1.S.5 4,307, M1.S.6 7,229 (19.3 nm), M3.S.2 3,639 (21.0 nm); none on M2, none of M3.S.6; the stock gcd block breaks the same five | r29, 1ad89ed |
 | static IR drop | at most 3% | 0.55% worst (3.9 mV) | r29, 1ad89ed |
 | power at the workload | reported | 44.6 mW (estimate: typical-only SRAM views, no glitch power) | r29, 1ad89ed |
