@@ -43,8 +43,9 @@ fully signed off. The misses stand in `signoff/pending`:
 | M1.S.6, corner to corner | 20 nm | 7,229 (19.3 nm) | 17 (19.3 nm) |
 | M3.S.2, tip to side | 25 nm | 3,639 (21.0 nm) | 8 (21.0 nm) |
 
-On M1 the gaps are between the router's V1 pads and the cells' M1, and on
-M3 between wire ends or via pads and wires. In trials on the gcd block, the
+In the places that the report lists, the M1 gaps are between the router's
+V1 pads and the cells' M1, and the M3 gaps between wire ends or via pads
+and wires. In trials on the gcd block, the
 manual's tip rule in the LEF's end-of-line spacing of M2 and M3 routed with
 0 violations and left no M3 gap, the same rule on M1 left 41 M1 gaps, and a
 20 nm corner rule on M1 did not converge. The layout has no other gap
