@@ -172,6 +172,13 @@ of the technology LEF, outside the repository:
        the trial was stopped
      - not measured
 
+A trial of the current design with the M1, M2 and M3 end-of-line rules of
+the second and third rows, outside the repository (a copy of the LEF
+passed as ``TECH_LEF``, stages floorplan to detailed routing at 14 threads,
+no ECO), began at 19:41. Its global route read hold -48.2 ps (r29: -43.7
+ps) and no overflow, and its detailed route read 35,790 violations after
+the first iteration and 7,022 after the second (r29: 33,291 and 4,533).
+
 Sign-off
 --------
 
