@@ -175,9 +175,39 @@ of the technology LEF, outside the repository:
 A trial of the current design with the M1, M2 and M3 end-of-line rules of
 the second and third rows, outside the repository (a copy of the LEF
 passed as ``TECH_LEF``, stages floorplan to detailed routing at 14 threads,
-no ECO), began at 19:41. Its global route read hold -48.2 ps (r29: -43.7
-ps) and no overflow, and its detailed route read 35,790 violations after
-the first iteration and 7,022 after the second (r29: 33,291 and 4,533).
+no ECO, then the final database and the GDS), began at 19:41. Its global
+route read hold -48.2 ps (r29: -43.7 ps) and no overflow. Its detailed
+route ended with 0 violations after six iterations in 1 h 13 min (35,790,
+7,022, 5,708, 213, 2 and 0; r29: 33,291, 4,533, 3,129, 115, 14 and 0).
+On its GDS the spacing check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - r29
+     - trial
+   * - M1.S.2
+     - 15,193 (18.0 nm)
+     - 3,996 (18.0 nm)
+   * - M1.S.4
+     - 9,373 (19.0 nm)
+     - 178 (25.0 nm)
+   * - M1.S.5
+     - 4,307 (18.0 nm)
+     - 1,041 (18.0 nm)
+   * - M1.S.6
+     - 7,229 (19.3 nm)
+     - 8,317 (19.3 nm)
+   * - M3.S.2
+     - 3,639 (21.0 nm)
+     - 0
+   * - M2, and the other M1 to M3 and M8 rules
+     - 0
+     - 0
+
+The trial had no ECO stage, own checks or sign-off, and its rule is not in
+the flow.
 
 Sign-off
 --------

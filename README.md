@@ -48,8 +48,11 @@ V1 pads and the cells' M1, and the M3 gaps between wire ends or via pads
 and wires. In trials on the gcd block, the
 manual's tip rule in the LEF's end-of-line spacing of M2 and M3 routed with
 0 violations and left no M3 gap, the same rule on M1 left 41 M1 gaps, and a
-20 nm corner rule on M1 did not converge. The layout has no other gap
-under the manual's M1 to M3 and M8 rules, and no corner miss on M2 or M3.
+20 nm corner rule on M1 did not converge. A trial of the current design
+with the tip rule on M1 to M3 (no ECO, not signed off) routed with 0
+violations and left M3.S.2 at 0 and the M1 gaps at 13,532 of r29's 36,102.
+The layout has no other gap under the manual's M1 to M3 and M8 rules, and
+no corner miss on M2 or M3.
 
 Before r29, the current RTL had no finished sign-off that passed: r26
 (4ed1ced) failed on 13 corner-to-corner misses between nets that the ECO
