@@ -33,7 +33,7 @@ mkdir -p build/ci
 step "reference model and cases" make --no-print-directory model-test cases-check
 step "unit testbenches" make --no-print-directory reorder-unit unit-front unit-datapath unit-cipher
 step "reset X check" make --no-print-directory reset-xcheck
-step "layout check tests" make --no-print-directory metal-gaps-bad eco-corner-case
+step "layout check tests" make --no-print-directory metal-gaps-bad eco-corner-case tech-lef-bad
 step "sources and bench" signoff_step build/ci/bench.log signoff/gmundena_rra.toml \
   --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-bench
 step "flow through placement" make place
