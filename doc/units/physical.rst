@@ -320,6 +320,22 @@ reaches every clk_core, clk_d2 and clk_d4 register at 100 MHz.
 Routing
 -------
 
+Every stage reads ``build/tech/asap7_tech_1x_201209_tips.lef`` as its
+technology LEF, which ``flow/tech_lef.py`` writes from the kit's (``make
+tech-lef``, called by each stage's target). The router holds only the LEF's
+rules, and the kit's LEF asks less at line ends than the ASAP7 design rule
+manual (Table 3.12.1): on M2 and M3, 18 nm in front of a line end under
+25 nm wide, and only with a parallel edge beside the end; on M1, only a
+tip-to-tip keep-out of 18.25 nm. The copy gives M1, M2 and M3 one
+end-of-line rule in their place, 25 nm in front of an end under 37 nm and
+31 nm between two such ends, which are the manual's M1.S.2 to M1.S.5 and
+the same rules of M2 and M3. Every other line is the kit's. The M1
+corner-to-corner spacing stays the kit's 18 nm, where the manual's M1.S.6
+asks 20 nm: with 20 nm in the LEF, the flow's stock gcd block did not
+converge in detailed routing (10 corner-spacing violations from iteration
+5 to 41). ``make metal-gaps`` (:doc:`../verification`, Spacing at line
+ends) measures the final GDS against the manual's rules.
+
 Global routing runs on M2 to M7 and fails on any overflow. The repair on
 its parasitics is ``flow/global_route_repair.tcl``, the flow's own steps
 with hold repair capped at 1% of the instances in buffers, because the
@@ -348,7 +364,7 @@ nets within 1 um of each are let go for the next; the router checks no
 corner-to-corner spacing against the held wires (run r26), so after a
 clean round the script checks the corners on M2 and M3 itself, and the
 rounds after it route the nets again with a small obstruction outside each
-held corner that was too close. There are four rounds at most, each
+held corner that was too close. There are six rounds at most, each
 in an OpenROAD session of its own on the input database: a second
 ``detailed_route`` in one session stopped on DRT-0053. ``flow/eco_hold.tcl``
 holds the SHA-256 of ``flow/eco_clock.tcl`` and ``flow/eco_route.py``,
