@@ -151,7 +151,7 @@ proc eco_routed_odb {} {
 # stage.
 set ::eco_clock_sums {
   flow/eco_clock.tcl ef7b830d997af877545b41f8018d5993d097136e3d7e9b7e9b6e1a339f9cd502
-  flow/eco_route.py fe6e42cd8307574dad86c529407e8b9478c5dfdbabd92bd823f98b138a7608f2
+  flow/eco_route.py fa6cb67e840c172a31643d9aee38f7a18aebb659751109d8aa81383313cebd23
 }
 proc eco_clock_sums_check {} {
   foreach {name sum} $::eco_clock_sums {

@@ -46,7 +46,6 @@
 # NUM_CORES, OPENROAD_CMD. Each round's nets go to ECO_ROUTE_DRC with
 # .round<N>.nets appended, and the nets it lets go to .round<N>.letgo.
 
-import glob
 import os
 import re
 import shlex
@@ -150,58 +149,6 @@ for name in sorted(to_route - new_nets):
 layers = {}
 for layer in dbtech.getLayers():
     layers[layer.getName()] = layer
-
-
-# The flow routes with the design rule manual's tip rule in the technology
-# LEF (flow/tech_lef.py), but against held wires, which it cannot move, the
-# router does not clear that rule: on run r30's routed database the clock
-# step's rounds left 6, 8, 36 and 90 violations, each letting more nets go.
-# So this script's sessions route with the kit's end-of-line rules on M1 to
-# M3, read from the kit's technology LEF, and the database it writes keeps
-# them. The spacing check over the whole die (scripts/metal_gaps.py)
-# measures the result against the manual.
-KIT_RULE_LAYERS = ("M1", "M2", "M3")
-
-
-def rule_fields(rule):
-    """(setter, value) for each field of an end-of-line rule that has a getter"""
-    fields = []
-    for setter in dir(rule):
-        if not setter.startswith("set"):
-            continue
-        for getter in ("get" + setter[3:], "is" + setter[3:]):
-            if hasattr(rule, getter):
-                fields.append((setter, getattr(rule, getter)()))
-                break
-    return fields
-
-
-def kit_line_end_rules():
-    lefs = glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*_tech_*.lef"))
-    if len(lefs) != 1:
-        fail(f"not one kit technology LEF in {os.environ['PLATFORM_DIR']}/lef: {lefs}")
-    kit = odb.dbDatabase.create()
-    odb.read_lef(kit, lefs[0])
-    kit_tech = kit.getTech()
-    if kit_tech is None:
-        fail(f"the kit's technology LEF {lefs[0]} was not read")
-    for name in KIT_RULE_LAYERS:
-        layer, kit_layer = dbtech.findLayer(name), kit_tech.findLayer(name)
-        if layer is None or kit_layer is None:
-            fail(f"no layer {name} in the database's or the kit's technology")
-        for rule in list(layer.getTechLayerSpacingEolRules()):
-            odb.dbTechLayerSpacingEolRule.destroy(rule)
-        for kit_rule in kit_layer.getTechLayerSpacingEolRules():
-            rule = odb.dbTechLayerSpacingEolRule.create(layer)
-            for setter, value in rule_fields(kit_rule):
-                getattr(rule, setter)(value)
-            if rule_fields(rule) != rule_fields(kit_rule):
-                fail(f"the kit's end-of-line rule on {name} was not copied whole")
-        rules = [(rule.getEolSpace(), rule.getEolWidth()) for rule in layer.getTechLayerSpacingEolRules()]
-        print(f"eco_route: {name} end-of-line rules as the kit's: {rules}", flush=True)
-
-
-kit_line_end_rules()
 
 
 def via_of(name):
