@@ -907,9 +907,9 @@ must count as a gap between placed cells, and both hold a cell with an
 18 nm tip-to-side gap in its own M1, which must not count.
 ``make metal-gaps-stock`` builds the flow's stock ASAP7 block, gcd, with its
 own settings and measures it the same way, to show which gaps the router
-leaves in a stock block. That build reads the kit's own technology LEF, not
-the flow's copy with the manual's tip rule (``flow/tech_lef.py``).
-``make tech-lef-bad`` runs that generator on a copy of the kit's LEF without
+leaves in a stock block. ``make tech-lef-bad`` runs the generator of the
+technology LEF with the manual's tip rule (``flow/tech_lef.py``, for
+routing trials) on a copy of the kit's LEF without
 M1's tip-to-tip keep-out, and it must stop without writing a LEF. It runs
 in CI beside ``make metal-gaps-bad`` and ``make eco-corner-case``.
 

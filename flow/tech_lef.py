@@ -1,5 +1,5 @@
-# Technology LEF that the flow routes with: the kit's, with the ASAP7 design
-# rule manual's tip rule on M1, M2 and M3
+# Technology LEF for routing trials: the kit's, with the ASAP7 design rule
+# manual's tip rule on M1, M2 and M3
 #
 # The router holds only the technology LEF. The kit's LEF asks, on M2 and
 # M3, 18 nm in front of a line end under 25 nm wide, and only where a
@@ -10,7 +10,8 @@
 # this script writes gives M1, M2 and M3 one end-of-line rule for that:
 # 25 nm in front of an end under 37 nm, 31 nm between two ends. Every other
 # line is the kit's. The M1 corner-to-corner spacing stays the kit's 18 nm
-# (the manual's M1.S.6 asks 20 nm).
+# (the manual's M1.S.6 asks 20 nm). The flow routes with the kit's own LEF;
+# make tech-lef writes this copy for a trial (mk/layoutcheck.mk).
 #
 #   python3 flow/tech_lef.py KIT_LEF OUT_LEF
 #

@@ -9,42 +9,20 @@ FLOW_RTL ?= rtl/rra_pkg.sv $(filter-out rtl/rra_pkg.sv,$(sort $(wildcard rtl/*.s
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# The technology LEF that every stage reads is the kit's with the design
-# rule manual's tip rule on M1 to M3 (flow/tech_lef.py). The platform sets
-# TECH_LEF too, so this one also goes on the command line.
-KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-FLOW_TECH_LEF := build/tech/asap7_tech_1x_201209_tips.lef
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
-	FLOW_RTL="$(FLOW_RTL)" DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	TECH_LEF=$(abspath $(FLOW_TECH_LEF))
+	FLOW_RTL="$(FLOW_RTL)" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-# Written again on every call; an unchanged copy keeps its date
-tech-lef:
-	@mkdir -p $(dir $(FLOW_TECH_LEF))
-	python3 flow/tech_lef.py $(KIT_TECH_LEF) $(FLOW_TECH_LEF)
-
-# The generator stops on a kit LEF that lacks one of the rules it replaces
-tech-lef-bad:
-	@mkdir -p $(LAYOUT_CHECK_DIR)
-	grep -v "EOLKEEPOUT 0.01825" $(KIT_TECH_LEF) > $(LAYOUT_CHECK_DIR)/tech_bad.lef
-	@if python3 flow/tech_lef.py $(LAYOUT_CHECK_DIR)/tech_bad.lef $(LAYOUT_CHECK_DIR)/tech_bad_tips.lef; then \
-	  echo "tech-lef-bad: a kit LEF without the M1 tip-to-tip keep-out gave a LEF"; exit 1; \
-	fi
-	@test ! -e $(LAYOUT_CHECK_DIR)/tech_bad_tips.lef || { echo "tech-lef-bad: a LEF was written"; exit 1; }
-	@echo "tech-lef-bad: the generator stopped on the kit LEF without the M1 keep-out, as it must"
-
-synth: tech-lef
+synth:
 	$(ORFS) synth
 	openroad -exit -no_splash -threads 8 flow/scan_replace.tcl
 
-floorplan: synth tech-lef
+floorplan: synth
 	$(ORFS) floorplan
 
 # A constraint that matches nothing fails the run. STA-1111 is left out: it
 # names the kit's fast RVT cells whose arcs differ from the slow ones.
-place: synth tech-lef
+place: synth
 	$(ORFS) place
 	@if grep -H "STA-[0-9]*\].*not found" $(FLOW_LOGS)/*.log | grep -v "STA-1111"; then \
 	  echo "place: the constraints name objects that do not exist"; exit 1; \
@@ -83,7 +61,7 @@ REPORT = $(PINNED) openroad -exit -no_splash -threads 14
 # The sink latencies after the tree are on placement estimates, which read
 # above the extracted figures that the targets hold to, so this report does
 # not stop the flow; the own checks judge the final database.
-cts: tech-lef
+cts:
 	$(PINNED) $(ORFS) do-cts
 	-TIMING_ODB=$(FLOW_RESULTS)/4_cts.odb $(REPORT) scripts/clock_latency.tcl
 
@@ -92,7 +70,7 @@ cts: tech-lef
 # the timing part of it.
 route: grt droute
 
-grt: tech-lef
+grt:
 	$(PINNED) $(ORFS) do-grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_func.odb
 	@verdict=$$(cat $(FLOW_DIR)/reports/asap7/gmundena_rra/base/5_1_grt_verdict.txt); \
@@ -100,14 +78,14 @@ grt: tech-lef
 	case "$$verdict" in pass*) ;; *) [ "$(FLOW_ROUTE_ANYWAY)" = 1 ] || exit 1 ;; esac
 	$(MAKE) --no-print-directory shift-hold
 
-droute: tech-lef
+droute:
 	$(PINNED) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Hold repair in scan shift mode on the global-route database
 # (flow/shift_hold.tcl), from the functional repair's result, which the
 # route target keeps as 5_1_grt_func.odb
 SHIFT_HOLD_MARGIN := 2
-shift-hold: tech-lef
+shift-hold:
 	$(PINNED) $(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN)
 
 # Last repair on the routed database, written as 5_route.odb. The router's
@@ -133,7 +111,7 @@ define eco_judges
 	  $(ECO_JUDGE) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$${mode}_$${corner} ECO_MODE=$$mode CORNERS=$$corner $(2) || exit 1; \
 	done
 endef
-eco: tech-lef
+eco:
 	@rm -f $(ECO_REPORTS)/5_4_eco_*.txt $(FLOW_RESULTS)/5_4_eco_hold_plan.tcl $(FLOW_RESULTS)/5_4_eco_*.spef
 	$(call eco_judges,judge,ECO_HOLD_PLAN=1 HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	@cat $(ECO_REPORTS)/5_4_eco_judge_*.txt
@@ -146,10 +124,10 @@ eco: tech-lef
 	$(call eco_judges,result,ECO_ODB=5_route.odb ECO_TAG=result)
 	@cat $(ECO_REPORTS)/5_4_eco_result_*.txt
 
-final: tech-lef
+final:
 	$(PINNED) $(ORFS) do-finish
 
-gds: tech-lef
+gds:
 	$(PINNED) $(ORFS) do-gds
 
 # Picture of the placed design, build/flow/placed.png
@@ -166,7 +144,7 @@ routed-picture:
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/objects $(FLOW_DIR)/reports
 
-.PHONY: tech-lef tech-lef-bad synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route grt droute shift-hold eco final gds flow-picture routed-picture clean-flow
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad early ci-flow cts route grt droute shift-hold eco final gds flow-picture routed-picture clean-flow
 
 # The whole flow, stage by stage, each only where its inputs changed
 # A stage's key is the SHA-256 of the key of the stage before it, the tool
@@ -179,7 +157,7 @@ clean-flow:
 # A failed stage leaves no key. The ECO may fail: the router's own
 # 5_route.odb then stands, and the stages after it chain on a missing key.
 STAMPS := build/stamps
-FLOW_COMMON := flow/config.mk mk/flow.mk flow/tech_lef.py constraints/func.sdc constraints/scan_shift.sdc \
+FLOW_COMMON := flow/config.mk mk/flow.mk constraints/func.sdc constraints/scan_shift.sdc \
 	flow/parasitics.tcl flow/timing_summary.tcl flow/mode_sdc.tcl flow/test_inputs.tcl
 STAGE_FILES_synth = $(FLOW_RTL) flow/scan_replace.tcl
 STAGE_FILES_floorplan := flow/floorplan.tcl flow/macros.tcl flow/macro_check.tcl flow/pdn.tcl \

@@ -1,6 +1,6 @@
 # Spacing at line ends and corners of the final GDS, over the whole die
-# (scripts/metal_gaps.py), and the tests of that check and of the ECO
-# route's corner check
+# (scripts/metal_gaps.py), the tests of that check and of the ECO route's
+# corner check, and the technology LEF of the tip-rule trials
 
 LAYOUT_CHECK_DIR := build/layoutcheck
 METAL_GAPS_GDS ?= $(FLOW_RESULTS)/6_final.gds
@@ -49,4 +49,25 @@ metal-gaps-stock:
 eco-corner-case:
 	python3 tests/cases/eco_corner_case.py flow/eco_route.py
 
-.PHONY: metal-gaps metal-gaps-bad metal-gaps-stock eco-corner-case
+# The kit's technology LEF with the design rule manual's tip rule on M1 to
+# M3 (flow/tech_lef.py), for routing trials: the flow itself routes with the
+# kit's LEF. A trial passes TECH_LEF=$(abspath $(TIP_RULE_LEF)) on make's
+# command line, in a build folder of its own.
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+TIP_RULE_LEF := build/tech/asap7_tech_1x_201209_tips.lef
+tech-lef:
+	@mkdir -p $(dir $(TIP_RULE_LEF))
+	python3 flow/tech_lef.py $(KIT_TECH_LEF) $(TIP_RULE_LEF)
+
+# The generator stops on a kit LEF that lacks one of the rules it replaces
+tech-lef-bad:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@rm -f $(LAYOUT_CHECK_DIR)/tech_bad_tips.lef
+	grep -v "EOLKEEPOUT 0.01825" $(KIT_TECH_LEF) > $(LAYOUT_CHECK_DIR)/tech_bad.lef
+	@if python3 flow/tech_lef.py $(LAYOUT_CHECK_DIR)/tech_bad.lef $(LAYOUT_CHECK_DIR)/tech_bad_tips.lef; then \
+	  echo "tech-lef-bad: a kit LEF without the M1 tip-to-tip keep-out gave a LEF"; exit 1; \
+	fi
+	@test ! -e $(LAYOUT_CHECK_DIR)/tech_bad_tips.lef || { echo "tech-lef-bad: a LEF was written"; exit 1; }
+	@echo "tech-lef-bad: the generator stopped on the kit LEF without the M1 keep-out, as it must"
+
+.PHONY: metal-gaps metal-gaps-bad metal-gaps-stock eco-corner-case tech-lef tech-lef-bad

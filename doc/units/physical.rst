@@ -320,21 +320,21 @@ reaches every clk_core, clk_d2 and clk_d4 register at 100 MHz.
 Routing
 -------
 
-Every stage reads ``build/tech/asap7_tech_1x_201209_tips.lef`` as its
-technology LEF, which ``flow/tech_lef.py`` writes from the kit's (``make
-tech-lef``, called by each stage's target). The router holds only the LEF's
-rules, and the kit's LEF asks less at line ends than the ASAP7 design rule
-manual (Table 3.12.1): on M2 and M3, 18 nm in front of a line end under
-25 nm wide, and only with a parallel edge beside the end; on M1, only a
-tip-to-tip keep-out of 18.25 nm. The copy gives M1, M2 and M3 one
-end-of-line rule in their place, 25 nm in front of an end under 37 nm and
-31 nm between two such ends, which are the manual's M1.S.2 to M1.S.5 and
-the same rules of M2 and M3. Every other line is the kit's. The M1
-corner-to-corner spacing stays the kit's 18 nm, where the manual's M1.S.6
-asks 20 nm: with 20 nm in the LEF, the flow's stock gcd block did not
-converge in detailed routing (10 corner-spacing violations from iteration
-5 to 41). ``make metal-gaps`` (:doc:`../verification`, Spacing at line
-ends) measures the final GDS against the manual's rules.
+The router holds only the technology LEF's rules. The flow routes with the
+kit's LEF, which asks less at line ends than the ASAP7 design rule manual
+(Table 3.12.1): on M2 and M3, 18 nm in front of a line end under 25 nm
+wide, and only with a parallel edge beside the end; on M1, a tip-to-tip
+keep-out of 18.25 nm and 18 nm between corners. ``make tech-lef``
+(``flow/tech_lef.py``) writes a copy with one end-of-line rule on M1, M2
+and M3 in their place, 25 nm in front of an end under 37 nm and 31 nm
+between two such ends, which are the manual's M1.S.2 to M1.S.5 and the same
+rules of M2 and M3. Run r30 took the design through the flow with that
+copy: detailed routing ended with 0 violations, but the ECO stage's route
+of the clock step did not converge on that layout (runs/r30_tip_rule.rst),
+so the flow keeps the kit's LEF. With a 20 nm M1 corner rule in the LEF,
+the flow's stock gcd block did not converge in detailed routing.
+``make metal-gaps`` (:doc:`../verification`, Spacing at line ends)
+measures the final GDS against the manual's rules.
 
 Global routing runs on M2 to M7 and fails on any overflow. The repair on
 its parasitics is ``flow/global_route_repair.tcl``, the flow's own steps
