@@ -292,6 +292,15 @@ ideal until the tree is built.
      - 0 (full global route after the repair)
      - router 0 (1 h 00 min); ECO routes 0 router violations and 0 corner misses (clock step 13, 4, 0); sign-off routing 0, drc 0 in 89 windows; own spacing check 39,741 gaps under the manual's M1 and M3 tip and corner rules
      - 89,269 instances without taps and fill; SLVT 10.3%; clock slew at TT 53.6 ps; skew 68.6 / 69.9 / 21.0 ps
+   * - r30 whole flow from an empty build folder with the manual's tip rule on M1 to M3 in the technology LEF (the flow routes with the kit's LEF since 047a210)
+     - 5fb2ce2 (to the first ECO attempt); 47594c3 (second ECO attempt, same keys to detailed routing)
+     - ECO clock step: its route did not converge, so no ECO'd layout and no sign-off
+     - not read (the ECO judges were not reached)
+     - not read
+     - -48.2 ps at global routing
+     - 0
+     - router 0 (1 h 34 min); ECO clock-step route 6, 8, 36, 90 violations a round, and with the kit's end-of-line rules in its sessions 6, 7, 7, 17, 35
+     - not read
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
@@ -305,4 +314,5 @@ Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r22_routed_signoff`, :doc:`r23_clock_slew_eco`,
 :doc:`r24_signoff_supplies` (with r24b), :doc:`r25_held_places`,
 :doc:`r26_eco_route` (with r27),
-:doc:`r28_signoff_corner_check`, :doc:`r29_eco_route_patches`.
+:doc:`r28_signoff_corner_check`, :doc:`r29_eco_route_patches`,
+:doc:`r30_tip_rule`.

@@ -1,0 +1,103 @@
+r30: the design rule manual's tip rule in the technology LEF
+============================================================
+
+Run r30 is ``make signoff`` in a clean clone with an empty build folder, on
+cores 0 to 13 at 14 threads, with the flow routing through a copy of the
+kit's technology LEF that carries the ASAP7 design rule manual's tip rule
+on M1, M2 and M3 (``flow/tech_lef.py``: one end-of-line rule, 25 nm in
+front of an end under 37 nm and 31 nm between two ends, in place of the
+kit's 18 nm rule on M2 and M3 and beside M1's keep-out). It began at 22:48
+at commit 5fb2ce2, which passed that copy to every stage. Its aim was to
+clear the spacing check's M1 and M3 tip gaps (``signoff/pending``) at the
+router, which holds only the LEF's rules.
+
+The run has no ECO'd layout: the ECO stage's route did not converge on the
+new layout (below). The flow routes with the kit's LEF again since
+047a210, and r29 (1ad89ed) stays the signed-off layout. The copy of the LEF
+stays for trials (``make tech-lef``).
+
+Synthesis to detailed routing
+-----------------------------
+
+Every stage ran, since the LEF's generator was among the files that every
+stage reads: synthesis 5f8e1053eeae, floorplan 98d138dbadee, placement
+770da38f9fe1, clock tree 3d00a4c25ed7, global routing f0ab769a0df1 and
+detailed routing f835743c20d4. Global routing had no overflow, and its
+verdict read hold -48.2 ps (r29: -43.7 ps; the flow routes on past it in
+``make signoff``). Detailed routing ended with 0 violations after six
+iterations (35,790, 7,022, 5,708, 213, 2 and 0; r29: 33,291, 4,533, 3,129,
+115, 14 and 0) in 1 h 34 min (5,638 s; r29 took 1 h 00 on a faster
+machine). These are the counts of the trial of the same LEF recorded in
+:doc:`r29_eco_route_patches`, whose GDS (floorplan to GDS, no ECO) read
+on the spacing check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - r29
+     - the tip rule in the LEF
+   * - M1.S.2
+     - 15,193 (18.0 nm)
+     - 3,996 (18.0 nm)
+   * - M1.S.4
+     - 9,373 (19.0 nm)
+     - 178 (25.0 nm)
+   * - M1.S.5
+     - 4,307 (18.0 nm)
+     - 1,041 (18.0 nm)
+   * - M1.S.6
+     - 7,229 (19.3 nm)
+     - 8,317 (19.3 nm)
+   * - M3.S.2
+     - 3,639 (21.0 nm)
+     - 0
+   * - M2, and the other M1 to M3 and M8 rules
+     - 0
+     - 0
+
+ECO stage
+---------
+
+The clock step read 63.7 ps at TT on the router's database, with 10 of
+14,395 clock pins over the 55 ps target (``r30/5_4_eco_judge_clock_typical.txt``),
+and moved two buffers: clock_delay_34 by 32.1 um, legalised at (211.36,
+77.22) um, and clock_delay_35 by 26.1 um, legalised at (167.72, 87.21) um.
+Their 4 nets, with the 9 held nets whose wires ran over the moved pins,
+then went to ``flow/eco_route.py``, which holds every other net's wires.
+Its rounds did not converge (``r30/eco_clock_route_first.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - router violations left
+   * - 1
+     - 13
+     - 6 (1 short, 1 metal spacing, 1 end-of-line spacing, 3 end-of-line
+       keep-out, all on M2)
+   * - 2
+     - 132
+     - 8
+   * - 3
+     - 323
+     - 36
+   * - 4
+     - 861
+     - 90 at its seventh iteration, when the run was stopped at 01:43
+
+In r29 the same step routed 12 nets with 0 router violations in its first
+round. Each violation names a routed net and a held one; the held nets
+near it are let go for the next round and routed again whole, and the new
+violations came up at their far pins, next to other held wires.
+
+To tell whether the tip rule in the router's sessions was the cause,
+commit 47594c3 had each session of the ECO route replace the database's
+end-of-line rules on M1 to M3 with copies of the kit LEF's, and the run
+was started again at 01:44 with every stage to detailed routing kept by
+its key (ECO key 132a9bee4e66). The rounds read 6, 7, 7, 17 and 35
+violations, with 13, 153, 335, 532 and 921 nets routed, and the sixth,
+the last, routed 1,324 nets with up to 64 iterations
+(``r30/eco_clock_route_kit_rules.txt``). So the rule in the sessions was
+not the cause, and 47594c3 was taken back (f4c789d).

@@ -43,15 +43,20 @@ fully signed off. The misses stand in `signoff/pending`:
 | M1.S.6, corner to corner | 20 nm | 7,229 (19.3 nm) | 17 (19.3 nm) |
 | M3.S.2, tip to side | 25 nm | 3,639 (21.0 nm) | 8 (21.0 nm) |
 
-In the places that the report lists, the M1 gaps are between the router's
-V1 pads and the cells' M1, and the M3 gaps between wire ends or via pads
-and wires. In trials on the gcd block, the
-manual's tip rule in the LEF's end-of-line spacing of M2 and M3 routed with
-0 violations and left no M3 gap, the same rule on M1 left 41 M1 gaps, and a
-20 nm corner rule on M1 did not converge. A trial of the current design
-with the tip rule on M1 to M3 (no ECO, not signed off) routed with 0
-violations and left M3.S.2 at 0 and the M1 gaps at 13,532 of r29's 36,102.
-The layout has no other gap under the manual's M1 to M3 and M8 rules, and
+In the places that the report lists, the M1 gaps are at the router's V1
+pads (the kit's VIA12, 18 by 22 nm of M1), set off the middle of a cell's
+18 nm pin bar so that they stand out of the cell's M1, and the M3 gaps are
+between wire ends or via pads and wires. Run r30 (runs/r30_tip_rule.rst)
+took the design through the flow with a copy of the LEF that carries the
+manual's tip rule on M1 to M3 (`make tech-lef`, flow/tech_lef.py):
+detailed routing ended with 0 violations and left no M3.S.2 gap and M1
+gaps at 13,532 of r29's 36,102, but the ECO stage's route of its clock step
+did not converge on that layout (6, 8, 36 and 90 violations in four
+rounds), so it has no ECO'd or signed-off layout. The flow therefore
+routes with the kit's LEF, and r29's layout stands. On the stock gcd block,
+the same LEF with via-in-pin access on M1 left 9 M1 gaps, against 41
+without it. A 20 nm corner rule on M1 did not converge on gcd.
+r29's layout has no other gap under the manual's M1 to M3 and M8 rules, and
 no corner miss on M2 or M3.
 
 Before r29, the current RTL had no finished sign-off that passed: r26
@@ -104,8 +109,13 @@ Also open:
   short on M2 at such a buffer's pin stood through every round. The ECO
   route now lets go of held wires over a new cell's pins from the first
   round, which cleared the same kind of short at r26's moved buffers.
-- `.ci/run` was not run on this machine. CI passed at commit 209fdcd
-  (4,076 s).
+- The ECO route's rounds did not converge on run r30's layout (the
+  manual's tip rule in the LEF): each round let go of more nets (13 to 912),
+  and those, routed again whole, met held wires at their far pins, with
+  6 to 90 violations a round, the same with the kit's end-of-line rules in
+  its sessions. So a layout that needs more than r29's ECO may not close.
+- `.ci/run` was not run on this machine. CI passed at commit 048af08
+  (2,200 s).
 
 The design is flat, so flat timing across a hierarchy does not apply.
 Timing and power rest on typical-only fakeram views, so they are
