@@ -101,3 +101,22 @@ violations, with 13, 153, 335, 532 and 921 nets routed, and the sixth,
 the last, routed 1,324 nets with up to 64 iterations
 (``r30/eco_clock_route_kit_rules.txt``). So the rule in the sessions was
 not the cause, and 47594c3 was taken back (f4c789d).
+
+The M1 gaps that remain
+-----------------------
+
+In the 80 places that the spacing check lists for the M1 rules on the
+trial's GDS, and in the 80 it lists on r29's, the routing shape is a V1
+pad of the router's pin access (the kit's VIA12, 18 by 22 nm of M1) that
+stands out of the cell's M1: it sits off the middle of an 18 nm pin bar,
+mostly 11 nm out, so that its short side faces the pin's own M1 or a
+neighbour's at 18 to 25 nm. That side has one convex and one concave
+corner, and the LEF's end-of-line rules apply to an edge between two convex
+corners.
+
+A probe on the flow's stock gcd block, outside the repository (one core,
+the LEF with the tip rule, and ``VIA_IN_PIN_MIN_LAYER = M1`` and
+``VIA_IN_PIN_MAX_LAYER = M1``, which hold the router's pin-access vias to
+the pin shapes), routed with 0 violations in 128 s (37 s without via-in-pin)
+and left 9 M1 gaps (M1.S.2 1, M1.S.6 8), against 41 with the same LEF
+alone (M1.S.2 10, M1.S.5 10, M1.S.6 21). It was not tried on this design.

@@ -379,8 +379,8 @@ scripts) and its make settings. A stage runs when its key differs from
 the one in ``build/stamps`` or its database is missing, and writes its key
 only when it ends without error. A kept stage's results are touched, so
 that the flow's own date rules do not rebuild them in a fresh checkout.
-Detailed routing takes about 2 h 50 min on this machine (run r14), so a
-run that stops there starts again after global routing.
+Detailed routing took 1 h 00 min in run r29 and 1 h 34 min in run r30, at
+14 threads, so a run that stops there starts again after global routing.
 
 Scan
 ----
