@@ -98,9 +98,11 @@ end-of-line rules on M1 to M3 with copies of the kit LEF's, and the run
 was started again at 01:44 with every stage to detailed routing kept by
 its key (ECO key 132a9bee4e66). The rounds read 6, 7, 7, 17 and 35
 violations, with 13, 153, 335, 532 and 921 nets routed, and the sixth,
-the last, routed 1,324 nets with up to 64 iterations
+the last, routed 1,324 nets and left 8 violations, Metal Spacing first
 (``r30/eco_clock_route_kit_rules.txt``). So the rule in the sessions was
-not the cause, and 47594c3 was taken back (f4c789d).
+not the cause, and 47594c3 was taken back (f4c789d). The ECO stage failed
+at 02:47, and ``make signoff`` went on, as it does, with the router's own
+database.
 
 The M1 gaps that remain
 -----------------------
