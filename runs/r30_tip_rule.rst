@@ -104,6 +104,20 @@ not the cause, and 47594c3 was taken back (f4c789d). The ECO stage failed
 at 02:47, and ``make signoff`` went on, as it does, with the router's own
 database.
 
+The final database without the ECO
+----------------------------------
+
+The final database (key 4291c3d2f2bf) and the GDS (206ba38b0dc9) were
+built from the router's database, so they hold neither the clock step's
+moves nor a repair. On them the own checks read (``r30/own_checks.txt``,
+``r30/metal_gaps.txt``): setup -14.1 ps (clk_core) and -44.0 ps (clk_d2)
+at SS, hold -5.2 ps (clk_d2) and -4.0 ps (clk_d4) at FF, crossing skew
+94.0 ps (clk_core to clk_d2) over 80, all of which the ECO stage is there
+to mend; 9 of 9 scan chains, the reset run, the crossings, utilization,
+SLVT share, instance count and both timing models pass. The spacing check
+read the trial's figures exactly: M1.S.2 3,996, M1.S.4 178, M1.S.5 1,041,
+M1.S.6 8,317 and nothing on M2, M3 or M8.
+
 The M1 gaps that remain
 -----------------------
 
