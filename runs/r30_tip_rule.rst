@@ -118,6 +118,14 @@ SLVT share, instance count and both timing models pass. The spacing check
 read the trial's figures exactly: M1.S.2 3,996, M1.S.4 178, M1.S.5 1,041,
 M1.S.6 8,317 and nothing on M2, M3 or M8.
 
+The sign-off command on the same database (``r30/signoff.txt``) passed
+``routing`` (5 of 5) and ``drc`` (3 of 3, 89 windows), so the tip-rule
+layout breaks none of the kit's rules that they judge. It failed where the
+ECO stage would have repaired: ``slack`` (setup -44.0 ps at SS, 43 of
+30,202 endpoints; hold -5.2 ps at FF, 4 endpoints), ``electrical`` (2 pins
+at 0.3232 and 0.3225 ns against 0.32 ns of slew at SS) and ``clocks``
+(63.7 ps of clock slew at TT against 60 ps, 6 of 14,386 pins).
+
 The M1 gaps that remain
 -----------------------
 

@@ -294,13 +294,13 @@ ideal until the tree is built.
      - 89,269 instances without taps and fill; SLVT 10.3%; clock slew at TT 53.6 ps; skew 68.6 / 69.9 / 21.0 ps
    * - r30 whole flow from an empty build folder with the manual's tip rule on M1 to M3 in the technology LEF (the flow routes with the kit's LEF since 047a210)
      - 5fb2ce2 (to the first ECO attempt); 47594c3 (second ECO attempt, same keys to detailed routing)
-     - ECO clock step: its route did not converge, so no ECO'd layout and no sign-off
-     - not read (the ECO judges were not reached)
-     - not read
-     - -48.2 ps at global routing
+     - ECO clock step: its route did not converge; final database, GDS and sign-off from the router's database: routing and drc pass, slack, electrical and clocks fail
+     - -44.0 ps (sign-off, func SS, no ECO)
+     - 43 endpoints, -0.994 ns
+     - -5.2 ps (sign-off, FF, no ECO); -48.2 ps at global routing
      - 0
-     - router 0 (1 h 34 min); ECO clock-step route 6, 8, 36, 90 violations a round, and with the kit's end-of-line rules in its sessions 6, 7, 7, 17, 35
-     - not read
+     - router 0 (1 h 34 min); ECO clock-step route 6, 8, 36, 90 violations a round, and with the kit's end-of-line rules in its sessions 6, 7, 7, 17, 35, 8; sign-off routing 0, drc 0 in 89 windows; own spacing check 13,532 M1 gaps, none on M2 and M3
+     - 89,310 instances without taps and fill; SLVT 10.1%; clock slew at TT 63.7 ps
 
 Records: :doc:`r01_trial_synthesis`, :doc:`r02_first_placement`,
 :doc:`r03_divided_clock_race`, :doc:`r04_placement_32_sessions`,
