@@ -52,7 +52,9 @@ manual's tip rule on M1 to M3 (`make tech-lef`, flow/tech_lef.py):
 detailed routing ended with 0 violations and left no M3.S.2 gap and M1
 gaps at 13,532 of r29's 36,102, but the ECO stage's route of its clock step
 did not converge on that layout (6, 8, 36 and 90 violations in four
-rounds), so it has no ECO'd or signed-off layout. The flow therefore
+rounds), so it has no ECO'd or signed-off layout. On its unrepaired
+database, sign-off passed `routing` and `drc` and failed `slack` (setup
+-44.0 ps), `electrical` and `clocks`, which the ECO stage mends. The flow therefore
 routes with the kit's LEF, and r29's layout stands. On the stock gcd block,
 the same LEF with via-in-pin access on M1 left 9 M1 gaps, against 41
 without it. A 20 nm corner rule on M1 did not converge on gcd.
