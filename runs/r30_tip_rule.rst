@@ -124,7 +124,9 @@ layout breaks none of the kit's rules that they judge. It failed where the
 ECO stage would have repaired: ``slack`` (setup -44.0 ps at SS, 43 of
 30,202 endpoints; hold -5.2 ps at FF, 4 endpoints), ``electrical`` (2 pins
 at 0.3232 and 0.3225 ns against 0.32 ns of slew at SS) and ``clocks``
-(63.7 ps of clock slew at TT against 60 ps, 6 of 14,386 pins).
+(63.7 ps of clock slew at TT against 60 ps, 6 of 14,386 pins). Its
+verdict, at 04:05: "SIGNOFF FAIL gmundena_rra (not signed off): 25 passed;
+failed: slack, clocks, electrical".
 
 The M1 gaps that remain
 -----------------------
