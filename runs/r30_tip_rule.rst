@@ -88,9 +88,13 @@ Its rounds did not converge (``r30/eco_clock_route_first.txt``):
      - 90 at its seventh iteration, when the run was stopped at 01:43
 
 In r29 the same step routed 12 nets with 0 router violations in its first
-round. Each violation names a routed net and a held one; the held nets
-near it are let go for the next round and routed again whole, and the new
-violations came up at their far pins, next to other held wires.
+round. The violations of round 1 each name a routed net and a held one,
+and stand 14 to 25 um from the moved buffers, on nets that ran over the
+moved pins and were routed again whole (net8890 at (154.91, 65.48) um,
+_020752_ at (197.16, 77.13) um). The held nets near
+each violation are let go for the next round and routed again whole too,
+and the next round's violations came up elsewhere, next to other held
+wires.
 
 To tell whether the tip rule in the router's sessions was the cause,
 commit 47594c3 had each session of the ECO route replace the database's
